@@ -1,0 +1,43 @@
+# Tresco-HDM top level: implementation side of the sign-off configuration
+include = "signoff/tresco_hdm.limits.toml"
+design = "designs/tresco_hdm.json"
+patience = 4
+
+[files]
+synth = "build/tresco_hdm/1_synth.v"
+odb = "build/tresco_hdm/6_final.odb"
+gds = "build/tresco_hdm/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tresco_hdm/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tresco_hdm/shift.sdc"]
+
+# SRAM macros: the kit ships no usable model for these, so ours stand in
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_64x21"
+model = ["models/fakeram7_64x21.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+# Hardened decode lane, placed four times
+[[macro]]
+name = "hdm_lane"
+lef = "build/hdm_lane/views/hdm_lane.lef"
+gds = "build/hdm_lane/6_final.gds"
+lib = { slow = "build/hdm_lane/views/hdm_lane_slow.lib", typical = "build/hdm_lane/views/hdm_lane_typical.lib", fast = "build/hdm_lane/views/hdm_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL declares the ports with the top's own outputs tied low"
