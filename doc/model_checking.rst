@@ -1,0 +1,352 @@
+==============
+Model checking
+==============
+
+The tracker update, the decoder update and the credit, window and drain order are
+checked with two small Murphi models in ``model/murphi``, written before their RTL and
+checked with rumur. The message model, ``hdm_messages.m``, lets every agent move on its
+own and treats any message that its receiver does not expect as an error. The pipeline
+model, ``hdm_pipeline.m``, moves the lanes, boundary, grant, window, queues and drain
+by one ``core_clk`` edge per rule, using the registers and stalls of the plan and no
+others. Both models are cut to the smallest size at which requests still collide.
+Fields that a position does not use are left undefined, so they do not multiply the
+states.
+
+``make model`` runs both models outside CI. Each run writes the model with its
+constants set, generates the verifier, compiles it with ``cc -O2 -mcx16`` and runs it on
+one thread under ``build/model/``, with a limit of five minutes. Some runs are expected
+to pass. The others switch off one design rule and must end in that rule's
+counterexample, so they also show that the checks can fail. A time-out, a crash or any
+other result fails the target.
+
+Message model
+=============
+
+A request moves through these positions: link, stage 0, stage 1 (standing for stages
+1 and 2), boundary (stage 3 with the head and skid rows), write window, target queue,
+crossbar. Each request takes a write-buffer slot when it enters stage 0 and frees it
+when the drain reads its line. The lanes, boundary and window keep link order, the
+window writes one entry per target oldest first, and the drain pops the oldest entry of
+a queue.
+
+The snoop agent stands for a target that sends a back-invalidate for one of its lines
+and then stops taking requests from the crossbar until the host has answered it. The
+host sends the allocate, answers after ``snp_done`` and then sends the release. A new
+allocate may follow the release before its ``snp_done``, so two updates can be
+outstanding and their ``snp_done`` pulses must come back in order. The block applies an
+update at edge U and flags or marks requests by the tracker rule.
+
+The register port is the four-phase handshake with a two-flop synchronizer each way,
+modelled as a level that the other side sees some time later. The core holds the
+ingress, waits until stages 0 to 2 are empty, writes the decoder and acknowledges. A
+cfg reset can strike at any point.
+
+The checks are these:
+
+* A ``snp_done``, credit return or acknowledge that the receiver does not expect is an
+  error, and so is an acknowledge for a different access.
+* A write-buffer slot is never held by two requests, and queue and crossbar credits are
+  conserved.
+* Every request decodes with one decoder state.
+* Requests to one target are written and sent in link order.
+* At the ``snp_done`` of an allocate, every request past stage 1 on that line is flagged.
+* From every reachable state, a state with no request, update or access in flight can
+  be reached (rumur liveness), and no state is stuck.
+
+.. list-table:: Message model size
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Design
+     - Model
+   * - Requests in flight
+     - many
+     - 2 or 3
+   * - Targets, lines
+     - 8, 2^46
+     - 2, 2
+   * - Queue depth, crossbar credits
+     - 32, 16 per port
+     - 1, 1 on one port
+   * - Write-buffer slots
+     - 256
+     - 2
+   * - Tracker entries, outstanding updates
+     - 32, 4
+     - 1, 2
+   * - Decoders
+     - 16
+     - one, with two states
+
+The model leaves out core reset, register reads, the error target, lines without an
+owner and RwD headers without a line (every header carries a line). Lane stages move on
+their own instead of in lock step, which allows more orders than the design has. One
+run holds snoop updates and register accesses together but only two requests and no
+cfg reset, because all of them at once do not finish in five minutes. Three requests
+are checked with each kind of update alone.
+
+Pipeline model
+==============
+
+Each rule is one edge, with the link row, the snoop update and the decoder request
+chosen freely. The model holds the ingress register, lane stages s0 to s3, the boundary
+head and skid, the grant against per-target credits in slot order, the registered
+``advance``, ``room`` and ``link_ready``, the write window with one queue write per
+target per cycle oldest first, the queues, and a drain that takes up to two queue heads,
+round robin, against one crossbar credit per port. The tracker copy is updated at U,
+one edge after the snoop port accepts the update, and the decoder is written one edge
+after the core decides, because ``dec_wr_valid`` is registered.
+
+The crossbar takes every entry at once except those for a target that waits for its
+back-invalidate, and its credit pulse arrives at that edge. A window row leaves when its
+last entry is written, and the room term counts places after the edge.
+
+It checks the same properties as the message model, at edge timing. The link order of
+entries to one target is kept as a rank that counts the older entries to that target, so
+a write of an entry whose rank is not zero is an error. The decoder state is checked at
+every s2 and s3 capture, including the first one after a hold. Covers show that an
+allocate lands on a matching row in each of the ingress register, s0 to s3, the head and
+the window.
+
+.. list-table:: Pipeline model size
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Design
+     - Window runs
+     - Held run
+   * - Slots per row, targets, lines
+     - 4, 8, 2^46
+     - 2, 2, 2
+     - 2, 2, 1
+   * - Queue depth
+     - 32
+     - 2
+     - 1
+   * - Window rows
+     - 4
+     - 2
+     - 2
+   * - Requests between ingress and queues
+     - up to 44
+     - 3
+     - 4
+   * - Crossbar ports, credits per port
+     - 2, 16
+     - 2, 1
+     - 2, 1
+   * - Tracker entries, outstanding updates
+     - 32, 4
+     - 1, 1
+     - 1, 1
+
+The window size is the constant ``WINDOW_ROWS``. Only two rows were run. Four rows can
+only fill with four requests between ingress and queues, and a window run at that limit
+took 339 s with the snoop updates alone, so it was not run with four rows. A queue of
+one entry never fills the window, so the held run covers stalls and the window runs
+cover a full window. The snoop and decoder updates share the held run but are split in
+the window runs to keep each under five minutes.
+
+The model leaves out the write buffer and the drain's one-read-per-band rule, the egress
+stages (a pop goes straight to the port), decode errors and the error target, resets,
+and a crossbar that stops taking entries on its own. It returns a queue credit at the
+edge of the pop, one cycle earlier than the plan, and models the register port only as
+request, hold, write and acknowledge. The throughput figures of the sustained workload
+are not measured here.
+
+Results
+=======
+
+These are from one ``make model`` run (single thread each, 4 min 3 s in total).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Run
+     - Expected
+     - States
+     - Rules fired
+     - Time (s)
+   * - ``messages_joint``
+     - pass
+     - 2,198,040
+     - 9,063,444
+     - 48.9
+   * - ``messages_snoop``
+     - pass
+     - 72,790
+     - 257,111
+     - 2.5
+   * - ``messages_register``
+     - pass
+     - 346,456
+     - 1,436,556
+     - 11.5
+   * - ``messages_r4_rule``
+     - counterexample
+     - 9,117
+     - 24,912
+     - 0.1
+   * - ``messages_short_cfg_reset``
+     - counterexample
+     - 856
+     - 2,323
+     - 0.0
+   * - ``pipeline_window``
+     - pass
+     - 342,608
+     - 989,154
+     - 64.7
+   * - ``pipeline_window_decoder``
+     - pass
+     - 57,520
+     - 172,260
+     - 8.8
+   * - ``pipeline_held``
+     - pass
+     - 319,256
+     - 1,064,044
+     - 48.5
+   * - ``pipeline_stage1_rule``
+     - counterexample
+     - 2,262
+     - 2,262
+     - 0.1
+   * - ``pipeline_decoder_ingress``
+     - counterexample
+     - 647
+     - 737
+     - 0.0
+   * - ``pipeline_busy_s2``
+     - counterexample
+     - 144,933
+     - 350,046
+     - 6.0
+   * - ``pipeline_held_rows``
+     - counterexample
+     - 63,870
+     - 120,471
+     - 2.0
+
+Every passing run explored its whole state space, so no error, deadlock or liveness
+failure is reachable at these sizes. Times vary with the load on the machine. The same
+``pipeline_window`` settings with the decoder updates added took 155 to 289 s, so the
+two kinds of update are run apart there.
+
+Decisions
+=========
+
+These rules had to be fixed to make the models pass. The specification carries each of
+them.
+
+#. An allocate at U flags every ungranted request past stage 1 whose line matches: rows
+   captured into s1, s2 and s3 at U (compared against the value entering each
+   register) and the boundary head and skid rows. ``snp_done`` then waits only for the
+   rows in the write window after U. A release flags nothing and waits the same way.
+#. Rows that the stall holds at U are flagged as well as rows that move, in the lanes
+   and at the boundary.
+#. ``snp_done`` is registered from the state before the edge, so it rises one edge after
+   the last marked row is written into its queue.
+#. The core registers ``dec_wr_valid`` only when no lane reports ``busy`` and the
+   ingress register holds no row, with ``link_ready`` already low. The decoders change
+   one edge after that decision.
+#. ``busy`` includes s2. A row held in s2 by a stall reads the target list when it moves
+   on, which can be after the write.
+#. The core samples the synchronized request in every cycle while it holds an access
+   and remembers a fall. An access whose request fell is finished without an
+   acknowledge even if a new request is already high, and the new request is then
+   captured as its own access.
+#. The cfg side stays in reset until the core has seen the request low and an
+   acknowledge the core raised for it has fallen and passed the cfg synchronizer. The
+   synchronized acknowledge being low at one moment is not enough.
+#. ``advance`` for the next edge is high when the skid is empty after this edge, and
+   ``link_ready`` is registered from ``advance`` and the ingress hold, so no row reaches
+   a full boundary or a held ingress.
+#. Grants follow slot order (slot k to target t is granted only if the earlier slots of
+   the row going to t were), window rows may leave out of order but writes take the
+   oldest row first, and a queue pops at most once a cycle. With these, no entry
+   overtakes an older one to its target.
+#. A target that waits for its back-invalidate holds its entries in the crossbar port
+   buffers, so it can use up both ports' credits and stall the other targets until
+   ``snp_done``. This is not a deadlock under the first rule, but it is a throughput loss the
+   interface notes should state.
+
+Counterexamples
+===============
+
+Each failing run keeps its trace in ``build/model/<run>.log``. Below is each trace in
+short, with the bench test that should reproduce it.
+
+``messages_r4_rule`` (deadlock without rule 1)
+   ``snp_done`` waits for every request past stage 1 at U, as the reviewed plan first
+   had it. Three requests to target 0, queue depth 1, one crossbar credit: request A is
+   sent and sits in the crossbar, B is written into queue 0 (credit 0), C reaches the
+   boundary. Target 0 sends a back-invalidate for C's line and stops taking requests.
+   The allocate is applied at U and marks C. C needs a credit, the credit needs B to
+   drain, B needs the crossbar credit that A holds, A waits for the target, and the
+   target waits for ``snp_done``, which waits for C. No rule can fire.
+   Bench test: target that stops taking requests until its back-invalidate is
+   answered, with its queue full and a header to it held at the boundary at U.
+
+``messages_short_cfg_reset`` (acknowledge after the cfg side left reset)
+   The cfg side raises a decoder write and the core's synchronizer sees it. The cfg
+   side is reset and drops the request. The core has already seen it high, captures,
+   writes and raises the acknowledge. It then sees the request low. The cfg side leaves
+   reset, sees its synchronized acknowledge still low and goes idle, and the
+   acknowledge arrives with no request outstanding. A request raised at that point
+   would take it as its own.
+   Bench test: ``cfg_rst_n`` asserted in the ``cfg_clk`` cycle after ``reg_req`` rises
+   on a decoder write to an idle block, held for the specified minimum, and a new write
+   in the first cycle after it, which must get its own acknowledge while the first
+   write takes effect once.
+
+``pipeline_stage1_rule`` (R4)
+   ``snp_done`` waits only for rows whose stage-1 result was captured before U. Edge 1
+   takes a header on line 0 into the ingress register. At edge 2 it enters s0 and the
+   allocate of line 0 is accepted. At U (edge 3) it is captured into s1 against the old
+   tracker copy, unflagged and not waited for. At edge 4 ``snp_done`` rises with it
+   still in s2.
+   Bench test: tracker allocate one cycle after a header on the line enters stage 0
+   (its stage-1 capture at U), for every slot.
+
+``pipeline_decoder_ingress`` (R7 at the ingress)
+   The core decides on lane ``busy`` alone. Edge 1 takes a row into the ingress
+   register while a decoder write reaches the core. At edge 2 the lanes are empty, so
+   the core registers ``dec_wr_valid``, and the row enters s0. At edge 3 the decoder is
+   written and the row captures its stage-1 compare from the old state. At edge 4 its
+   s2 capture uses the new state.
+   Bench test: decoder write whose request reaches the core in the cycle a row is
+   accepted on the link, with the lanes otherwise empty, checking the row against the
+   old and the new decode.
+
+``pipeline_busy_s2`` (R7 with a stall)
+   ``busy`` covers s0 and s1 only. A row to target 0 is held in s2 by a credit stall
+   while the skid is full. A decoder write arrives, s0 and s1 are empty, and the
+   decoder is written while the row is still held. When the stall ends, the row reads
+   its way and target from the new state.
+   Bench test: zero-credit stall with a row held in s2 and s0 and s1 empty, then a
+   decoder write that changes the target list of the decoder the row hit.
+
+``pipeline_held_rows`` (flag held rows)
+   The allocate flags only rows that move at U. A row of two headers on line 0 to
+   target 0 is partly granted, so slot 1 stays at the head and the next row goes to
+   the skid, and ``advance`` falls. The allocate of line 0 lands at U while both are
+   held. They stay unflagged, the granted slot is written at U, and ``snp_done`` rises
+   at the next edge while two unflagged headers on the line wait at the boundary.
+   Bench test: tracker allocate of a row's line while that row is held at the boundary
+   head and skid by a credit stall.
+
+Not checked
+===========
+
+Throughput and latency (the figures of R1 and R10) are for the bench and the reference
+model. The models do not cover resets of the core domain, the write-buffer banks and
+bands, the egress, parity and poison, or decode errors. All sizes are far below the
+design's, so a fault that needs more than three or four requests in flight, more than
+two outstanding updates or more than one tracker entry would not be found. The
+crossbar in the pipeline model never stalls except for a waiting target, and the queue
+credit comes back one cycle early, so stalls that depend on the plan's exact credit
+return timing are not explored.
