@@ -2,7 +2,7 @@
 package hdm_pkg;
 
   // sizing
-  localparam int NUM_DECODERS = 16;
+  localparam int NUM_DECODERS = 24;
   localparam int NUM_LANES = 4;
   localparam int NUM_TARGETS = 8;
   localparam int TARGET_W = 3;

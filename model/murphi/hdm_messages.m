@@ -89,7 +89,7 @@ var
   ack_level: boolean;
   ack_sync: boolean;
 
--- helpers
+-- small functions
 
 procedure Retire(id: RequestId);
 begin

@@ -105,7 +105,7 @@ var
   -- decoder update sequence
   config: ConfigState;
 
--- row helpers
+-- row functions
 
 procedure ClearRequest(var request: Request);
 begin
