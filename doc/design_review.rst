@@ -1,0 +1,208 @@
+==========================
+Tresco-HDM design review
+==========================
+
+The plan was reviewed before any design work. Each fault below was shown with a
+concrete failing case and the plan was changed to fix it. Rows R1 to R11 come from that
+review. Rows D1 to D9 are the project's own later findings, made while the
+specification and RTL were written. Bench runs are named as in the testbench, and flow
+runs by the check and the database they run on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 34 28 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - On the sustained workload (consecutive lines, 8 ways at 256 B) two rows in a row
+       send both their headers to one target. A two-row write window then lets four rows
+       through in five cycles, 1,600 headers per thousand cycles instead of 2,000.
+     - Write window of four rows, with a registered room term.
+     - ``sustained_workload`` prints 2000 for headers and lines. ``backpressure`` sends
+       rows of four headers to one target and asserts that the window never overflows.
+   * - R2
+     - high
+     - Enable flops placed beside the gates were clocked at 180 to 395 ps, outside the
+       480 to 595 ps window. The first row after an idle gap reaches the link one cycle
+       before E1, so no enable computed a cycle early can open the lanes for E2.
+     - Every flop, enable flops included, is clocked inside the window, and the enable
+       path is budgeted from the tap advance. Lane enables are registered at E1 from the
+       link valid bits through one gate. The ingress gate follows the registered ready.
+     - ``decode`` with idle gaps and single headers in each slot, checking the exact
+       latency. Insertion and skew check on the routed top. SS timing of the gate enables
+       on the placed top.
+   * - R3
+     - medium
+     - The ingress chose the write bank at E1 from the drain's arbitration of the same
+       cycle, about 840 ps across the die, and formed parity from pins that arrive
+       400 ps late.
+     - E1 is a plain capture. The drain registers its read bank a cycle ahead, and the
+       write at E2 uses that register and parity from the E1 register. Slots rejoin their
+       headers at the boundary through a FIFO.
+     - SS timing of the bank choice on the placed top. ``sustained_workload`` and
+       ``lines`` read both bands while two-line rows arrive.
+   * - R4
+     - medium
+     - A request in stage 0 before an allocate at U gets its stage-1 result at U from
+       the old copy, unflagged, but ``snp_done`` did not wait for it.
+     - The flag and done rule is defined by the edge at which the stage-1 result is
+       captured. Superseded by D4.
+     - ``tracker`` with the update at every offset. Model run ``pipeline_stage1_rule``
+       gives the counterexample without the fix.
+   * - R5
+     - medium
+     - Residues were formed for bits 8 to 14 only, but 6 ways at 16 KB and 12 ways at
+       8 KB need the residue above bit 15, and 12 ways at 16 KB above bit 16.
+     - Residues above every bit position from 8 to 16.
+     - ``decode`` over every way count and granularity with high address bits varied,
+       against the reference model.
+   * - R6
+     - high
+     - The core commits a decoder and acknowledges, and is then reset. It still sees the
+       request when it leaves reset and commits again, so the block leaves reset with a
+       committed decoder. A cfg reset called a write aborted although the core had done
+       it.
+     - The core leaves reset waiting for the request to be low and answers a held
+       request with an error and no access. The cfg side leaves reset waiting for the
+       acknowledge to be low. A write the core has seen takes effect.
+     - ``core_reset`` and ``cfg_reset`` at the minimum length in every cycle of a
+       register write, each followed by an access in the first cycle after the reset.
+   * - R7
+     - high
+     - A request hits decoder 2 in stage 1 and is held by a stall while decoder 2 is
+       uncommitted, rewritten and committed. Stage 2 applies the new ways and stage 3 the
+       new targets to the old hit, giving a target that neither decode gives.
+     - Decoder updates are applied only at an edge where no lane holds a row in s0 to s2.
+       The ingress is held until then, and the acknowledge follows.
+     - ``backpressure`` reprograms the decoder that held rows hit, with zero crossbar
+       credits. Model runs ``pipeline_held`` and ``pipeline_busy_s2``.
+   * - R8
+     - medium
+     - Slots were given per line but freed per header read. One RwD with two lines
+       leaks a slot, and a band fills after 128 such rows. Three RwD with two lines
+       queue a header with no slot, which is freed twice.
+     - Slots are paired with RwD headers in slot order. A line without an owner is not
+       written, and an RwD without a line leaves with ``dec_err`` and no slot. Both are
+       counted.
+     - ``lines`` with more lines than RwD headers and the reverse, checking that the
+       free count is back to 256 when idle.
+   * - R9
+     - medium
+     - A core reset 0.3 ns into a cycle left a synchronous ``link_ready`` high, so the
+       link counted a transfer that the same edge cleared. The kit's scan flops have no
+       reset pin.
+     - Ready, valid, done and acknowledge flops clear asynchronously (``DFFASRHQNx1``
+       behind a scan mux, clear blocked by ``test_mode``). Synchronizer first stages are
+       off the chains.
+     - ``core_reset`` asserts the reset at several phases of a cycle with traffic
+       offered and checks that every accepted row is delivered. Scan flush simulation.
+   * - R10
+     - high
+     - The plan claimed two spare cycles before the 9-cycle queue bound, but headers of
+       one window to one target share the queue's write port, and on the workload one
+       header in four is written 9 cycles after its transfer.
+     - No spare cycles are claimed. Write-port contention is specified, and any stage
+       added before the queue needs a review.
+     - All runs measure each header from transfer to crossbar and check the
+       uncontended case at 11 cycles. The reference model reports the queue latency.
+   * - R11
+     - medium
+     - A line read at E10 and registered at the ports at E11 left one cycle for SRAM
+       clock-to-output (218 ps, typical only), bank and port muxes, 350 um of wire and a
+       33-input parity tree, about 1,003 ps at SS.
+     - The egress registers the read line first and checks parity and tag into the
+       port registers a cycle later (1,066 more gated flops).
+     - SS timing of the egress on the placed top, marked as an estimate because the
+       SRAM model is typical only.
+   * - D1
+     - high
+     - After a cfg-only reset the cfg side starts a new access while the core still
+       sees the old request. The old access's acknowledge then completes the new
+       access with the old result.
+     - The core captures address, data and write flag when it first sees the request.
+       If the request falls before the acknowledge, the core finishes the access without
+       acknowledging and waits for a new rising request.
+     - ``cfg_reset`` in every cycle of a read and a write, followed by an access in the
+       first cycle after the reset. Model runs ``messages_register`` and
+       ``messages_short_cfg_reset``.
+   * - D2
+     - high
+     - After a core-only reset the crossbar still holds entries and sends credit returns
+       for headers sent before the reset. With 16 new credits the block can overrun the
+       crossbar buffer.
+     - The crossbar port takes the same ``core_rst_n``, empties its buffer and drops
+       pending returns, and both sides restart from 16. The reset's minimum length
+       covers returns in flight.
+     - ``core_reset`` and ``both_resets`` with credits outstanding, asserting at most 16
+       unreturned headers per port.
+   * - D3
+     - high
+     - The total free count is 100 but bank 1 is full, and the drain reads bank 0 at E2.
+       The next north line has no bank to go to.
+     - ``link_ready`` is registered high only while every bank has at least 3 free
+       lines, one for each row that can still place a line before ready falls.
+     - ``lines`` fills a band while the drain is paused and then resumes it, checking
+       that no owned line is lost and the free count returns to 256.
+   * - D4
+     - high
+     - ``snp_done`` waited for an ungranted row held at the boundary by a full target
+       queue. While the crossbar returns no credits the row never moves, so if the
+       target's progress depends on the snoop completing, neither side moves.
+     - Each allocate also flags the ungranted rows past stage 1 (s1 to s3 captured at
+       U, boundary head and skid). ``snp_done`` waits only for granted rows in the
+       write window, which reach their queues within 16 cycles.
+     - ``tracker`` allocates against a full target queue and checks the ``snp_done``
+       bound. Model runs ``messages_r4_rule`` (deadlock without the fix) and
+       ``pipeline_held_rows`` (held rows must be flagged).
+   * - D5
+     - medium
+     - The core acknowledges a read just before a 16-cycle core reset. The cfg side
+       captures the response up to 20 ns later, but the core has left reset at about
+       18 ns, still sees the request and loads the error response under the capture.
+     - Core reset minimum raised to 24 core cycles. The cfg side drops its request at
+       the edge where it captures the response, and the response registers are not
+       reset.
+     - ``core_reset`` at 24 cycles, swept over a register access so that the reset
+       lands just after the acknowledge.
+   * - D6
+     - medium
+     - With the first die estimate of 350 x 220 um, the two bands, the header and result
+       channels and the margins take 146.4 um of height. The lanes can then be 73.6 um
+       tall and 63 um wide, and the row across them needs 377 um against 350.
+     - Die derived from the data flow as about 394 x 246 um (1.6:1) with 100 um tall
+       lanes, to be derived again from the first synthesis count by the floorplan
+       script before RTL freeze.
+     - Floorplan and scan target check on the first placed top (lane utilization,
+       channel widths, pin sides).
+   * - D7
+     - low
+     - The estimated 9,788 top core-domain flops make eight core chains of about 1,220
+       flops, over the 1,200 target.
+     - A ninth top core chain unless the first synthesis count is below 9,600.
+     - Scan target check on the synthesized top. Scan flush simulation.
+   * - D8
+     - high
+     - Lanes s0 to s2 are empty but a row waits in the ingress register for
+       ``advance``. The config unit sees ``busy`` low and broadcasts, and the row enters
+       s0 one edge before the lanes apply the update. It takes its stage-1 hits from the
+       old decoders and its way and target from the new ones, as in R7.
+     - The decoder update also waits for the ingress register to be empty, so the
+       config unit's busy input includes the row held there.
+     - ``backpressure`` with a row held in the ingress register by zero credits when
+       the decoder write arrives, then credits released. Model run
+       ``pipeline_decoder_ingress`` gives the counterexample without the fix.
+   * - D9
+     - low
+     - A target that stops taking requests while it waits for its back-invalidate answer
+       keeps its headers in the crossbar port buffers. They can take all credits of both
+       ports, so every other target stalls until ``snp_done``.
+     - None in the block, because crossbar credits are per port. The loss of throughput
+       is stated in the interface and the integration notes, and D4 keeps it from
+       becoming a deadlock.
+     - Model run ``messages_joint`` (no deadlock). ``tracker`` with a target that stops
+       taking requests until its back-invalidate is answered.
