@@ -11,7 +11,7 @@ package hdm_pkg;
   localparam int WINDOW_ROWS = 4;
   localparam int XBAR_CREDITS = 16;
   localparam int LANE_SCAN_CHAINS = 5;
-  localparam int TOP_SCAN_CHAINS = 29;
+  localparam int TOP_SCAN_CHAINS = 30;
 
   // header
   localparam int HDR_W = 80;

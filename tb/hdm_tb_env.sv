@@ -1,0 +1,683 @@
+// Bench state, stimulus and scoreboard of the tresco_hdm testbench
+package hdm_tb_env;
+
+  import hdm_pkg::*;
+  import hdm_ref_model::*;
+
+  localparam longint LATENCY = 11;
+  localparam longint SNOOP_DONE_LIMIT = 21;
+  localparam int ERROR_LIMIT = 20;
+
+  typedef struct packed {
+    logic [3:0] header_valid;
+    logic [319:0] headers;
+    logic [1:0] line_valid;
+    logic [1023:0] line_data;
+    logic [1:0] poison;
+  } row_t;
+
+  typedef struct packed {
+    logic [79:0] header;
+    logic [2:0] target;
+    logic dec_err;
+    logic has_line;
+    logic [511:0] data;
+    logic poison;
+    longint transfer;
+    logic alone;
+  } expect_t;
+
+  typedef struct packed {
+    logic alloc;
+    logic [4:0] entry;
+    logic [45:0] line;
+  } snoop_t;
+
+  typedef struct packed {
+    logic write;
+    logic [9:0] address;
+    logic [31:0] data;
+    int id;
+  } reg_request_t;
+
+  // Everything without timing lives here: a class method is compiled once, where a task or
+  // function of the bench module would be copied into every call.
+  class bench_env;
+    string test_name;
+    int errors;
+    longint unsigned random_state;
+    bit checks_on;
+    longint cycle;
+
+    register_model regs;
+    tracker_model tracker;
+
+    // link side
+    row_t link_queue[$];
+    bit link_accepted;
+    bit link_enable;
+    int link_gap_percent;
+    longint link_earliest;
+    longint line_serial;
+    longint accepted_rows;
+    longint accepted_headers;
+
+    // expected streams, one per target in link order
+    expect_t expected[NUM_TARGETS][$];
+    longint launches[NUM_TARGETS][$];
+    int in_flight;
+    int lines_held;
+    longint last_accept;
+
+    // crossbar ports
+    int xbar_held[2];
+    longint xbar_due[2][$];
+    bit xbar_withhold[2];
+    int credit_delay_min[2];
+    int credit_delay_max[2];
+    longint delivered_headers;
+    longint delivered_lines;
+    longint measure_start;
+    longint measure_end;
+    longint measured_headers;
+    longint measured_lines;
+    longint max_latency;
+
+    // snoop side
+    snoop_t snoop_queue[$];
+    bit snoop_accepted;
+    longint snoop_earliest;
+    longint snoop_pending[$];
+    longint last_snoop_accept;
+    longint last_snoop_done;
+
+    int core_reset_count;
+    bit decoder_write_pending;
+    bit pending_decodes_new;
+    logic [9:0] pending_address;
+    logic [31:0] pending_data;
+    logic [45:0] hot_lines[16];
+    longint last_write_min[NUM_TARGETS];
+    int withdraw_percent;
+    longint withdrawn_offers;
+    int blocked_target;
+    longint xbar_parked[2][$];
+    longint exact_latency_checks;
+    longint flag_checks[3];
+    longint flagged_headers;
+    event core_edge;
+    bit link_offered;
+    bit snoop_offered;
+
+    // register requests, run by the master process of the bench module
+    reg_request_t reg_requests[$];
+    int reg_issued;
+    int reg_served;
+    logic [31:0] reg_answer_data[int];
+    bit reg_answer_err[int];
+    bit reg_answer_completed[int];
+
+    function new();
+      test_name = "";
+      errors = 0;
+      cycle = 0;
+      checks_on = 1'b0;
+      random_state = 64'h9e37_79b9_7f4a_7c15;
+      regs = new();
+      tracker = new();
+      link_accepted = 1'b0;
+      link_enable = 1'b1;
+      link_gap_percent = 0;
+      link_earliest = 0;
+      line_serial = 0;
+      accepted_rows = 0;
+      accepted_headers = 0;
+      in_flight = 0;
+      lines_held = 0;
+      last_accept = 0;
+      delivered_headers = 0;
+      delivered_lines = 0;
+      measure_start = 0;
+      measure_end = 0;
+      measured_headers = 0;
+      measured_lines = 0;
+      max_latency = 0;
+      snoop_accepted = 1'b0;
+      snoop_earliest = 0;
+      last_snoop_accept = 0;
+      last_snoop_done = 0;
+      core_reset_count = 0;
+      decoder_write_pending = 1'b0;
+      pending_decodes_new = 1'b0;
+      pending_address = '0;
+      pending_data = '0;
+      for (int p = 0; p < 2; p++) begin
+        xbar_held[p] = 0;
+        xbar_withhold[p] = 1'b0;
+        set_credit_delay(p, 1, 6);
+      end
+      for (int i = 0; i < 16; i++) hot_lines[i] = '0;
+      link_offered = 1'b0;
+      snoop_offered = 1'b0;
+      exact_latency_checks = 0;
+      withdraw_percent = 0;
+      withdrawn_offers = 0;
+      blocked_target = -1;
+      foreach (last_write_min[t]) last_write_min[t] = 0;
+      flag_checks = '{0, 0, 0};
+      flagged_headers = 0;
+      reg_issued = 0;
+      reg_served = 0;
+    endfunction
+
+    function void configure(string name, longint seed);
+      test_name = name;
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    endfunction
+
+    // a target that held its crossbar entries starts taking requests again
+    function void unblock();
+      blocked_target = -1;
+      for (int p = 0; p < 2; p++) begin
+        while (xbar_parked[p].size() > 0) begin
+          void'(xbar_parked[p].pop_front());
+          xbar_due[p].push_back(cycle + 1);
+        end
+      end
+    endfunction
+
+    function void finish();
+      $display("%0d rows and %0d headers accepted, %0d headers delivered, %0d with exact latency",
+               accepted_rows, accepted_headers, delivered_headers, exact_latency_checks);
+      if (withdrawn_offers > 0) $display("%0d link offers withdrawn", withdrawn_offers);
+      $display("bi_conflict: %0d flagged, %0d had to be, %0d could not be, %0d free",
+               flagged_headers, flag_checks[1], flag_checks[0], flag_checks[2]);
+      if (errors == 0) begin
+        $display("FIGURE cycles %0d", cycle);
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL (%0d errors)", errors);
+      end
+      $finish;
+    endfunction
+
+    function int unsigned rand32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[47:16];
+    endfunction
+
+    function int unsigned rand_below(int unsigned limit);
+      return limit == 0 ? 0 : rand32() % limit;
+    endfunction
+
+    function bit chance(int percent);
+      return rand_below(100) < percent;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("ERROR [%s] cycle %0d (%0t): %s", test_name, cycle, $realtime, message);
+      if (errors >= ERROR_LIMIT) begin
+        $display("BENCH FAIL (%0d errors, stopped)", errors);
+        $finish;
+      end
+    endfunction
+
+    function logic [45:0] line_in(int decoder, int unsigned offset);
+      logic [45:0] line;
+      line = {rand32(), rand32()};
+      line[45:22] = regs.decoders[decoder].base + 24'(offset);
+      return line;
+    endfunction
+
+    // a line inside a decoder's range, anywhere in it
+    function logic [45:0] random_line_in(int decoder);
+      int unsigned span;
+      span = int'(regs.decoders[decoder].limit - regs.decoders[decoder].base) + 1;
+      return line_in(decoder, rand_below(span));
+    endfunction
+
+    function logic [79:0] make_header(bit rwd, logic [45:0] line);
+      logic [79:0] header;
+      header = {rand32(), rand32(), rand32()};
+      header[RWD_BIT] = rwd;
+      header[ADDR_LSB +: LINE_ADDR_W] = line;
+      return header;
+    endfunction
+
+    function logic [511:0] make_data();
+      logic [511:0] data;
+      for (int w = 0; w < 16; w++) data[32 * w +: 32] = rand32();
+      data[63:0] = 64'(line_serial);
+      line_serial++;
+      return data;
+    endfunction
+
+    function row_t empty_row();
+      row_t row;
+      row = '0;
+      return row;
+    endfunction
+
+    function void put_header(ref row_t row, input int slot, input logic [79:0] header);
+      row.header_valid[slot] = 1'b1;
+      row.headers[80 * slot +: 80] = header;
+    endfunction
+
+    function void put_line(ref row_t row, input int index, input bit poison);
+      row.line_valid[index] = 1'b1;
+      row.line_data[512 * index +: 512] = make_data();
+      row.poison[index] = poison;
+    endfunction
+
+    // row of RwD headers with their lines, Req headers filling other slots
+    function row_t traffic_row(logic [45:0] lines[4], logic [3:0] slots, logic [3:0] rwd);
+      row_t row;
+      int owners;
+      row = empty_row();
+      owners = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (slots[k]) begin
+          put_header(row, k, make_header(rwd[k], lines[k]));
+          if (rwd[k] && owners < 2) begin
+            put_line(row, owners, chance(4));
+            owners++;
+          end
+        end
+      end
+      return row;
+    endfunction
+
+    function void accept_row(row_t row, longint transfer);
+      ownership_t owned;
+      logic [3:0] rwd;
+      decode_t result;
+      decode_t other;
+      expect_t item;
+      logic [79:0] header;
+      bit alone;
+      int line;
+      decoder_t pending[NUM_DECODERS];
+
+      for (int k = 0; k < 4; k++) rwd[k] = row.headers[80 * k + RWD_BIT];
+      owned = own_lines(row.header_valid, rwd, row.line_valid);
+      alone = $countones(row.header_valid) == 1 && in_flight == 0 && xbar_held[0] <= 14 &&
+              xbar_held[1] <= 14;
+      if (decoder_write_pending) begin
+        pending = regs.decoders;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        if (!row.header_valid[k]) continue;
+        header = row.headers[80 * k +: 80];
+        result = decode(regs.decoders, header_line(header), regs.err_target);
+        if (decoder_write_pending) begin
+          register_model shadow;
+          shadow = new();
+          shadow.decoders = pending;
+          shadow.err_target = regs.err_target;
+          shadow.write(pending_address, pending_data);
+          other = decode(shadow.decoders, header_line(header), regs.err_target);
+          if (pending_decodes_new) begin
+            result = other;
+          end else if (other.dec_err != result.dec_err || other.target != result.target) begin
+            fail("bench: a row was accepted during a decoder write that changes its decode");
+          end
+        end
+        if (result.dec_err) regs.dec_err_count++;
+        if (owned.noline_rwd[k]) regs.noline_rwd_count++;
+        item.header = header;
+        item.dec_err = result.dec_err || owned.noline_rwd[k];
+        item.target = item.dec_err ? regs.err_target : result.target;
+        item.has_line = owned.has_line[k];
+        line = int'(owned.line_of_slot[2 * k +: 2]);
+        item.data = row.line_data[512 * line +: 512];
+        item.poison = row.poison[line];
+        item.transfer = transfer;
+        item.alone = alone;
+        expected[item.target].push_back(item);
+        in_flight++;
+        if (item.has_line) lines_held++;
+        accepted_headers++;
+      end
+      regs.orphan_line_count += $countones(owned.orphan);
+      accepted_rows++;
+      last_accept = transfer;
+      if (lines_held > WB_LINES) begin
+        fail($sformatf("%0d lines held in the block, more than the write buffer has", lines_held));
+      end
+    endfunction
+
+    function void receive(int port, logic [79:0] header, logic [2:0] target, logic dec_err,
+                           logic bi_conflict, logic line_valid, logic [511:0] data, logic poison);
+      expect_t item;
+      longint launch;
+      longint latency;
+      longint g_min;
+      longint g_max;
+      longint write_min;
+      int flag;
+
+      launch = cycle - 1;
+
+      // crossbar buffer: never more than its credits
+      if (xbar_held[port] >= XBAR_CREDITS) begin
+        fail($sformatf("crossbar port %0d overrun: a header arrived with %0d entries held", port,
+                       xbar_held[port]));
+      end
+      xbar_held[port]++;
+      if (target == blocked_target) begin
+        xbar_parked[port].push_back(0);
+      end else begin
+        xbar_due[port].push_back(cycle + longint'(credit_delay_min[port]) +
+                               longint'(rand_below(credit_delay_max[port] - credit_delay_min[port] + 1)));
+      end
+
+      if (expected[target].size() == 0) begin
+        fail($sformatf("port %0d: unexpected header %h to target %0d", port, header, target));
+        return;
+      end
+      item = expected[target].pop_front();
+      in_flight--;
+      if (item.has_line) lines_held--;
+      delivered_headers++;
+      if (line_valid) delivered_lines++;
+      if (cycle > measure_start && cycle <= measure_end) begin
+        measured_headers++;
+        if (line_valid) measured_lines++;
+      end
+
+      if (header !== item.header || dec_err !== item.dec_err || line_valid !== item.has_line) begin
+        fail($sformatf("port %0d target %0d: got header %h dec_err %0d line %0d, expected %h dec_err %0d line %0d",
+                       port, target, header, dec_err, line_valid, item.header, item.dec_err,
+                       item.has_line));
+      end else if (item.has_line && (data !== item.data || poison !== item.poison)) begin
+        fail($sformatf("port %0d target %0d header %h: line data or poison wrong (poison %0d, expected %0d, data %h expected %h)",
+                       port, target, header, poison, item.poison, data[63:0], item.data[63:0]));
+      end
+
+      // latency from the transfer edge to the edge that raised valid
+      latency = launch - item.transfer;
+      if (latency < LATENCY) begin
+        fail($sformatf("header %h took %0d cycles, less than %0d", header, latency, LATENCY));
+      end
+      if (item.alone) exact_latency_checks++;
+    if (item.alone && latency != LATENCY) begin
+        fail($sformatf("uncontended header %h took %0d cycles, not %0d", header, latency, LATENCY));
+      end
+      if (latency > max_latency) max_latency = latency;
+
+      // back-invalidate flag: grant edge lies in [g_min, g_max], stage-1 capture at least 4 before
+      g_max = launch - 5;
+      g_min = item.transfer + 6;
+      if (launches[target].size() >= QUEUE_DEPTH) begin
+        if (launches[target][0] - 4 > g_min) g_min = launches[target][0] - 4;
+      end
+      launches[target].push_back(launch);
+
+      // a target's queue takes one write a cycle in link order, which bounds the write edge
+      write_min = g_min + 1;
+      if (last_write_min[target] + 1 > write_min) write_min = last_write_min[target] + 1;
+      last_write_min[target] = write_min;
+      if (launches[target].size() > QUEUE_DEPTH) void'(launches[target].pop_front());
+      flag = tracker.expect_flag(header_line(header), item.transfer + 2, g_max - 4, g_min, g_max,
+                                 write_min);
+      flag_checks[flag]++;
+    if (bi_conflict) flagged_headers++;
+    if (flag == 1 && !bi_conflict) begin
+        fail($sformatf("header %h (line %h, transfer %0d) should carry bi_conflict", header,
+                       header_line(header), item.transfer));
+      end
+      if (flag == 0 && bi_conflict) begin
+        fail($sformatf("header %h (line %h, transfer %0d) carries bi_conflict with no tracker hit",
+                       header, header_line(header), item.transfer));
+      end
+      if (flag != 2 && bi_conflict != flag[0]) begin
+        $display("  launch %0d, grant between %0d and %0d; tracker lives of the line: %s", launch,
+                 g_min, g_max, tracker.describe(header_line(header)));
+      end
+    endfunction
+
+    // The crossbar ports are reset by core_rst_n as well: they drop what they hold and what they
+    // were about to return, and both sides start again from full credits.
+    function void core_reset_state();
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+        expected[t].delete();
+        launches[t].delete();
+        last_write_min[t] = 0;
+      end
+      blocked_target = -1;
+      in_flight = 0;
+      lines_held = 0;
+      for (int p = 0; p < 2; p++) begin
+        xbar_held[p] = 0;
+        xbar_due[p].delete();
+        xbar_parked[p].delete();
+      end
+      snoop_pending.delete();
+      tracker.clear();
+      regs.core_reset();
+      core_reset_count++;
+    endfunction
+
+    function logic [47:0] random_targets();
+      logic [47:0] targets;
+      for (int i = 0; i < 16; i++) targets[3 * i +: 3] = 3'(rand32());
+      return targets;
+    endfunction
+
+    function logic [47:0] counting_targets();
+      logic [47:0] targets;
+      for (int i = 0; i < 16; i++) targets[3 * i +: 3] = 3'(i);
+      return targets;
+    endfunction
+
+    function void choose_hot_lines();
+      for (int i = 0; i < 16; i++) hot_lines[i] = random_line_in(i % 5);
+    endfunction
+
+    function logic [45:0] traffic_line();
+      int pick;
+      pick = int'(rand_below(100));
+      if (pick < 20) return hot_lines[rand_below(16)];
+      if (pick < 26) return line_in(0, 24'h800 + rand_below(24'h1000));
+      return random_line_in(int'(rand_below(5)));
+    endfunction
+
+    function row_t random_row();
+      logic [45:0] lines[4];
+      logic [3:0] slots;
+      logic [3:0] rwd;
+      row_t row;
+      for (int k = 0; k < 4; k++) lines[k] = traffic_line();
+      slots = 4'(rand32());
+      if (slots == 0) slots = 4'b0001;
+      rwd = 4'(rand32());
+      row = traffic_row(lines, slots, rwd);
+
+      // now and then a line with no owner, or an RwD header without its line
+      if (chance(5) && !row.line_valid[1]) put_line(row, 1, 1'b0);
+      if (chance(5) && row.line_valid[0] && !row.line_valid[1]) row.line_valid[0] = 1'b0;
+      return row;
+    endfunction
+
+    function snoop_t random_snoop();
+      snoop_t update;
+      update.alloc = chance(60);
+      update.entry = 5'(rand32());
+      update.line = chance(70) ? hot_lines[rand_below(16)] : traffic_line();
+      return update;
+    endfunction
+
+    function void set_credit_delay(int port, int low, int high);
+      credit_delay_min[port] = low;
+      credit_delay_max[port] = high;
+    endfunction
+
+    function void send_rows(int count);
+      repeat (count) link_queue.push_back(random_row());
+    endfunction
+
+    function void default_traffic_settings();
+      link_enable = 1'b1;
+      link_gap_percent = 0;
+      link_earliest = 0;
+      snoop_earliest = 0;
+      withdraw_percent = 0;
+      for (int p = 0; p < 2; p++) begin
+        xbar_withhold[p] = 1'b0;
+        set_credit_delay(p, 1, 6);
+      end
+    endfunction
+
+    // register access through the master process, which answers by id
+    task reg_access(bit write, logic [9:0] address, logic [31:0] data,
+                    output logic [31:0] rdata, output bit err, output bit completed);
+      int id;
+      reg_issued++;
+      id = reg_issued;
+      reg_requests.push_back('{write, address, data, id});
+      wait (reg_served >= id);
+      rdata = reg_answer_data[id];
+      err = reg_answer_err[id];
+      completed = reg_answer_completed[id];
+      reg_answer_data.delete(id);
+      reg_answer_err.delete(id);
+      reg_answer_completed.delete(id);
+    endtask
+
+    task reg_read(logic [9:0] address, output logic [31:0] value, output bit err);
+      bit completed;
+      reg_access(1'b0, address, '0, value, err, completed);
+      if (!completed) fail($sformatf("read of 0x%03h did not complete", address));
+    endtask
+
+    // read and compare with the model; STATUS is expected idle
+    task reg_check(logic [9:0] address);
+      logic [31:0] value;
+      logic [31:0] want;
+      bit err;
+      reg_read(address, value, err);
+      if (!register_model::mapped(address)) begin
+        if (!err) fail($sformatf("read of unmapped 0x%03h gave no reg_err", address));
+        return;
+      end
+      want = regs.read(address, 9'd256, 1'b1);
+      if (err) begin
+        fail($sformatf("read of 0x%03h gave reg_err", address));
+      end else if (value !== want) begin
+        fail($sformatf("register 0x%03h reads %h, expected %h", address, value, want));
+      end
+    endtask
+
+    // write, judge reg_err against the model and apply to the model
+    task reg_write_checked(logic [9:0] address, logic [31:0] data);
+      logic [31:0] value;
+      bit err;
+      bit completed;
+      bit want_err;
+      int resets;
+
+      want_err = register_model::write_error(address, data);
+      resets = core_reset_count;
+      if (register_model::decoder_of(address) >= 0) begin
+        decoder_write_pending = 1'b1;
+        pending_address = address;
+        pending_data = data;
+      end
+      reg_access(1'b1, address, data, value, err, completed);
+      decoder_write_pending = 1'b0;
+      if (!completed) begin
+        fail($sformatf("write of 0x%03h did not complete", address));
+        return;
+      end
+      if (resets != core_reset_count) return;
+      if (err != want_err) begin
+        fail($sformatf("write of %h to 0x%03h gave reg_err %0d, expected %0d", data, address, err,
+                       want_err));
+      end
+      if (!want_err) regs.write(address, data);
+    endtask
+    function logic [9:0] decoder_address(int decoder, logic [2:0] register);
+      return REG_DEC_FIRST + 10'(REG_DEC_STRIDE * decoder) + 10'(register);
+    endfunction
+    task program_decoder(int decoder, logic [23:0] base, logic [23:0] limit,
+                                   logic [2:0] ig, logic [3:0] iw, logic [47:0] targets,
+                                   bit commit);
+      if (regs.decoders[decoder].commit) begin
+        reg_write_checked(decoder_address(decoder, DEC_REG_CTRL), '0);
+      end
+      reg_write_checked(decoder_address(decoder, DEC_REG_BASE), 32'(base));
+      reg_write_checked(decoder_address(decoder, DEC_REG_LIMIT), 32'(limit));
+      reg_write_checked(decoder_address(decoder, DEC_REG_TARGET_LO), 32'(targets[23:0]));
+      reg_write_checked(decoder_address(decoder, DEC_REG_TARGET_HI), 32'(targets[47:24]));
+      reg_write_checked(decoder_address(decoder, DEC_REG_CTRL), {23'd0, commit, iw, 1'b0, ig});
+    endtask
+    // Decoders for general traffic. Decoders 8 and above stay free for tests that rewrite a
+    // decoder while traffic flows, and the range from 0x800 up hits nothing.
+    task setup_traffic_decoders();
+      program_decoder(0, 24'h000000, 24'h0000ff, 3'd0, IW_8, counting_targets(), 1'b1);
+      program_decoder(1, 24'h000100, 24'h0001ff, 3'd2, IW_3, random_targets(), 1'b1);
+      program_decoder(2, 24'h000200, 24'h00020f, 3'd1, IW_1, random_targets(), 1'b1);
+      program_decoder(3, 24'h000300, 24'h0003ff, 3'd4, IW_12, random_targets(), 1'b1);
+      program_decoder(4, 24'h000400, 24'h0007ff, 3'd6, IW_16, random_targets(), 1'b1);
+    endtask
+    task wait_cycles(int count);
+      repeat (count) @(core_edge);
+    endtask
+    function bit idle();
+      return link_queue.size() == 0 && !link_offered && in_flight == 0 && snoop_queue.size() == 0 &&
+             !snoop_offered && snoop_pending.size() == 0;
+    endfunction
+    task wait_idle(int limit, string where);
+      int waited;
+      waited = 0;
+      while (!idle()) begin
+        @(core_edge);
+        waited++;
+        if (waited > limit) begin
+          fail($sformatf("%s: not idle after %0d cycles, %0d headers and %0d rows waiting, %0d updates outstanding",
+                         where, limit, in_flight, link_queue.size(), snoop_pending.size()));
+          for (int t = 0; t < NUM_TARGETS; t++) begin
+            if (expected[t].size() > 0) begin
+              $display("  target %0d: %0d waiting, oldest %h from transfer %0d", t,
+                       expected[t].size(), expected[t][0].header, expected[t][0].transfer);
+            end
+          end
+          finish();
+        end
+      end
+      wait_cycles(8);
+    endtask
+    // STATUS and the counters, with the block idle
+    task check_idle_registers(string where);
+      logic [31:0] value;
+      bit err;
+      reg_read(REG_STATUS, value, err);
+      if (err || value[8:0] != 9'd256 || !value[16]) begin
+        fail($sformatf("%s: STATUS reads %h when idle (256 free lines and idle expected)", where,
+                       value));
+      end
+      reg_check(REG_DEC_ERR_COUNT);
+      reg_check(REG_ORPHAN_LINE_COUNT);
+      reg_check(REG_NOLINE_RWD_COUNT);
+      reg_check(REG_POISON_COUNT);
+    endtask
+    task check_all_registers();
+      reg_check(REG_ID);
+      reg_check(REG_CAPS);
+      reg_check(REG_ERR_TARGET);
+      reg_check(REG_STATUS);
+      reg_check(REG_DEC_ERR_COUNT);
+      reg_check(REG_ORPHAN_LINE_COUNT);
+      reg_check(REG_NOLINE_RWD_COUNT);
+      reg_check(REG_POISON_COUNT);
+      for (int d = 0; d < NUM_DECODERS; d++) begin
+        for (int r = 0; r < 5; r++) reg_check(decoder_address(d, 3'(r)));
+      end
+    endtask
+  endclass
+
+endpackage
