@@ -446,7 +446,9 @@ raise ``reg_req`` again until ``reg_ack`` is low.
 For any access except a decoder write, ``reg_ack`` rises within 6 ``cfg_clk`` cycles
 of the edge that first samples ``reg_req`` high. A decoder write also waits until no
 lane holds a row in stages 0 to 2. That takes a few core cycles while traffic moves and
-is unbounded while the lanes are stalled on credits. ``reg_ack`` falls within 3
+is unbounded while the lanes are stalled on credits. The first access after a ``cfg_rst_n``
+that cut off a decoder write waits in the same way, because the core finishes that write
+before it serves the new request. ``reg_ack`` falls within 3
 ``cfg_clk`` cycles of the edge that first samples ``reg_req`` low.
 
 Register map

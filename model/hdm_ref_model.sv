@@ -34,14 +34,6 @@ package hdm_ref_model;
     return header[ADDR_LSB +: LINE_ADDR_W];
   endfunction
 
-  function automatic logic header_rwd(logic [79:0] header);
-    return header[RWD_BIT];
-  endfunction
-
-  function automatic logic [15:0] header_tag(logic [79:0] header);
-    return header[TAG_LSB +: 16];
-  endfunction
-
   // interleave ways
 
   function automatic bit iw_legal(logic [3:0] iw);
@@ -50,16 +42,6 @@ package hdm_ref_model;
 
   function automatic bit ig_legal(logic [2:0] ig);
     return ig <= 6;
-  endfunction
-
-  function automatic int way_count(logic [3:0] iw);
-    if (iw <= 4) begin
-      return 1 << iw;
-    end
-    if (iw >= 8 && iw <= 10) begin
-      return 3 << (iw - 8);
-    end
-    return 0;
   endfunction
 
   function automatic logic [3:0] iw_of_ways(int ways);
@@ -312,10 +294,6 @@ package hdm_ref_model;
 
     static function bit mapped(logic [9:0] address);
       return address <= REG_POISON_COUNT || decoder_of(address) >= 0;
-    endfunction
-
-    static function bit read_only(logic [9:0] address);
-      return address == REG_ID || address == REG_CAPS || address == REG_STATUS;
     endfunction
 
     function logic [31:0] read(logic [9:0] address, logic [8:0] free_lines, logic idle);

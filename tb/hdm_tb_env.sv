@@ -40,8 +40,8 @@ package hdm_tb_env;
     int id;
   } reg_request_t;
 
-  // Everything without timing lives here: a class method is compiled once, where a task or
-  // function of the bench module would be copied into every call.
+  // Bench state and every step used from many places. A class method is compiled once, where
+  // a task or function of the bench module would be copied into every call.
   class bench_env;
     string test_name;
     int errors;
@@ -89,11 +89,9 @@ package hdm_tb_env;
     longint snoop_earliest;
     longint snoop_pending[$];
     longint last_snoop_accept;
-    longint last_snoop_done;
 
     int core_reset_count;
     bit decoder_write_pending;
-    bit pending_decodes_new;
     logic [9:0] pending_address;
     logic [31:0] pending_data;
     logic [45:0] hot_lines[16];
@@ -145,10 +143,8 @@ package hdm_tb_env;
       snoop_accepted = 1'b0;
       snoop_earliest = 0;
       last_snoop_accept = 0;
-      last_snoop_done = 0;
       core_reset_count = 0;
       decoder_write_pending = 1'b0;
-      pending_decodes_new = 1'b0;
       pending_address = '0;
       pending_data = '0;
       for (int p = 0; p < 2; p++) begin
@@ -320,9 +316,7 @@ package hdm_tb_env;
           shadow.err_target = regs.err_target;
           shadow.write(pending_address, pending_data);
           other = decode(shadow.decoders, header_line(header), regs.err_target);
-          if (pending_decodes_new) begin
-            result = other;
-          end else if (other.dec_err != result.dec_err || other.target != result.target) begin
+          if (other.dec_err != result.dec_err || other.target != result.target) begin
             fail("bench: a row was accepted during a decoder write that changes its decode");
           end
         end
@@ -460,6 +454,19 @@ package hdm_tb_env;
       tracker.clear();
       regs.core_reset();
       core_reset_count++;
+    endfunction
+
+    // a line of a decoder's range that decodes to the given target
+    function logic [45:0] line_to_target(int decoder, logic [2:0] target);
+      logic [45:0] line;
+      decode_t result;
+      for (int tries = 0; tries < 1000; tries++) begin
+        line = random_line_in(decoder);
+        result = decode(regs.decoders, line, regs.err_target);
+        if (!result.dec_err && result.target == target) return line;
+      end
+      fail($sformatf("bench: decoder %0d gives no line to target %0d", decoder, target));
+      return line;
     endfunction
 
     function logic [47:0] random_targets();

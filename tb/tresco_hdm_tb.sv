@@ -154,7 +154,6 @@ module tresco_hdm_tb;
   bit master_drops_req;
   int cfg_reset_count;
   realtime cfg_reset_time;
-  realtime last_core_reset_rise;
   realtime last_core_reset_fall;
 
   task automatic finish_bench();
@@ -247,7 +246,6 @@ module tresco_hdm_tb;
         end
         if (env.cycle - 1 <= accepted) env.fail("snp_done in the cycle its update was accepted");
         env.tracker.done(env.cycle - 1);
-        env.last_snoop_done = env.cycle;
       end
     end
     if (snp_valid && snp_ready) begin
@@ -277,7 +275,7 @@ module tresco_hdm_tb;
     row_t row;
 
     // link; an offer that was not taken may be withdrawn, with its data scrambled
-    if (link_valid && !env.link_accepted && env.chance(env.withdraw_percent)) begin
+    if (link_valid && !env.link_accepted && (!env.link_enable || env.chance(env.withdraw_percent))) begin
       link_valid = 1'b0;
       link_hdr = {10{env.rand32()}};
       link_line_data = {32{env.rand32()}};
@@ -349,12 +347,15 @@ module tresco_hdm_tb;
     end
   end
 
-  // link_ready and snp_ready within 4 cycles of the core reset ending
+  // link_ready and snp_ready within 4 cycles of the core reset ending; snp_ready may have
+  // fallen again if updates were taken meanwhile
   always @(posedge core_rst_n) begin
+    longint released;
     if (env.checks_on) begin
-      last_core_reset_rise = $realtime;
+      released = env.cycle;
       repeat (5) @(posedge core_clk);
-      if (core_rst_n && env.checks_on && (!link_ready || !snp_ready)) begin
+      if (core_rst_n && env.checks_on &&
+          (!link_ready || (!snp_ready && env.last_snoop_accept <= released))) begin
         env.fail($sformatf("link_ready %0d snp_ready %0d four cycles after core_rst_n rose", link_ready,
                            snp_ready));
       end
@@ -420,6 +421,8 @@ module tresco_hdm_tb;
   // ---------------------------------------------------------------------------------------------
   // register master on cfg_clk
 
+  // One process runs every access. The environment's tasks queue a request and wait for its
+  // answer, so that a call stays small in the compiled bench.
   initial begin : register_master
     reg_request_t request;
     int start_resets;
@@ -508,10 +511,6 @@ module tresco_hdm_tb;
       env.reg_served = request.id;
     end
   end
-
-  // ---------------------------------------------------------------------------------------------
-  // traffic
-
 
   // ---------------------------------------------------------------------------------------------
   // run: regs
@@ -642,7 +641,7 @@ module tresco_hdm_tb;
     end
     env.default_traffic_settings();
 
-    // passes of disjoint decoders; decoder d covers part of HPA[51:48] = d
+    // passes of disjoint decoders; decoder d covers part of HPA[51:47] = d
     first = 0;
     while (first < combos.size()) begin
       count = 0;
@@ -652,8 +651,8 @@ module tresco_hdm_tb;
         logic [23:0] base;
         w = combos[first + count] / 8;
         g = combos[first + count] % 8;
-        base = (24'(d) << 20) | 24'(env.rand_below(24'h7ffff));
-        env.program_decoder(d, base, base + 24'(env.rand_below(24'h7ffff)), 3'(g), iw_of_ways(ways[w]),
+        base = (24'(d) << 19) | 24'(env.rand_below(24'h3ffff));
+        env.program_decoder(d, base, base + 24'(env.rand_below(24'h3ffff)), 3'(g), iw_of_ways(ways[w]),
                         env.random_targets(), 1'b1);
         count++;
       end
@@ -895,11 +894,7 @@ module tresco_hdm_tb;
     int busy_cycles;
     logic [45:0] lines[4];
     logic [45:0] first_line;
-    logic [31:0] value;
-    bit err;
-    bit completed;
     longint start;
-    logic [47:0] new_targets;
 
     env.setup_traffic_decoders();
     env.choose_hot_lines();
@@ -956,43 +951,40 @@ module tresco_hdm_tb;
     env.default_traffic_settings();
     env.check_idle_registers("backpressure");
 
-    // R7: rows held with zero credits while the decoder they hit is rewritten
-    env.xbar_withhold[0] = 1'b1;
-    env.xbar_withhold[1] = 1'b1;
-    for (int i = 0; i < 120; i++) begin
-      for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(3);
-      env.link_queue.push_back(env.traffic_row(lines, 4'(env.rand32()) | 4'b0001, 4'(env.rand32())));
-    end
-    while (env.link_queue.size() > 0 && link_ready) @(posedge core_clk);
-    env.wait_cycles(400);
+    // R7 and D8: rows held with zero credits while the decoder they hit is uncommitted,
+    // rewritten and committed. In rounds 0 to 3 only slot k is used and 70 rows to one target
+    // stop in the lanes with the ingress empty, 64 being granted. In round 4 the link keeps
+    // offering, so a row also waits in the ingress register, and the offer is withdrawn.
+    for (int round = 0; round < 5; round++) begin
+      int served;
+      env.xbar_withhold[0] = 1'b1;
+      env.xbar_withhold[1] = 1'b1;
+      for (int i = 0; i < (round < 4 ? 70 : 120); i++) begin
+        for (int k = 0; k < 4; k++) lines[k] = env.line_to_target(3, 3'(round + 1));
+        env.link_queue.push_back(env.traffic_row(lines, round < 4 ? 4'(1 << round) : 4'b1111,
+                                                 4'(env.rand32())));
+      end
+      env.wait_cycles(500);
+      if (round == 4 && link_ready) env.fail("R7: link_ready high with the lanes stalled");
+      env.link_enable = 1'b0;
+      env.wait_cycles(2);
 
-    // The ingress is already stopped by the stall when the write starts, and the update holds
-    // it, so every row accepted while the write is pending meets the new decode.
-    env.pending_decodes_new = 1'b1;
-    fork
-      begin
-        env.reg_write_checked(env.decoder_address(3, DEC_REG_CTRL), '0);
-        completed = 1'b1;
-      end
-      begin
-        completed = 1'b0;
-        env.wait_cycles(600);
-        if (completed) env.fail("R7: a decoder write was acknowledged while held rows sat in the lanes");
-        env.xbar_withhold[0] = 1'b0;
-        env.xbar_withhold[1] = 1'b0;
-      end
-    join
-    env.pending_decodes_new = 1'b0;
-    env.wait_idle(40000, "R7 held rows");
-    new_targets = env.random_targets();
-    env.program_decoder(3, 24'h000300, 24'h0003ff, 3'd1, IW_6, new_targets, 1'b1);
-    env.wait_idle(40000, "R7 held rows");
-    for (int i = 0; i < 50; i++) begin
-      for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(3);
-      env.link_queue.push_back(env.traffic_row(lines, 4'(env.rand32()) | 4'b0001, 4'(env.rand32())));
+      served = env.reg_served;
+      fork
+        env.program_decoder(3, 24'h000300, 24'h0003ff, 3'(env.rand_below(7)),
+                            iw_of_ways(round % 2 == 0 ? 6 : 16), env.random_targets(), 1'b1);
+        begin
+          env.wait_cycles(600);
+          if (env.reg_served != served) begin
+            env.fail("R7: a decoder write was acknowledged while held rows sat in the lanes");
+          end
+          env.xbar_withhold[0] = 1'b0;
+          env.xbar_withhold[1] = 1'b0;
+        end
+      join
+      env.link_enable = 1'b1;
+      env.wait_idle(40000, "R7 held rows");
     end
-    env.wait_idle(20000, "R7 new decode");
-    env.reg_read(env.decoder_address(3, DEC_REG_CTRL), value, err);
     env.check_idle_registers("backpressure end");
   endtask
 
@@ -1367,45 +1359,47 @@ module tresco_hdm_tb;
     $display("cfg reset sweep: %0d writes lost, %0d performed without acknowledge, %0d acknowledged",
              cfg_outcomes[0], cfg_outcomes[1], cfg_outcomes[2]);
 
-    // C1: a decoder write waits for held rows; a cfg reset; a read must not take its ack
-    env.xbar_withhold[0] = 1'b1;
-    env.xbar_withhold[1] = 1'b1;
-    for (int i = 0; i < 120; i++) begin
-      for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(int'(env.rand_below(3)));
-      env.link_queue.push_back(env.traffic_row(lines, 4'(env.rand32()) | 4'b0001, 4'(env.rand32())));
-    end
-    while (env.link_queue.size() > 0 && link_ready) @(posedge core_clk);
-    env.wait_cycles(300);
-    address = env.decoder_address(10, DEC_REG_LIMIT);
-    new_value = 32'h00ab_cdef;
-    old_value = env.regs.read(address, 9'd256, 1'b1);
-    fork
-      begin
-        env.reg_access(1'b1, address, new_value, value, err, completed);
-        if (completed) env.fail("C1: the held decoder write was acknowledged while rows sat in the lanes");
+    // C1: a decoder write waits for held rows; a cfg reset; a read must not take its ack. The
+    // rounds move the moment the core takes the read against the cfg clock.
+    for (int round = 0; round < 4; round++) begin
+      env.xbar_withhold[0] = 1'b1;
+      env.xbar_withhold[1] = 1'b1;
+      for (int i = 0; i < 120; i++) begin
+        for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(int'(env.rand_below(3)));
+        env.link_queue.push_back(env.traffic_row(lines, 4'(env.rand32()) | 4'b0001, 4'(env.rand32())));
       end
-      begin
-        env.wait_cycles(150);
-        pulse_cfg_reset(0.3, CFG_RESET_CYCLES, 0.05);
-      end
-    join
-    fork
-      begin
-        env.reg_read(address, value, err);
-        if (err || value !== new_value) begin
-          env.fail($sformatf("C1: read after cfg reset gave %h err %0d, expected %h (the write the core saw)",
-                         value, err, new_value));
+      while (env.link_queue.size() > 0 && link_ready) @(posedge core_clk);
+      env.wait_cycles(300);
+      address = env.decoder_address(10 + round % 2, round < 2 ? DEC_REG_LIMIT : DEC_REG_TARGET_HI);
+      new_value = {8'd0, 24'(env.rand32())};
+      fork
+        begin
+          env.reg_access(1'b1, address, new_value, value, err, completed);
+          if (completed) env.fail("C1: the held decoder write was acknowledged while rows sat in the lanes");
         end
-        env.regs.write(address, new_value);
-      end
-      begin
-        env.wait_cycles(400);
-        env.xbar_withhold[0] = 1'b0;
-        env.xbar_withhold[1] = 1'b0;
-      end
-    join
-    env.wait_idle(40000, "C1");
-    env.reg_check(address);
+        begin
+          env.wait_cycles(150);
+          pulse_cfg_reset(0.3, CFG_RESET_CYCLES, 0.05);
+        end
+      join
+      fork
+        begin
+          env.reg_read(address, value, err);
+          if (err || value !== new_value) begin
+            env.fail($sformatf("C1: read after cfg reset gave %h err %0d, expected %h (the write the core saw)",
+                               value, err, new_value));
+          end
+          env.regs.write(address, new_value);
+        end
+        begin
+          env.wait_cycles(400 + 7 * round);
+          env.xbar_withhold[0] = 1'b0;
+          env.xbar_withhold[1] = 1'b0;
+        end
+      join
+      env.wait_idle(40000, "C1");
+      env.reg_check(address);
+    end
     env.check_all_registers();
     env.check_idle_registers("cfg reset end");
   endtask
@@ -1443,11 +1437,23 @@ module tresco_hdm_tb;
                      value, err, completed);
         end
         begin
-          env.wait_cycles(60 + int'(env.rand_below(200)));
+          env.wait_cycles(20 + int'(env.rand_below(100)));
           #(cfg_lead);
+
+          // In odd rounds the core stays in reset after the cfg side leaves it, and a read
+          // raised then must get the error acknowledge.
           fork
-            pulse_core_reset(core_phase, CORE_RESET_CYCLES + int'(env.rand_below(6)), 0.3);
-            pulse_cfg_reset(0.2, CFG_RESET_CYCLES + int'(env.rand_below(2)), 0.6);
+            pulse_core_reset(core_phase, round % 2 == 1 ? 100 + int'(env.rand_below(10)) :
+                             CORE_RESET_CYCLES + int'(env.rand_below(6)), 0.3);
+            begin
+              pulse_cfg_reset(0.2, CFG_RESET_CYCLES + int'(env.rand_below(2)), 0.6);
+              if (round % 2 == 1) begin
+                env.reg_read(REG_ID, value, err);
+                if (!err || value != '0) begin
+                  env.fail($sformatf("read raised while the core is in reset answered %h err %0d", value, err));
+                end
+              end
+            end
           join
         end
       join
@@ -1595,7 +1601,6 @@ module tresco_hdm_tb;
     master_drops_req = 1'b1;
     cfg_reset_count = 0;
     cfg_reset_time = 0;
-    last_core_reset_rise = 0;
     last_core_reset_fall = 0;
 
     core_rst_n = 1'b1;

@@ -32,10 +32,6 @@ module hdm_lane
   output logic [LANE_SCAN_CHAINS-1:0] scan_out
 );
 
-  // header bit HPA_LSB + n holds HPA bit n
-  localparam int HPA_LSB = ADDR_LSB - 6;
-  localparam int HIT_LEAVES = 32;
-
   logic s0_valid;
   logic [HDR_W-1:0] s0_hdr;
 
@@ -59,6 +55,8 @@ module hdm_lane
   logic s3_dec_err;
   logic s3_bi_conflict;
 
+  logic [51:6] s0_address;
+  logic [51:6] s1_address;
   logic [NUM_DECODERS-1:0] decoder_hit;
   logic [2:0] select_granularity;
   logic [3:0] select_ways;
@@ -72,6 +70,10 @@ module hdm_lane
   logic [3:0] way;
   logic [TARGET_W-1:0] target;
 
+  // line addresses, indexed by HPA bit
+  assign s0_address = s0_hdr[ADDR_LSB +: LINE_ADDR_W];
+  assign s1_address = s1_hdr[ADDR_LSB +: LINE_ADDR_W];
+
   // shared copies
   hdm_lane_decoders u_decoders (
     .clk(lane_clk),
@@ -79,7 +81,7 @@ module hdm_lane
     .dec_wr_valid(dec_wr_valid),
     .dec_wr_index(dec_wr_index),
     .dec_wr_data(dec_wr_data),
-    .region(s0_hdr[HPA_LSB + 28 +: DEC_RANGE_W]),
+    .region(s0_address[51:28]),
     .hit(decoder_hit),
     .field_select(s1_hit),
     .granularity(select_granularity),
@@ -88,8 +90,8 @@ module hdm_lane
     .targets(select_targets)
   );
 
-  assign stage_line[0] = s0_hdr[ADDR_LSB +: LINE_ADDR_W];
-  assign stage_line[1] = s1_hdr[ADDR_LSB +: LINE_ADDR_W];
+  assign stage_line[0] = s0_address;
+  assign stage_line[1] = s1_address;
   assign stage_line[2] = s2_hdr[ADDR_LSB +: LINE_ADDR_W];
   assign stage_line[3] = s3_hdr[ADDR_LSB +: LINE_ADDR_W];
 
@@ -123,7 +125,7 @@ module hdm_lane
 
   // stage 1
   hdm_lane_residue u_residue (
-    .address(s0_hdr[HPA_LSB + 8 +: 44]),
+    .address(s0_address[51:8]),
     .residue_high(residue_high),
     .residue_low(residue_low)
   );
@@ -157,13 +159,14 @@ module hdm_lane
 
   // stage 2
   always_comb begin
-    logic [HIT_LEAVES-1:0] any;
-    logic [HIT_LEAVES-1:0] many;
+    // hit tree padded to 32 decoders
+    logic [31:0] any;
+    logic [31:0] many;
     any = '0;
     many = '0;
     any[NUM_DECODERS-1:0] = s1_hit;
-    for (int step = 1; step < HIT_LEAVES; step = step * 2) begin
-      for (int node = 0; node < HIT_LEAVES; node = node + 2 * step) begin
+    for (int step = 1; step < 32; step = step * 2) begin
+      for (int node = 0; node < 32; node = node + 2 * step) begin
         many[node] = many[node] || many[node + step] || (any[node] && any[node + step]);
         any[node] = any[node] || any[node + step];
       end
@@ -174,7 +177,7 @@ module hdm_lane
   hdm_lane_way u_way (
     .granularity(select_granularity),
     .ways(select_ways),
-    .address(s1_hdr[HPA_LSB + 8 +: 10]),
+    .address(s1_address[17:8]),
     .residue_high(s1_residue_high),
     .residue_low(s1_residue_low),
     .way(way)

@@ -126,8 +126,9 @@ module tresco_hdm
   logic [NUM_LANES-1:0] lane_out_dec_err;
   logic [NUM_LANES-1:0] lane_out_bi_conflict;
   logic [NUM_LANES-1:0] lane_busy;
-  logic [NUM_LANES-1:0] lane_occupied;
-  logic lanes_occupied;
+  logic [NUM_LANES*4-1:0] lane_rows;
+  logic [NUM_LANES-1:0] lane_holds;
+  logic lanes_hold;
 
   // configuration and snoop
   logic req_level;
@@ -190,19 +191,33 @@ module tresco_hdm
     lane_rst_n <= {NUM_LANES{core_rst_sync_n}};
   end
 
-  // gate enables
-  assign lanes_occupied = |lane_occupied;
+  // Rows in lane stages 0 to 3, kept in the top because a gate enable must launch from a
+  // top register and the lanes' own occupied outputs arrive too late for the gates.
+  for (genvar k = 0; k < NUM_LANES; k++) begin : g_lane_rows
+    always_ff @(posedge core_clk) begin
+      if (!core_rst_sync_n) begin
+        lane_rows[k*4 +: 4] <= '0;
+      end else if (advance) begin
+        lane_rows[k*4 +: 4] <= {lane_rows[k*4 +: 3], lane_entry[k]};
+      end
+    end
 
+    assign lane_holds[k] = |lane_rows[k*4 +: 4];
+  end
+
+  assign lanes_hold = |lane_holds;
+
+  // gate enables
   always_comb begin
     for (int k = 0; k < NUM_LANES; k++) begin
-      lane_enable[k] = ((lane_entry[k] | lane_occupied[k]) & advance) | trk_wr_valid | dec_wr_valid | ~lane_rst_n[k];
+      lane_enable[k] = ((lane_entry[k] | lane_holds[k]) & advance) | trk_wr_valid | dec_wr_valid | ~lane_rst_n[k];
     end
   end
 
   assign ingress_enable = link_ready | ~core_rst_sync_n;
   assign north_enable = (line_present[0] & advance) | read_valid[0] | read_pending[0] | ~core_rst_sync_n;
   assign south_enable = (line_present[1] & advance) | read_valid[1] | read_pending[1] | ~core_rst_sync_n;
-  assign core_enable = core_active | lanes_occupied | ~core_rst_sync_n;
+  assign core_enable = core_active | lanes_hold | ~core_rst_sync_n;
   assign control_events = (|dec_err_events) | (|orphan_events) | (|noline_events) | (|poison_events);
   assign control_enable = snp_ready | control_events | request_seen | (|request_recent) | ack_level | ingress_hold
                         | (|reset_recent) | ~core_rst_sync_n;
@@ -232,8 +247,8 @@ module tresco_hdm
       core_active <= 1'b1;
       idle <= 1'b0;
     end else begin
-      core_active <= lanes_occupied | boundary_busy | window_busy | (|queue_busy) | drain_busy | egress_busy;
-      idle <= ~(row_pending | lanes_occupied | ~slot_empty | boundary_busy | window_busy | (|queue_busy)
+      core_active <= lanes_hold | boundary_busy | window_busy | (|queue_busy) | drain_busy | egress_busy;
+      idle <= ~(row_pending | lanes_hold | ~slot_empty | boundary_busy | window_busy | (|queue_busy)
                 | drain_busy | egress_busy);
     end
   end
@@ -394,7 +409,7 @@ module tresco_hdm
     .out_dec_err(lane_out_dec_err[0]),
     .out_bi_conflict(lane_out_bi_conflict[0]),
     .busy(lane_busy[0]),
-    .occupied(lane_occupied[0]),
+    .occupied(),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[0*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -420,7 +435,7 @@ module tresco_hdm
     .out_dec_err(lane_out_dec_err[1]),
     .out_bi_conflict(lane_out_bi_conflict[1]),
     .busy(lane_busy[1]),
-    .occupied(lane_occupied[1]),
+    .occupied(),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[1*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -446,7 +461,7 @@ module tresco_hdm
     .out_dec_err(lane_out_dec_err[2]),
     .out_bi_conflict(lane_out_bi_conflict[2]),
     .busy(lane_busy[2]),
-    .occupied(lane_occupied[2]),
+    .occupied(),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[2*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
@@ -472,7 +487,7 @@ module tresco_hdm
     .out_dec_err(lane_out_dec_err[3]),
     .out_bi_conflict(lane_out_bi_conflict[3]),
     .busy(lane_busy[3]),
-    .occupied(lane_occupied[3]),
+    .occupied(),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3*LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS]),
