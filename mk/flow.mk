@@ -1,0 +1,108 @@
+# Synthesis of both levels, the lane's floorplan and placement, its views, and the CI flow
+
+FLOW_THREADS := 4
+FLOW_ENV := ROOT=$(ROOT) BUILD=$(BUILD)
+OPENROAD = $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time openroad -no_init -threads $(FLOW_THREADS) -exit
+LANE_DIR := $(BUILD)/hdm_lane
+TOP_DIR := $(BUILD)/tresco_hdm
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+
+# Content stamps
+# A stage depends on a stamp that holds the hash of its inputs' names and contents. The stamp is rewritten only when
+# the hash changes, so a touched but unchanged file reruns nothing.
+define update_stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do echo "$$file"; cat "$$file"; done | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+
+# OpenSTA's warning for an SDC name that matches nothing ends in "not found."
+define check_sdc_names
+	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1); then \
+	  echo "FAIL: the constraints name objects that do not exist ($(1))"; rm -f $@; exit 1; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+LANE_RTL = rtl/hdm_pkg.sv $(sort $(wildcard rtl/lib/*.sv rtl/lane/*.sv))
+TOP_RTL = $(LANE_RTL) $(sort $(wildcard rtl/config/*.sv rtl/top/*.sv))
+
+.PHONY: synth-lane synth-top
+synth-lane: $(LANE_DIR)/1_synth.v
+synth-top: $(TOP_DIR)/1_synth.v
+
+$(LANE_DIR)/synth.stamp: FORCE
+	$(call update_stamp,$(LANE_RTL) $(wildcard designs/hdm_lane.json) flow/synth/synth.tcl)
+
+$(TOP_DIR)/synth.stamp: FORCE
+	$(call update_stamp,$(TOP_RTL) $(wildcard designs/tresco_hdm.json) flow/synth/synth.tcl)
+
+$(LANE_DIR)/1_synth.v: $(LANE_DIR)/synth.stamp
+	$(FLOW_ENV) LEVEL=hdm_lane BUILD_DIR=$(LANE_DIR) /usr/bin/time -f "%e s, %M kB" -o $(LANE_DIR)/1_synth.time yosys -c flow/synth/synth.tcl > $(LANE_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/synth.log; exit 1; }
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.stamp
+	$(FLOW_ENV) LEVEL=tresco_hdm BUILD_DIR=$(TOP_DIR) /usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/1_synth.time yosys -c flow/synth/synth.tcl > $(TOP_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+
+# Lane floorplan and placement
+LANE_SETUP := flow/hdm_lane/setup.tcl $(FLOW_LIB) constraints/hdm_lane/func.sdc
+
+.PHONY: floorplan-lane place-lane clock-lane views-lane ci-flow
+floorplan-lane: $(LANE_DIR)/2_floorplan.odb
+place-lane: $(LANE_DIR)/3_place.odb
+clock-lane: $(LANE_DIR)/4_clock.odb
+views-lane: $(LANE_DIR)/views/hdm_lane.lef
+
+$(LANE_DIR)/floorplan.stamp: $(LANE_DIR)/1_synth.v FORCE
+	$(call update_stamp,$(LANE_DIR)/1_synth.v $(LANE_SETUP) flow/hdm_lane/floorplan.tcl)
+
+$(LANE_DIR)/2_floorplan.odb: $(LANE_DIR)/floorplan.stamp
+	$(OPENROAD) flow/hdm_lane/floorplan.tcl > $(LANE_DIR)/floorplan.log 2>&1 || { tail -20 $(LANE_DIR)/floorplan.log; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/floorplan.log)
+
+$(LANE_DIR)/place.stamp: $(LANE_DIR)/2_floorplan.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/floorplan.stamp $(LANE_SETUP) flow/hdm_lane/place.tcl)
+
+$(LANE_DIR)/3_place.odb: $(LANE_DIR)/place.stamp
+	$(OPENROAD) flow/hdm_lane/place.tcl > $(LANE_DIR)/place.log 2>&1 || { tail -20 $(LANE_DIR)/place.log; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/place.log)
+
+$(LANE_DIR)/clock.stamp: $(LANE_DIR)/3_place.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/place.stamp $(LANE_SETUP) flow/hdm_lane/clock.tcl)
+
+$(LANE_DIR)/4_clock.odb: $(LANE_DIR)/clock.stamp
+	$(OPENROAD) flow/hdm_lane/clock.tcl > $(LANE_DIR)/clock.log 2>&1 || { tail -20 $(LANE_DIR)/clock.log; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/clock.log)
+
+# Views, one openroad session for each corner
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/4_clock.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/clock.stamp $(LANE_SETUP) flow/hdm_lane/views.tcl)
+
+$(LANE_DIR)/views/hdm_lane.lef: $(LANE_DIR)/views.stamp
+	mkdir -p $(LANE_DIR)/views
+	for corner in ss ff; do \
+	  VIEW_CORNER=$$corner $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(LANE_DIR)/views_$$corner.time \
+	    openroad -no_init -threads $(FLOW_THREADS) -exit flow/hdm_lane/views.tcl > $(LANE_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	$(call check_sdc_names,$(LANE_DIR)/views_ss.log)
+
+# CI: the lane through global placement, stopping on the flow rules
+$(LANE_DIR)/ci.stamp: $(LANE_DIR)/2_floorplan.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/floorplan.stamp $(LANE_SETUP) flow/hdm_lane/place.tcl)
+
+$(LANE_DIR)/3_global_place.odb: $(LANE_DIR)/ci.stamp
+	PLACE_STOP=global $(OPENROAD) flow/hdm_lane/place.tcl > $(LANE_DIR)/global_place.log 2>&1 \
+	  || { grep -E "FLOW CHECK|Error" $(LANE_DIR)/global_place.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/global_place.log)
+
+ci-flow: $(LANE_DIR)/3_global_place.odb
+
+# Floorplan and scan targets of the placed lane
+.PHONY: check-floorplan check-floorplan-lane
+check-floorplan: check-floorplan-lane
+check-floorplan-lane: $(LANE_DIR)/3_place.odb
+	$(FLOW_ENV) LEVEL=hdm_lane openroad -no_init -exit scripts/check_floorplan.tcl
