@@ -4,7 +4,7 @@ Tresco-HDM design review
 
 The plan was reviewed before any design work. Each fault below was shown with a
 concrete failing case and the plan was changed to fix it. Rows R1 to R11 come from that
-review. Rows D1 to D9 are the project's own later findings, made while the
+review. Rows D1 to D10 are the project's own later findings, made while the
 specification and RTL were written. Bench runs are named as in the testbench, and flow
 runs by the check and the database they run on.
 
@@ -206,3 +206,14 @@ runs by the check and the database they run on.
        becoming a deadlock.
      - Model run ``messages_joint`` (no deadlock). ``tracker`` with a target that stops
        taking requests until its back-invalidate is answered.
+   * - D10
+     - medium
+     - The lane's signal pins on M6, as the architecture placed them, cannot be reached
+       on the north and south edges: M6 runs east to west there, and a trial detailed
+       route of the placed lane stopped at once with DRT-0255 on ``out_bi_conflict``,
+       ``out_hdr[7]`` and other south-edge outputs.
+     - Signal pins on M5, one track wide at the M5 pitch. The supply pins stay on the M6
+       straps, and the lane still routes on M2 to M6. The top reaches the pins from M5,
+       beside the lane's edge, so no top wire crosses the lane.
+     - Trial detailed route of the clocked lane with M5 pins: every pin accessed, no
+       global-route overflow (stopped at 10 violations, not yet a clean route).

@@ -156,7 +156,8 @@ Decode lane
 -----------
 
 Each lane holds its own copy of the ``NUM_DECODERS`` HDM decoders (16 planned, 8 to 24
-allowed, fixed once from the first synthesis count) and its own copy of the 32-entry
+allowed). The first synthesis gave 10,244 cells a lane at 16 decoders against the
+planned 21,000, so ``NUM_DECODERS`` is 24, the count nearest the plan (12,591 cells) and its own copy of the 32-entry
 back-invalidate tracker. The top writes all four copies at the same edge. The decoder
 record that the lane stores, and that the config unit broadcasts on ``dec_wr_data``, is
 this:
@@ -554,10 +555,14 @@ With 8 decoders a lane has 2,722 flops and with 24 it has 4,386.
      - 21,000
      - 17,000
      - 4 x 3,554 + 9,788 + 84 = 24,088
-   * - Measured, first synthesis
-     - pending
-     - pending
-     - pending
+   * - Measured, first synthesis, 16 decoders
+     - 10,244
+     - 44,948
+     - 4 x 3,558 + 9,951 = 24,183
+   * - Measured, 24 decoders (``NUM_DECODERS``)
+     - 12,591
+     - 43,064
+     - 4 x 4,406 + 10,893 = 28,517
 
 Floorplan
 =========
@@ -792,11 +797,13 @@ were loaded at E-1. The gates and their enables are these:
    * - Core (boundary to egress)
      - Any row in the lanes, boundary, window, queues, drain or egress, and one cycle
        after the last, reset
-   * - Control (snoop)
-     - The snoop port ready, reset
+   * - Control (config and snoop)
+     - The snoop port ready, a register request seen by its own synchronizer and two
+       cycles after it, an acknowledge, a decoder update, any counter event, reset and
+       two cycles after it
 
-The credit counters and ``advance``, the free lists, the queue pointers, the config
-unit, the port handshake flops and the synchronizers run free.
+The credit counters and ``advance``, the free lists, the queue pointers, the port
+handshake flops, the request watcher and the other synchronizers run free.
 
 Gated share
 -----------
@@ -806,14 +813,16 @@ estimate is 24,088
 flops, so 18,066 must be gated. The four lanes give 14,216 (59%), which leaves
 3,850 to come from the top, or 39% of its 9,788. The top cannot reach that without
 gating its big datapath registers, so the ingress row, the boundary, the window, the
-queue heads and the egress registers are all gated. The config unit's 1,923 flops,
-mostly the master copy of the decoders, run free with load enables. With the other
-free-running flops they come to about 2,500, so the expected share is about 89%.
+queue heads and the egress registers are all gated, and the config unit with its master
+copy of the decoders sits behind the control gate. The first synthesis at 24 decoders
+has 28,517 flops, of which 27,753 (97.3%) are behind a gate (``make gated-share`` on
+both synthesized netlists, with the lane counted four times).
 
 Power
 =====
 
-The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top
+The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 and its
+signal pins on M5 (design review D10). The top
 carries power on M8 and M9, fed at bump points on M9 at a 50 um pitch (8 x 5 sites on
 the die above), with M5 and M6 straps over its own cells and over the macros, whose
 supply pins are M4 stripes. The top reaches the lane's M6 straps with via stacks through

@@ -15,6 +15,24 @@ sdc = ["constraints/hdm_lane/func.sdc"]
 name = "shift"
 sdc = ["constraints/hdm_lane/shift.sdc"]
 
+# Lane port budgets: the lane's ports face top registers across the die, so inputs arrive
+# up to 350 ps after the mean clock edge and results must be out 400 ps before the next
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.02, 0.35]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # The lane is tested where it stands, so the top's macros need their models here too
 [[macro]]
 name = "fakeram7_64x256"
