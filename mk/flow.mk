@@ -83,7 +83,7 @@ $(LANE_DIR)/views.stamp: $(LANE_DIR)/4_clock.odb FORCE
 
 $(LANE_DIR)/views/hdm_lane.lef: $(LANE_DIR)/views.stamp
 	mkdir -p $(LANE_DIR)/views
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  VIEW_CORNER=$$corner $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(LANE_DIR)/views_$$corner.time \
 	    openroad -no_init -threads $(FLOW_THREADS) -exit flow/hdm_lane/views.tcl > $(LANE_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/views_$$corner.log; exit 1; }; \

@@ -58,7 +58,7 @@ model = ["models/fakeregfile_32x46.v"]
 name = "hdm_lane"
 lef = "build/hdm_lane/views/hdm_lane.lef"
 gds = "build/hdm_lane/6_final.gds"
-lib = { slow = "build/hdm_lane/views/hdm_lane_ss.lib", fast = "build/hdm_lane/views/hdm_lane_ff.lib" }
+lib = { slow = "build/hdm_lane/views/hdm_lane_ss.lib", typical = "build/hdm_lane/views/hdm_lane_tt.lib", fast = "build/hdm_lane/views/hdm_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

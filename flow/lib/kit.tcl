@@ -8,7 +8,7 @@ set kit_tap_cell TAPCELL_ASAP7_75t_R
 
 # Corner names follow the Liberty files
 set kit_corners {ss ff}
-array set kit_corner_tag {ss SS ff FF}
+array set kit_corner_tag {ss SS tt TT ff FF}
 
 proc kit_liberty_files {corner} {
   global kit_lib_dir kit_vt_tags kit_corner_tag

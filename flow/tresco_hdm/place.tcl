@@ -1,0 +1,150 @@
+# Top placement: timing-driven global placement, lane gates at their lanes, repair and legal placement
+source $::env(ROOT)/flow/tresco_hdm/setup.tcl
+
+read_kit_liberty $macros
+open_stage 2_floorplan
+read_sdc $func_sdc
+set_kit_dont_use
+set_kit_rc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Global placement
+# Buses from the west to the east edge pull some registers over the lanes, which have no rows, so legalization
+# gets a window of 80 by 40 um to bring them back to the channels.
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# Scan chains by location
+# Nine core_clk chains and one cfg_clk chain, so that no chain mixes clocks. The muxed asynchronous flops then
+# join the chain of their nearest scan flop.
+stitch_scan_chains $core_chain_inputs $core_chain_outputs $clock_port
+stitch_scan_chains [list $cfg_chain_input] [list $cfg_chain_output] cfg_clk
+join_muxed_flops
+set chains {}
+foreach input $core_chain_inputs output $core_chain_outputs {
+  lappend chains $input $output $clock_port
+}
+lappend chains $cfg_chain_input $cfg_chain_output cfg_clk
+set chained [write_scan_chains $stage_dir/scan_chains.txt $chains]
+
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] || [string match *_scan_mux [$inst getName]]} {
+    incr scan_flop_count
+  }
+}
+if {$chained != $scan_flop_count} {
+  error "scan: $chained flops on the chains, $scan_flop_count scan flops and muxed flops in the design"
+}
+connect_supplies
+estimate_parasitics -placement
+report_stage_timing 3_global_place
+
+# Lane gates
+# Each lane gate goes to the result channel right below its lane's clock pin, at the same offset for all four, so
+# that the trunk reaches them at equal distance. Legalization then moves them by a site or two at most.
+set gate_offset 2.16
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne $lane_master} {
+    continue
+  }
+  set clock_pin [$lane findITerm lane_clk]
+  set gate [[[$clock_pin getNet] getFirstOutput] getInst]
+  set pin_box [$clock_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$gate getMaster] getWidth] / 2}]
+  set y [expr {[[$lane getBBox] yMin] - round(($macro_halo + $gate_offset) * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set site_width [[$row getSite] getWidth]
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site_width) * $site_width}]
+      $gate setOrient [$row getOrient]
+      $gate setLocation $x [$box yMin]
+      puts [format "lane gate %s at %.3f %.3f" [$gate getName] [expr {$x / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+      break
+    }
+  }
+}
+
+# Port buffers
+# buffer_ports skips the test controls, which are under case analysis, so they get theirs by insert_buffer.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+foreach port [list $scan_enable_port $test_enable_port] {
+  set net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name ${port}_buffer
+}
+
+# Tie cells
+# Synthesis leaves one tie cell for each constant, which drives hundreds of pins (the asynchronous flops' unused
+# sets, the queue write masks). Each load gets a tie cell of its own nearby.
+foreach tie_pin {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+  repair_tie_fanout [lindex [get_lib_pins */$tie_pin] 0] -separation 2
+}
+
+# Electrical repair
+# The resizer leaves nets under case analysis alone, so scan_en (an SE pin on every flop) and test_mode are freed
+# while it buffers them.
+unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+repair_design
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+connect_supplies
+
+# Legal placement
+detailed_placement -max_displacement {80 40}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Setup repair against ideal clocks
+# Its new buffers can leave long nets behind, so the electrical repair runs once more after it.
+repair_timing -setup -setup_margin 20
+repair_design
+detailed_placement -max_displacement {80 40}
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+report_stage_timing 3_place
+report_design_area
+
+# Top paths at SS
+# The lanes' paths are timed by their own flow, so the list of worst paths leaves out any that starts or ends at a
+# lane, and keeps the top's register, SRAM and port paths.
+set_ocv_derates
+report_checks -path_delay max -scenes ss -group_path_count 20 -format end > [report_file 3_place_endpoints.rpt]
+report_checks -path_delay max -scenes ss -group_path_count 3 -fields {fanout capacitance slew} -digits 1 \
+  > [report_file 3_place_paths.rpt]
+
+set channel [open [report_file 3_place_top_paths.txt] w]
+puts $channel [format "%-60s %-60s %8s" startpoint endpoint slack_ps]
+set listed 0
+foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 2000 -sort_by_slack] {
+  set start [get_property $path_end startpoint]
+  set end [get_property $path_end endpoint]
+  set lane_path 0
+  foreach pin [list $start $end] {
+    if {![get_property $pin is_port] && [get_property [get_cells -of_objects $pin] ref_name] eq $lane_master} {
+      set lane_path 1
+    }
+  }
+  if {$lane_path} {
+    continue
+  }
+  puts $channel [format "%-60s %-60s %8.1f" [get_full_name $start] [get_full_name $end] [get_property $path_end slack]]
+  incr listed
+  if {$listed == 25} {
+    break
+  }
+}
+close $channel
+
+save_stage 3_place
+
+# Picture
+# Supply nets are hidden so that the placed cells show, and the resolution is fine enough to draw every cell.
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $stage_dir/placed.png
+
+# Flow rules last, so that a failing run still leaves its database and picture
+check_flow_rules
