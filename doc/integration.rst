@@ -109,9 +109,9 @@ of both ports and stall the other targets until it resumes.
 Scan
 ====
 
-The block has 29 scan chains. ``scan_in[19:0]`` and ``scan_out[19:0]`` belong to the
-lanes (lane k uses bits 5k+4 to 5k), bits 27 to 20 are the top's ``core_clk`` chains
-and bit 28 is the ``cfg_clk`` chain. No chain mixes clocks, and each holds up to about
+The block has 30 scan chains. ``scan_in[19:0]`` and ``scan_out[19:0]`` belong to the
+lanes (lane k uses bits 5k+4 to 5k), bits 28 to 20 are the top's ``core_clk`` chains
+and bit 29 is the ``cfg_clk`` chain. No chain mixes clocks, and each holds up to about
 1,200 flops. In shift mode ``test_mode`` is 1, which opens the clock gates and blocks
 the asynchronous clears, and ``scan_en`` selects shift. In functional mode both are
 tied 0.

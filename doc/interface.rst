@@ -64,14 +64,14 @@ Clocks, resets and test
      - 5 ns
    * - ``scan_in``
      - in
-     - 29
+     - 30
      - see text
-     - Chain inputs. Bits 19 to 0 go to the lanes (lane k uses [5k+4:5k]), bits 27 to
-       20 are the top's core-domain chains and bit 28 is the cfg-domain chain
+     - Chain inputs. Bits 19 to 0 go to the lanes (lane k uses [5k+4:5k]), bits 28 to
+       20 are the top's core-domain chains and bit 29 is the cfg-domain chain
      - 5 ns
    * - ``scan_out``
      - out
-     - 29
+     - 30
      - see text
      - Chain outputs, same order
      - 5 ns
@@ -676,7 +676,8 @@ outcome, or with a statement that the order is free.
      - An access acknowledged before the reset completes with its own result. A request
        that the core finds high when it leaves reset (held across the reset or raised
        during it) gets ``reg_err`` = 1, read data 0 and no access. A request that rises
-       within the last 2 ``core_clk`` cycles of the reset may get either outcome. Writes
+       within the last 22 ``core_clk`` cycles of the reset may get either outcome, because
+       the cfg side takes up to 2 ``cfg_clk`` cycles to pass ``reg_req`` on. Writes
        made before the reset are undone by it.
    * - Both resets together
      - Each must meet its own minimum. They may be released in either order. A request

@@ -195,8 +195,10 @@ header to the error target.
 The way index uses G = 8 + ig. For 2^n ways (iw = n) the way is HPA[G+n-1:G], or 0 for
 one way. For 3 x 2^n ways (iw = 8 + n) it is HPA[G+n-1:G] + 2^n x (HPA[51:G+n] mod 3).
 The target is entry ``way`` of the target list. Since 4 is 1 mod 3, the residue of an
-address is the sum of its 2-bit digits mod 3. Stage 1 reduces HPA[51:16] to one 2-bit
-residue with a tree of digit sums and forms eight partial residues of the bits below.
+address is the sum of its 2-bit digits mod 3. Stage 1 reduces HPA[51:16] to three partial
+2-bit residues, which stage 2 adds, and forms eight partial residues of the bits below.
+The split keeps the digit-sum tree out of the stage-1 compare path, which is the lane's
+critical stage.
 Stage 2 combines the ones that the hit decoder's granularity needs, for any position
 from 8 to 16. Position 16 is needed for 12 ways at 16 KB. As an example, take 6 ways at
 1 KB (ig = 2, iw = 9) and HPA 0x123_4567_8A00. HPA[10] is 0 and HPA[51:11] mod 3 is 1,
@@ -214,8 +216,8 @@ so the way is 0 + 2 x 1 = 2 and the header goes to entry 2 of the target list.
      - valid, header
    * - s1
      - E3
-     - valid, header, one hit bit per decoder, tracker hit, nine 2-bit residues (one of
-       HPA[51:16], eight partial)
+     - valid, header, one hit bit per decoder, tracker hit, eleven 2-bit partial residues
+       (three of HPA[51:16], eight of the bits below)
    * - s2
      - E4
      - valid, header, one-hot decoder select, way index (4 bits), ``dec_err``,
@@ -475,8 +477,8 @@ count. The measured row is filled in when that run exists.
      - 1 + 80
      - 81
    * - s1
-     - 81 + 16 hits + 1 tracker hit + 9 x 2 residues
-     - 116
+     - 81 + 16 hits + 1 tracker hit + 11 x 2 residues
+     - 120
    * - s2
      - 81 + 16 select + 4 way + 2 flags
      - 103
@@ -485,7 +487,7 @@ count. The measured row is filled in when that run exists.
      - 86
    * - Lane total
      -
-     - 3,554
+     - 3,558
 
 With 8 decoders a lane has 2,722 flops and with 24 it has 4,386.
 
@@ -554,7 +556,7 @@ With 8 decoders a lane has 2,722 flops and with 24 it has 4,386.
    * - Estimate
      - 21,000
      - 17,000
-     - 4 x 3,554 + 9,788 + 84 = 24,088
+     - 4 x 3,558 + 9,788 + 84 = 24,104
    * - Measured, first synthesis, 16 decoders
      - 10,244
      - 44,948
@@ -587,7 +589,7 @@ We estimate area from the kit's cells. A scan flop (``SDFHx1_ASAP7_75t_R``) is
    * - Item
      - Estimate
    * - Lane cells
-     - 3,554 x 0.3645 + 17,446 x 0.08 = 1,295 + 1,396 = 2,691 um2
+     - 3,558 x 0.3645 + 17,442 x 0.08 = 1,297 + 1,395 = 2,692 um2
    * - Lane area at 58%
      - 2,691 / 0.58 = 4,640 um2
    * - Top cells
@@ -809,9 +811,9 @@ Gated share
 -----------
 
 The specification asks for at least 75% of all flops behind a regional gate. The
-estimate is 24,088
-flops, so 18,066 must be gated. The four lanes give 14,216 (59%), which leaves
-3,850 to come from the top, or 39% of its 9,788. The top cannot reach that without
+estimate is 24,104
+flops, so 18,078 must be gated. The four lanes give 14,232 (59%), which leaves
+3,846 to come from the top, or 39% of its 9,788. The top cannot reach that without
 gating its big datapath registers, so the ingress row, the boundary, the window, the
 queue heads and the egress registers are all gated, and the config unit with its master
 copy of the decoders sits behind the control gate. The first synthesis at 24 decoders
@@ -876,24 +878,24 @@ No chain mixes clocks, and chains stay under about 1,200 flops.
    * - Lane
      - ``lane_clk``
      - 5 chains, top ``scan_in[5k+4:5k]``
-     - 3,554
-     - 711
+     - 4,406
+     - 882
    * - Top
      - ``core_clk``
-     - 8 chains, ``scan_in[27:20]``
-     - 9,786
-     - 1,223
+     - 9 chains, ``scan_in[28:20]``
+     - about 10,800
+     - about 1,200
    * - Top
      - ``cfg_clk``
-     - 1 chain, ``scan_in[28]``
-     - 82
-     - 82
+     - 1 chain, ``scan_in[29]``
+     - about 80
+     - about 80
 
-On this estimate the top's eight core chains come out at about 1,220 flops, just over
-the target. Unless the first synthesis count of top core-domain flops is below 9,600,
-the top needs a ninth core chain. With 24
-decoders a lane chain is 877 flops. Shift runs at 100 MHz on ``core_clk`` and
-``cfg_clk``, and all chains are flushed in simulation.
+The flop counts are those of the synthesis at 24 decoders. The top's 10,893 flops, less
+the cfg-side ones, the reset synchronizers' first stages and the asynchronous-clear port
+flops, need nine core chains to stay near 1,200 flops a chain, so the top has 30 scan
+ports. Shift runs at 100 MHz on ``core_clk`` and ``cfg_clk``, and all chains are flushed
+in simulation.
 
 Threshold voltage
 =================
