@@ -157,7 +157,8 @@ Decode lane
 
 Each lane holds its own copy of the ``NUM_DECODERS`` HDM decoders (16 planned, 8 to 24
 allowed). The first synthesis gave 10,244 cells a lane at 16 decoders against the
-planned 21,000, so ``NUM_DECODERS`` is 24, the count nearest the plan (12,591 cells) and its own copy of the 32-entry
+planned 21,000, so ``NUM_DECODERS`` is 24, the count nearest the plan (12,591 cells at first, 12,245
+once the stage-1 residue tree was split) and its own copy of the 32-entry
 back-invalidate tracker. The top writes all four copies at the same edge. The decoder
 record that the lane stores, and that the config unit broadcasts on ``dec_wr_data``, is
 this:
@@ -561,10 +562,10 @@ With 8 decoders a lane has 2,722 flops and with 24 it has 4,386.
      - 10,244
      - 44,948
      - 4 x 3,558 + 9,951 = 24,183
-   * - Measured, 24 decoders (``NUM_DECODERS``)
-     - 12,591
-     - 43,064
-     - 4 x 4,406 + 10,893 = 28,517
+   * - Measured, 24 decoders (``NUM_DECODERS``), current RTL
+     - 12,245
+     - 45,262
+     - 4 x 4,406 + 10,915 = 28,539
 
 Floorplan
 =========
@@ -816,8 +817,8 @@ flops, so 18,078 must be gated. The four lanes give 14,232 (59%), which leaves
 3,846 to come from the top, or 39% of its 9,788. The top cannot reach that without
 gating its big datapath registers, so the ingress row, the boundary, the window, the
 queue heads and the egress registers are all gated, and the config unit with its master
-copy of the decoders sits behind the control gate. The first synthesis at 24 decoders
-has 28,517 flops, of which 27,753 (97.3%) are behind a gate (``make gated-share`` on
+copy of the decoders sits behind the control gate. The synthesis of the current RTL at 24 decoders
+has 28,539 flops, of which 27,759 (97.3%) are behind a gate (``make gated-share`` on
 both synthesized netlists, with the lane counted four times).
 
 Power
