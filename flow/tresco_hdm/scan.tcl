@@ -55,6 +55,38 @@ proc insert_scan_muxes {scan_enable_port keep_patterns} {
   return $muxed
 }
 
+# Synthesis puts a buffer between the tie cell and each tied output port. That buffer is removed here, with the
+# port moved onto the tie net, so that free_scan_outputs finds the tie and cuts it. Left in place, the buffer kept a
+# net of the port's name after stitching, and the written netlist drove the port twice.
+proc remove_tied_output_buffers {port_pattern} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {![string match $port_pattern [$bterm getName]] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set tie_net [[$buffer findITerm A] getNet]
+    set tie [$tie_net getFirstOutput]
+    if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+      continue
+    }
+    $bterm disconnect
+    $bterm connect $tie_net
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  puts "scan: $removed buffers taken off tied $port_pattern ports"
+}
+
 # The chain input that a net drives: an SDFH's SI, a scan mux's B2, or the chain's output port
 proc chain_load {net} {
   set loads {}

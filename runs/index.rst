@@ -1,0 +1,129 @@
+Runs
+====
+
+One row a run that reached a stage. Setup is at SS (0.63 V, 100 C) and hold at FF, both
+with 5% OCV and the specification's uncertainty, scan flops and clock gates in. Slack
+before a clock tree is against ideal clocks. A dash means the stage does not give the
+figure. The records below the table explain the runs that decided something.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 8 8 8 8 10 6 22
+
+   * - level
+     - run and stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - area
+     - DRC
+     - note
+   * - ``hdm_lane``
+     - first synthesis, 16 decoders
+     - -
+     - -
+     - -
+     - -
+     - 1,761 um2
+     - -
+     - 10,244 cells, 3,558 flops
+   * - ``hdm_lane``
+     - synthesis, 24 decoders
+     - -
+     - -
+     - -
+     - -
+     - 2,173 um2
+     - -
+     - 12,245 cells, 4,406 flops, SLVT 10.0%
+   * - ``hdm_lane``
+     - placement (``3_place``)
+     - +25.8
+     - 0
+     - +8.1
+     - -
+     - 58.6%
+     - -
+     - die 46.33 x 102.06 um, 5 chains of at most 882 flops
+   * - ``hdm_lane``
+     - first tree (``4_clock``)
+     - +2.0
+     - 0
+     - +10.1
+     - -
+     - 62%
+     - -
+     - insertion 218 to 339 ps, over the 150 to 200 ps budget
+   * - ``hdm_lane``
+     - trial route, M6 pins
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - DRT-0255 at once: pins unreachable (review D10)
+   * - ``hdm_lane``
+     - trial route, M5 pins
+     - +8.6 (global route)
+     - 0
+     - -23.1
+     - 0
+     - -
+     - 10
+     - stopped after 83 min, older netlist
+   * - ``tresco_hdm``
+     - first synthesis
+     - -
+     - -
+     - -
+     - -
+     - 6,387 um2 own cells
+     - -
+     - 45,262 cells, 10,915 flops, SLVT 6.9%
+   * - ``tresco_hdm``
+     - first floorplan, placement
+     - +17.5
+     - 0
+     - -44.0
+     - 100,847
+     - 397.87 x 250.56 um
+     - -
+     - global route did not converge
+   * - ``tresco_hdm``
+     - channels derived, placement
+     - +17.1
+     - 0
+     - -7.5
+     - 0
+     - 441.07 x 276.48 um
+     - -
+     - 35.8% of the core, lanes from placed-lane views
+   * - ``tresco_hdm``
+     - placement by make, scan stitched
+     - -14.1
+     - -21.6
+     - -7.6
+     - -
+     - 36%
+     - -
+     - 10 top chains, early sign-off PARTIAL with no failed check
+   * - ``tresco_hdm``
+     - stock tree trial
+     - -831.5
+     - -115,672
+     - -764.0
+     - -
+     - -
+     - -
+     - insertion 643 to 1,212 ps, gate enable -809 ps
+
+Records
+-------
+
+- ``first_synthesis.rst``: first synthesis counts and the choice of 24 decoders
+- ``top_die_from_channels.rst``: why the top die grew to 441.07 x 276.48 um
+- ``top_stock_tree_trial.rst``: stock tree trial at the top and the gate-enable fix
+- ``top_placement_by_make.rst``: the top placed from make, with its chains stitched
+- ``lane_pins_and_tree.rst``: lane pins moved to M5, the lane's first tree
