@@ -44,7 +44,8 @@ plan, routing, GDS and the full `signoff run` are open.
 | scan chains of at most about 1,200 flops, flushed | lane 5 chains of at most 882; top 9 core chains of 1,198 to 1,203 and a cfg chain of 105, flushed on the placed top (lane chains not flushed yet) | `runs/top_placement_by_make.rst` |
 | DRC, LVS, full sign-off in both modes and corners | not run: no GDS | open |
 
-Figures come from the runs named, on the RTL of this commit's parent chain since the commit that set 24 decoders; the run records give the databases. Every miss
+Figures come from the runs named in the table, all on the RTL of this commit; each run record
+gives its database and reports. Every miss
 stands in `tb/pending` or `signoff/pending`.
 
 ## Tools
