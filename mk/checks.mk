@@ -13,10 +13,17 @@ CLOCK_STAGE ?= 4_clock
 CLOCK_SPEF_hdm_lane ?=
 CLOCK_SPEF_tresco_hdm ?=
 
-.PHONY: own-checks reset-sim gated-share vt-share clock-report clock-report-lane clock-report-top clock-report-flat \
-  flat-timing scan-flush
+.PHONY: own-checks floorplan-final reset-sim gated-share vt-share clock-report clock-report-lane clock-report-top clock-report-flat \
+  flat-timing gate-enables scan-flush
 
-own-checks: reset-sim gated-share vt-share clock-report flat-timing scan-flush
+own-checks: floorplan-final reset-sim gated-share vt-share clock-report flat-timing gate-enables scan-flush
+
+# Lane utilization, channel widths, layers and chain lengths of both final databases
+floorplan-final:
+	status=0; for level in hdm_lane tresco_hdm; do \
+	  LEVEL=$$level CHECK_ODB=$(BUILD)/$$level/6_final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    | grep -v "^\[INFO"; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
 # Four-state reset simulation of the RTL
 reset-sim:
@@ -61,6 +68,10 @@ flat-timing:
 	  CORNER=$${run%%:*} MODE=$${run##*:} $(CHECK_STA) scripts/flat_timing.tcl 2>&1 | grep -v -e "^\[INFO" -e "STA-1111"; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; exit $$status
+
+# Setup of every clock gate's enable, flat at SS in func
+gate-enables:
+	$(CHECK_STA) scripts/gate_enables.tcl 2>&1 | grep -v -e "^\[INFO" -e "STA-1111"; exit $${PIPESTATUS[0]}
 
 # Scan flush through every chain of each level, at gate level
 scan-flush:

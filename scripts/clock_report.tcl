@@ -50,7 +50,8 @@ if {$level eq "flat"} {
   set ::clock_tree_built 1
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  set spef [setting CLOCK_SPEF ""]
+  # @CORNER@ in the path stands for sign-off's corner name, so one setting serves every corner
+  set spef [string map [list @CORNER@ [dict get {ss slow ff fast} $check_corner]] [setting CLOCK_SPEF ""]]
   if {$spef ne ""} {
     if {![file readable $spef]} {
       give_up "missing $spef"

@@ -39,6 +39,17 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 
+puts [format "floorplan: derived core %.3f x %.3f um" $core_width $core_height]
+
+# Outline fixed at RTL freeze
+# The top is built on this outline and its pins, so the strip keeps it. A netlist that no longer fits it at the
+# target utilization stops the run.
+set frozen_core {44.172 99.9}
+if {$core_width * $core_height > 1.02 * [lindex $frozen_core 0] * [lindex $frozen_core 1]} {
+  error "floorplan: the cells need a core of [format %.1f [expr {$core_width * $core_height}]] um2, more than the frozen outline"
+}
+lassign $frozen_core core_width core_height
+
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $kit_site \

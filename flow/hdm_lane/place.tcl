@@ -14,6 +14,11 @@ connect_supplies
 
 # Scan chains by location
 stitch_scan_chains [port_names scan_in*] [port_names scan_out*] $clock_port
+set chains {}
+foreach input [port_names scan_in*] output [port_names scan_out*] {
+  lappend chains $input $output $clock_port
+}
+write_scan_chains $stage_dir/scan_chains.txt $chains
 estimate_parasitics -placement
 report_stage_timing 3_global_place
 check_flow_rules global

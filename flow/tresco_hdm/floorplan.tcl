@@ -9,7 +9,6 @@ set_kit_dont_use
 # Scan flops and muxes
 insert_scan_flops $scan_enable_port $test_enable_port $sync_first_stages
 insert_scan_muxes $scan_enable_port $sync_first_stages
-remove_tied_output_buffers {scan_out*}
 free_scan_outputs {scan_out*}
 read_sdc $func_sdc
 

@@ -1,4 +1,4 @@
-# Top scan: muxes for the asynchronous port flops, their place on the chains, and the chain file
+# Top scan: muxes for the asynchronous port flops and their place on the chains
 
 # DFFASRHQN has no scan twin, so each one gets an AO22 in front of D that selects its scan input while scan_en is
 # high, with an inverter of its own for the select. Until the chains are stitched the scan input is the flop's own
@@ -55,64 +55,6 @@ proc insert_scan_muxes {scan_enable_port keep_patterns} {
   return $muxed
 }
 
-# Synthesis puts a buffer between the tie cell and each tied output port. That buffer is removed here, with the
-# port moved onto the tie net, so that free_scan_outputs finds the tie and cuts it. Left in place, the buffer kept a
-# net of the port's name after stitching, and the written netlist drove the port twice.
-proc remove_tied_output_buffers {port_pattern} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {![string match $port_pattern [$bterm getName]] || $net eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      continue
-    }
-    set buffer [$driver getInst]
-    set tie_net [[$buffer findITerm A] getNet]
-    set tie [$tie_net getFirstOutput]
-    if {$tie eq "NULL" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
-      continue
-    }
-    $bterm disconnect
-    $bterm connect $tie_net
-    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $net
-      incr removed
-    }
-  }
-  puts "scan: $removed buffers taken off tied $port_pattern ports"
-}
-
-# The chain input that a net drives: an SDFH's SI, a scan mux's B2, or the chain's output port
-proc chain_load {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
-        || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])} {
-      lappend loads $iterm
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend loads $bterm
-    }
-  }
-  if {[llength $loads] != 1} {
-    error "scan: net [$net getName] drives [llength $loads] chain inputs"
-  }
-  return [lindex $loads 0]
-}
-
-proc muxed_flop {mux} {
-  return [[ord::get_db_block] findInst [string range [$mux getName] 0 end-[string length _scan_mux]]]
-}
-
 # Each muxed flop joins a stitched chain right after the nearest scan flop of its own clock port.
 proc join_muxed_flops {} {
   set block [ord::get_db_block]
@@ -153,39 +95,3 @@ proc join_muxed_flops {} {
   }
 }
 
-# Chain file for the scan flush: each chain from its scan_in bit to its scan_out bit, flops in shift order. It is
-# written right after stitching, before repair can put buffers on the links.
-proc write_scan_chains {path chains} {
-  set block [ord::get_db_block]
-  set channel [open $path w]
-  puts $channel "# tresco_hdm own chains, written by flow/tresco_hdm/place.tcl"
-  set listed 0
-  foreach {input output clock} $chains {
-    set net [[$block findBTerm $input] getNet]
-    set flops {}
-    while {1} {
-      set load [chain_load $net]
-      if {[string match *dbBTerm $load]} {
-        if {[$load getName] ne $output} {
-          error "scan: chain from $input ends at [$load getName]"
-        }
-        break
-      }
-      set inst [$load getInst]
-      if {[string match *_scan_mux [$inst getName]]} {
-        set inst [muxed_flop $inst]
-      }
-      lappend flops [$inst getName]
-      set net [[$inst findITerm QN] getNet]
-    }
-    puts $channel "chain $input $output $clock [llength $flops]"
-    foreach name $flops {
-      puts $channel $name
-    }
-    puts $channel "end"
-    incr listed [llength $flops]
-    puts "scan: $input to $output ($clock), [llength $flops] flops"
-  }
-  close $channel
-  return $listed
-}

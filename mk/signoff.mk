@@ -1,0 +1,36 @@
+# Whole build: both levels to GDS, a full sign-off run of each, then the own checks on the sign-off results
+#
+# The lane goes first, since the top reads its routed views and GDS. Every step runs even when an earlier sign-off
+# run fails, so that one call leaves all figures behind; the target fails if any step did. Each signoff run writes
+# build/signoff/<level>, which the flat checks read.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STATUS := $(BUILD)/signoff_status.txt
+FINAL_CHECK_VARS = CHECK_LANE_NETLIST=$(BUILD)/signoff/hdm_lane/layout/final.v \
+  CHECK_TOP_NETLIST=$(BUILD)/signoff/tresco_hdm/layout/final.v CLOCK_STAGE=6_final \
+  CLOCK_SPEF_hdm_lane=$(BUILD)/signoff/hdm_lane/parasitics/@CORNER@.spef \
+  CLOCK_SPEF_tresco_hdm=$(BUILD)/signoff/tresco_hdm/parasitics/@CORNER@.spef
+
+define signoff_step
+	@echo "=== $(1)"; start=$$SECONDS; \
+	if $(2); then result=passed; else result=FAILED; fi; \
+	echo "$(1) $$result $$((SECONDS - start)) s" | tee -a $(SIGNOFF_STATUS)
+endef
+
+.PHONY: signoff signoff-lane signoff-top signoff-checks
+signoff:
+	@mkdir -p $(BUILD); rm -f $(SIGNOFF_STATUS)
+	$(call signoff_step,lane-build,$(MAKE) final-lane views-lane)
+	$(call signoff_step,lane-signoff,$(MAKE) signoff-lane)
+	$(call signoff_step,top-build,$(MAKE) final-top)
+	$(call signoff_step,top-signoff,$(MAKE) signoff-top)
+	$(call signoff_step,own-checks,$(MAKE) signoff-checks)
+	@cat $(SIGNOFF_STATUS); ! grep -q FAILED $(SIGNOFF_STATUS)
+
+signoff-lane:
+	signoff run signoff/hdm_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_hdm_lane.log; exit $${PIPESTATUS[0]}
+
+signoff-top:
+	signoff run signoff/tresco_hdm.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_tresco_hdm.log; exit $${PIPESTATUS[0]}
+
+signoff-checks:
+	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
