@@ -21,7 +21,7 @@ module tresco_hdm_tb;
   //   R10 -> every run (latency of every header, exact when uncontended)
   //   C1  -> cfg_reset (cfg reset while a held decoder write waits)
   //   C2  -> core_reset (crossbar credits after a core reset)
-  //   C3  -> lines (band full while the drain is paused, then resumed)
+  //   C3  -> lines (band full while the drain is paused, then resumed; a bank down to its last line)
   //   C4  -> tracker (allocate against a full target queue)
   //   D1  -> cfg_reset (reset swept over reads and writes)
   //   D2  -> core_reset, both_resets (credits outstanding at the reset)
@@ -519,6 +519,7 @@ module tresco_hdm_tb;
     logic [31:0] value;
     logic [31:0] data;
     bit err;
+    row_t orphans;
     logic [9:0] unmapped[$];
     logic [3:0] reserved_iw[$];
 
@@ -623,6 +624,28 @@ module tresco_hdm_tb;
     env.wait_idle(40000, "regs under traffic");
     env.check_idle_registers("regs under traffic");
     env.check_all_registers();
+
+    // ORPHAN_LINE_COUNT saturates. Rows of two lines and no header count two a cycle, so
+    // 32,768 rows reach 0x10000 and more rows must leave it at 0xFFFF.
+    env.reg_write_checked(REG_ORPHAN_LINE_COUNT, 32'h0);
+    orphans = env.empty_row();
+    orphans.line_valid = 2'b11;
+    for (int sent = 0; sent < 32768 + 100; sent++) begin
+      while (env.link_queue.size() >= 8) @(posedge core_clk);
+      env.link_queue.push_back(orphans);
+      if (sent == 32700) begin
+        env.wait_idle(2000, "regs counter near the top");
+        env.reg_check(REG_ORPHAN_LINE_COUNT);
+      end
+    end
+    env.wait_idle(2000, "regs counter saturated");
+    env.reg_check(REG_ORPHAN_LINE_COUNT);
+    env.link_queue.push_back(orphans);
+    env.wait_idle(2000, "regs counter held");
+    env.reg_read(REG_ORPHAN_LINE_COUNT, value, err);
+    if (err || value != 32'h0000_ffff) env.fail($sformatf("ORPHAN_LINE_COUNT reads %h after saturation", value));
+    env.reg_write_checked(REG_ORPHAN_LINE_COUNT, 32'h5a5a_0000);
+    env.check_idle_registers("regs counter cleared");
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1088,6 +1111,37 @@ module tresco_hdm_tb;
       env.xbar_withhold[1] = 1'b0;
       env.wait_idle(40000, "lines C3");
     end
+
+    // A bank down to its last line. While one port drains alone, every write goes to the bank
+    // that is not being read, so rows taken in the cycles before link_ready falls can use up
+    // the other bank. Rows of two lines to targets i and i + 4 fill both bands first.
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    for (int p = 0; p < 2; p++) env.set_credit_delay(p, 1, 1);
+    for (int i = 0; i < 500; i++) begin
+      logic [45:0] lines[4];
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = env.line_in(0, 0);
+        lines[k][4:2] = 3'(i + 4 * k);
+      end
+      env.link_queue.push_back(env.traffic_row(lines, 4'b0011, 4'b0011));
+    end
+    low_cycles = 0;
+    for (int waited = 0; low_cycles < 100; waited++) begin
+      @(posedge core_clk);
+      low_cycles = link_ready ? 0 : low_cycles + 1;
+      if (waited > 20000) begin
+        env.fail("last line: link_ready never stays low with the drain paused");
+        break;
+      end
+    end
+    $display("last line: %0d lines held when link_ready fell", env.lines_held);
+    env.xbar_withhold[0] = 1'b0;
+    env.wait_cycles(400);
+    env.xbar_withhold[1] = 1'b0;
+    env.default_traffic_settings();
+    env.wait_idle(40000, "lines last line");
+    env.check_idle_registers("lines last line");
 
     // both bands read every cycle while two-line rows arrive
     for (int p = 0; p < 2; p++) env.set_credit_delay(p, 1, 1);
