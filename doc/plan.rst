@@ -572,9 +572,8 @@ Floorplan
 
 The floorplan follows the data flow. Link rows come in on the west, lines go to the two
 bands on the north and south edges, headers go through the lanes in the middle, and
-requests leave on the east. The sizes below are derived from the estimated counts and
-will be derived again from the first synthesis count before RTL freeze, when the die is
-fixed.
+requests leave on the east. The sizes below were first derived from the estimated
+counts. The outline fixed at RTL freeze is given under Fixed outline.
 
 Cell area
 ---------
@@ -676,6 +675,44 @@ about 360 x 225 um. The first estimate of 350 x 220 um does not hold in either s
 
 The floorplan script repeats this derivation from the synthesized netlist and the lane
 abstract and reports each figure, and the die is fixed from that report at RTL freeze.
+
+Fixed outline
+-------------
+
+The RTL is frozen at commit ``4b46db7`` (``rtl/`` and ``models/`` of that commit). From
+there on an RTL change needs a reason from a report, a review finding or a failing test,
+and the outlines below stay as they are. They come from the floorplan scripts run on the
+frozen netlists (``build/hdm_lane/floorplan.log`` and
+``build/tresco_hdm/reports/floorplan_derivation.txt``).
+
+The lane holds 2,494 um2 of cells after the scan swap, and taps, end caps and the scan
+enable buffers add 2.5%. At 58% that is a 4,407 um2 core, 44.12 um wide at the 99.9 um
+strip height. We fix the core at 44.17 x 99.9 um (818 sites by 370 rows), filled to about 57% before
+the tree, and add a 1.08 um margin, so the lane is 46.33 x 102.06 um.
+
+The channels are counted from the netlist. The header channel carries the 511 nets on
+the lanes' north edges and 700 band wires, 1,211 wires at 32.1 a um, so it is 37.7 um.
+The result channel carries 368 nets and the same 700 band wires, so it is 33.3 um.
+Both are wider than the estimate above, because the netlist has more nets on the lane
+edges (511 against 324 on the north edge) and the band buses need 700 wires where 533
+were planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - Core height
+     - 2 x 48.96 (bands) + 37.72 + 102.06 (lane) + 33.26 = 270.96, to 272.16 um on the
+       2.16 um grid
+   * - Core width at 1.6:1
+     - 1.6 x (270.96 + 4.32) - 4.32 = 436.13, to 436.32 um on the 0.432 um grid. The
+       lane row with the ingress and east regions needs 309.8 um
+   * - Die
+     - 440.64 x 276.48 um (121,828 um2, 1.59:1), with a 2.16 um core margin
+   * - Lane row
+     - 4 x 46.33 + 3 x 10.8 = 217.7 um, centred on the die
 
 Regions
 -------

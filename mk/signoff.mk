@@ -34,3 +34,25 @@ signoff-top:
 
 signoff-checks:
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)
+
+# Feed points at the chip's bumps, written from the top's grid into the file that its sign-off configuration includes
+.PHONY: power-sources
+power-sources: $(BUILD)/tresco_hdm/2_floorplan.odb
+	SOURCES_ODB=$< SOURCES_OUT=signoff/tresco_hdm.power.toml openroad -no_init -exit scripts/power_sources.tcl
+
+# Hand-off views of each level after its sign-off run: GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff:
+	for level in hdm_lane tresco_hdm; do \
+	  dir=$(HANDOFF)/$$level; mkdir -p $$dir; \
+	  for corner in ss tt ff; do \
+	    LEVEL=$$level CORNER=$$corner HANDOFF_DIR=$(ROOT)/$$dir $(CHECK_OPENROAD) scripts/handoff.tcl > $$dir/views_$$corner.log 2>&1 \
+	      || { tail -5 $$dir/views_$$corner.log; exit 1; }; \
+	  done; \
+	  cp $(BUILD)/$$level/6_final.gds $$dir/$$level.gds; \
+	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $$dir/; \
+	  for corner in slow typical fast; do \
+	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$dir/$${level}_$$corner.spef || exit 1; \
+	  done; \
+	done

@@ -29,6 +29,13 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
 
+# Outline fixed at RTL freeze
+set frozen_die [dict get {hdm_lane {46.332 102.06} tresco_hdm {440.64 276.48}} $level]
+set die_size [list [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+result outline [expr {abs([lindex $die_size 0] - [lindex $frozen_die 0]) < 0.001
+    && abs([lindex $die_size 1] - [lindex $frozen_die 1]) < 0.001}] \
+  [format "die %.3f x %.3f um (fixed %.3f x %.3f um)" {*}$die_size {*}$frozen_die]
+
 # Utilization: cells, taps and macros over the core
 set used 0.0
 foreach inst [$block getInsts] {

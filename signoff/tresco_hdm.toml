@@ -1,5 +1,5 @@
 # Tresco-HDM top level: implementation side of the sign-off configuration
-include = "signoff/tresco_hdm.limits.toml"
+include = ["signoff/tresco_hdm.limits.toml", "signoff/tresco_hdm.power.toml"]
 design = "designs/tresco_hdm.json"
 patience = 4
 
