@@ -520,6 +520,7 @@ module tresco_hdm_tb;
     logic [31:0] data;
     bit err;
     row_t orphans;
+    longint start_rows;
     logic [9:0] unmapped[$];
     logic [3:0] reserved_iw[$];
 
@@ -630,14 +631,28 @@ module tresco_hdm_tb;
     env.reg_write_checked(REG_ORPHAN_LINE_COUNT, 32'h0);
     orphans = env.empty_row();
     orphans.line_valid = 2'b11;
-    for (int sent = 0; sent < 32768 + 100; sent++) begin
-      while (env.link_queue.size() >= 8) @(posedge core_clk);
-      env.link_queue.push_back(orphans);
-      if (sent == 32700) begin
-        env.wait_idle(2000, "regs counter near the top");
-        env.reg_check(REG_ORPHAN_LINE_COUNT);
+    start_rows = env.accepted_rows;
+    fork
+      for (int sent = 0; sent < 32768 + 100; sent++) begin
+        while (env.link_queue.size() >= 8) @(posedge core_clk);
+        env.link_queue.push_back(orphans);
+        if (sent == 32700) begin
+          env.wait_idle(2000, "regs counter near the top");
+          env.reg_check(REG_ORPHAN_LINE_COUNT);
+        end
       end
-    end
+
+      // A row is taken every cycle, so the ingress always holds one and the block is never
+      // idle, although none of these lines is written.
+      begin
+        while (env.accepted_rows < start_rows + 100) @(posedge core_clk);
+        env.reg_read(REG_STATUS, value, err);
+        if (err || value[16] || value[8:0] != 9'd256) begin
+          env.fail($sformatf("STATUS reads %h while rows of lines without headers stream in (busy, 256 free lines expected)",
+                             value));
+        end
+      end
+    join
     env.wait_idle(2000, "regs counter saturated");
     env.reg_check(REG_ORPHAN_LINE_COUNT);
     env.link_queue.push_back(orphans);
@@ -1018,6 +1033,8 @@ module tresco_hdm_tb;
     row_t row;
     int kind;
     int low_cycles;
+    logic [31:0] value;
+    bit err;
 
     env.setup_traffic_decoders();
     env.choose_hot_lines();
@@ -1111,6 +1128,48 @@ module tresco_hdm_tb;
       env.xbar_withhold[1] = 1'b0;
       env.wait_idle(40000, "lines C3");
     end
+
+    // Buffer filled with nothing read. Req headers use up the crossbar credits first, so every
+    // line then goes to the roomier bank of its band and both bands hold the same lines.
+    // link_ready stays low only once a bank is below 3 free lines, so with the banks of a band
+    // filled evenly (within 2 of each other) STATUS may show at most 2 x (2 + 4) free lines.
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    for (int i = 0; i < 2 * XBAR_CREDITS / 4; i++) begin
+      logic [45:0] lines[4];
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = env.line_in(0, 0);
+        lines[k][4:2] = 3'(i + 2 * k);
+      end
+      env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
+    end
+    while (env.xbar_held[0] + env.xbar_held[1] < 2 * XBAR_CREDITS) @(posedge core_clk);
+    for (int i = 0; i < 160; i++) begin
+      logic [45:0] lines[4];
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = env.line_in(0, 0);
+        lines[k][4:2] = 3'(i + 4 * k);
+      end
+      env.link_queue.push_back(env.traffic_row(lines, 4'b0011, 4'b0011));
+    end
+    low_cycles = 0;
+    for (int waited = 0; low_cycles < 100; waited++) begin
+      @(posedge core_clk);
+      low_cycles = link_ready ? 0 : low_cycles + 1;
+      if (waited > 20000) begin
+        env.fail("even fill: link_ready never stays low with nothing read");
+        break;
+      end
+    end
+    env.reg_read(REG_STATUS, value, err);
+    $display("even fill: STATUS shows %0d free lines, %0d lines held", value[8:0], env.lines_held);
+    if (err || value[8:0] > 9'd12) begin
+      env.fail($sformatf("even fill: STATUS reads %h with link_ready low and nothing read (at most 12 free lines expected)",
+                         value));
+    end
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.wait_idle(40000, "lines even fill");
 
     // A bank down to its last line. While one port drains alone, every write goes to the bank
     // that is not being read, so rows taken in the cycles before link_ready falls can use up
@@ -1307,6 +1366,22 @@ module tresco_hdm_tb;
     for (int k = 0; k < 4; k++) lines[k] = line;
     env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
     env.wait_idle(2000, "flag after core reset");
+
+    // Each decoder in turn is committed by the last decoder write before a core reset. A row
+    // to its range must hit it in every lane before the reset and miss every decoder after it.
+    pulse_core_reset(0.5, CORE_RESET_CYCLES, 0.5);
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 0) begin
+          env.reg_write_checked(env.decoder_address(d, DEC_REG_CTRL), {23'd0, 1'b1, IW_1, 1'b0, 3'd0});
+        end else begin
+          pulse_core_reset(0.5, CORE_RESET_CYCLES, 0.5);
+        end
+        for (int k = 0; k < 4; k++) lines[k] = {24'h000000, 22'(env.rand32())};
+        env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
+        env.wait_idle(2000, "decoders after core reset");
+      end
+    end
     env.check_idle_registers("core reset end");
   endtask
 
