@@ -403,8 +403,16 @@ module tresco_hdm_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     env.core_reset_state();
-    env.checks_on = 1'b1;
     fork
+      // A netlist run starts its flops at random values. Where a reset synchronizer starts low, its output sees
+      // no falling edge, so the port flops behind it clear only at their first clock edge and are judged after two.
+      begin
+        fork
+          repeat (2) @(posedge core_clk);
+          repeat (2) @(posedge cfg_clk);
+        join
+        env.checks_on = 1'b1;
+      end
       begin
         repeat (CORE_RESET_CYCLES) @(posedge core_clk);
         #(period_ns / 4.0);
