@@ -13,15 +13,16 @@ CLOCK_STAGE ?= 4_clock
 CLOCK_SPEF_hdm_lane ?=
 CLOCK_SPEF_tresco_hdm ?=
 
-.PHONY: own-checks floorplan-final reset-sim gated-share vt-share clock-report clock-report-lane clock-report-top clock-report-flat \
+.PHONY: own-checks floorplan-placed reset-sim gated-share vt-share clock-report clock-report-lane clock-report-top clock-report-flat \
   flat-timing gate-enables scan-flush
 
-own-checks: floorplan-final reset-sim gated-share vt-share clock-report flat-timing gate-enables scan-flush
+own-checks: floorplan-placed reset-sim gated-share vt-share clock-report flat-timing gate-enables scan-flush
 
-# Lane utilization, channel widths, layers and chain lengths of both final databases
-floorplan-final:
+# Outline, lane utilization, channel widths, layers and chain lengths of both placed levels. Utilization is the
+# placement's: the tree, hold buffers and fill add to it later.
+floorplan-placed:
 	status=0; for level in hdm_lane tresco_hdm; do \
-	  LEVEL=$$level CHECK_ODB=$(BUILD)/$$level/6_final.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  LEVEL=$$level CHECK_ODB=$(BUILD)/$$level/3_place.odb $(CHECK_OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | grep -v "^\[INFO"; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; exit $$status
 

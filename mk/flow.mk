@@ -3,9 +3,11 @@
 FLOW_THREADS := 4
 FLOW_ENV := ROOT=$(ROOT) BUILD=$(BUILD)
 OPENROAD = $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(basename $@).time openroad -no_init -threads $(FLOW_THREADS) -exit
+LANE_OPENROAD = FLOW_THREADS=$(FLOW_THREADS) $(OPENROAD)
 LANE_DIR := $(BUILD)/hdm_lane
 TOP_DIR := $(BUILD)/tresco_hdm
-FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+# The routing procedures are an input of the routing stages only, so that adding them reran no earlier stage
+FLOW_LIB := $(sort $(filter-out flow/lib/route.tcl,$(wildcard flow/lib/*.tcl)))
 
 # Content stamps
 # A stage depends on a stamp that holds the hash of its inputs' names and contents. The stamp is rewritten only when
@@ -74,17 +76,50 @@ $(LANE_DIR)/clock.stamp: $(LANE_DIR)/3_place.odb FORCE
 	$(call update_stamp,$(LANE_DIR)/place.stamp $(LANE_SETUP) flow/hdm_lane/clock.tcl)
 
 $(LANE_DIR)/4_clock.odb: $(LANE_DIR)/clock.stamp
-	$(OPENROAD) flow/hdm_lane/clock.tcl > $(LANE_DIR)/clock.log 2>&1 || { tail -20 $(LANE_DIR)/clock.log; exit 1; }
+	$(LANE_OPENROAD) flow/hdm_lane/clock.tcl > $(LANE_DIR)/clock.log 2>&1 || { tail -20 $(LANE_DIR)/clock.log; exit 1; }
 	$(call check_sdc_names,$(LANE_DIR)/clock.log)
 
-# Views, one openroad session for each corner
-$(LANE_DIR)/views.stamp: $(LANE_DIR)/4_clock.odb FORCE
-	$(call update_stamp,$(LANE_DIR)/clock.stamp $(LANE_SETUP) flow/hdm_lane/views.tcl)
+# Routing and final database
+ROUTE_LIB := flow/lib/route.tcl
+
+# The lane's tree, routing and views run on five threads, beside the top, and results repeat only at one count.
+$(LANE_DIR)/4_clock.odb $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/views/hdm_lane.lef: FLOW_THREADS := 5
+
+.PHONY: route-lane final-lane pictures-lane
+route-lane: $(LANE_DIR)/5_route.odb
+final-lane: $(LANE_DIR)/6_final.gds
+
+$(LANE_DIR)/route.stamp: $(LANE_DIR)/4_clock.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/clock.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/route.tcl)
+
+$(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
+	$(LANE_OPENROAD) flow/hdm_lane/route.tcl > $(LANE_DIR)/route.log 2>&1 || { tail -20 $(LANE_DIR)/route.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/route.log)
+
+$(LANE_DIR)/final.stamp: $(LANE_DIR)/5_route.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/route.stamp $(LANE_SETUP) flow/hdm_lane/final.tcl)
+
+$(LANE_DIR)/6_final.odb: $(LANE_DIR)/final.stamp
+	$(LANE_OPENROAD) flow/hdm_lane/final.tcl > $(LANE_DIR)/final.log 2>&1 || { tail -20 $(LANE_DIR)/final.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/final.log)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.odb scripts/write_gds.py
+	$(PYTHON_EXE) scripts/write_gds.py --def $(LANE_DIR)/6_final.def --top hdm_lane --out $@ > $(LANE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(LANE_DIR)/gds.log; rm -f $@; exit 1; }
+
+# Picture of the routed lane
+pictures-lane: $(LANE_DIR)/6_final.odb
+	PICTURE_DB=$(LANE_DIR)/6_final.odb PICTURE_RESOLUTION=0.02 PICTURE_PNG=$(LANE_DIR)/routed_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl > $(LANE_DIR)/pictures.log 2>&1
+
+# Views of the routed lane, one openroad session for each corner
+$(LANE_DIR)/views.stamp: $(LANE_DIR)/6_final.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/final.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/views.tcl)
 
 $(LANE_DIR)/views/hdm_lane.lef: $(LANE_DIR)/views.stamp
 	mkdir -p $(LANE_DIR)/views
 	for corner in ss tt ff; do \
-	  VIEW_CORNER=$$corner $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(LANE_DIR)/views_$$corner.time \
+	  VIEW_CORNER=$$corner FLOW_THREADS=$(FLOW_THREADS) $(FLOW_ENV) /usr/bin/time -f "%e s, %M kB" -o $(LANE_DIR)/views_$$corner.time \
 	    openroad -no_init -threads $(FLOW_THREADS) -exit flow/hdm_lane/views.tcl > $(LANE_DIR)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_DIR)/views_$$corner.log; exit 1; }; \
 	done

@@ -1,19 +1,20 @@
-# Abstract and timing view of the lane after its tree, one corner a session (VIEW_CORNER)
+# Abstract and timing view of the routed lane, one corner a session (VIEW_CORNER)
 source $::env(ROOT)/flow/hdm_lane/setup.tcl
+source $::env(ROOT)/flow/lib/route.tcl
+set_thread_count $::env(FLOW_THREADS)
 
 # With both corners loaded the fast view takes the slow clock-to-output, and a driving cell on lane_clk would be
 # counted into every arc, so each session loads one corner and reads the SDC without drivers.
 set corner $::env(VIEW_CORNER)
 read_kit_liberty {} [list $corner]
-open_stage 4_clock
+open_stage 6_final
 set views_without_drivers 1
 set clock_tree_built 1
 read_sdc $func_sdc
-set_kit_rc
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_corners $kit_dir/rcx_patterns.rules $stage_dir/views/hdm_lane_$corner.spef [list $corner]
 
 set view_dir $stage_dir/views
-file mkdir $view_dir
 write_timing_model -library_name hdm_lane_$corner -cell_name hdm_lane $view_dir/hdm_lane_$corner.lib
 
 if {$corner eq "ss"} {
