@@ -141,3 +141,11 @@ ci-flow: $(LANE_DIR)/3_global_place.odb
 check-floorplan: check-floorplan-lane
 check-floorplan-lane: $(LANE_DIR)/3_place.odb
 	$(FLOW_ENV) LEVEL=hdm_lane openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Early views of the placed lane, for checks of the top's constraints before the lane is routed (CI)
+.PHONY: views-lane-early
+views-lane-early: $(LANE_DIR)/3_place.odb
+	for corner in ss tt ff; do \
+	  VIEW_CORNER=$$corner $(FLOW_ENV) openroad -no_init -threads $(FLOW_THREADS) -exit flow/hdm_lane/early_views.tcl \
+	    > $(LANE_DIR)/early_views_$$corner.log 2>&1 || { tail -20 $(LANE_DIR)/early_views_$$corner.log; exit 1; }; \
+	done

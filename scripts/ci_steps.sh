@@ -32,8 +32,8 @@ step lane-flow make ci-flow
 step lane-floorplan make check-floorplan-lane
 step lane-early signoff run signoff/hdm_lane.toml --early build/hdm_lane/3_place.odb --out build/ci/signoff-lane-early
 step top-synth make synth-top
-step lane-views make views-lane
-step top-early signoff run signoff/tresco_hdm.toml --early build/tresco_hdm/1_synth.v --out build/ci/signoff-top-early
+step lane-views make views-lane-early
+step top-early signoff run signoff/tresco_hdm.toml --early build/tresco_hdm/1_synth.v -D lane_views=build/hdm_lane/views_early --out build/ci/signoff-top-early
 
 echo "failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -3,6 +3,9 @@ include = ["signoff/tresco_hdm.limits.toml", "signoff/tresco_hdm.power.toml"]
 design = "designs/tresco_hdm.json"
 patience = 4
 
+[vars]
+lane_views = "build/hdm_lane/views"
+
 [files]
 synth = "build/tresco_hdm/1_synth.v"
 odb = "build/tresco_hdm/6_final.odb"
@@ -54,11 +57,12 @@ name = "fakeregfile_32x46"
 model = ["models/fakeregfile_32x46.v"]
 
 # Hardened decode lane, placed four times
+# CI checks the synthesized top on the placed lane's early views (-D lane_views=build/hdm_lane/views_early)
 [[macro]]
 name = "hdm_lane"
-lef = "build/hdm_lane/views/hdm_lane.lef"
+lef = "$lane_views/hdm_lane.lef"
 gds = "build/hdm_lane/6_final.gds"
-lib = { slow = "build/hdm_lane/views/hdm_lane_ss.lib", typical = "build/hdm_lane/views/hdm_lane_tt.lib", fast = "build/hdm_lane/views/hdm_lane_ff.lib" }
+lib = { slow = "$lane_views/hdm_lane_ss.lib", typical = "$lane_views/hdm_lane_tt.lib", fast = "$lane_views/hdm_lane_ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
