@@ -90,7 +90,7 @@ route-lane: $(LANE_DIR)/5_route.odb
 final-lane: $(LANE_DIR)/6_final.gds
 
 $(LANE_DIR)/route.stamp: $(LANE_DIR)/4_clock.odb FORCE
-	$(call update_stamp,$(LANE_DIR)/clock.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/route.tcl)
+	$(call update_stamp,$(LANE_DIR)/clock.stamp $(LANE_SETUP) constraints/hdm_lane/shift.sdc $(ROUTE_LIB) flow/hdm_lane/route.tcl)
 
 $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 	$(LANE_OPENROAD) flow/hdm_lane/route.tcl > $(LANE_DIR)/route.log 2>&1 || { tail -20 $(LANE_DIR)/route.log; rm -f $@; exit 1; }

@@ -52,7 +52,7 @@ handoff:
 	  done; \
 	  cp $(BUILD)/$$level/6_final.gds $$dir/$$level.gds; \
 	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $$dir/; \
-	  for corner in slow typical fast; do \
+	  for corner in SS TT FF; do \
 	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$dir/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done

@@ -1,14 +1,31 @@
-# Top floorplan and placement, on the lane's views
+# Top floorplan, placement, clock tree, routing and final layout, on the lane's views
 
-TOP_SETUP := flow/tresco_hdm/setup.tcl flow/tresco_hdm/scan.tcl $(FLOW_LIB) constraints/tresco_hdm/func.sdc
-LANE_VIEWS := $(LANE_DIR)/views/hdm_lane.lef $(LANE_DIR)/views/hdm_lane_ss.lib $(LANE_DIR)/views/hdm_lane_ff.lib
+# The library files that setup.tcl sources, so that a library file for a later stage reruns only that stage
+TOP_LIB := $(addprefix flow/lib/,checks.tcl kit.tcl scan.tcl stage.tcl timing.tcl)
+TOP_SETUP := flow/tresco_hdm/setup.tcl flow/tresco_hdm/scan.tcl $(TOP_LIB) constraints/tresco_hdm/func.sdc
+LANE_LEF := $(LANE_DIR)/views/hdm_lane.lef
+LANE_LIBS := $(LANE_DIR)/views/hdm_lane_ss.lib $(LANE_DIR)/views/hdm_lane_ff.lib
+LANE_GDS := $(LANE_DIR)/6_final.gds
+TOP_STAGES := $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_clock.odb $(TOP_DIR)/5_route.odb \
+  $(TOP_DIR)/6_final.odb
 
-.PHONY: floorplan-top place-top
+# The top runs on five threads, beside the lane flow.
+$(TOP_STAGES): FLOW_THREADS := 5
+
+.PHONY: floorplan-top place-top clock-top route-top final-top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
+clock-top: $(TOP_DIR)/4_clock.odb
+route-top: $(TOP_DIR)/5_route.odb
+final-top: $(TOP_DIR)/6_final.odb
 
-$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v $(LANE_DIR)/views/hdm_lane.lef FORCE
-	$(call update_stamp,$(TOP_DIR)/1_synth.v $(LANE_VIEWS) $(TOP_SETUP) flow/tresco_hdm/floorplan.tcl)
+# Stage inputs
+# Floorplan, placement and routing see the lane through its abstract only. The lane's timing views enter at the
+# clock tree, which is built to their clock latency, so new views from the lane rebuild the tree and what follows it
+# but not the placement. The lane's files are hashed into the stamps but are no prerequisites, so that a top target
+# never starts the lane's own flow.
+$(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/1_synth.v FORCE
+	$(call update_stamp,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(TOP_SETUP) flow/tresco_hdm/floorplan.tcl)
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(OPENROAD) flow/tresco_hdm/floorplan.tcl > $(TOP_DIR)/floorplan.log 2>&1 || { tail -20 $(TOP_DIR)/floorplan.log; exit 1; }
@@ -22,3 +39,31 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/tresco_hdm/place.tcl > $(TOP_DIR)/place.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/place.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/place.log)
+
+$(TOP_DIR)/clock.stamp: $(TOP_DIR)/3_place.odb FORCE
+	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl)
+
+$(TOP_DIR)/4_clock.odb: $(TOP_DIR)/clock.stamp
+	$(OPENROAD) flow/tresco_hdm/clock.tcl > $(TOP_DIR)/clock.log 2>&1 || { tail -20 $(TOP_DIR)/clock.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/clock.log)
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/4_clock.odb FORCE
+	$(call update_stamp,$(TOP_DIR)/clock.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/route.tcl)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
+	$(OPENROAD) flow/tresco_hdm/route.tcl > $(TOP_DIR)/route.log 2>&1 || { tail -20 $(TOP_DIR)/route.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/route.log)
+
+# Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_route.odb FORCE
+	$(call update_stamp,$(TOP_DIR)/route.stamp $(LANE_LEF) $(LANE_GDS) $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/final.tcl \
+	  scripts/write_gds.py)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/tresco_hdm/final.tcl > $(TOP_DIR)/final.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/final.log)
+	/usr/bin/time -f "%e s, %M kB" -o $(TOP_DIR)/6_final_gds.time $(PYTHON_EXE) scripts/write_gds.py \
+	  --def $(TOP_DIR)/6_final.def --top tresco_hdm --out $(TOP_DIR)/6_final.gds \
+	  --lef $(LANE_LEF) --gds $(LANE_GDS) --allow-empty 'fake(ram|regfile).*' > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }

@@ -51,7 +51,7 @@ if {$level eq "flat"} {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   # @CORNER@ in the path stands for sign-off's corner name, so one setting serves every corner
-  set spef [string map [list @CORNER@ [dict get {ss slow ff fast} $check_corner]] [setting CLOCK_SPEF ""]]
+  set spef [string map [list @CORNER@ [string toupper $check_corner]] [setting CLOCK_SPEF ""]]
   if {$spef ne ""} {
     if {![file readable $spef]} {
       give_up "missing $spef"

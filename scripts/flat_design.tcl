@@ -22,7 +22,7 @@ proc setting {name default} {
 proc load_flat_design {corner mode} {
   global kit_dir kit_lib_dir
   set build_dir [file join $::env(ROOT) $::env(BUILD)]
-  set signoff_corner [dict get {ss slow ff fast} $corner]
+  set signoff_corner [string toupper $corner]
   set lane_netlist [setting FLAT_LANE_NETLIST $build_dir/signoff/hdm_lane/layout/final.v]
   set top_netlist [setting FLAT_TOP_NETLIST $build_dir/signoff/tresco_hdm/layout/final.v]
   set lane_spef [setting FLAT_LANE_SPEF $build_dir/signoff/hdm_lane/parasitics/$signoff_corner.spef]

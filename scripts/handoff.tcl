@@ -8,7 +8,7 @@ set corner $::env(CORNER)
 set handoff_dir $::env(HANDOFF_DIR)
 source $::env(ROOT)/flow/$level/setup.tcl
 
-set spef $::env(ROOT)/$::env(BUILD)/signoff/$level/parasitics/[dict get {ss slow tt typical ff fast} $corner].spef
+set spef $::env(ROOT)/$::env(BUILD)/signoff/$level/parasitics/[string toupper $corner].spef
 set database $stage_dir/6_final.odb
 foreach path [list $spef $database] {
   if {![file readable $path]} {

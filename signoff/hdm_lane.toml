@@ -25,10 +25,11 @@ output_ns = [0.0, 0.40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# In shift the same top registers drive the inputs, so they keep func's earliest arrival
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.02, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -23,9 +23,10 @@ if {![info exists ::views_without_drivers]} {
 set_load 5 $data_outputs
 
 # Every port at half the shift period
+# Inputs come from the top's registers on the same tree in both modes, so the earliest arrival is func's 20 ps.
 set outside [at_mean_arrival lane_clk]
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 20 $data_inputs
 set_output_delay {*}$outside -max 5000 $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

@@ -28,9 +28,8 @@ report_stage_timing 5_global_route
 repair_on_global_route 22
 
 # Shift-mode hold
-# In shift the data inputs may change right at the mean clock edge (no 20 ps as in func), so input-port paths to late
-# flops miss hold there. The shift constraints replace the functional ones for one hold pass, and setup is repaired
-# again in func afterwards, keeping the hold buffers, and func hold once more.
+# Shift times the scan links and the ports against its own constraints, so they replace the functional ones for one
+# hold pass. Setup is then repaired again in func, keeping the hold buffers, and func hold once more.
 global_route -start_incremental
 read_sdc $::env(ROOT)/constraints/hdm_lane/shift.sdc
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-# Top clock tree: core_clk trunk, lane gates at equal distance, SRAM clock pins on the register tree
+# Top clock tree: core_clk trunks, H branch to the lane gates, regional gates at their taps, register trees below
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 
 read_kit_liberty $macros
@@ -8,18 +8,196 @@ set_kit_dont_use
 set_kit_rc
 
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
 
-# Tree structure
-# core_clk enters at the middle of the south edge. Its trunk runs north up the middle lane channel to an H branch
-# whose four ends are the lane gates, placed in the result channel below each lane's clock pin. The same trunk
-# feeds the regional gates of the ingress, both bands, the boundary, queue and egress region and the control
-# region. Every flop and SRAM clock pin must see 480 to 595 ps of insertion at SS, and the lane's own tree takes
-# 150 to 200 ps of that, so the branch to each lane gate is built to the remainder.
-set sram_masters [list $data_master $check_master $queue_master]
+# Insertion targets at SS, in ps
+# The leaf target sits high in the window, because the taps at the east edge's far corners are about 470 um of
+# wire from the clock pin and come out near its top whatever the chain. The nearer taps are held back to them.
+set leaf_target 580.0
+set lane_pin_target 345.0
+
+# SRAM clock pins are set 40 ps ahead of the registers, inside the window. The macros need 50 ps of hold at their
+# inputs, and their read paths into the egress are the longest of the top.
+set sram_target 540.0
+
+set trunk_master BUFx12f_ASAP7_75t_R
+set gate_master ICGx4_ASAP7_75t_R
+set cluster_size 150
+
+set lane_gates {}
+foreach lane {0 1 2 3} {
+  lappend lane_gates [$block findInst u_lane_gate$lane.u_icg]
+}
+set regional_gates {}
+foreach name {ingress north south core control} {
+  lappend regional_gates [$block findInst u_${name}_gate.u_icg]
+}
+set clock_net [[$block findBTerm $clock_port] getNet]
+set cfg_net [[$block findBTerm cfg_clk] getNet]
+
+proc is_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# A macro's place is that of its pin, a cell's its own middle
+proc load_point {load} {
+  if {[[[$load getInst] getMaster] isBlock]} {
+    lassign [$load getAvgXY] found x y
+    return [list [expr {int($x)}] [expr {int($y)}]]
+  }
+  return [location [$load getInst]]
+}
+
+proc location {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Nearest point on a row, so that a buffer set on a path over a macro or a lane lands where it can be placed
+proc row_point {x y} {
+  global block
+  set best_distance -1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+    set row_y [$box yMin]
+    set distance [expr {abs($row_x - $x) + abs($row_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best_distance $distance
+      set best [list $row_x $row_y]
+    }
+  }
+  return $best
+}
+
+proc new_buffer {name master x y} {
+  global block db
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  lassign [row_point $x $y] x y
+  $inst setLocation [expr {int(round($x))}] [expr {int(round($y))}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Chains
+# A chain is a row of buffers from a source net to a set of loads along a path. Repeaters stand every 60 um of the
+# path, the last at its end, and any further buffers are the planned delay, stacked at the end. The balancing below
+# changes that delay a buffer at a time, which keeps each step near one buffer's delay.
+set chains [dict create]
+set repeater_distance 60.0
+
+proc path_length {path} {
+  set total 0.0
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    set total [expr {$total + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  return $total
+}
+
+# A branch chain also starts with a buffer right at its node, so that the node drives short stubs only.
+proc repeater_count {path {lead 0}} {
+  global dbu repeater_distance
+  set length [expr {[path_length $path] / $dbu}]
+  return [expr {$length < 20.0 ? 0 : int(ceil($length / $repeater_distance)) + $lead}]
+}
+
+proc build_chain {name source loads count path master {lead 0}} {
+  global chains
+  foreach load $loads {
+    $load disconnect
+  }
+  set net $source
+  set repeaters [repeater_count $path $lead]
+  set count [expr {max($count, $repeaters)}]
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index >= $repeaters} {
+      set fraction 1.0
+    } elseif {$lead} {
+      set fraction [expr {$repeaters == 1 ? 1.0 : double($index) / ($repeaters - 1)}]
+    } else {
+      set fraction [expr {double($index + 1) / $repeaters}]
+    }
+    lassign [path_point $path $fraction] x y
+    set buffer [new_buffer ${name}_$index $master $x $y]
+    [$buffer findITerm A] connect $net
+    set net [new_net ${name}_$index]
+    [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
+  }
+  foreach load $loads {
+    $load connect $net
+  }
+  dict set chains $name [dict create source $source loads $loads path $path master $master buffers $buffers \
+    lead $lead]
+}
+
+proc resize_chain {name count} {
+  global chains block
+  set chain [dict get $chains $name]
+  foreach buffer [dict get $chain buffers] {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  build_chain $name [dict get $chain source] [dict get $chain loads] $count [dict get $chain path] \
+    [dict get $chain master] [dict get $chain lead]
+}
+
+proc chain_length {name} {
+  global chains
+  return [llength [dict get [dict get $chains $name] buffers]]
+}
+
+proc chain_minimum {name} {
+  global chains
+  set chain [dict get $chains $name]
+  return [repeater_count [dict get $chain path] [dict get $chain lead]]
+}
+
+# Point at a fraction of a path of straight segments
+proc path_point {path fraction} {
+  set total [path_length $path]
+  set left [expr {$fraction * $total}]
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    set length [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    if {$left <= $length || $length == 0} {
+      set part [expr {$length == 0 ? 0.0 : $left / $length}]
+      return [list [expr {[lindex $start 0] + $part * ([lindex $end 0] - [lindex $start 0])}] \
+        [expr {[lindex $start 1] + $part * ([lindex $end 1] - [lindex $start 1])}]]
+    }
+    set left [expr {$left - $length}]
+  }
+  return [lindex $path end]
+}
 
 # SRAM clock pins off the macro tree
-# The tree builder would put the SRAMs on a separate macro tree, clocked well before the flops around them.
-# Their clock pins are taken off the net here and hung on the nearest register leaf once the tree is built.
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the flops around them.
+# Hung afterwards on the nearest register leaf, a pin at the band's outer edge was 100 um of wire away and came
+# 220 ps late. Their pins are therefore taken off here and grouped by place below, each group with a copy of its
+# region's gate, or a tap buffer, beside it.
+set sram_masters [list $data_master $check_master $queue_master]
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -33,66 +211,478 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Tree
-# The stock builder balances the whole tree from core_clk. The trunk and H branch above are not placed by hand yet.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -apply_ndr none
+# Clusters by place, k-means seeded along x
+proc cluster_registers {loads count} {
+  set points {}
+  foreach load $loads {
+    lappend points [concat [load_point $load] [list $load]]
+  }
+  set points [lsort -integer -index 0 $points]
+  set centres {}
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set item [lindex $points [expr {int(($cluster + 0.5) * [llength $points] / $count)}]]
+    lappend centres [lrange $item 0 1]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    set members [dict create]
+    foreach item $points {
+      lassign $item x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      dict lappend members $best $item
+    }
+    set centres {}
+    set clusters {}
+    dict for {index items} $members {
+      set sum_x 0
+      set sum_y 0
+      foreach item $items {
+        incr sum_x [lindex $item 0]
+        incr sum_y [lindex $item 1]
+      }
+      set centre [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+      lappend centres $centre
+      lappend clusters [list $centre [lmap item $items {lindex $item 2}]]
+    }
+  }
+  return $clusters
+}
 
-# SRAM clock pins back on the register tree
-# Each pin joins the leaf net nearest to it among the nets that the tree grew from the pin's own clock net.
-proc tree_source {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return $net
+# Taps
+# The registers of a regional gate spread over much of the die, so one gate at the middle of its region left its
+# farthest registers 500 ps behind its output. Each regional gate is therefore copied once for each cluster of
+# about 150 of its registers, and once for each group of the gates that synthesis put behind it. Every copy shares
+# the enable and test enable of the original, which serves the first cluster. SRAM clock pins are grouped four or
+# so to a copy in the same way. The free-running registers and queue SRAMs on
+# core_clk itself (credit loop, free lists, queue pointers, synchronizers) are clustered the same way behind tap
+# buffers. Until the trunk is built, every tap hangs on core_clk, so that the tree builder sees the clock.
+# A cluster wider than 100 um, or so, is split in two until none is, because its tree would be slow.
+proc split_wide {clusters} {
+  global dbu
+  set result {}
+  set pending $clusters
+  while {[llength $pending]} {
+    set cluster [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set members [lindex $cluster 1]
+    set xs {}
+    set ys {}
+    foreach load $members {
+      lassign [location [$load getInst]] x y
+      lappend xs $x
+      lappend ys $y
     }
-    set inst [$driver getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return $net
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set count [llength $members]
+    set low [expr {int($count * 0.05)}]
+    set high [expr {int($count * 0.95)}]
+    set width [expr {([lindex $xs $high] - [lindex $xs $low] + [lindex $ys $high] - [lindex $ys $low]) / double($dbu)}]
+    set halves {}
+    if {$width > 100.0 && $count > 20} {
+      set halves [cluster_registers $members 2]
     }
-    set net [[$inst findITerm A] getNet]
+    if {[llength $halves] == 2} {
+      lappend pending {*}$halves
+    } else {
+      lappend result $cluster
+    }
+  }
+  return $result
+}
+
+set taps {}
+set sram_taps {}
+foreach source [concat [list $clock_net] $regional_gates] {
+  if {$source eq $clock_net} {
+    set net $clock_net
+  } else {
+    set net [[$source findITerm GCLK] getNet]
+  }
+  set registers {}
+  set gates {}
+  foreach load [clock_loads $net] {
+    set inst [$load getInst]
+    if {$inst in $lane_gates || $inst in $regional_gates} {
+      continue
+    }
+    if {[is_gate $inst]} {
+      lappend gates $load
+    } else {
+      lappend registers $load
+    }
+  }
+  set count [expr {max(1, round([llength $registers] / double($cluster_size)))}]
+  set groups [split_wide [cluster_registers $registers $count]]
+  if {$source ne $clock_net && [llength $gates]} {
+    lappend groups {*}[cluster_registers $gates [expr {max(1, round([llength $gates] / 6.0))}]]
+  }
+  set srams {}
+  foreach {iterm sram_net} $sram_clock_pins {
+    if {$sram_net eq $net} {
+      lappend srams $iterm
+    }
+  }
+  if {[llength $srams]} {
+    set sram_groups [cluster_registers $srams [expr {int(ceil([llength $srams] / 4.0))}]]
+    set first_sram_group [llength $groups]
+    lappend groups {*}$sram_groups
+  } else {
+    set first_sram_group [llength $groups]
+  }
+
+  set index 0
+  foreach group $groups {
+    lassign $group centre members
+    if {$source eq $clock_net} {
+      set tap [new_buffer clock_free_tap$index $trunk_master {*}$centre]
+      set tap_net [new_net clock_free_tap$index]
+      [$tap findITerm Y] connect $tap_net
+      [$tap findITerm A] connect $clock_net
+      set input [$tap findITerm A]
+    } elseif {$index == 0} {
+      set tap $source
+      $tap swapMaster [$db findMaster $gate_master]
+      $tap setLocation {*}[row_point {*}$centre]
+      set tap_net $net
+      set input [$tap findITerm CLK]
+    } else {
+      set tap [odb::dbInst_create $block [$db findMaster $gate_master] [$source getName]_$index]
+      $tap setLocation {*}[row_point {*}$centre]
+      $tap setPlacementStatus PLACED
+      foreach pin {ENA SE} {
+        [$tap findITerm $pin] connect [[$source findITerm $pin] getNet]
+      }
+      set tap_net [new_net [$net getName]_$index]
+      [$tap findITerm GCLK] connect $tap_net
+      set input [$tap findITerm CLK]
+    }
+    foreach load $members {
+      if {[$load getNet] ne $tap_net} {
+        $load disconnect
+        $load connect $tap_net
+      }
+    }
+    if {$input ne [$tap findITerm CLK] || $tap ne $source} {
+      $input disconnect
+      $input connect $clock_net
+    }
+    lappend taps $input
+    if {$index >= $first_sram_group} {
+      lappend sram_taps $input
+    }
+    puts [format "tap %s: %d loads around %.1f %.1f" [$tap getName] [llength $members] \
+      [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+    incr index
+  }
+}
+foreach load [clock_loads $clock_net] {
+  if {[is_gate [$load getInst]] && [$load getInst] ni $lane_gates && $load ni $taps} {
+    lappend taps $load
   }
 }
 
-set leaf_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
-      && [$net getSigType] eq "CLOCK"} {
-    dict lappend leaf_nets [[tree_source $net] getName] $net
+# Register trees
+# Only the nets that drive registers get a tree. The trunks, the H branch, the chains and the gates' own clock
+# inputs are built by this script. A tap that feeds gates or SRAM clock pins gets no tree, since those sit close
+# together and take its output directly.
+set tree_nets {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master] && $inst ni $lane_gates} {
+    set net [[$inst findITerm GCLK] getNet]
+  } elseif {[string match clock_free_tap* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+  } else {
+    continue
+  }
+  set feeds_gates 0
+  foreach load [clock_loads $net] {
+    if {[is_gate [$load getInst]] || [[[$load getInst] getMaster] isBlock]} {
+      set feeds_gates 1
+    }
+  }
+  if {!$feeds_gates} {
+    lappend tree_nets $net
+  }
+}
+lappend tree_nets $cfg_net
+set tree_names {}
+foreach net $tree_nets {
+  lappend tree_names [$net getName]
+}
+puts "clock: register trees on [llength $tree_names] nets"
+clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf BUFx12_ASAP7_75t_R \
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable -apply_ndr none
+
+# Trunk and H branch
+# core_clk enters at the middle of the south edge. The lane trunk runs north to the H centre in the result channel,
+# in line with the middle lane channel, with as many buffers as put the lane clock pins on their target. The H splits
+# 57.2 um each way and then 28.6 um to the four lane gates, which place.tcl put below each lane's clock pin.
+lassign [location [lindex $lane_gates 0]] gate_x gate_y
+set lane_xs {}
+foreach gate $lane_gates {
+  lappend lane_xs [lindex [location $gate] 0]
+}
+set centre_x [expr {([lindex $lane_xs 0] + [lindex $lane_xs 3] + [lindex $lane_xs 1] + [lindex $lane_xs 2]) / 4}]
+set clock_box [[$block findBTerm $clock_port] getBBox]
+set pin_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set centre_y $gate_y
+set north_y [expr {[[[$block findInst u_lane0] getBBox] yMax] + round(4.32 * $dbu)}]
+
+set centre [new_buffer clock_h_centre $trunk_master $centre_x $centre_y]
+set centre_net [new_net clock_h_centre]
+[$centre findITerm Y] connect $centre_net
+foreach side {west east} sign {-1 1} pair {{0 1} {2 3}} {
+  set arm [new_buffer clock_h_$side $trunk_master [expr {$centre_x + $sign * round(57.2 * $dbu)}] $centre_y]
+  [$arm findITerm A] connect $centre_net
+  set arm_net [new_net clock_h_$side]
+  [$arm findITerm Y] connect $arm_net
+  foreach lane $pair {
+    set pin [[lindex $lane_gates $lane] findITerm CLK]
+    $pin disconnect
+    $pin connect $arm_net
   }
 }
 
-foreach {iterm net} $sram_clock_pins {
-  set best_net $net
+# Region trunk and its nodes
+# The taps need the clock well before the lane gates do, since each of them has its gate and a register tree still
+# to come, so they get a trunk of their own beside the lane trunk, with as few buffers as its length needs. At the
+# H centre it splits into four nodes, for the taps to the west, east, south and north. A node of its own out in its
+# region cost the far taps three more buffers, about 100 ps, and the taps on the east edge are the farthest from
+# the clock pin.
+set region_node [new_buffer clock_region_node $trunk_master $centre_x $centre_y]
+set region_net [new_net clock_region_node]
+[$region_node findITerm Y] connect $region_net
+set lane_row_left [[[$block findInst u_lane0] getBBox] xMin]
+set lane_row_right [[[$block findInst u_lane3] getBBox] xMax]
+set nodes {}
+foreach {side x y} [list west [expr {$lane_row_left - round(20 * $dbu)}] $centre_y \
+    east [expr {$lane_row_right + round(20 * $dbu)}] $centre_y \
+    south $centre_x [expr {([$core yMin] + $centre_y) / 2}] north $centre_x $north_y] {
+  set node [new_buffer clock_${side}_node $trunk_master $centre_x $centre_y]
+  set net [new_net clock_${side}_node]
+  [$node findITerm Y] connect $net
+  [$node findITerm A] connect $region_net
+  lappend nodes [list $side $x $y $net]
+}
+
+$clock_net setSigType CLOCK
+build_chain clock_trunk $clock_net [list [$centre findITerm A]] 7 \
+  [list [list $pin_x [$core yMin]] [list $centre_x $centre_y]] $trunk_master
+build_chain clock_region_trunk $clock_net [list [$region_node findITerm A]] 0 \
+  [list [list $pin_x [$core yMin]] [list $centre_x $centre_y]] $trunk_master
+
+# Branches
+# Every tap hangs on the nearest node by a chain of its own. Northern taps take the north node, and the others the
+# nearest of the remaining three.
+set branches {}
+foreach pin $taps {
+  lassign [location [$pin getInst]] x y
+  set best ""
   set best_distance -1
-  lassign [$iterm getAvgXY] found x y
-  set candidates {}
-  if {[dict exists $leaf_nets [$net getName]]} {
-    set candidates [dict get $leaf_nets [$net getName]]
-  }
-  foreach candidate $candidates {
-    lassign [[$candidate getFirstOutput] getAvgXY] found driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+  foreach node $nodes {
+    lassign $node side node_x node_y net
+    if {($y > $north_y - round(10 * $dbu)) != ($side eq "north")} {
+      continue
+    }
+    set distance [expr {abs($x - $node_x) + abs($y - $node_y)}]
     if {$best_distance < 0 || $distance < $best_distance} {
+      set best $node
       set best_distance $distance
-      set best_net $candidate
     }
   }
-  $iterm connect $best_net
+  lassign $best side node_x node_y net
+  set name clock_branch[expr {[llength $branches] / 2}]
+  if {$side eq "north"} {
+    set path [list [list $centre_x $centre_y] [list $centre_x $north_y] [list $x $north_y] [list $x $y]]
+  } else {
+    set path [list [list $centre_x $centre_y] [list $x $centre_y] [list $x $y]]
+  }
+  build_chain $name $net [list $pin] 1 $path $trunk_master 1
+  lappend branches $name $pin
 }
 
-# Port budgets against the built tree
+# Balancing
+# Arrivals are read at SS without derates. Leaves below each chain are the register and SRAM clock pins it feeds.
+proc leaf_pins {net} {
+  set pins {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        lappend pending [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      } elseif {[regexp {^(SDFH|DFF)} $master] || [string match fake* $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc arrival {pin_name} {
+  set value [get_property [get_pins $pin_name] arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# Mean arrival at the leaves behind a chain's loads
+proc chain_mean {name} {
+  global chains
+  set sum 0.0
+  set count 0
+  foreach load [dict get [dict get $chains $name] loads] {
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|ICG)} $master]} {
+      set pins [leaf_pins [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]]
+    } else {
+      set pins [list "[$inst getName]/[[$load getMTerm] getName]"]
+    }
+    foreach pin $pins {
+      set value [arrival $pin]
+      if {$value ne ""} {
+        set sum [expr {$sum + $value}]
+        incr count
+      }
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+proc pin_arrival {iterm} {
+  return [arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc measure {} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  unset_timing_derate
+}
+
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+# One buffer of a chain is taken as 20 ps at SS, and a chain is left alone within 12 ps of its target. The lane trunk
+# is settled first, from the lane clock pins, and then every branch against the leaf target.
+set delay_step 20.0
+set tolerance 12.0
+
+proc steps_for {error} {
+  global delay_step tolerance
+  if {abs($error) <= $tolerance} {
+    return 0
+  }
+  set steps [expr {round($error / $delay_step)}]
+  return [expr {$steps == 0 ? ($error > 0 ? 1 : -1) : $steps}]
+}
+
+proc lengthen {name steps} {
+  set length [expr {max([chain_minimum $name], [chain_length $name] + $steps)}]
+  if {$length == [chain_length $name]} {
+    return 0
+  }
+  resize_chain $name $length
+  return 1
+}
+
+proc lane_pin_mean {} {
+  global block
+  set sum 0.0
+  foreach lane {0 1 2 3} {
+    set sum [expr {$sum + [pin_arrival [[$block findInst u_lane$lane] findITerm lane_clk]]}]
+  }
+  return [expr {$sum / 4}]
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  measure
+  set lane_mean [lane_pin_mean]
+  puts [format "trunk %d: lane clock pins %.1f ps with %d buffers" $round $lane_mean [chain_length clock_trunk]]
+  if {![lengthen clock_trunk [steps_for [expr {$lane_pin_target - $lane_mean}]]]} {
+    break
+  }
+}
+
+for {set round 0} {$round < 8} {incr round} {
+  measure
+  set changed 0
+  foreach {name pin} $branches {
+    set target [expr {$pin in $sram_taps ? $sram_target : $leaf_target}]
+    set steps [steps_for [expr {$target - [chain_mean $name]}]]
+    incr changed [lengthen $name $steps]
+  }
+  puts "branches $round: $changed changed"
+  if {!$changed} {
+    break
+  }
+}
+
+# Legal placement of the new buffers and the moved gates
+detailed_placement
+check_placement -verbose
+connect_supplies
+
+measure
+set channel [open [report_file 4_clock_taps.txt] w]
+puts $channel [format "%-24s %8s %9s %9s  %s" chain buffers input_ps leaves_ps load]
+dict for {name chain} $chains {
+  set load [lindex [dict get $chain loads] 0]
+  puts $channel [format "%-24s %8d %9.1f %9.1f  %s" $name [chain_length $name] [pin_arrival $load] \
+    [chain_mean $name] "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+}
+foreach gate [concat $lane_gates [lmap pin $taps {$pin getInst}]] {
+  if {![is_gate $gate]} {
+    continue
+  }
+  puts $channel [format "%-24s %8s %9.1f %9.1f  output" [$gate getName] - [pin_arrival [$gate findITerm CLK]] \
+    [pin_arrival [$gate findITerm GCLK]]]
+}
+close $channel
+
+# Timing repair against the built tree, both corners
+# The enables of the gate copies now cross the die, so their nets are buffered by the electrical repair first.
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin 10
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
 report_stage_timing 4_clock
-report_clock_skew
+
+# Gate enables at SS
+set_ocv_derates
+set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
+report_checks -path_delay max -scenes ss -to $enable_pins -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 1 > [report_file 4_clock_enables.rpt]
 
 save_stage 4_clock

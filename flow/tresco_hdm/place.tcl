@@ -10,11 +10,152 @@ set_kit_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Output port registers beside their pins
+# Left to the placer, the crossbar line registers sat between the two bands that feed their muxes, and the wire on
+# to the east pins cost up to 184 ps of the 520 ps that the port budget leaves. Each register that drives an output
+# through buffers and inverters alone is set in the rows next to its pin and held there during global placement, so
+# that the logic in front of it is placed toward it. Legalization later moves it by a few sites at most.
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDFH|DFF)} $master]} {
+      return $inst
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# The gate in front of a port register goes beside it as well. Left free, the crossbar line muxes stayed with the
+# read-line registers that feed them, and the mux output then crossed the die to the register: 380 ps of wire.
+proc port_data_driver {register} {
+  set net [[$register findITerm D] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+    return ""
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(SDFH|DFF|TIE)} [[$inst getMaster] getName]] || [llength [$inst getITerms]] > 8} {
+    return ""
+  }
+  return $inst
+}
+
+# Each row keeps the spans already taken, and a register goes to the first free spot from its start point in the
+# given direction.
+proc free_spot {row_key start step width} {
+  global taken_spans
+  set x $start
+  while {1} {
+    set clear 1
+    if {[dict exists $taken_spans $row_key]} {
+      foreach span [dict get $taken_spans $row_key] {
+        if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+          set clear 0
+          break
+        }
+      }
+    }
+    if {$clear} {
+      dict lappend taken_spans $row_key [list $x [expr {$x + $width}]]
+      return $x
+    }
+    incr x $step
+  }
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set edge_clearance [expr {4 * $site_width}]
+set taken_spans [dict create]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set register [port_register $bterm]
+  if {$register eq "" || [$register getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set width [expr {[[$register getMaster] getWidth] + 2 * $place_pad * $site_width}]
+
+  # Row next to the pin: on the east and west edges the row at the pin's height, on the south and north edges the
+  # outermost row that reaches the pin's column
+  set best ""
+  set best_distance -1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$pin_box xMax] >= [$die xMax] || [$pin_box xMin] <= [$die xMin]} {
+      if {$pin_y < [$box yMin] || $pin_y >= [$box yMax]} {
+        continue
+      }
+      set distance [expr {min(abs($pin_x - [$box xMin]), abs($pin_x - [$box xMax]))}]
+    } else {
+      if {$pin_x < [$box xMin] || $pin_x >= [$box xMax]} {
+        continue
+      }
+      set distance [expr {min(abs($pin_y - [$box yMin]), abs($pin_y - [$box yMax]))}]
+    }
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set box [$best getBBox]
+  set row_key [$box yMin]
+  if {[$pin_box xMax] >= [$die xMax]} {
+    set start [expr {[$box xMax] - $edge_clearance - $width}]
+    set step [expr {-$site_width}]
+  } elseif {[$pin_box xMin] <= [$die xMin]} {
+    set start [expr {[$box xMin] + $edge_clearance}]
+    set step $site_width
+  } else {
+    set start [expr {[$box xMin] + (($pin_x - [$box xMin]) / $site_width) * $site_width}]
+    set step $site_width
+  }
+  set cells [list $register]
+  set data_driver [port_data_driver $register]
+  if {$data_driver ne ""} {
+    lappend cells $data_driver
+  }
+  foreach cell $cells {
+    set width [expr {[[$cell getMaster] getWidth] + 2 * $place_pad * $site_width}]
+    set x [free_spot $row_key $start $step $width]
+    $cell setOrient [$best getOrient]
+    $cell setLocation [expr {$x + $place_pad * $site_width}] [$box yMin]
+    $cell setPlacementStatus FIRM
+    lappend port_registers $cell
+  }
+}
+puts "port registers: [llength $port_registers] registers and their data gates set beside their pins"
+
 # Global placement
 # Buses from the west to the east edge pull some registers over the lanes, which have no rows, so legalization
 # gets a window of 80 by 40 um to bring them back to the channels.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+foreach register $port_registers {
+  $register setPlacementStatus PLACED
+}
 
 # Scan chains by location
 # Nine core_clk chains and one cfg_clk chain, so that no chain mixes clocks. The muxed asynchronous flops then

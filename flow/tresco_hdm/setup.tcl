@@ -10,7 +10,7 @@ foreach part {kit stage timing scan checks} {
   source $::env(ROOT)/flow/lib/$part.tcl
 }
 source $::env(ROOT)/flow/tresco_hdm/scan.tcl
-set_thread_count 4
+set_thread_count 5
 file mkdir $stage_dir
 
 # Macro views

@@ -1,0 +1,28 @@
+# Top final layout: fill, supplies, extracted timing, DEF and picture
+source $::env(ROOT)/flow/tresco_hdm/setup.tcl
+source $::env(ROOT)/flow/lib/route.tcl
+
+read_kit_liberty $macros
+open_stage 5_route
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+
+# Fill and supplies
+# Decap cells after routing can break spacing to the wires, so only plain filler goes in.
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+connect_supplies
+check_placement -verbose
+
+save_stage 6_final
+write_def $stage_dir/6_final.def
+
+# Extracted timing
+# The database and DEF are written first, because extraction drops the router's patches.
+extract_corners $kit_dir/rcx_patterns.rules $stage_dir/6_final.spef $kit_corners
+report_stage_timing 6_final
+report_design_area
+
+# Picture
+save_image -resolution 0.15 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $stage_dir/routed.png
