@@ -72,7 +72,10 @@ def main():
     if errors:
         sys.exit(f"write_gds: {errors} errors, {args.out} not written")
 
-    result.write(args.out)
+    # No time stamps, so that the same layout always gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.out, options)
     print(f"write_gds: {args.out}, {sum(1 for _ in result.each_cell())} cells")
 
 
