@@ -73,6 +73,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 10
      - stopped after 83 min, older netlist
+   * - ``hdm_lane``
+     - own tree, route, sign-off (``--record``)
+     - +26.8
+     - 0
+     - +0.3
+     - 0
+     - 65.7%
+     - 0
+     - insertion 186.6 to 297.3 ps, skew 110.8 ps; 5 slew misses
    * - ``tresco_hdm``
      - first synthesis
      - -
@@ -127,3 +136,6 @@ Records
 - ``top_stock_tree_trial.rst``: stock tree trial at the top and the gate-enable fix
 - ``top_placement_by_make.rst``: the top placed from make, with its chains stitched
 - ``lane_pins_and_tree.rst``: lane pins moved to M5, the lane's first tree
+- ``coverage_and_mutants.rst``: the last uncovered lines and the mutant survivors
+- ``lane_routed.rst``: the lane's own tree, its routing and its first full sign-off
+- ``top_clock_tree.rst``: port registers at their pins and the top's own tree
