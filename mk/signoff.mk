@@ -56,3 +56,11 @@ handoff:
 	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$dir/$${level}_$$corner.spef || exit 1; \
 	  done; \
 	done
+
+# Worst paths of each mode and corner from the last sign-off runs, committed under runs/reports (generated)
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p runs/reports
+	for level in hdm_lane tresco_hdm; do \
+	  python3 scripts/worst_paths.py $$level > runs/reports/$${level}_worst_paths.txt || exit 1; \
+	done
