@@ -18,9 +18,10 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-# OpenSTA's warning for an SDC name that matches nothing ends in "not found."
+# OpenSTA's warning for an SDC name that matches nothing ends in "not found." The SPEF reader's own (STA-1652) is
+# left to the stage's report, since it is no constraint and the stage has already written its database.
 define check_sdc_names
-	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1); then \
+	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1) | grep -v "STA-1652"; then \
 	  echo "FAIL: the constraints name objects that do not exist ($(1))"; rm -f $@; exit 1; fi
 endef
 

@@ -127,6 +127,33 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - insertion 643 to 1,212 ps, gate enable -809 ps
+   * - ``tresco_hdm``
+     - port registers pinned, placement
+     - +14.1
+     - 0
+     - -1.9
+     - -
+     - 36%
+     - -
+     - ideal clocks
+   * - ``tresco_hdm``
+     - own trunk and H branch (``4_clock``)
+     - -31.9
+     - -537.6
+     - -109.6
+     - -
+     - -
+     - -
+     - leaves 528 to 692 ps, skew 182.6 ps
+   * - ``tresco_hdm``
+     - detailed route (database lost)
+     - -277.3
+     - -122,184
+     - -58.0
+     - 0
+     - -
+     - 0
+     - no GDS; clock nets partly unannotated
 
 Records
 -------
@@ -139,3 +166,4 @@ Records
 - ``coverage_and_mutants.rst``: the last uncovered lines and the mutant survivors
 - ``lane_routed.rst``: the lane's own tree, its routing and its first full sign-off
 - ``top_clock_tree.rst``: port registers at their pins and the top's own tree
+- ``top_route.rst``: the top's first route, and how its database was lost

@@ -16,37 +16,41 @@ register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.r
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes every
-testbench run; both levels are placed at 1.0 GHz, with the top's own WNS at -14.1 ps. Clock trees to the
-plan, routing, GDS and the full `signoff run` are open.
+The design is **not signed off**. The RTL is frozen at commit `4b46db7` and the outline is
+fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
+The lane is routed to GDS and its full sign-off run is OPEN, with only its slew item open.
+The top is placed and clocked by its own trunk and H branch, but its tree misses the plan's
+insertion window and skew; it was routed once to 0 detailed-route violations, but that database was lost to a flow check (`runs/top_route.rst`), so the top has no GDS and no full sign-off run yet.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS with OCV and uncertainty, lane | placed setup WNS +25.8 ps, TNS 0; first tree +2.0 ps | `runs/lane_pins_and_tree.rst` |
-| 1.0 GHz at SS, top's own paths | placed setup WNS -14.1 ps, TNS -21.6 ps, 2 endpoints (ideal clocks, lane views from the placed lane: estimate) | `runs/top_placement_by_make.rst` |
-| hold at FF | lane placed +8.1 ps, after trial global route -23.1 ps; top not judged before its tree | `runs/index.rst` |
+| 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +26.8 ps, TNS 0 | lane sign-off, `runs/lane_routed.rst` |
+| 1.0 GHz at SS, top | routed, global-route repair of slew only: WNS -277.3 ps, TNS -122,184 ps (worst into the lanes and the queue SRAMs, from the tree), flow estimate with partly unannotated clock nets | `runs/top_route.rst` |
+| hold at FF | lane +0.3 ps (func); top routed -58.0 ps, TNS -1,605 ps | lane sign-off; `runs/top_route.rst` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
-| coverage 90% of lines and branches | 99.6% lines, 99.3% branches | `signoff --only coverage` |
-| mutants 85% (26 of 30) and 70% control | 27 of 30, 19 of 20 | CI, `signoff --only mutants` |
-| lane about 21,000 cells, `NUM_DECODERS` 8 to 24 | 12,245 cells at 24 decoders (10,244 at 16) | `runs/first_synthesis.rst` |
+| coverage 90% of lines and branches | 100% (813 lines, 309 branches) | CI, `runs/coverage_and_mutants.rst` |
+| mutants 85% (26 of 30) and 70% control | 29 of 30, 20 of 20; one survivor changes nothing at a port | CI, `runs/coverage_and_mutants.rst` |
+| lane about 21,000 cells, `NUM_DECODERS` 8 to 24 | 12,245 cells at 24 decoders | `runs/first_synthesis.rst` |
 | top about 17,000 cells of its own (size limit 51,000) | 45,262 cells, 10,915 flops | `runs/first_synthesis.rst` |
-| utilization 58% in a lane | 58.6% placed, 62% after the first tree | `make check-floorplan-lane` |
-| channels between lanes at most 12 um | 10.8 um | `flow/tresco_hdm/floorplan.tcl` |
-| die about 1.6:1 | 441.07 x 276.48 um (1.60:1), not yet fixed | `runs/top_die_from_channels.rst` |
-| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (synthesized netlists) | `make gated-share` |
-| SLVT at most 35% of cells | 8.5% of 94,242 cells synthesized | `make vt-share` |
-| insertion delay 480 to 595 ps at SS | not built to the plan; stock trial 643 to 1,212 ps | `runs/top_stock_tree_trial.rst` |
-| skew 80 ps in a lane | 86.1 ps on the first lane tree (miss) | `make clock-report-lane` |
-| lane clock pins within 25 ps, skew 100 ps across the block | not measured: no top tree | open |
-| static IR drop 2% top, 1% lane | not measured: not routed | open |
+| utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
+| channels between lanes at most 12 um | 10.8 um | `make floorplan-placed` |
+| die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
+| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (routed lane, synthesized top) | `make gated-share` |
+| SLVT at most 35% of cells | 5.5% of 107,582 cells (routed lane four times, synthesized top) | `make vt-share` |
+| gate enables meet setup with no exception | lane: met in sign-off (+33.3 ps at an ENA); top +6.9 ps at its tree (estimate); flat check not run: no final top netlist (fails, as it must) | `make gate-enables` |
+| insertion delay 480 to 595 ps at SS | top leaves 528 to 692 ps, SRAM pins 510 to 631 ps (miss, placement estimates) | `runs/top_clock_tree.rst` |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | 186.6 to 297.3 ps, skew 110.8 ps (miss, extracted) | `make clock-report-lane` on the routed lane |
+| top skew 80 ps, lane clock pins within 25 ps | 182.6 ps (miss); lane pins 294 to 308 ps, 13.9 ps apart | `runs/top_clock_tree.rst` |
+| skew 100 ps across the block | not measured: no final top | `make clock-report-flat` |
+| static IR drop 2% top, 1% lane | lane 0.23%; top not measured: no final top | lane sign-off; `runs/top_route.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | lane 5 chains of at most 882; top 9 core chains of 1,198 to 1,203 and a cfg chain of 105, flushed on the placed top (lane chains not flushed yet) | `runs/top_placement_by_make.rst` |
-| DRC, LVS, full sign-off in both modes and corners | not run: no GDS | open |
+| scan chains of at most about 1,200 flops, flushed | lane 5 chains of at most 882, flushed on the routed netlist; top 9 core chains of 1,198 to 1,203 and a cfg chain of 105 | `make scan-flush` |
+| flat timing of both levels | not run: no final top netlist (`make flat-timing` fails, as it must) | `make flat-timing` |
+| DRC, LVS, full sign-off in both modes and corners | lane: DRC and LVS clean, OPEN; top: not run (no GDS) | `runs/signoff.csv` |
 
-Figures come from the runs named in the table, all on the RTL of this commit; each run record
-gives its database and reports. Every miss
-stands in `tb/pending` or `signoff/pending`.
+Figures come from the runs named in the table, on the frozen RTL; each run record gives its
+database and reports. Every miss stands in `signoff/pending`.
 
 ## Tools
 
@@ -68,23 +72,31 @@ It runs `make ci`, which runs, in order and without stopping at a failure:
 - `make ci-flow`: the lane's synthesis, floorplan and global placement, failing on an
   unconstrained endpoint, a constraint that names nothing, an illegal macro or an
   unconnected supply;
-- `signoff run ... --early` on the placed lane and on the synthesized top;
-- `make check-floorplan-lane`: the placed lane against its floorplan and scan targets;
-- `make synth-top`.
+- `make check-floorplan-lane`: the placed lane against its outline, floorplan and scan targets;
+- `signoff run ... --early` on the placed lane;
+- `make synth-top`, then `make views-lane-early` (ideal-clock views of the placed lane) and
+  `signoff run ... --early` on the synthesized top with those views.
 
-It prints `N passed, N failed` last and exits non-zero on any failure.
+It prints `N passed, N failed` last and exits non-zero on any failure. A clean run took
+about 10 minutes.
 
 ## Other targets
 
 | target | what it does |
 |---|---|
+| `make signoff` | both levels to GDS, a full `signoff run` of each, then the own checks (hours) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
-| `make place-lane`, `make clock-lane`, `make views-lane` | the lane through placement, its first tree, and its abstract and timing views |
-| `make place-top` | the top through placement with the lane views |
+| `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, fill and GDS, and its views from the routed lane |
+| `make place-top`, `make clock-top`, `make route-top`, `make final-top` | the same for the top, on the lane's views and GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
+| `make power-sources` | the top's bump feed points (`signoff/tresco_hdm.power.toml`, generated) |
+| `make floorplan-placed` | outline, lane utilization, channel widths, layers and chain lengths of both placed levels |
 | `make reset-sim` | four-state reset simulation in Icarus |
 | `make gated-share`, `make vt-share` | share of flops behind a clock gate, share of SLVT cells |
+| `make gate-enables` | setup of every clock-gate enable, flat at SS |
 | `make clock-report`, `make flat-timing`, `make scan-flush` | insertion delay, skew and clock slew; flat timing across both levels; scan flush |
+| `make pictures` | the routed layout pictures under `runs/pictures` |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone when the
 content of its inputs changes.
