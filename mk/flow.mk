@@ -84,7 +84,8 @@ $(LANE_DIR)/4_clock.odb: $(LANE_DIR)/clock.stamp
 ROUTE_LIB := flow/lib/route.tcl
 
 # The lane's tree, routing and views run on five threads, beside the top, and results repeat only at one count.
-$(LANE_DIR)/4_clock.odb $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/views/hdm_lane.lef: FLOW_THREADS := 5
+$(LANE_DIR)/4_clock.odb $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_eco.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/views/hdm_lane.lef: \
+  FLOW_THREADS := 5
 
 .PHONY: route-lane final-lane pictures-lane
 route-lane: $(LANE_DIR)/5_route.odb
@@ -97,8 +98,16 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 	$(LANE_OPENROAD) flow/hdm_lane/route.tcl > $(LANE_DIR)/route.log 2>&1 || { tail -20 $(LANE_DIR)/route.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(LANE_DIR)/route.log)
 
-$(LANE_DIR)/final.stamp: $(LANE_DIR)/5_route.odb FORCE
-	$(call update_stamp,$(LANE_DIR)/route.stamp $(LANE_SETUP) flow/hdm_lane/final.tcl)
+# ECO round on the routed database: slew and hold repair on extracted parasitics, with only the touched nets rerouted
+$(LANE_DIR)/eco.stamp: $(LANE_DIR)/5_route.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/route.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/eco.tcl)
+
+$(LANE_DIR)/6_eco.odb: $(LANE_DIR)/eco.stamp
+	$(LANE_OPENROAD) flow/hdm_lane/eco.tcl > $(LANE_DIR)/eco.log 2>&1 || { tail -20 $(LANE_DIR)/eco.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/eco.log)
+
+$(LANE_DIR)/final.stamp: $(LANE_DIR)/6_eco.odb FORCE
+	$(call update_stamp,$(LANE_DIR)/eco.stamp $(LANE_SETUP) flow/hdm_lane/final.tcl)
 
 $(LANE_DIR)/6_final.odb: $(LANE_DIR)/final.stamp
 	$(LANE_OPENROAD) flow/hdm_lane/final.tcl > $(LANE_DIR)/final.log 2>&1 || { tail -20 $(LANE_DIR)/final.log; rm -f $@; exit 1; }

@@ -41,11 +41,16 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 	$(call check_sdc_names,$(TOP_DIR)/place.log)
 
 $(TOP_DIR)/clock.stamp: $(TOP_DIR)/3_place.odb FORCE
-	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl)
+	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl \
+	  flow/tresco_hdm/clock_repair.tcl)
 
+# The tree is built and balanced in a session with the slow corner alone, and repaired in a second with both.
 $(TOP_DIR)/4_clock.odb: $(TOP_DIR)/clock.stamp
 	$(OPENROAD) flow/tresco_hdm/clock.tcl > $(TOP_DIR)/clock.log 2>&1 || { tail -20 $(TOP_DIR)/clock.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/clock.log)
+	$(OPENROAD) flow/tresco_hdm/clock_repair.tcl > $(TOP_DIR)/clock_repair.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/clock_repair.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/clock_repair.log)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_clock.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/clock.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/route.tcl)

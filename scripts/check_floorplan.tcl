@@ -14,6 +14,11 @@ set utilization_limits [dict get {hdm_lane {56.0 60.0} tresco_hdm {}} $level]
 set chain_limit 1200
 set channel_limit 12.0
 
+# Macro orientations of the plan's floorplan: lanes upright, SRAMs upright or mirrored about the y axis (the first of
+# each data pair and the west queue column face their pins into the gap), never rotated or flipped upside down
+set macro_orientations [dict get {hdm_lane {} tresco_hdm {hdm_lane R0 fakeram7_64x256 {R0 MY} fakeram7_64x21 {R0 MY}
+  fakeregfile_32x46 {R0 MY}}} $level]
+
 set failures 0
 proc result {item passed text} {
   global failures
@@ -64,8 +69,8 @@ foreach inst [$block getInsts] {
 }
 if {![llength $macros]} {
   result macros 1 "none at this level"
-} elseif {![info exists macro_halo] || ![info exists macro_orientations]} {
-  result macros 0 "macro_halo or macro_orientations is not set for $level"
+} elseif {![info exists macro_halo] || ![dict size $macro_orientations]} {
+  result macros 0 "macro_halo or the macro orientations are not set for $level"
 } else {
   set halo [expr {round($macro_halo * $dbu)}]
   set wrong {}
@@ -215,6 +220,15 @@ proc next_on_chain {net} {
     if {[scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$iterm getInst]]
     }
+    # A flop with an asynchronous reset has no scan twin: the chain enters it through a mux in front of its D pin
+    # (input B2 of <flop>_scan_mux), and leaves it from QN like a scan flop.
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "B2" && [string match *_scan_mux [$inst getName]]} {
+      set flop [[ord::get_db_block] findInst [string range [$inst getName] 0 end-[string length _scan_mux]]]
+      if {$flop ne "NULL"} {
+        return [list flop $flop]
+      }
+    }
   }
   foreach iterm [loads_of $net] {
     set inst [$iterm getInst]
@@ -257,9 +271,13 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getNet] ne "NULL"} {
     set step [next_on_chain [$bterm getNet]]
   }
+  set scan_length 0
   while {[lindex $step 0] eq "flop"} {
     set inst [lindex $step 1]
     incr length
+    if {[scan_flop $inst]} {
+      incr scan_length
+    }
     if {$length > [llength $flops]} {
       lappend problems "$name loops"
       break
@@ -274,7 +292,7 @@ foreach bterm [$block getBTerms] {
     }
     set step [next_on_chain [[$inst findITerm QN] getNet]]
   }
-  incr on_chain $length
+  incr on_chain $scan_length
   lappend lengths "$name:$length"
   if {$length == 0} {
     continue

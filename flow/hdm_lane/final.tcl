@@ -1,15 +1,18 @@
-# Decode lane setup touch-up, fill, supplies and final database
+# Decode lane setup touch-up after the ECO round, fill, supplies and final database
 source $::env(ROOT)/flow/hdm_lane/setup.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 read_kit_liberty
-open_stage 5_route
+open_stage 6_eco
 set clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 foreach corner $kit_corners {
-  read_spef -corner $corner $stage_dir/5_route.spef
+  read_spef -corner $corner $stage_dir/6_eco.spef
 }
+set_kit_dont_use
+set_kit_rc
+set block [ord::get_db_block]
 
 # Setup on the routed lane
 # Logic cells of RVT on paths that miss setup at SS on extracted parasitics become LVT. The three flavours share
@@ -32,7 +35,7 @@ foreach {line name master} [regexp -all -inline -line {^\s.*\s(\S+)/\S+ \((\S+)_
 }
 puts "setup: [llength $swapped] cells made LVT: $swapped"
 foreach corner $kit_corners {
-  read_spef -corner $corner $stage_dir/5_route.spef
+  read_spef -corner $corner $stage_dir/6_eco.spef
 }
 report_stage_timing 6_final
 

@@ -1,7 +1,11 @@
 # Top clock tree: core_clk trunks, H branch to the lane gates, regional gates at their taps, register trees below
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 
-read_kit_liberty $macros
+# The tree is built and balanced with the slow corner alone. With both corners loaded, the lane clocks, which are
+# generated at the lane gates, took a latency that mixed the corners: the first tree read its lane clock pins at
+# 321 ps in this way and 294 to 308 ps at SS alone. Repair against the built tree, at both corners, follows in
+# clock_repair.tcl, a session of its own.
+read_kit_liberty $macros ss
 open_stage 3_place
 read_sdc $func_sdc
 set_kit_dont_use
@@ -25,6 +29,9 @@ set sram_target 540.0
 set trunk_master BUFx12f_ASAP7_75t_R
 set gate_master ICGx4_ASAP7_75t_R
 set cluster_size 150
+
+# SRAM clock pins per tap. With four, one gate copy drove three pins at 331 ps of slew against the 320 ps limit.
+set srams_per_tap 2
 
 set lane_gates {}
 foreach lane {0 1 2 3} {
@@ -93,9 +100,11 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
+# Nets end in _net, so that no net shares a name with an instance: the SPEF reader takes "name:n" for a pin of
+# an instance of that name, and left such nets without parasitics (STA-1652).
 proc new_net {name} {
   global block
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -261,8 +270,8 @@ proc cluster_registers {loads count} {
 # The registers of a regional gate spread over much of the die, so one gate at the middle of its region left its
 # farthest registers 500 ps behind its output. Each regional gate is therefore copied once for each cluster of
 # about 150 of its registers, and once for each group of the gates that synthesis put behind it. Every copy shares
-# the enable and test enable of the original, which serves the first cluster. SRAM clock pins are grouped four or
-# so to a copy in the same way. The free-running registers and queue SRAMs on
+# the enable and test enable of the original, which serves the first cluster. SRAM clock pins are grouped two or
+# to a copy in the same way. The free-running registers and queue SRAMs on
 # core_clk itself (credit loop, free lists, queue pointers, synchronizers) are clustered the same way behind tap
 # buffers. Until the trunk is built, every tap hangs on core_clk, so that the tree builder sees the clock.
 # A cluster wider than 100 um, or so, is split in two until none is, because its tree would be slow.
@@ -333,7 +342,7 @@ foreach source [concat [list $clock_net] $regional_gates] {
     }
   }
   if {[llength $srams]} {
-    set sram_groups [cluster_registers $srams [expr {int(ceil([llength $srams] / 4.0))}]]
+    set sram_groups [cluster_registers $srams [expr {int(ceil([llength $srams] / double($srams_per_tap)))}]]
     set first_sram_group [llength $groups]
     lappend groups {*}$sram_groups
   } else {
@@ -644,6 +653,23 @@ for {set round 0} {$round < 8} {incr round} {
 
 # Legal placement of the new buffers and the moved gates
 detailed_placement
+
+# Balancing on legal places
+# In the first tree, legalization and the repair after it moved the arrivals by up to 40 ps from those balanced
+# here. The trunk and branches are therefore measured again on legal places, and changed chains legalized again.
+for {set round 0} {$round < 3} {incr round} {
+  measure
+  set changed [lengthen clock_trunk [steps_for [expr {$lane_pin_target - [lane_pin_mean]}]]]
+  foreach {name pin} $branches {
+    set target [expr {$pin in $sram_taps ? $sram_target : $leaf_target}]
+    incr changed [lengthen $name [steps_for [expr {$target - [chain_mean $name]}]]]
+  }
+  puts "legal balancing $round: $changed changed"
+  if {!$changed} {
+    break
+  }
+  detailed_placement
+}
 check_placement -verbose
 connect_supplies
 
@@ -664,25 +690,4 @@ foreach gate [concat $lane_gates [lmap pin $taps {$pin getInst}]] {
 }
 close $channel
 
-# Timing repair against the built tree, both corners
-# The enables of the gate copies now cross the die, so their nets are buffered by the electrical repair first.
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-repair_design
-estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-detailed_placement
-check_placement -verbose
-connect_supplies
-estimate_parasitics -placement
-report_stage_timing 4_clock
-
-# Gate enables at SS
-set_ocv_derates
-set enable_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "lib_pin_name == ENA"]
-report_checks -path_delay max -scenes ss -to $enable_pins -group_path_count 5 -fields {fanout capacitance slew} \
-  -digits 1 > [report_file 4_clock_enables.rpt]
-
-save_stage 4_clock
+save_stage 4_clock_tree

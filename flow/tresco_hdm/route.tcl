@@ -12,23 +12,6 @@ set_kit_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Lane edges
-# The top was floorplanned on the abstract of the placed lane, whose obstructions begin 1.08 um inside its west edge.
-# The routed lane has wires from 0.373 um, as its own abstract says, so that strip is blocked here on the lane's
-# layers before the top routes.
-set lane_lef_obstruction {0.373 1.080}
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne $lane_master} {
-    continue
-  }
-  set box [$lane getBBox]
-  lassign $lane_lef_obstruction from to
-  foreach layer_name {M1 M2 M3 M4 M5 M6} {
-    odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer_name] \
-      [expr {[$box xMin] + round($from * $dbu)}] [$box yMin] [expr {[$box xMin] + round($to * $dbu)}] [$box yMax]
-  }
-}
-
 # Global route
 # The lanes take M2 to M6 under their outline, so the top crosses them on M7 alone. The kit's quarter of each layer
 # held back for pin access is kept.
@@ -39,9 +22,9 @@ estimate_parasitics -global_routing
 report_stage_timing 5_global_route
 
 # Repair on global-route parasitics
-# Only slew and capacitance are repaired here. Setup and hold misses come from the tree (leaves up to 690 ps against
-# 480 to 595, lane pins near 306 ps): a setup repair of the 1,783 failing endpoints had not finished its first pass
-# after 40 minutes, and a hold repair of 1,326 endpoints (worst -296 ps) none in 6 minutes.
+# Only slew and capacitance are repaired here. In the first route, setup and hold misses came from the tree (leaves
+# up to 690 ps against 480 to 595, lane pins near 306 ps): a setup repair of the 1,783 failing endpoints had not
+# finished its first pass after 40 minutes, and a hold repair of 1,326 endpoints (worst -296 ps) none in 6 minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design

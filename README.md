@@ -18,15 +18,16 @@ register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.r
 
 The design is **not signed off**. The RTL is frozen at commit `4b46db7` and the outline is
 fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
-The lane is routed to GDS and its full sign-off run is OPEN, with only its slew item open.
+The lane is routed to GDS, repaired by an ECO round on its extracted parasitics, and its full
+sign-off run passes (SIGNOFF PASS, `runs/lane_eco.rst`).
 The top is placed and clocked by its own trunk and H branch, but its tree misses the plan's
 insertion window and skew; it was routed once to 0 detailed-route violations, but that database was lost to a flow check (`runs/top_route.rst`), so the top has no GDS and no full sign-off run yet.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +26.8 ps, TNS 0 | lane sign-off, `runs/lane_routed.rst` |
+| 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +26.8 ps, TNS 0 | lane sign-off after the ECO round, `runs/lane_eco.rst` |
 | 1.0 GHz at SS, top | routed, global-route repair of slew only: WNS -277.3 ps, TNS -122,184 ps (worst into the lanes and the queue SRAMs, from the tree), flow estimate with partly unannotated clock nets | `runs/top_route.rst` |
-| hold at FF | lane +0.3 ps (func); top routed -58.0 ps, TNS -1,605 ps | lane sign-off; `runs/top_route.rst` |
+| hold at FF | lane +3.3 ps (func and shift, after the ECO round; under the 4 to 6 ps that flat timing may take); top routed -58.0 ps, TNS -1,605 ps | lane sign-off; `runs/top_route.rst` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
 | coverage 90% of lines and branches | 100% (813 lines, 309 branches) | CI, `runs/coverage_and_mutants.rst` |
@@ -47,7 +48,7 @@ insertion window and skew; it was routed once to 0 detailed-route violations, bu
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | lane 5 chains of at most 882, flushed on the routed netlist; top 9 core chains of 1,198 to 1,203 and a cfg chain of 105 | `make scan-flush` |
 | flat timing of both levels | not run: no final top netlist (`make flat-timing` fails, as it must) | `make flat-timing` |
-| DRC, LVS, full sign-off in both modes and corners | lane: DRC and LVS clean, OPEN; top: not run (no GDS) | `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: not run (no GDS) | `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
