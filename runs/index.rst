@@ -154,6 +154,42 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0
      - no GDS; clock nets partly unannotated
+   * - ``hdm_lane``
+     - ECO round and sign-off (``6_eco``, ``6_final``)
+     - +26.8
+     - 0
+     - +3.3
+     - -
+     - 2,886 um2
+     - 0
+     - SIGNOFF PASS, 26 checks; figures from sign-off
+   * - ``tresco_hdm``
+     - placement by make on the routed lane
+     - +18.5
+     - 0
+     - +0.1
+     - -
+     - 35.9%
+     - -
+     - ideal clocks
+   * - ``tresco_hdm``
+     - tree at SS alone (``4_clock``)
+     - -43.9
+     - -2,861
+     - -128.1
+     - -
+     - -
+     - -
+     - branch leaf means 531 to 680 ps, estimates
+   * - ``tresco_hdm``
+     - final layout and GDS (``6_final``)
+     - -155.8
+     - -62,127
+     - -106.6
+     - 0
+     - -
+     - 0
+     - flow extraction; flat -152.0 / -84.9 ps
 
 Records
 -------
@@ -167,3 +203,5 @@ Records
 - ``lane_routed.rst``: the lane's own tree, its routing and its first full sign-off
 - ``top_clock_tree.rst``: port registers at their pins and the top's own tree
 - ``top_route.rst``: the top's first route, and how its database was lost
+- ``lane_eco.rst``: the lane's ECO round on extracted parasitics and its passing sign-off
+- ``top_second_pass.rst``: the top placed by make, its tree at SS alone, route, GDS and first full sign-off

@@ -9,8 +9,13 @@ read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Fill and supplies
-# Decap cells after routing can break spacing to the wires, so only plain filler goes in.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Decap cells after routing can break spacing to the wires, so only plain filler goes in, in each flavour, because
+# repair put LVT and SLVT cells in the rows and a gap beside them needs filler of their implant.
+set fillers {}
+foreach vt $kit_vt_tags {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 connect_supplies
 check_placement -verbose
 

@@ -20,14 +20,17 @@ The design is **not signed off**. The RTL is frozen at commit `4b46db7` and the 
 fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
 The lane is routed to GDS, repaired by an ECO round on its extracted parasitics, and its full
 sign-off run passes (SIGNOFF PASS, `runs/lane_eco.rst`).
-The top is placed and clocked by its own trunk and H branch, but its tree misses the plan's
-insertion window and skew; it was routed once to 0 detailed-route violations, but that database was lost to a flow check (`runs/top_route.rst`), so the top has no GDS and no full sign-off run yet.
+The top is placed, clocked by its own trunk and H branch, routed to 0 detailed-route
+violations and written to GDS with the lanes merged in (`runs/top_second_pass.rst`). Its
+tree misses the plan's insertion window and skew, so setup and hold miss at the lanes'
+boundary; its first full sign-off run is recorded there and in `runs/signoff.csv`.
+Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +26.8 ps, TNS 0 | lane sign-off after the ECO round, `runs/lane_eco.rst` |
-| 1.0 GHz at SS, top | routed, global-route repair of slew only: WNS -277.3 ps, TNS -122,184 ps (worst into the lanes and the queue SRAMs, from the tree), flow estimate with partly unannotated clock nets | `runs/top_route.rst` |
-| hold at FF | lane +3.3 ps (func and shift, after the ECO round; under the 4 to 6 ps that flat timing may take); top routed -58.0 ps, TNS -1,605 ps | lane sign-off; `runs/top_route.rst` |
+| 1.0 GHz at SS, top | final layout, flow extraction: WNS -155.8 ps, TNS -62,127 ps (worst into the lanes, from the tree); flat on sign-off's parasitics -152.0 ps | `runs/top_second_pass.rst`; `make flat-timing` |
+| hold at FF | lane +3.3 ps (func and shift, after the ECO round; under the 4 to 6 ps that flat timing may take); top final -106.6 ps (flow extraction); flat -84.9 ps func, -74.7 ps shift | lane sign-off; `runs/top_second_pass.rst`; `make flat-timing` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
 | coverage 90% of lines and branches | 100% (813 lines, 309 branches) | CI, `runs/coverage_and_mutants.rst` |
@@ -35,20 +38,20 @@ insertion window and skew; it was routed once to 0 detailed-route violations, bu
 | lane about 21,000 cells, `NUM_DECODERS` 8 to 24 | 12,245 cells at 24 decoders | `runs/first_synthesis.rst` |
 | top about 17,000 cells of its own (size limit 51,000) | 45,262 cells, 10,915 flops | `runs/first_synthesis.rst` |
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
-| channels between lanes at most 12 um | 10.8 um | `make floorplan-placed` |
+| channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (routed lane, synthesized top) | `make gated-share` |
-| SLVT at most 35% of cells | 5.5% of 107,582 cells (routed lane four times, synthesized top) | `make vt-share` |
-| gate enables meet setup with no exception | lane: met in sign-off (+33.3 ps at an ENA); top +6.9 ps at its tree (estimate); flat check not run: no final top netlist (fails, as it must) | `make gate-enables` |
-| insertion delay 480 to 595 ps at SS | top leaves 528 to 692 ps, SRAM pins 510 to 631 ps (miss, placement estimates) | `runs/top_clock_tree.rst` |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | 186.6 to 297.3 ps, skew 110.8 ps (miss, extracted) | `make clock-report-lane` on the routed lane |
-| top skew 80 ps, lane clock pins within 25 ps | 182.6 ps (miss); lane pins 294 to 308 ps, 13.9 ps apart | `runs/top_clock_tree.rst` |
-| skew 100 ps across the block | not measured: no final top | `make clock-report-flat` |
-| static IR drop 2% top, 1% lane | lane 0.23%; top not measured: no final top | lane sign-off; `runs/top_route.rst` |
+| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (final netlists of both levels) | `make gated-share` after both sign-off runs |
+| SLVT at most 35% of cells | 4.6% of 132,805 cells (final netlists, the lane four times) | `make vt-share` after both sign-off runs |
+| gate enables meet setup with no exception | miss: flat -99.6 ps at `_73467_/ENA`, 46 of 1,258 enables negative (gate copies whose enables cross the die) | `make gate-enables` on the final netlists |
+| insertion delay 480 to 595 ps at SS | miss: 499.6 to 792.4 ps over every flop and SRAM pin, flat | `make clock-report-flat` on the final netlists |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | miss: 186.4 to 297.6 ps, skew 111.2 ps alone, 129.7 to 130.1 ps flat | `make clock-report-lane`, `make clock-report-flat` |
+| top skew 80 ps, lane clock pins within 25 ps | miss: 292.8 ps; lane pins 327.7 to 360.2 ps, 32.5 ps apart (flow extraction) | `make clock-report-top` on `6_final` |
+| skew 100 ps across the block | miss: 292.8 ps | `make clock-report-flat` |
+| static IR drop 2% top, 1% lane | lane 0.23%; top not measured: its sign-off run did not finish in the session | lane sign-off; `runs/top_second_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | lane 5 chains of at most 882, flushed on the routed netlist; top 9 core chains of 1,198 to 1,203 and a cfg chain of 105 | `make scan-flush` |
-| flat timing of both levels | not run: no final top netlist (`make flat-timing` fails, as it must) | `make flat-timing` |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: not run (no GDS) | `runs/signoff.csv` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the final netlists: 30 chains, 28,534 flops, 0 failed; top core chains of 1,199 to 1,202 flops counting the scan-muxed port flops (4 over the floorplan check's 1,200), cfg chain 105 | `make scan-flush`, `make floorplan-placed` |
+| flat timing of both levels | run: setup -152.0 ps func SS, +803.5 ps shift SS; hold -84.9 ps func FF, -74.7 ps shift FF; 1,055 drivers unannotated (not yet traced) | `make flat-timing` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: GDS written, full run started but stopped with the session before its timing, DRC and LVS reported (`runs/top_second_pass.rst`) | `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
