@@ -91,7 +91,7 @@ about 10 minutes.
 | `make signoff` | both levels to GDS, a full `signoff run` of each, then the own checks (hours) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
-| `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, fill and GDS, and its views from the routed lane |
+| `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
 | `make place-top`, `make clock-top`, `make route-top`, `make final-top` | the same for the top, on the lane's views and GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make power-sources` | the top's bump feed points (`signoff/tresco_hdm.power.toml`, generated) |
