@@ -124,7 +124,8 @@ Sign-off
 GDS with the final lane views. The session ended before it did: timing at the six mode
 and corner pairs ran one session at a time, about five minutes each, and slack,
 electrical, clocks, power, IR drop, DRC and LVS had not reported when the session closed,
-so there is no verdict and no row in ``runs/signoff.csv``. What had reported:
+so there is no verdict and no row in ``runs/signoff.csv``. What had reported after
+about 34 minutes:
 
 .. list-table:: partial sign-off of the top (stopped with the session)
    :header-rows: 1
@@ -142,6 +143,10 @@ so there is no verdict and no row in ``runs/signoff.csv``. What had reported:
    * - antenna
      - pass
      - the kit has no antenna rules; its pending row removed
+   * - placement, grid, power
+     - pass
+     - only their pending rows failed; removed. Power counts each lane at the 1.407 mW of
+       its own run, and the SRAM stand-ins at what their Liberty states (estimate)
    * - structure
      - open
      - ``reg_rdata[24..26,28..30]`` constant, ``reg_wdata[24..31]`` unread, no ``[[allow]]``
