@@ -121,9 +121,9 @@ Sign-off
 --------
 
 ``signoff run signoff/tresco_hdm.toml --record -j 12`` was started on ``6_final`` and its
-GDS with the final lane views. The session ended before it did: timing at the six mode
-and corner pairs ran one session at a time, about five minutes each, and slack,
-electrical, clocks, power, IR drop, DRC and LVS had not reported when the session closed,
+GDS with the final lane views. The session ended before it did: slack, electrical,
+clocks, corners, parasitics, routing, IR drop, DRC and LVS had not reported when the
+session closed,
 so there is no verdict and no row in ``runs/signoff.csv``. What had reported after
 about 34 minutes:
 
