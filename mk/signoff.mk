@@ -16,6 +16,17 @@ define signoff_step
 	echo "$(1) $$result $$((SECONDS - start)) s" | tee -a $(SIGNOFF_STATUS)
 endef
 
+# The memory stand-ins' Liberty for sign-off, without the power tables of the kit's copy: the specification fixes
+# each macro's power, which the configuration gives as power.macro_mw (see scripts/macro_liberty.py)
+MACRO_VIEWS := $(BUILD)/macro_views
+MACRO_LIBS := $(addprefix $(MACRO_VIEWS)/,fakeram7_64x256.lib fakeram7_64x21.lib fakeregfile_32x46.lib)
+.PHONY: macro-views
+macro-views: $(MACRO_LIBS)
+
+$(MACRO_VIEWS)/%.lib: scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 .PHONY: signoff signoff-lane signoff-top signoff-checks
 signoff:
 	@mkdir -p $(BUILD); rm -f $(SIGNOFF_STATUS)
@@ -29,7 +40,7 @@ signoff:
 signoff-lane:
 	signoff run signoff/hdm_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_hdm_lane.log; exit $${PIPESTATUS[0]}
 
-signoff-top:
+signoff-top: macro-views
 	signoff run signoff/tresco_hdm.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_tresco_hdm.log; exit $${PIPESTATUS[0]}
 
 signoff-checks:

@@ -26,6 +26,7 @@ step() {
   grep -E "^(SIGNOFF|FIGURE|CHECK|  (pass|FAIL|fail|open))" "$logs/$name.log" | tail -n 60 || true
 }
 
+step macro-views make macro-views
 step top-function signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out build/ci/signoff-top-function
 step lane-design signoff run signoff/hdm_lane.toml --only lock,design --out build/ci/signoff-lane-design
 step lane-flow make ci-flow

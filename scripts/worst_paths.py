@@ -10,7 +10,7 @@ import re
 import sys
 
 
-def first_paths(path, count):
+def worst_paths(path, count):
     text = open(path).read()
     paths = []
     for block in re.split(r"\n(?=Startpoint: )", text):
@@ -21,9 +21,8 @@ def first_paths(path, count):
         if start and end and slack:
             paths.append((float(slack.group(1)) * 1000.0, group.group(1) if group else "-", start.group(1),
                           end.group(1)))
-        if len(paths) == count:
-            break
-    return paths
+    # The report lists its paths group by group, so the worst of the whole report are found by slack
+    return sorted(paths)[:count]
 
 
 def main():
@@ -44,7 +43,7 @@ def main():
             report = os.path.join(corner_dir, f"{kind}.rpt")
             if not os.path.isfile(report):
                 sys.exit(f"worst_paths: {report} is missing")
-            paths = first_paths(report, 3)
+            paths = worst_paths(report, 3)
             if not paths:
                 sys.exit(f"worst_paths: no path read from {report}")
             for slack, group, start, end in paths:

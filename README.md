@@ -22,8 +22,9 @@ The lane is routed to GDS, repaired by an ECO round on its extracted parasitics,
 sign-off run passes (SIGNOFF PASS, `runs/lane_eco.rst`).
 The top is placed, clocked by its own trunk and H branch, routed to 0 detailed-route
 violations and written to GDS with the lanes merged in (`runs/top_second_pass.rst`). Its
-tree misses the plan's insertion window and skew, so setup and hold miss at the lanes'
-boundary; its first full sign-off run is recorded there and in `runs/signoff.csv`.
+first full sign-off run (SIGNOFF FAIL: DRC and IR drop fail; slack, clocks, electrical,
+structure, crossings and rtl open) is recorded in `runs/top_third_pass.rst` and
+`runs/signoff.csv`, with what each finding led to.
 Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
@@ -47,11 +48,11 @@ Every open item stands in `signoff/pending` with its figure.
 | lane tree 150 to 200 ps, skew 80 ps in a lane | miss: 186.4 to 297.6 ps, skew 111.2 ps alone, 129.7 to 130.1 ps flat | `make clock-report-lane`, `make clock-report-flat` |
 | top skew 80 ps, lane clock pins within 25 ps | miss: 292.8 ps; lane pins 327.7 to 360.2 ps, 32.5 ps apart (flow extraction) | `make clock-report-top` on `6_final` |
 | skew 100 ps across the block | miss: 292.8 ps | `make clock-report-flat` |
-| static IR drop 2% top, 1% lane | lane 0.23%; top not measured: its sign-off run did not finish in the session | lane sign-off; `runs/top_second_pass.rst` |
+| static IR drop 2% top, 1% lane | lane 0.23%; top miss: 15.9% (stand-in Liberty power counted on top of the specification's macro power), 3.78% with the specification's macro power alone, second-pass grid (estimates) | lane sign-off; top first full run and `--only power,ir`, `runs/top_third_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the final netlists: 30 chains, 28,534 flops, 0 failed; top core chains of 1,199 to 1,202 flops counting the scan-muxed port flops (4 over the floorplan check's 1,200), cfg chain 105 | `make scan-flush`, `make floorplan-placed` |
 | flat timing of both levels | run: setup -152.0 ps func SS, +803.5 ps shift SS; hold -84.9 ps func FF, -74.7 ps shift FF; 1,055 drivers unannotated (not yet traced) | `make flat-timing` |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: GDS written, full run started but stopped with the session before its timing, DRC and LVS reported (`runs/top_second_pass.rst`) | `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: SIGNOFF FAIL, 21 checks pass, LVS passes, DRC fails on the grid's stacked vias (`runs/top_third_pass.rst`) | `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
@@ -70,6 +71,8 @@ Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scri
 
 It runs `make ci`, which runs, in order and without stopping at a failure:
 
+- `make macro-views`: run-time copies of the kit's memory stand-in Liberty without their
+  power tables, which the top's sign-off configuration names (`scripts/macro_liberty.py`);
 - `signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants,goals`
   (all twelve testbench runs on the RTL, coverage, the mutants and the throughput goals);
 - `signoff run signoff/hdm_lane.toml --only lock,design`;
