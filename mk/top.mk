@@ -42,15 +42,19 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 
 $(TOP_DIR)/clock.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl \
-	  flow/tresco_hdm/clock_repair.tcl)
+	  flow/tresco_hdm/clock_repair.tcl flow/tresco_hdm/clock_hold.tcl flow/tresco_hdm/corner_timing.tcl)
 
-# The tree is built and balanced in a session with the slow corner alone, and repaired in a second with both.
+# The tree is built and balanced in a session with the slow corner alone, setup is repaired in a second with the
+# slow corner alone, and hold in a third with the fast corner alone.
 $(TOP_DIR)/4_clock.odb: $(TOP_DIR)/clock.stamp
 	$(OPENROAD) flow/tresco_hdm/clock.tcl > $(TOP_DIR)/clock.log 2>&1 || { tail -20 $(TOP_DIR)/clock.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/clock.log)
 	$(OPENROAD) flow/tresco_hdm/clock_repair.tcl > $(TOP_DIR)/clock_repair.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/clock_repair.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/clock_repair.log)
+	$(OPENROAD) flow/tresco_hdm/clock_hold.tcl > $(TOP_DIR)/clock_hold.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/clock_hold.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/clock_hold.log)
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/4_clock.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/clock.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/route.tcl)

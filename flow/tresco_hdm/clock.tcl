@@ -19,12 +19,14 @@ set core [$block getCoreArea]
 # Insertion targets at SS, in ps
 # The leaf target sits high in the window, because the taps at the east edge's far corners are about 470 um of
 # wire from the clock pin and come out near its top whatever the chain. The nearer taps are held back to them.
-set leaf_target 580.0
+# The second pass aimed at 580 ps and its routed leaves came out 546 to 617 ps under the plain taps (flat, flow
+# extraction), the east side 30 to 90 ps later than estimated; the third aims 10 ps lower.
+set leaf_target 570.0
 set lane_pin_target 345.0
 
 # SRAM clock pins are set 40 ps ahead of the registers, inside the window. The macros need 50 ps of hold at their
 # inputs, and their read paths into the egress are the longest of the top.
-set sram_target 540.0
+set sram_target 530.0
 
 set trunk_master BUFx12f_ASAP7_75t_R
 set gate_master ICGx4_ASAP7_75t_R
@@ -330,10 +332,10 @@ foreach source [concat [list $clock_net] $regional_gates] {
       lappend registers $load
     }
   }
-  set count [expr {max(1, round([llength $registers] / double($cluster_size)))}]
-  set groups [split_wide [cluster_registers $registers $count]]
-  if {$source ne $clock_net && [llength $gates]} {
-    lappend groups {*}[cluster_registers $gates [expr {max(1, round([llength $gates] / 6.0))}]]
+  set groups {}
+  if {[llength $registers]} {
+    set count [expr {max(1, round([llength $registers] / double($cluster_size)))}]
+    set groups [split_wide [cluster_registers $registers $count]]
   }
   set srams {}
   foreach {iterm sram_net} $sram_clock_pins {
@@ -392,6 +394,73 @@ foreach source [concat [list $clock_net] $regional_gates] {
     puts [format "tap %s: %d loads around %.1f %.1f" [$tap getName] [llength $members] \
       [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
     incr index
+  }
+
+  # Gates behind the regional gate
+  # Synthesis put clock gates of its own behind some regional gates, up to 396 registers on one ICGx1. In the second
+  # pass a regional copy fed six of them at 270 ps of slew, and their leaves came 150 to 200 ps after the others
+  # (745 ps against about 580, flat, routed). Each such gate is now copied once for each cluster of its registers,
+  # like the regional gates, and each copy gets a regional copy of its own right beside it, which the copy alone
+  # loads. The pair is a tap with its own branch.
+  if {$source eq $clock_net} {
+    continue
+  }
+  foreach gate_load $gates {
+    set nested [$gate_load getInst]
+    set nested_net [[$nested findITerm GCLK] getNet]
+    set nested_registers [clock_loads $nested_net]
+    set count [expr {max(1, round([llength $nested_registers] / double($cluster_size)))}]
+    set nested_groups [split_wide [cluster_registers $nested_registers $count]]
+    set nested_index 0
+    set nested_net_name [$nested_net getName]
+    foreach group $nested_groups {
+      lassign $group centre members
+      lassign [row_point {*}$centre] x y
+      if {$nested_index == 0} {
+        set copy $nested
+        $copy swapMaster [$db findMaster $gate_master]
+        $copy setLocation $x $y
+        set copy_net $nested_net
+      } else {
+        set copy [odb::dbInst_create $block [$db findMaster $gate_master] [$nested getName]_$nested_index]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach pin {ENA SE} {
+          [$copy findITerm $pin] connect [[$nested findITerm $pin] getNet]
+        }
+        set copy_net [new_net ${nested_net_name}_$nested_index]
+        [$copy findITerm GCLK] connect $copy_net
+        foreach load $members {
+          $load disconnect
+          $load connect $copy_net
+        }
+      }
+      # A regional gate that feeds only gates serves as the first pair's regional copy
+      if {$index == 0} {
+        set region_copy $source
+        $region_copy swapMaster [$db findMaster $gate_master]
+        $region_copy setLocation $x $y
+        set pair_net $net
+      } else {
+        set region_copy [odb::dbInst_create $block [$db findMaster $gate_master] [$source getName]_$index]
+        $region_copy setLocation $x $y
+        $region_copy setPlacementStatus PLACED
+        foreach pin {ENA SE} {
+          [$region_copy findITerm $pin] connect [[$source findITerm $pin] getNet]
+        }
+        set pair_net [new_net [$net getName]_$index]
+        [$region_copy findITerm GCLK] connect $pair_net
+        [$region_copy findITerm CLK] connect $clock_net
+      }
+      set clock_input [$copy findITerm CLK]
+      $clock_input disconnect
+      $clock_input connect $pair_net
+      lappend taps [$region_copy findITerm CLK]
+      puts [format "tap %s: gate %s with %d registers around %.1f %.1f" [$region_copy getName] [$copy getName] \
+        [llength $members] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr nested_index
+      incr index
+    }
   }
 }
 foreach load [clock_loads $clock_net] {
@@ -491,6 +560,36 @@ build_chain clock_trunk $clock_net [list [$centre findITerm A]] 7 \
 build_chain clock_region_trunk $clock_net [list [$region_node findITerm A]] 0 \
   [list [list $pin_x [$core yMin]] [list $centre_x $centre_y]] $trunk_master
 
+# A node drives at most node_fanout branches. In the second pass the east node drove 40 at 91 fF and 135 ps of
+# slew, which cost its branches about 70 ps over the others; further buffers for a side stand beside the first.
+set node_fanout 10
+set node_nets [dict create]
+proc node_net {side first_net} {
+  global node_nets node_fanout region_net centre_x centre_y trunk_master
+  if {![dict exists $node_nets $side]} {
+    dict set node_nets $side [list [list $first_net 0]]
+  }
+  set entries [dict get $node_nets $side]
+  set index 0
+  foreach entry $entries {
+    lassign $entry net count
+    if {$count < $node_fanout} {
+      lset entries $index [list $net [expr {$count + 1}]]
+      dict set node_nets $side $entries
+      return $net
+    }
+    incr index
+  }
+  set number [llength $entries]
+  set node [new_buffer clock_${side}_node$number $trunk_master $centre_x $centre_y]
+  set net [new_net clock_${side}_node$number]
+  [$node findITerm Y] connect $net
+  [$node findITerm A] connect $region_net
+  lappend entries [list $net 1]
+  dict set node_nets $side $entries
+  return $net
+}
+
 # Branches
 # Every tap hangs on the nearest node by a chain of its own. Northern taps take the north node, and the others the
 # nearest of the remaining three.
@@ -511,6 +610,7 @@ foreach pin $taps {
     }
   }
   lassign $best side node_x node_y net
+  set net [node_net $side $net]
   set name clock_branch[expr {[llength $branches] / 2}]
   if {$side eq "north"} {
     set path [list [list $centre_x $centre_y] [list $centre_x $north_y] [list $x $north_y] [list $x $y]]

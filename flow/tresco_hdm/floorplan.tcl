@@ -326,9 +326,12 @@ place_edge_pins [list $clock_port] south [expr {$middle - 0.024}] [expr {$middle
 place_edge_pins [ordered_ports $south_ports] south [expr {$middle + 2.0}] $south_right
 
 # Power grid
-# M1 and M2 rails and M5 and M6 straps over the top's cells and the SRAMs, M8 and M9 straps over everything.
-# M8 meets the M5 straps and M9 meets the lanes' M6 pins through stacked vias, so the signal layer M7 carries no
-# power straps. The V6 and V8 cut pitches keep the via arrays inside the deck's spacing rules.
+# M1 and M2 rails and M5 and M6 straps over the top's cells and the SRAMs, M7, M8 and M9 straps over everything,
+# each strap layer joined to the next. The second pass joined M5 to M8 and the lanes' M6 pins to M9 through stacked
+# vias; sign-off's deck then found the stacks' landing pads too wide (M6.W.2 and M7.W.2, 640 nm at most, pads of
+# 1.536 um under the 1.6 um straps), V7 short of enclosure (V7.M7.EN.1) and V8 cuts 0.078 um apart against 0.057 um
+# of spacing (V8.S.1-2). M7 straps are 0.544 um, an odd multiple of the layer's minimum width as M7.W.3 asks. The
+# V6 and V8 cut pitches keep the via arrays inside the deck's spacing rules.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -337,12 +340,14 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 5.706 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 4.65 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 define_pdn_grid -name sram -macro -cells [list $data_master $check_master $queue_master] -voltage_domains CORE \
@@ -350,7 +355,7 @@ define_pdn_grid -name sram -macro -cells [list $data_master $check_master $queue
 add_pdn_connect -grid sram -layers {M4 M5}
 
 define_pdn_grid -name lane -macro -cells $lane_master -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid lane -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

@@ -22,12 +22,17 @@ estimate_parasitics -global_routing
 report_stage_timing 5_global_route
 
 # Repair on global-route parasitics
-# Only slew and capacitance are repaired here. In the first route, setup and hold misses came from the tree (leaves
-# up to 690 ps against 480 to 595, lane pins near 306 ps): a setup repair of the 1,783 failing endpoints had not
-# finished its first pass after 40 minutes, and a hold repair of 1,326 endpoints (worst -296 ps) none in 6 minutes.
+# Only slew and capacitance are repaired here, with margins: the second pass, repaired without them, had 52 data
+# pins over the slew limit at sign-off, up to 1.12 ns, besides the test enables. The test controls are freed from
+# case analysis while the resizer works, as at placement. In the first route, setup and hold misses came from the
+# tree (leaves up to 690 ps against 480 to 595, lane pins near 306 ps): a setup repair of the 1,783 failing endpoints
+# had not finished its first pass after 40 minutes, and a hold repair of 1,326 endpoints (worst -296 ps) none in 6
+# minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
 detailed_placement
 connect_supplies
 global_route -end_incremental

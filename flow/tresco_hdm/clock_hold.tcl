@@ -1,0 +1,21 @@
+# Top clock tree, third session: hold repair at FF alone (see clock_repair.tcl for why one corner)
+source $::env(ROOT)/flow/tresco_hdm/setup.tcl
+source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
+
+read_kit_liberty $macros ff
+open_stage 4_clock_setup
+set_kit_dont_use
+set_kit_rc
+set ::clock_tree_built 1
+
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+connect_supplies
+estimate_parasitics -placement
+report_corner_timing 4_clock ff
+
+save_stage 4_clock

@@ -1,0 +1,18 @@
+# One corner's figures, for a session that has only that corner loaded: setup at ss, hold at ff. At the top, a
+# session with both corners gives the lane clocks, which are generated at the lane gates, a latency that mixes the
+# corners, and reads misses into and out of the lanes that sign-off, one corner at a time, does not see.
+proc report_corner_timing {stage corner} {
+  set_ocv_derates
+  set check [expr {$corner eq "ff" ? "min" : "max"}]
+  set kind [expr {$corner eq "ff" ? "hold" : "setup"}]
+  report_checks -path_delay $check -group_path_count 10 -fields {fanout capacitance slew} -digits 1 \
+    > [report_file ${stage}_${corner}_timing.rpt]
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd $check]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd $check]]
+  set line [format "%s %s_wns_%s %.1f %s_tns_%s %.1f (%s alone)" $stage $kind $corner $wns $kind $corner $tns $corner]
+  puts "TIMING $line"
+  set channel [open [report_file ${stage}_${corner}_summary.txt] w]
+  puts $channel $line
+  close $channel
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${stage}_${corner}_drv.rpt]
+}
