@@ -865,8 +865,12 @@ The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 an
 signal pins on M5 (design review D10). The top
 carries power on M8 and M9, fed at bump points on M9 at a 50 um pitch (8 x 5 sites on
 the die above), with M5 and M6 straps over its own cells and over the macros, whose
-supply pins are M4 stripes. The top reaches the lane's M6 straps with via stacks through
-M7. The specification's 3% static IR-drop limit per rail is split as 2% for the top (12.6 mV at
+supply pins are M4 stripes. M7 carries straps too (0.544 um at a 12.5 um pitch, about 9%
+of its tracks), and each strap layer joins the next, M6 to M7 and M8 to M9 at cut pitches
+of 0.078 and 0.114 um; the lanes' M6 straps join the top's M7. The first plan reached M8
+from M5 and the lanes' M6 from M9 with stacked vias through M7, whose landing pads under
+the 1.6 um straps and whose via arrays broke the kit's deck (M6.W.2, M7.W.2, V7.M7.EN.1,
+V8.S.1-2) in the top's first full sign-off run (``runs/top_third_pass.rst``). The specification's 3% static IR-drop limit per rail is split as 2% for the top (12.6 mV at
 0.63 V) and 1% for the lane (6.3 mV), since the two drops add.
 
 .. list-table:: Macro power (estimates)
@@ -891,6 +895,11 @@ M7. The specification's 3% static IR-drop limit per rail is split as 2% for the 
      - 16 mW in the east region
 
 The cell power comes from the sustained workload's activity once the netlist exists.
+Sign-off adds each macro's figure above (``power.macro_mw``) to what its Liberty states, and
+the kit's stand-in Liberty states an internal power of its own (1.345 pJ a clock edge for
+the 32x46, 6.5 mW a register file in all). The configuration therefore names a run-time
+copy of that Liberty without its power tables (``make macro-views``), so that each macro
+counts at the figure above.
 
 Scan
 ====

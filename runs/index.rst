@@ -190,6 +190,24 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0
      - flow extraction; flat -152.0 / -84.9 ps
+   * - ``tresco_hdm``
+     - second pass, first full sign-off run
+     - -152.0
+     - -39,640
+     - -84.9 (FF), -180.5 (SS)
+     - 0
+     - 10,529 um2
+     - fail
+     - SIGNOFF FAIL, 21 pass; DRC on the grid's stacked vias, IR 15.9%; ``runs/top_third_pass.rst``
+   * - ``tresco_hdm``
+     - third pass, full sign-off run
+     - -115.1
+     - -14,410
+     - -71.3 (FF), -56.4 (SS)
+     - 0
+     - 10,488 um2
+     - pass
+     - SIGNOFF FAIL, 24 pass; open: IR 3.49%, slack, clocks, electrical; ``runs/top_third_pass.rst``
 
 Records
 -------
@@ -204,4 +222,5 @@ Records
 - ``top_clock_tree.rst``: port registers at their pins and the top's own tree
 - ``top_route.rst``: the top's first route, and how its database was lost
 - ``lane_eco.rst``: the lane's ECO round on extracted parasitics and its passing sign-off
-- ``top_second_pass.rst``: the top placed by make, its tree at SS alone, route, GDS and first full sign-off
+- ``top_second_pass.rst``: the top placed by make, its tree at SS alone, route and GDS
+- ``top_third_pass.rst``: the top's first full sign-off run, and a third pass (grid, tree, one-corner repair) with a second

@@ -19,16 +19,16 @@ tresco_hdm,bench_cycles,3485
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000
 tresco_hdm,bench_sustained_max_latency_cycles,16
-tresco_hdm,cell_area_um2,10528.8
+tresco_hdm,cell_area_um2,10487.8
 tresco_hdm,core_area_um2,118749
 tresco_hdm,die_area_um2,121828
 tresco_hdm,excepted_endpoints,268
 tresco_hdm,exceptions,16
-tresco_hdm,hold_slack_ns,-0.180501
+tresco_hdm,hold_slack_ns,-0.071266
 tresco_hdm,max_delays_ns,1
 tresco_hdm,period_ns,1
-tresco_hdm,power_mw,208.71
-tresco_hdm,setup_slack_ns,-0.151957
+tresco_hdm,power_mw,101.772
+tresco_hdm,setup_slack_ns,-0.115085
 tresco_hdm,synth_cells,45262
-tresco_hdm,timed_endpoints,54670
-tresco_hdm,wire_length_um,1.89421e+06
+tresco_hdm,timed_endpoints,54862
+tresco_hdm,wire_length_um,1.88905e+06

@@ -120,6 +120,9 @@ GDS into the top's (37 s); the SRAM stand-ins have no layout. The picture is
 Sign-off
 --------
 
+A full run on this layout was made to its end later, and is recorded in
+``runs/top_third_pass.rst`` (SIGNOFF FAIL, 21 checks pass). The partial run below came first.
+
 ``signoff run signoff/tresco_hdm.toml --record -j 12`` was started on ``6_final`` and its
 GDS with the final lane views. The session ended before it did: slack, electrical,
 clocks, corners, parasitics, routing, IR drop, DRC and LVS had not reported when the

@@ -117,3 +117,165 @@ Changes, each from a finding above or from reading the second pass's paths:
   resizer leaves nets under case analysis alone, so ``scan_en`` and ``test_mode`` are freed
   while it works, as at placement. The route stage's repair takes a slew margin of 20% and a
   capacitance margin of 10%.
+
+Third-pass runs
+---------------
+
+``make final-top`` from the new floorplan (placement on five threads, detailed route on
+14), with the final lane views. Figures of the stages, from their reports under
+``build/tresco_hdm/reports``:
+
+.. list-table:: third pass by stage
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - stage
+     - figure
+     - time
+   * - ``3_place`` (ideal clocks, both corners)
+     - setup +15.8 ps at SS, hold -0.3 ps at FF (second pass +18.5 / +0.1)
+     - 1,579 s
+   * - ``4_clock_tree`` (``4_clock_taps.txt``, placement estimates, SS)
+     - 142 taps, 146 branches; mean leaf arrival under a branch 520.3 to 642.1 ps,
+       median 573.1 ps (second pass 531.1 to 680.2 ps); lane gate outputs 355.3 to 356.2 ps
+     - with the two repair sessions 76 s and about 20 minutes
+   * - ``4_clock_setup`` (SS alone)
+     - setup +6.8 ps after repair; 2,289 hold buffers for 922 hold misses at SS
+       (worst -98.7 ps)
+     -
+   * - ``4_clock`` (FF alone)
+     - hold +4.4 ps after 2,326 hold buffers for 1,560 misses (worst -27.9 ps, at the
+       write-buffer SRAMs' data inputs)
+     -
+   * - ``5_route``
+     - global route cleared its overflow in its extra iterations; repair of 883 slew misses
+       (1,031 buffers); detailed route 30,393 violations in the first pass, 0 at the end
+     - 3,357 s
+   * - ``6_final``
+     - fill and GDS with the lanes merged (230 cells)
+     - 213 s
+
+The route and final stages still report in sessions with both corners, whose figures
+into and out of the lanes mix the corners (setup -237.1 ps, hold -168.5 ps in
+``6_final_summary.txt``); only sign-off's and the flat figures below are read.
+
+The picture is ``runs/pictures/tresco_hdm_routed.png``.
+
+Full sign-off run of the third pass
+-----------------------------------
+
+``signoff run signoff/tresco_hdm.toml --record -j 14`` on the third pass's ``6_final`` and
+GDS, with the configuration of this commit (``[[allow]]``, ``[[crossing]]``,
+``[[retimed]]`` entries and the memory stand-ins' Liberty without power tables). Its
+figures replace the first run's ``tresco_hdm`` rows in ``runs/signoff.csv``; its worst
+paths are in ``runs/reports/tresco_hdm_worst_paths.txt``.
+
+Verdict: **SIGNOFF FAIL**, 24 checks passed, in 6,547 s; open: ir, slack, clocks,
+electrical. DRC failed only on its pending row, under which nothing fails any more (the row
+is removed); structure, crossings and rtl now pass.
+
+.. list-table:: the top's two full sign-off runs
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - check
+     - first run (second-pass layout)
+     - third pass
+   * - drc (252 of 1,260 windows)
+     - fail: 6,554 markers in four rules on the grid's stacked vias
+     - pass (the deck ran on the same count of windows; 18 rules that stock blocks also
+       break are not judged)
+   * - lvs, routing, grid, placement, parasitics, corners, sdc, exceptions, constrained,
+       macros, levels, goals, bench, coverage, mutants, gatesim, equiv, size, design
+     - pass
+     - pass
+   * - structure, crossings, rtl
+     - open
+     - pass
+   * - power
+     - 208.7 mW (stand-in Liberty power counted as well)
+     - 101.8 mW (estimate: the memory stand-ins at the specification's power)
+   * - ir
+     - 15.9% VDD, 15.5% VSS
+     - 3.49% VDD, 3.20% VSS against 2%; average drop 3.2 mV; worst in the middle channel
+       under the H centre (223, 83), where the tree's node and branch lead buffers stand
+       together, and about 2.7% at the east edge
+   * - slack, setup at SS
+     - -152.0 ps, 1,071 endpoints, 39.6 ns in all
+     - -115.1 ps (``row_taken`` to the enable of gate copy ``u_south_gate.u_icg_4``),
+       563 endpoints, 14.4 ns in all; then SRAM inputs from the write window at -101.2 ps
+   * - slack, hold
+     - -180.5 ps SS, -118.1 ps TT, -84.9 ps FF
+     - -56.4 ps SS, -66.5 ps TT, -71.3 ps FF (758 endpoints at FF), scan paths into ``SI``
+       between taps: hold was repaired on placement estimates, and routing moved the tree
+   * - clocks
+     - port register skew 100.8 ps at SS (1,011 registers); clock slew 179.8 ps at TT on
+       30 pins
+     - port register skew 85.8 ps at SS (718 registers), 64.1 ps at FF, against 50; clock
+       slew 175.8 ps at TT on 8 pins against 60
+   * - electrical
+     - 221 pins over 320 ps at SS, worst 2.56 ns
+     - 24 pins at SS, worst 403.8 ps at ``row_hdr[190]/D``; 4 at TT, 1 at FF
+
+Own checks on the third pass's sign-off netlists and parasitics (``make signoff-checks``):
+
+.. list-table:: own checks, third pass
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - check
+     - figure
+     - verdict
+   * - ``make flat-timing``
+     - setup -173.5 ps func SS (``trk_wr_line[11]``, which the top broadcasts to all four
+       lanes, into ``u_lane0``'s tracker comparison), +800.8 ps shift SS; hold -71.3 ps
+       func FF, -107.3 ps shift FF; 895 drivers without parasitics, none with a load
+       (837 tree dummy loads, 42 dangling repair buffers, 8 unread ``reg_wdata`` bits, 8
+       spare SRAM outputs)
+     - fail
+   * - ``make clock-report-flat``
+     - insertion 485.7 to 705.0 ps (second pass 499.6 to 792.4), block skew 219.3 ps
+       (292.8), skew in each lane 129.9 ps
+     - fail
+   * - ``make clock-report-top`` (sign-off's parasitics)
+     - skew 219.3 ps; lane clock pins 335.1 to 354.6 ps, 19.5 ps apart (pass; second pass
+       32.5); clock slew 335.6 ps at SS
+     - fail
+   * - ``make clock-report-lane``
+     - 186.4 to 297.6 ps, skew 111.2 ps (lane unchanged)
+     - fail
+   * - ``make gate-enables``
+     - -115.1 ps at ``u_south_gate.u_icg_4/ENA``, 339 of 1,354 enables negative (second
+       pass 46 of 1,258): more gate copies now share each enable net across the die
+     - fail
+   * - ``make gated-share``, ``make vt-share``
+     - 97.3% of 28,539 flops; SLVT 4.1% of 130,178 cells
+     - pass
+   * - ``make scan-flush``
+     - lane 5 chains, 4,406 flops; whole block 30 chains, 28,534 flops; 0 failed
+     - pass
+   * - ``make reset-sim``
+     - 0 of 16 control outputs unknown
+     - pass
+   * - ``make floorplan-placed``
+     - lane passes; top passes but for chains of ``scan_in[20..22]`` at 1,201 to 1,202
+       flops against the check's 1,200
+     - fail
+
+Next
+----
+
+* Hold on routed parasitics: an ECO stage at the top like the lane's (repair at one corner a
+  session on sign-off-style extraction, touched nets rerouted), for the scan-path hold
+  misses and the 24 slew misses.
+* Gate enables: each gate copy needs an enable of its own near it (the enable's last
+  register cloned per copy, or the copy's enable registered at the tap), as the
+  specification's budget of a register and a few gates assumes.
+* Tree: the far taps (north-west ingress and SRAM taps, north-east core taps) still come
+  out near 640 ps at their shortest chain; feed them from an earlier point of the trunk.
+  Spread the branch lead buffers along their paths instead of at the H centre, which is
+  also the IR hot spot.
+* Broadcast of the tracker and decoder updates to the four lanes: buffer the nets per lane
+  at the top, whose flat setup miss (-173.5 ps) the lane views do not show.
+* IR: with the hot spot spread, judge the east edge (2.7%) against the bump array, which
+  leaves 54 um to the east edge uncovered on VDD.

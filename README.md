@@ -21,17 +21,19 @@ fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed out
 The lane is routed to GDS, repaired by an ECO round on its extracted parasitics, and its full
 sign-off run passes (SIGNOFF PASS, `runs/lane_eco.rst`).
 The top is placed, clocked by its own trunk and H branch, routed to 0 detailed-route
-violations and written to GDS with the lanes merged in (`runs/top_second_pass.rst`). Its
-first full sign-off run (SIGNOFF FAIL: DRC and IR drop fail; slack, clocks, electrical,
-structure, crossings and rtl open) is recorded in `runs/top_third_pass.rst` and
-`runs/signoff.csv`, with what each finding led to.
+violations and written to GDS with the lanes merged in. It has had two full sign-off runs
+(`runs/top_third_pass.rst`, `runs/signoff.csv`): the first, on the second-pass layout,
+failed DRC and IR drop; the third pass (grid with M7 straps, nested gates copied by
+cluster, repair at one corner a session) ends SIGNOFF FAIL with 24 checks passing, DRC and
+LVS among them, and IR drop (3.49%), slack (setup -115.1 ps, hold -71.3 ps), clocks and
+electrical open.
 Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +26.8 ps, TNS 0 | lane sign-off after the ECO round, `runs/lane_eco.rst` |
-| 1.0 GHz at SS, top | final layout, flow extraction: WNS -155.8 ps, TNS -62,127 ps (worst into the lanes, from the tree); flat on sign-off's parasitics -152.0 ps | `runs/top_second_pass.rst`; `make flat-timing` |
-| hold at FF | lane +3.3 ps (func and shift, after the ECO round; under the 4 to 6 ps that flat timing may take); top final -106.6 ps (flow extraction); flat -84.9 ps func, -74.7 ps shift | lane sign-off; `runs/top_second_pass.rst`; `make flat-timing` |
+| 1.0 GHz at SS, top | miss: sign-off setup -115.1 ps at SS (a gate enable across the die; 563 of 26,163 endpoints, 14.4 ns in all); flat -173.5 ps (a tracker line broadcast to all four lanes) | top sign-off, third pass, `runs/top_third_pass.rst`; `make flat-timing` |
+| hold at FF | lane +3.3 ps (func and shift, after the ECO round; under the 4 to 6 ps that flat timing may take); top miss: sign-off -71.3 ps at FF, -56.4 ps at SS (scan paths after routing; no hold repair on routed parasitics); flat -71.3 ps func, -107.3 ps shift | lane sign-off; top sign-off, third pass; `make flat-timing` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
 | coverage 90% of lines and branches | 100% (813 lines, 309 branches) | CI, `runs/coverage_and_mutants.rst` |
@@ -41,18 +43,18 @@ Every open item stands in `signoff/pending` with its figure.
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (final netlists of both levels) | `make gated-share` after both sign-off runs |
-| SLVT at most 35% of cells | 4.6% of 132,805 cells (final netlists, the lane four times) | `make vt-share` after both sign-off runs |
-| gate enables meet setup with no exception | miss: flat -99.6 ps at `_73467_/ENA`, 46 of 1,258 enables negative (gate copies whose enables cross the die) | `make gate-enables` on the final netlists |
-| insertion delay 480 to 595 ps at SS | miss: 499.6 to 792.4 ps over every flop and SRAM pin, flat | `make clock-report-flat` on the final netlists |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | miss: 186.4 to 297.6 ps, skew 111.2 ps alone, 129.7 to 130.1 ps flat | `make clock-report-lane`, `make clock-report-flat` |
-| top skew 80 ps, lane clock pins within 25 ps | miss: 292.8 ps; lane pins 327.7 to 360.2 ps, 32.5 ps apart (flow extraction) | `make clock-report-top` on `6_final` |
-| skew 100 ps across the block | miss: 292.8 ps | `make clock-report-flat` |
-| static IR drop 2% top, 1% lane | lane 0.23%; top miss: 15.9% (stand-in Liberty power counted on top of the specification's macro power), 3.78% with the specification's macro power alone, second-pass grid (estimates) | lane sign-off; top first full run and `--only power,ir`, `runs/top_third_pass.rst` |
+| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (final netlists of both levels) | `make gated-share`, third pass |
+| SLVT at most 35% of cells | 4.1% of 130,178 cells (final netlists, the lane four times) | `make vt-share`, third pass |
+| gate enables meet setup with no exception | miss: flat -115.1 ps at `u_south_gate.u_icg_4/ENA`, 339 of 1,354 enables negative (gate copies share their enable across the die) | `make gate-enables`, third pass |
+| insertion delay 480 to 595 ps at SS | miss: 485.7 to 705.0 ps over every flop and SRAM pin, flat (second pass 499.6 to 792.4) | `make clock-report-flat`, third pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | miss: 186.4 to 297.6 ps, skew 111.2 ps alone, 129.9 ps flat | `make clock-report-lane`, `make clock-report-flat` |
+| top skew 80 ps, lane clock pins within 25 ps | skew miss: 219.3 ps; lane pins 335.1 to 354.6 ps, 19.5 ps apart (pass) | `make clock-report-top` on `6_final` with sign-off's parasitics, third pass |
+| skew 100 ps across the block | miss: 219.3 ps | `make clock-report-flat`, third pass |
+| static IR drop 2% top, 1% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the final netlists: 30 chains, 28,534 flops, 0 failed; top core chains of 1,199 to 1,202 flops counting the scan-muxed port flops (4 over the floorplan check's 1,200), cfg chain 105 | `make scan-flush`, `make floorplan-placed` |
-| flat timing of both levels | run: setup -152.0 ps func SS, +803.5 ps shift SS; hold -84.9 ps func FF, -74.7 ps shift FF; 1,055 drivers unannotated (not yet traced) | `make flat-timing` |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: SIGNOFF FAIL, 21 checks pass, LVS passes, DRC fails on the grid's stacked vias (`runs/top_third_pass.rst`) | `runs/signoff.csv` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the final netlists: 30 chains, 28,534 flops, 0 failed; top core chains of 1,200 to 1,202 flops counting the scan-muxed port flops (3 over the floorplan check's 1,200), cfg chain 105 | `make scan-flush`, `make floorplan-placed`, third pass |
+| flat timing of both levels | run: setup -173.5 ps func SS, +800.8 ps shift SS; hold -71.3 ps func FF, -107.3 ps shift FF; 895 drivers unannotated, none with a load (837 tree dummy loads, 42 dangling repair buffers, 8 unread `reg_wdata` bits, 8 spare SRAM outputs) | `make flat-timing`, third pass |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_eco.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (252 of 1,260 windows) and LVS; open: IR, slack, clocks, electrical (`runs/top_third_pass.rst`) | `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
