@@ -120,7 +120,7 @@ Power
 =====
 
 Power is taken from bumps on M9 at a 50 um pitch. The specification's 3% static IR-drop limit
-per rail is split as 2% for the top and 1% for each lane, and the chip grid outside the
+per rail is split as 2.5% for the top and 0.5% for each lane, and the chip grid outside the
 block is not included in that. The SRAM macros are estimated at 42 mW in total (3 mW
 per ``fakeram7_64x256``, 0.5 mW per ``fakeram7_64x21``, 1 mW per
 ``fakeregfile_32x46``).

@@ -870,8 +870,10 @@ of its tracks), and each strap layer joins the next, M6 to M7 and M8 to M9 at cu
 of 0.078 and 0.114 um; the lanes' M6 straps join the top's M7. The first plan reached M8
 from M5 and the lanes' M6 from M9 with stacked vias through M7, whose landing pads under
 the 1.6 um straps and whose via arrays broke the kit's deck (M6.W.2, M7.W.2, V7.M7.EN.1,
-V8.S.1-2) in the top's first full sign-off run (``runs/top_third_pass.rst``). The specification's 3% static IR-drop limit per rail is split as 2% for the top (12.6 mV at
-0.63 V) and 1% for the lane (6.3 mV), since the two drops add.
+V8.S.1-2) in the top's first full sign-off run (``runs/top_third_pass.rst``). The specification's 3% static IR-drop limit per rail is split as 2.5% for the top (15.75 mV at
+0.63 V) and 0.5% for the lane (3.15 mV), since the two drops add. The lane's share follows its
+routed drop of 0.23% (lane sign-off), which leaves it twice its own figure, and the top takes the
+rest, because its current crosses the M9 bumps' spreading resistance as well as the grid.
 
 .. list-table:: Macro power (estimates)
    :header-rows: 1

@@ -27,7 +27,7 @@ step() {
 }
 
 step macro-views make macro-views
-step top-function signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants,goals -j 8 --out build/ci/signoff-top-function
+step top-function signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-top-function
 step lane-design signoff run signoff/hdm_lane.toml --only lock,design --out build/ci/signoff-lane-design
 step lane-flow make ci-flow
 step lane-floorplan make check-floorplan-lane

@@ -50,7 +50,7 @@ Every open item stands in `signoff/pending` with its figure.
 | lane tree 150 to 200 ps, skew 80 ps in a lane | miss: 186.4 to 297.6 ps, skew 111.2 ps alone, 129.9 ps flat | `make clock-report-lane`, `make clock-report-flat` |
 | top skew 80 ps, lane clock pins within 25 ps | skew miss: 219.3 ps; lane pins 335.1 to 354.6 ps, 19.5 ps apart (pass) | `make clock-report-top` on `6_final` with sign-off's parasitics, third pass |
 | skew 100 ps across the block | miss: 219.3 ps | `make clock-report-flat`, third pass |
-| static IR drop 2% top, 1% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the final netlists: 30 chains, 28,534 flops, 0 failed; top core chains of 1,200 to 1,202 flops counting the scan-muxed port flops (3 over the floorplan check's 1,200), cfg chain 105 | `make scan-flush`, `make floorplan-placed`, third pass |
 | flat timing of both levels | run: setup -173.5 ps func SS, +800.8 ps shift SS; hold -71.3 ps func FF, -107.3 ps shift FF; 895 drivers unannotated, none with a load (837 tree dummy loads, 42 dangling repair buffers, 8 unread `reg_wdata` bits, 8 spare SRAM outputs) | `make flat-timing`, third pass |
@@ -75,8 +75,10 @@ It runs `make ci`, which runs, in order and without stopping at a failure:
 
 - `make macro-views`: run-time copies of the kit's memory stand-in Liberty without their
   power tables, which the top's sign-off configuration names (`scripts/macro_liberty.py`);
-- `signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants,goals`
-  (all twelve testbench runs on the RTL, coverage, the mutants and the throughput goals);
+- `signoff run signoff/tresco_hdm.toml --only lock,design,bench,coverage,mutants`
+  (all twelve testbench runs on the RTL, coverage and the mutants; the sustained-workload run
+  fails below 2,000 headers and 2,000 lines a kcycle, and the goals, which include the die area,
+  are judged in every full run, since an `--only` run measures no layout);
 - `signoff run signoff/hdm_lane.toml --only lock,design`;
 - `make ci-flow`: the lane's synthesis, floorplan and global placement, failing on an
   unconstrained endpoint, a constraint that names nothing, an illegal macro or an
