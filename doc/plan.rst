@@ -845,6 +845,24 @@ were loaded at E-1. The gates and their enables are these:
 The credit counters and ``advance``, the free lists, the queue pointers, the port
 handshake flops, the request watcher and the other synchronizers run free.
 
+A regional gate is copied once for each cluster of about 150 of its registers, so the
+copies of one gate spread over much of the die. If they shared one enable net, the far
+copies would see the enable after a wire across the die (the third pass missed setup by
+115 ps at ``u_south_gate.u_icg_4/ENA`` in this way). The clock stage therefore copies
+the enable's gates and registers beside each group of gate copies within 40 um of each
+other, and the group nearest the original logic keeps it. A copied register takes the
+same inputs as its original, its scan input among them, and is clocked from the
+nearest leaf of the same gate, so it holds the same value in every cycle and in shift.
+The enable is still registered at E-1. Cones that reach a synchronizer's last stage
+read it from the original, since a crossing must end in one flop, and cones with more
+than 24 gates or 16 registers, or with a register off the core clock, are not copied.
+
+The tracker and decoder updates and ``advance`` reach the four lanes in the same way:
+each lane gets its own copy of each update register, with the inverter behind it, in
+the channel at its pins. The copies load at the same edge as the originals, so the
+tracker copies still change at U = A + 1. Without them the update crossed up to 250 um
+of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass).
+
 Gated share
 -----------
 
@@ -913,7 +931,11 @@ that clear asynchronously (``link_ready``, ``snp_ready``, ``snp_done``,
 ``DFFASRHQNx1`` behind a scan mux in ``hdm_async_flop``, because the kit's scan flops
 have no reset pin. ``test_mode`` blocks their clear so that they shift like any other
 flop. In shift mode ``test_mode`` also opens the clock gates through their test enable.
-No chain mixes clocks, and chains stay under about 1,200 flops.
+No chain mixes clocks, and chains stay under about 1,200 flops. The chains are stitched
+by place after global placement and again by clock leaf once the taps exist, so that
+neighbours on a chain share a tap except at one link per tap. The register copies of
+the clock stage (gate enables and lane updates) are on no chain: each shares its
+original's scan input and shifts the same bit.
 
 .. list-table::
    :header-rows: 1
@@ -941,9 +963,10 @@ No chain mixes clocks, and chains stay under about 1,200 flops.
      - about 80
 
 The flop counts are those of the synthesis at 24 decoders. The top's 10,893 flops, less
-the cfg-side ones, the reset synchronizers' first stages and the asynchronous-clear port
-flops, need nine core chains to stay near 1,200 flops a chain, so the top has 30 scan
-ports. Shift runs at 100 MHz on ``core_clk`` and ``cfg_clk``, and all chains are flushed
+the cfg-side ones and the reset synchronizers' first stages, leave 10,805 core flops
+with the asynchronous-clear port flops behind their scan muxes. Eight core chains then
+hold 1,201 flops each and the ninth 1,197, so the top has 30 scan ports. A tenth core
+chain would need a port that the RTL does not have. Shift runs at 100 MHz on ``core_clk`` and ``cfg_clk``, and all chains are flushed
 in simulation.
 
 Threshold voltage

@@ -7,16 +7,17 @@ LANE_LEF := $(LANE_DIR)/views/hdm_lane.lef
 LANE_LIBS := $(LANE_DIR)/views/hdm_lane_ss.lib $(LANE_DIR)/views/hdm_lane_ff.lib
 LANE_GDS := $(LANE_DIR)/6_final.gds
 TOP_STAGES := $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_clock.odb $(TOP_DIR)/5_route.odb \
-  $(TOP_DIR)/6_final.odb
+  $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_final.odb
 
 # The top runs on five threads, beside the lane flow.
 $(TOP_STAGES): FLOW_THREADS := 5
 
-.PHONY: floorplan-top place-top clock-top route-top final-top
+.PHONY: floorplan-top place-top clock-top route-top eco-top final-top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top: $(TOP_DIR)/3_place.odb
 clock-top: $(TOP_DIR)/4_clock.odb
 route-top: $(TOP_DIR)/5_route.odb
+eco-top: $(TOP_DIR)/6_eco.odb
 final-top: $(TOP_DIR)/6_final.odb
 
 # Stage inputs
@@ -42,7 +43,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 
 $(TOP_DIR)/clock.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl \
-	  flow/tresco_hdm/clock_repair.tcl flow/tresco_hdm/clock_hold.tcl flow/tresco_hdm/corner_timing.tcl)
+	  flow/tresco_hdm/copies.tcl flow/tresco_hdm/clock_repair.tcl flow/tresco_hdm/clock_hold.tcl flow/tresco_hdm/corner_timing.tcl)
 
 # The tree is built and balanced in a session with the slow corner alone, setup is repaired in a second with the
 # slow corner alone, and hold in a third with the fast corner alone.
@@ -63,9 +64,23 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(OPENROAD) flow/tresco_hdm/route.tcl > $(TOP_DIR)/route.log 2>&1 || { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/route.log)
 
+# ECO round on the routed database: slew, capacitance and setup at SS, then hold at FF, each in a session of its
+# own on the route stage's extraction, and one detailed route of the nets that either changed
+$(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
+	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
+	  flow/tresco_hdm/eco.tcl constraints/tresco_hdm/shift.sdc)
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
+	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_setup.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_setup.log)
+	ECO_PHASE=hold $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_hold.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_hold.log)
+
 # Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/5_route.odb FORCE
-	$(call update_stamp,$(TOP_DIR)/route.stamp $(LANE_LEF) $(LANE_GDS) $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/final.tcl \
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/6_eco.odb FORCE
+	$(call update_stamp,$(TOP_DIR)/eco.stamp $(LANE_LEF) $(LANE_GDS) $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/final.tcl \
 	  scripts/write_gds.py)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp

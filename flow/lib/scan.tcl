@@ -166,10 +166,11 @@ proc port_names {pattern} {
   return [lsort -dictionary $names]
 }
 
-# Chains by location: the flops are cut into columns of equal count, one chain each, and every column is walked from
-# the north edge (scan_in) to the south edge (scan_out). Inside a column the flops of one clock gate stay together,
-# row by row in alternate directions, so that neighbours on a chain share a branch of the tree. Ordered by place
-# alone, neighbours sat on different gates and the shift paths took several times the hold buffers.
+# Chains by location: the flops, the scan-muxed asynchronous ones among them, are cut into columns of equal count,
+# one chain each, and every column is walked from the north edge (scan_in) to the south edge (scan_out). Inside a
+# column the flops of one clock gate stay together, row by row in alternate directions, so that neighbours on a chain
+# share a branch of the tree. Ordered by place alone, neighbours sat on different gates and the shift paths took
+# several times the hold buffers.
 # SDFH has only QN, so each chain inverts at every stage. One call stitches the chains of one clock, a chain for each
 # pair of ports, and clock_port (when given) picks the flops whose clock comes from that port.
 proc stitch_scan_chains {inputs outputs {clock_port ""}} {
@@ -179,10 +180,15 @@ proc stitch_scan_chains {inputs outputs {clock_port ""}} {
 
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]
-        && ($clock_port eq "" || [clock_source $inst] eq $clock_port)} {
-      lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+    set flop $inst
+    if {[string match *_scan_mux [$inst getName]]} {
+      set flop [muxed_flop $inst]
+    } elseif {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$clock_port eq "" || [clock_source $flop] eq $clock_port} {
+      lassign [$flop getLocation] x y
+      lappend flops [list $flop $x $y]
     }
   }
   set flops [lsort -integer -index 1 $flops]
@@ -222,7 +228,7 @@ proc stitch_scan_chains {inputs outputs {clock_port ""}} {
       $input connect $net
     }
     foreach item $ordered {
-      set pin [[lindex $item 0] findITerm SI]
+      set pin [scan_input [lindex $item 0]]
       $pin disconnect
       $pin connect $net
       set net [[[lindex $item 0] findITerm QN] getNet]
@@ -293,6 +299,15 @@ proc chain_load {net} {
   return [lindex $loads 0]
 }
 
+# The pin where a chain enters a flop: SI of a scan flop, or B2 of the mux in front of an asynchronous one
+proc scan_input {flop} {
+  set mux [[ord::get_db_block] findInst [$flop getName]_scan_mux]
+  if {$mux ne "NULL"} {
+    return [$mux findITerm B2]
+  }
+  return [$flop findITerm SI]
+}
+
 proc muxed_flop {mux} {
   return [[ord::get_db_block] findInst [string range [$mux getName] 0 end-[string length _scan_mux]]]
 }
@@ -302,7 +317,7 @@ proc muxed_flop {mux} {
 proc write_scan_chains {path chains} {
   set block [ord::get_db_block]
   set channel [open $path w]
-  puts $channel "# [$block getName] chains, written by the placement stage"
+  puts $channel "# [$block getName] chains, written by the flow"
   set listed 0
   foreach {input output clock} $chains {
     set net [[$block findBTerm $input] getNet]

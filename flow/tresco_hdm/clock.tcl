@@ -20,13 +20,17 @@ set core [$block getCoreArea]
 # The leaf target sits high in the window, because the taps at the east edge's far corners are about 470 um of
 # wire from the clock pin and come out near its top whatever the chain. The nearer taps are held back to them.
 # The second pass aimed at 580 ps and its routed leaves came out 546 to 617 ps under the plain taps (flat, flow
-# extraction), the east side 30 to 90 ps later than estimated; the third aims 10 ps lower.
-set leaf_target 570.0
-set lane_pin_target 345.0
+# extraction), the east side 30 to 90 ps later than estimated. The third aimed at 570 and read 485.7 to 705.0 ps on
+# sign-off's parasitics. With the far taps on the region trunk, the fourth aims at 550.
+set leaf_target 550.0
+
+# The lane's own tree takes 258 ps on average at SS without derates (flat, third pass: lane clock pins at 348 ps,
+# lane registers at 606), so its clock pins are set that much ahead of the leaf target.
+set lane_pin_target 292.0
 
 # SRAM clock pins are set 40 ps ahead of the registers, inside the window. The macros need 50 ps of hold at their
 # inputs, and their read paths into the egress are the longest of the top.
-set sram_target 530.0
+set sram_target 510.0
 
 set trunk_master BUFx12f_ASAP7_75t_R
 set gate_master ICGx4_ASAP7_75t_R
@@ -114,9 +118,12 @@ proc new_net {name} {
 # Chains
 # A chain is a row of buffers from a source net to a set of loads along a path. Repeaters stand every 60 um of the
 # path, the last at its end, and any further buffers are the planned delay, stacked at the end. The balancing below
-# changes that delay a buffer at a time, which keeps each step near one buffer's delay.
+# changes that delay a buffer at a time, which keeps each step near one buffer's delay. The delay buffers drive only
+# the next cell, so they are small: in the third pass they were BUFx12f, and their stacks at the east taps were part
+# of the 2.7% drop there.
 set chains [dict create]
 set repeater_distance 60.0
+set delay_master BUFx4_ASAP7_75t_R
 
 proc path_length {path} {
   set total 0.0
@@ -126,32 +133,38 @@ proc path_length {path} {
   return $total
 }
 
-# A branch chain also starts with a buffer right at its node, so that the node drives short stubs only.
+# A branch chain also starts with a lead buffer near its node, so that the node drives short stubs only. The leads
+# stand 12 to 36 um out along their paths, not at the node: in the third pass about a hundred of them stood at the
+# H centre with the nodes, which was the worst point of the IR drop (3.49%).
 proc repeater_count {path {lead 0}} {
   global dbu repeater_distance
   set length [expr {[path_length $path] / $dbu}]
-  return [expr {$length < 20.0 ? 0 : int(ceil($length / $repeater_distance)) + $lead}]
+  return [expr {$length < 20.0 ? 0 : int(ceil($length / $repeater_distance)) + ($lead > 0)}]
 }
 
 proc build_chain {name source loads count path master {lead 0}} {
-  global chains
+  global chains dbu delay_master
   foreach load $loads {
     $load disconnect
   }
   set net $source
   set repeaters [repeater_count $path $lead]
   set count [expr {max($count, $repeaters)}]
+  set length [path_length $path]
+  set start [expr {$lead > 0 && $length > 0 ? min(0.5, $lead * $dbu / $length) : 0.0}]
   set buffers {}
   for {set index 0} {$index < $count} {incr index} {
+    set cell $master
     if {$index >= $repeaters} {
       set fraction 1.0
-    } elseif {$lead} {
-      set fraction [expr {$repeaters == 1 ? 1.0 : double($index) / ($repeaters - 1)}]
+      set cell $delay_master
+    } elseif {$lead > 0} {
+      set fraction [expr {$repeaters == 1 ? 1.0 : $start + (1.0 - $start) * $index / ($repeaters - 1)}]
     } else {
       set fraction [expr {double($index + 1) / $repeaters}]
     }
     lassign [path_point $path $fraction] x y
-    set buffer [new_buffer ${name}_$index $master $x $y]
+    set buffer [new_buffer ${name}_$index $cell $x $y]
     [$buffer findITerm A] connect $net
     set net [new_net ${name}_$index]
     [$buffer findITerm Y] connect $net
@@ -469,6 +482,9 @@ foreach load [clock_loads $clock_net] {
   }
 }
 
+restitch_by_leaf $stage_dir/scan_chains.txt
+source $::env(ROOT)/flow/tresco_hdm/copies.tcl
+
 # Register trees
 # Only the nets that drive registers get a tree. The trunks, the H branch, the chains and the gates' own clock
 # inputs are built by this script. A tap that feeds gates or SRAM clock pins gets no tree, since those sit close
@@ -592,7 +608,23 @@ proc node_net {side first_net} {
 
 # Branches
 # Every tap hangs on the nearest node by a chain of its own. Northern taps take the north node, and the others the
-# nearest of the remaining three.
+# nearest of the remaining three. The farthest taps (north-west ingress and SRAM taps, the east edge) came out near
+# 640 ps at the shortest chain in the third pass, so up to ten of those over 170 um of path from the H centre hang on
+# the region trunk itself, two buffers earlier than the nodes.
+set express_net [[$region_node findITerm A] getNet]
+set express_distance [expr {170 * $dbu}]
+set express_limit 10
+set far_taps {}
+foreach pin $taps {
+  lassign [location [$pin getInst]] x y
+  set length [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$length > $express_distance} {
+    lappend far_taps [list $pin $length]
+  }
+}
+set express_taps [lmap item [lrange [lsort -real -decreasing -index 1 $far_taps] 0 [expr {$express_limit - 1}]] {
+  lindex $item 0
+}]
 set branches {}
 foreach pin $taps {
   lassign [location [$pin getInst]] x y
@@ -610,14 +642,18 @@ foreach pin $taps {
     }
   }
   lassign $best side node_x node_y net
-  set net [node_net $side $net]
+  if {$pin in $express_taps} {
+    set net $express_net
+  } else {
+    set net [node_net $side $net]
+  }
   set name clock_branch[expr {[llength $branches] / 2}]
   if {$side eq "north"} {
     set path [list [list $centre_x $centre_y] [list $centre_x $north_y] [list $x $north_y] [list $x $y]]
   } else {
     set path [list [list $centre_x $centre_y] [list $x $centre_y] [list $x $y]]
   }
-  build_chain $name $net [list $pin] 1 $path $trunk_master 1
+  build_chain $name $net [list $pin] 1 $path $trunk_master [expr {12.0 + 6.0 * ([llength $branches] / 2 % 5)}]
   lappend branches $name $pin
 }
 

@@ -1,48 +1,227 @@
-# Top ECO round on the routed database: the edits come from the Tcl file named by ECO_EDITS
+# Top ECO round on the routed database and its extracted parasitics, one corner a session (ECO_PHASE setup or hold)
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
+source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
+source $::env(ROOT)/flow/lib/route.tcl
 
-read_kit_liberty $macros
-open_stage 6_final
-read_sdc $func_sdc
-set_kit_dont_use
-set_kit_rc
-set ::clock_tree_built 1
-
-set block [ord::get_db_block]
-
-# Parasitics from the last sign-off run, one file a corner
-foreach {corner name} {ss SS ff FF} {
-  set spef $::env(ROOT)/$::env(BUILD)/signoff/$level/parasitics/$name.spef
-  if {[file exists $spef]} {
-    read_spef -corner $corner $spef
-  }
+# The third pass went to sign-off with hold repaired on placement estimates only: routing moved the tree, and hold
+# read -71.3 ps at FF on 758 endpoints, most of them scan links between taps, with 24 pins over the slew limit at SS.
+# Here the routed top is repaired on the route stage's extraction: slew, capacitance and setup at SS in one
+# session, hold at FF in a second, since a session with both corners mixes the lane clocks' latency. Cells that
+# exist stay where they are, and only the nets whose pins change are routed again, once, at the end of the second.
+set phase $::env(ECO_PHASE)
+if {$phase eq "setup"} {
+  set corner ss
+  set start 5_route
+  set result 6_eco_setup
+} elseif {$phase eq "hold"} {
+  set corner ff
+  set start 6_eco_setup
+  set result 6_eco
+} else {
+  error "ECO_PHASE must be setup or hold"
 }
 
-# Edits
-# Cells that exist now stay where they are: only cells that the edits add or resize may move.
-remove_fillers
+read_kit_liberty $macros $corner
+open_stage $start
+set ::clock_tree_built 1
+read_spef $stage_dir/5_route.spef
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_kit_dont_use
+set_kit_rc
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set block [ord::get_db_block]
+report_corner_timing ${result}_before $corner
+
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]"
+  }
+  return [lsort $pins]
+}
+
+# Signatures of the routed nets, kept from the first session so that the second routes what either changed
+set signature_file $stage_dir/6_eco_nets.txt
+if {$phase eq "setup"} {
+  set channel [open $signature_file w]
+  foreach net [$block getNets] {
+    puts $channel [list [$net getName] [net_signature $net]]
+  }
+  close $channel
+}
+set routed [dict create]
+set channel [open $signature_file r]
+while {[gets $channel line] >= 0} {
+  dict set routed {*}$line
+}
+close $channel
+
+# Register copies whose own input misses
+# The clock stage copies enable and lane update registers beside their loads. A copy of a register whose next state
+# is deep logic placed near its source gets that logic's wire as well: in the fourth pass the copies of link_ready,
+# a port register, missed setup by up to 177 ps at their D pins. An enable copy that misses at D is merged back into
+# its original, whose output then serves the copy's loads as before. A lane update copy is merged back only when it
+# misses by more than the repair below can win (100 ps), since its original misses the lane's input budget.
+# Repair may have resized or swapped the Vt of either register since the copy was made
+proc register_family {inst} {
+  return [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
+}
+
+proc merge_failing_copies {} {
+  set block [ord::get_db_block]
+  set merged {}
+  # Pin slack properties are read only from an updated timing graph.
+  sta::worst_slack_cmd max
+  set failing {}
+  foreach copy [$block getInsts] {
+    set name [$copy getName]
+    if {![regexp {^(enable_copy|lane_copy_).*_r\d+$} $name]} {
+      continue
+    }
+    set slack [get_property [get_pins $name/D] slack_max]
+    set limit [expr {[string match enable_copy* $name] ? 0.0 : -100.0}]
+    if {[string is double -strict $slack] && $slack < $limit} {
+      lappend failing $copy $slack
+    }
+  }
+  foreach {copy slack} $failing {
+    set name [$copy getName]
+    # The original shares the copy's D source, behind any repair buffers
+    set net [[$copy findITerm D] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set original ""
+    set pending [list $net]
+    while {[llength $pending] && $original eq ""} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif {$pin eq "D" && [register_family $inst] eq [register_family $copy]
+            && ![regexp {^(enable_copy|lane_copy_)} [$inst getName]]} {
+          set original $inst
+        }
+      }
+    }
+    if {$original eq ""} {
+      continue
+    }
+    set output [[$copy findITerm QN] getNet]
+    set target [[$original findITerm QN] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $target
+      }
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+    lappend merged [format "%s (%.1f ps) into %s" $name $slack [$original getName]]
+  }
+  puts "eco: [llength $merged] register copies merged back: $merged"
+}
+
 set unchanged {}
+set masters [dict create]
 foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend unchanged [$inst getName]
     $inst setPlacementStatus LOCKED
   }
 }
+set_ocv_derates
 global_route -start_incremental
-source $::env(ECO_EDITS)
-detailed_placement
-foreach name $unchanged {
+
+# Repairs
+# The test controls are freed from case analysis while the resizer buffers them, as at placement. Shift times the
+# scan links against its own constraints, so hold is repaired in shift and then in func.
+if {$phase eq "setup"} {
+  merge_failing_copies
+  unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+  repair_design -slew_margin 20 -cap_margin 10
+  set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+} else {
+  read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
+  set_propagated_clock [all_clocks]
+  set_ocv_derates
+  repair_timing -hold -hold_margin 10
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  set_ocv_derates
+  repair_timing -hold -hold_margin 10
+}
+
+# A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.
+set unchanged [lmap name $unchanged {
   set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set inst
+}]
+foreach inst $unchanged {
+  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }
-global_route -end_incremental
-
-# The edits destroy the wires of every net whose pins changed or moved, and the router rebuilds them.
-detailed_route -output_drc [report_file eco_drc.rpt]
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+detailed_placement
+check_placement -verbose
+foreach inst $unchanged {
+  $inst setPlacementStatus PLACED
+}
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $routed $name] || [dict get $routed $name] ne [net_signature $net]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco $phase: $touched nets differ from the routed database"
 connect_supplies
-report_stage_timing 7_eco
+global_route -end_incremental
+report_corner_timing ${result}_placed $corner
 
-save_stage 7_eco
+if {$phase eq "setup"} {
+  save_stage $result
+} else {
+  # Detailed route of every net that either session changed
+  # The router can stop at once on a pin with no access point (DRT-1231). It then routes again with every signal wire
+  # taken off and the global routes kept.
+  set_thread_count 14
+  if {[catch {detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1} message]} {
+    puts "eco: detailed route stopped ($message); every signal net is routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1
+  }
+  puts "eco: detailed route left [detailed_route_num_drvs] violations"
+
+  # The database is written before extraction, which drops the router's patches.
+  save_stage $result
+  extract_corners $kit_dir/rcx_patterns.rules $stage_dir/6_eco.spef [list $corner]
+  report_corner_timing 6_eco $corner
+}

@@ -3,7 +3,7 @@ source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 source $::env(ROOT)/flow/lib/route.tcl
 
 read_kit_liberty $macros
-open_stage 5_route
+open_stage 6_eco
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

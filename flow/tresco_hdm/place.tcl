@@ -158,11 +158,11 @@ foreach register $port_registers {
 }
 
 # Scan chains by location
-# Nine core_clk chains and one cfg_clk chain, so that no chain mixes clocks. The muxed asynchronous flops then
-# join the chain of their nearest scan flop.
+# Nine core_clk chains and one cfg_clk chain, so that no chain mixes clocks. The scan-muxed asynchronous flops are
+# counted with the scan flops, since they were added to the nearest chain afterwards before and left three chains at
+# 1,201 and 1,202 flops. The 10,805 core_clk flops cannot fit nine chains of 1,200, so eight hold 1,201.
 stitch_scan_chains $core_chain_inputs $core_chain_outputs $clock_port
 stitch_scan_chains [list $cfg_chain_input] [list $cfg_chain_output] cfg_clk
-join_muxed_flops
 set chains {}
 foreach input $core_chain_inputs output $core_chain_outputs {
   lappend chains $input $output $clock_port

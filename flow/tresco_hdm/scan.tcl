@@ -55,43 +55,101 @@ proc insert_scan_muxes {scan_enable_port keep_patterns} {
   return $muxed
 }
 
-# Each muxed flop joins a stitched chain right after the nearest scan flop of its own clock port.
-proc join_muxed_flops {} {
+# Chains again by clock leaf, once the taps exist
+# Stitched at placement, a chain walks its column row by row and meets each tap several times, and the shift paths
+# between taps missed hold by up to 71 ps after routing in the third pass. Each chain keeps its flops, but they are
+# taken tap by tap, the taps from north to south, so that neighbours share a leaf except at one link per tap.
+proc restitch_by_leaf {chain_file} {
   set block [ord::get_db_block]
-  set scan_flops {}
-  foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-      lassign [$inst getLocation] x y
-      dict lappend scan_flops [clock_source $inst] [list $inst $x $y]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set chains {}
+  set channel [open $chain_file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "chain *" $line]} {
+      lassign $line - input output clock
+      set flops {}
+    } elseif {$line eq "end"} {
+      lappend chains [list $input $output $clock $flops]
+    } elseif {![string match "#*" $line]} {
+      lappend flops [$block findInst $line]
     }
   }
+  close $channel
 
-  foreach mux [$block getInsts] {
-    if {![string match *_scan_mux [$mux getName]]} {
-      continue
+  set links 0
+  set abandoned {}
+  foreach chain $chains {
+    lassign $chain input output clock flops
+    set members [dict create]
+    foreach flop $flops {
+      dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set flop [muxed_flop $mux]
-    set source [clock_source $flop]
-    lassign [$flop getLocation] x y
-    set nearest ""
-    set best -1
-    foreach item [dict get $scan_flops $source] {
-      set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
-      if {$best < 0 || $distance < $best} {
-        set best $distance
-        set nearest [lindex $item 0]
+    set leaves {}
+    dict for {leaf items} $members {
+      set total 0
+      foreach flop $items {
+        incr total [lindex [$flop getLocation] 1]
+      }
+      lappend leaves [list $leaf [expr {$total / [llength $items]}]]
+    }
+    set net [[$block findBTerm $input] getNet]
+    foreach leaf [lsort -integer -decreasing -index 1 $leaves] {
+      set rows {}
+      foreach flop [dict get $members [lindex $leaf 0]] {
+        lassign [$flop getLocation] x y
+        set row [expr {$y / $row_height}]
+        lappend rows [list $flop [expr {$row % 2 ? $x : -$x}] $row]
+      }
+      foreach item [lsort -integer -decreasing -index 2 [lsort -integer -index 1 $rows]] {
+        set flop [lindex $item 0]
+        set pin [scan_input $flop]
+        lappend abandoned [$pin getNet]
+        $pin disconnect
+        $pin connect $net
+        set net [[$flop findITerm QN] getNet]
       }
     }
-
-    set link [[$nearest findITerm QN] getNet]
-    set next [chain_load $link]
-    set output [[$flop findITerm QN] getNet]
-    $next disconnect
-    $next connect $output
-    set scan_input [$mux findITerm B2]
-    $scan_input disconnect
-    $scan_input connect $link
-    puts "scan: [$flop getName] ($source) after [$nearest getName]"
+    set out [$block findBTerm $output]
+    set old [$out getNet]
+    $out disconnect
+    $out connect $net
+    if {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+    incr links [llength $leaves]
   }
+  set ports {}
+  foreach chain $chains {
+    lappend ports {*}[lrange $chain 0 2]
+  }
+  write_scan_chains $chain_file $ports
+  set removed [remove_unloaded_buffers $abandoned]
+  puts "scan: [llength $chains] chains stitched again leaf by leaf, $links leaf groups, $removed link buffers removed"
 }
 
+# Buffers and inverters left driving nothing
+proc remove_unloaded_buffers {nets} {
+  set block [ord::get_db_block]
+  set pending [lsort -unique [lmap net $nets {$net getName}]]
+  set removed 0
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      lappend pending [$input getName]
+    }
+    incr removed
+  }
+  return $removed
+}

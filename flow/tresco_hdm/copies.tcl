@@ -1,0 +1,335 @@
+# Register copies beside their loads: gate enables at each gate copy, lane updates at each lane
+
+# A copy takes every input net of its original, the scan input among them, so that it shifts and captures the same
+# value and the chains keep their length. Only its clock pin moves, to the nearest register leaf of the same clock.
+proc is_register {inst} {
+  return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
+}
+
+proc copy_instance {inst name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set outputs [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      set output [odb::dbNet_create $block ${name}_$pin]
+      [$copy findITerm $pin] connect $output
+      dict set outputs [$net getName] $output
+    } else {
+      [$copy findITerm $pin] connect $net
+    }
+  }
+  return [list $copy $outputs]
+}
+
+# A synchronizer's last stage is never copied, since the crossing would then end in two flops: a copied cone
+# reads it from the original.
+proc is_synchronizer_stage {inst} {
+  set net [[$inst findITerm D] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match *_scan_mux [[$driver getInst] getName]]} {
+    set net [[[$driver getInst] findITerm A2] getNet]
+    set driver [$net getFirstOutput]
+  }
+  return [expr {$driver ne "NULL" && [string match {*.meta$*} [[$driver getInst] getName]]}]
+}
+
+# Clock of a register leaf: the enable net that its gate had before any copy, or the free-running taps
+set gate_keys [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_keys [$inst getName] "gate:[[[$inst findITerm ENA] getNet] getName]"
+  }
+}
+
+proc clock_key {net} {
+  global gate_keys
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return "net:[$net getName]"
+  }
+  set inst [$driver getInst]
+  if {[dict exists $gate_keys [$inst getName]]} {
+    return [dict get $gate_keys [$inst getName]]
+  }
+  if {[string match clock_free_tap* [$inst getName]]} {
+    return free
+  }
+  return "net:[$net getName]"
+}
+
+# Leaf nets that drive registers only, by clock, with the middle of their loads
+proc register_leaves {} {
+  set leaves [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm GCLK] getNet]
+    } elseif {[string match clock_free_tap* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+    } else {
+      continue
+    }
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    set other 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lassign [location $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      } else {
+        set other 1
+      }
+    }
+    if {$count && !$other} {
+      dict lappend leaves [clock_key $net] [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  return $leaves
+}
+
+proc nearest_leaf {key x y} {
+  global register_leaves
+  set best ""
+  set best_distance -1
+  foreach leaf [dict get $register_leaves $key] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# Logic from registers to a net: the cells in order from the registers, and the registers. Empty when the net
+# is reached from a port, a macro or a clock gate, or when the cone is larger than a few gates.
+proc register_cone {net {cell_limit 24} {register_limit 16}} {
+  set cells {}
+  set registers {}
+  set pending [list $net]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst]} {
+      if {$inst ni $registers && ![is_synchronizer_stage $inst]} {
+        lappend registers $inst
+      }
+      continue
+    }
+    if {[string match TIE* $master]} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock] || [string match ICG* $master]} {
+      return {}
+    }
+    if {$inst ni $cells} {
+      lappend cells $inst
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    if {[llength $cells] > $cell_limit || [llength $registers] > $register_limit} {
+      return {}
+    }
+  }
+  return [list [lreverse $cells] $registers]
+}
+
+# Copy of a cone at x y, whose output takes over the given loads of net
+proc copy_cone {net cone name x y loads} {
+  global register_leaves
+  lassign $cone cells registers
+  set mapped [dict create]
+  set index 0
+  foreach register $registers {
+    set key [clock_key [[$register findITerm CLK] getNet]]
+    if {![dict exists $register_leaves $key]} {
+      return 0
+    }
+  }
+  foreach register $registers {
+    lassign [copy_instance $register ${name}_r$index] copy outputs
+    set mapped [dict merge $mapped $outputs]
+    set clock [$copy findITerm CLK]
+    $clock disconnect
+    $clock connect [nearest_leaf [clock_key [[$register findITerm CLK] getNet]] $x $y]
+    $copy setLocation {*}[row_point $x $y]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  foreach cell $cells {
+    lassign [copy_instance $cell ${name}_c$index] copy outputs
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $mapped [[$iterm getNet] getName]]} {
+        set source [dict get $mapped [[$iterm getNet] getName]]
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    set mapped [dict merge $mapped $outputs]
+    $copy setLocation {*}[row_point $x $y]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+  set output [dict get $mapped [$net getName]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  return $index
+}
+
+set register_leaves [register_leaves]
+
+# Enable copies
+# Copies of one gate share its enable net, whose wire crossed the die to the far copies: the third pass missed
+# setup by 115 ps at u_south_gate.u_icg_4/ENA, with four repeaters after the enable logic. The enable logic and its
+# registers are therefore copied beside each group of gate copies within 40 um of each other, and the group nearest
+# the original logic keeps it. Each enable is still registered at the edge before the gate opens.
+set enable_groups 0
+set enable_cells 0
+set enable_skipped {}
+set enable_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $lane_gates} {
+    dict lappend enable_nets [[[$inst findITerm ENA] getNet] getName] [$inst findITerm ENA]
+  }
+}
+dict for {name pins} $enable_nets {
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set net [$block findNet $name]
+  set cone [register_cone $net]
+  if {![llength $cone]} {
+    lappend enable_skipped $name
+    continue
+  }
+  set groups {}
+  foreach pin $pins {
+    lassign [location [$pin getInst]] x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] group_x group_y members
+      if {abs($group_x - $x) + abs($group_y - $y) < 40 * $dbu} {
+        lappend members $pin
+        set count [llength $members]
+        lset groups $index [list [expr {($group_x * ($count - 1) + $x) / $count}] \
+          [expr {($group_y * ($count - 1) + $y) / $count}] $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $pin]]
+    }
+  }
+  lassign [location [[$net getFirstOutput] getInst]] logic_x logic_y
+  set keep 0
+  set best_distance -1
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] x y
+    set distance [expr {abs($x - $logic_x) + abs($y - $logic_y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set keep $index
+      set best_distance $distance
+    }
+  }
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    if {$index == $keep} {
+      continue
+    }
+    lassign [lindex $groups $index] x y members
+    set cells [copy_cone $net $cone enable_copy${enable_groups} $x $y $members]
+    if {!$cells} {
+      lappend enable_skipped $name
+      break
+    }
+    incr enable_cells $cells
+    incr enable_groups
+  }
+}
+puts "copies: $enable_groups enable copies of $enable_cells cells in all; not copied: $enable_skipped"
+
+# Lane update copies
+# The tracker and decoder updates and advance reach all four lanes from one register. Flat timing of the third pass
+# read -173.5 ps at u_lane0 on trk_wr_line[11], whose register sat between the lanes and crossed 250 um of wire,
+# where the lane's input budget leaves 350 ps from the mean clock edge for clock-to-output and wire. Each lane
+# therefore gets its own copy of each such register, with the inverter behind it, in the channel at its pins.
+set lane_copies 0
+set lane_skipped {}
+set freed_nets {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set lane_inst [$block findInst $lane]
+  foreach iterm [$lane_inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance)} $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set cone [register_cone $net 8 1]
+    if {![llength $cone]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    lassign $cone cells registers
+    set inverters 0
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        incr inverters
+      }
+    }
+    set cells [expr {$inverters % 2 ? [list [lindex $cells 0]] : {}}]
+    if {[llength $cells] && ![string match INV* [[[lindex $cells 0] getMaster] getName]]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    if {[llength $cells]} {
+      set source [[[lindex $cells 0] findITerm Y] getNet]
+    } else {
+      set source [[[lindex $registers 0] findITerm QN] getNet]
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
+    set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
+    if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm]]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    lappend freed_nets $net
+    incr lane_copies
+  }
+}
+set removed [remove_unloaded_buffers $freed_nets]
+puts "copies: $lane_copies lane update copies, $removed buffers left driving nothing removed; not copied: $lane_skipped"
