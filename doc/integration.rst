@@ -2,160 +2,378 @@
 Tresco-HDM integration notes
 ===============================
 
-Tresco-HDM is placed once per upstream port, four times in the switch. Each copy is one
-hard block, ``tresco_hdm``, which contains four instances of the hardened lane
-``hdm_lane``. The block is a rectangle of about 394 x 246 um, fixed at RTL freeze. Link
-pins are on the west edge, crossbar pins on the east edge, and the clock, reset,
-register, snoop and scan pins in the middle of the south edge.
+Tresco-HDM is placed once per x16 upstream port, so the switch holds four copies. Each
+copy is one hard block, ``tresco_hdm``, of 440.64 x 276.48 um. It contains four
+instances of the hardened decode lane ``hdm_lane`` and 28 SRAM stand-ins, and it is
+built in ASAP7 for 1.0 GHz on ``core_clk``. The link layer sits to its west and the two
+switch-crossbar ports to its east. Clock, reset, snoop, register and scan pins are in
+the middle of the south edge.
 
-Clock
-=====
+The block is not signed off. The figures on this page are those of the third pass of
+the top (``runs/top_third_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
+with the lane after its ECO round, and of the hand-off views and tables made from the
+same databases. They are collected in the table below, so that a later run changes
+only that table and the generated latency table. Figures that rest on the SRAM
+stand-ins are estimates.
 
-``core_clk`` enters at the middle of the south edge. Inside the block the insertion
-delay from that pin to every flop and SRAM clock pin lies between 480 and 595 ps at SS,
-with at most 100 ps of skew across the block. The chip tree should deliver ``core_clk``
-to this pin with the same latency as to the link-layer and crossbar neighbours' clock
-pins, so that the port registers on both sides of each interface line up. The block's
-window cannot absorb a difference, since it has no room to add latency. The measured
-latency to each regional tap and the spread of the leaves are handed over in a table
-with the views.
+.. list-table:: Third-pass figures
+   :header-rows: 1
+   :widths: 40 36 24
 
-``cfg_clk`` (100 MHz) is asynchronous to ``core_clk``. It only clocks the register
-port, and each crossing into the core domain goes through a two-flop synchronizer. In
-shift mode both pins carry the 100 MHz tester clock.
+   * - Item
+     - Third pass
+     - Source
+   * - Sign-off verdict of the top
+     - SIGNOFF FAIL, 24 checks pass (DRC and LVS among them). Open: IR drop,
+       setup -115.1 ps at SS, hold -71.3 ps at FF, clocks, electrical
+     - ``runs/top_third_pass.rst``
+   * - Power of the top in its sign-off run (estimate)
+     - 101.8 mW, with the SRAM stand-ins at the specification's 42 mW
+     - sign-off, ``power_mw``
+   * - Static IR drop of the top (estimate)
+     - 3.49% on VDD, 3.20% on VSS (limit 2.5%), worst at (223, 83) um in the middle
+       channel, about 2.7% at the east edge
+     - sign-off, ``ir``
+   * - Static IR drop of the lane
+     - 0.23% (limit 0.5%)
+     - lane sign-off
+   * - Insertion delay at SS, every flop and SRAM clock pin, with the constraints'
+       driver on the pin
+     - 485.7 to 705.0 ps (window 480 to 595 ps)
+     - ``doc/clock_latency.rst``
+   * - Insertion delay at FF
+     - 264.0 to 421.8 ps
+     - ``doc/clock_latency.rst``
+   * - Lane clock pins at SS
+     - 340.2 to 345.9 ps, lane flops 522.3 to 658.9 ps
+     - ``doc/clock_latency.rst``
+   * - Taps of the top at SS
+     - 146 taps, clock inputs 350.7 to 564.5 ps, 88 of them with leaves beyond 595 ps
+     - ``doc/clock_latency.rst``
+   * - Mean ``core_clk`` arrival at the top's registers, model without driver
+     - 561.5 ps at SS, 412.8 ps at TT, 326.8 ps at FF
+     - ``tresco_hdm_CORNER_clocks.txt``
+   * - Mean ``cfg_clk`` arrival
+     - 140.0 ps at SS, 99.9 ps at TT, 76.6 ps at FF
+     - ``tresco_hdm_CORNER_clocks.txt``
+   * - Worst port slack against the budgets, on the model
+     - setup +110.4 ps at SS (``link_hdr[190]``), hold +15.6 ps at FF
+       (``reg_addr[9]``)
+     - ``make handoff-check``
+   * - Scan chains
+     - 30 chains, 28,534 flops, all flushed
+     - ``make scan-flush``
 
-Port budgets
-============
+Pins
+====
 
-All budgets count from the mean clock arrival at the port registers, with a
-``BUFx4_ASAP7_75t_R`` driver and a 5 fF load assumed at each port.
+Signal pins are on the block edge, with the link on M4 on the west edge, the crossbar
+ports on M4 on the east edge and everything else on M5 on the south edge. The block
+takes no signal on its north edge. Positions are pin centres in um from the lower left
+corner, read from the hand-off abstract (``make handoff-check`` prints the counts).
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 14 18 18 18
+   :widths: 30 10 10 10 40
 
-   * - Ports
-     - Edge
-     - Clock
-     - Input delay
-     - Output delay
-     - Shift mode
+   * - Pins
+     - Side
+     - Layer
+     - Count
+     - Span along the edge
    * - ``link_*``
      - west
-     - core_clk
-     - 400 ps
-     - 450 ps
-     - 5 ns
+     - M4
+     - 1,354
+     - y 5.10 to 271.40
    * - ``xbar0_*``, ``xbar1_*``
      - east
-     - core_clk
-     - 400 ps
-     - 450 ps
-     - 5 ns
+     - M4
+     - 1,202
+     - y 5.10 to 271.36, the two ports interleaved
+   * - ``core_clk``
+     - south
+     - M5
+     - 1
+     - x 220.33, the middle of the edge
    * - ``snp_*``
      - south
-     - core_clk
-     - 500 ps
-     - 450 ps
-     - 5 ns
-   * - ``reg_*``
+     - M5
+     - 55
+     - x 222.73 to 268.96
+   * - ``core_rst_n``, ``test_mode``
      - south
-     - cfg_clk
-     - 5 ns
-     - 5 ns
-     - 5 ns
+     - M5
+     - 2
+     - x 269.82 and 270.68
    * - ``scan_in``, ``scan_out``, ``scan_en``
      - south
-     - core_clk, cfg_clk
-     - case analysis
-     - case analysis
-     - 5 ns
+     - M5
+     - 61
+     - x 271.55 to 322.86
+   * - ``cfg_clk``, ``cfg_rst_n``
+     - south
+     - M5
+     - 2
+     - x 323.72 and 324.59
+   * - ``reg_*``
+     - south
+     - M5
+     - 78
+     - x 325.45 to 391.36
 
-Every input enters a register and every output leaves one. The neighbours therefore
-see a plain register-to-register path, and nothing in the block adds logic ahead of the
-link valid bits beyond one gate for the lane clock enables.
-
-Resets
-======
-
-``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
-synchronized inside the block. Both clocks must run while a reset is low. The minimum
-low times are 24 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
-``cfg_rst_n``. They may be asserted and released in any order, and either can be
-applied alone while the other domain runs.
-
-A core reset clears the decoders, ``ERR_TARGET``, the counters and the tracker copies.
-Management software must program the decoders again, and the snoop side must send its
-tracker allocates again, before traffic is expected to decode. Transfers and tracker
-updates accepted before the reset are lost. A cfg reset touches only the register port,
-so traffic and decoders are unaffected.
-
-While the core domain is in reset ``link_ready`` and ``snp_ready`` are low and both
-crossbar ports are idle. They can rise within 4 core cycles of ``core_rst_n`` rising.
-
-Crossbar coupling
-=================
-
-The crossbar port behind ``xbar0_`` and ``xbar1_`` must be reset by the same
-``core_rst_n`` net. On reset it empties its port buffer, drops the credit returns not
-yet sent, and stops pulsing ``xbarN_credit`` within 2 ``core_clk`` cycles of the
-reset falling. Both sides then start from 16 credits per port. The crossbar has no
-ready, so each port must hold 16 entries. Headers of one target can leave on either
-port in successive cycles, and the crossbar must merge the two ports in cycle order to
-keep them in order. Credits are per port, not per target, so a target that stops taking
-entries (for example while it waits for a back-invalidate answer) can hold the credits
-of both ports and stall the other targets until it resumes.
-
-Scan
-====
-
-The block has 30 scan chains. ``scan_in[19:0]`` and ``scan_out[19:0]`` belong to the
-lanes (lane k uses bits 5k+4 to 5k), bits 28 to 20 are the top's ``core_clk`` chains
-and bit 29 is the ``cfg_clk`` chain. No chain mixes clocks, and each holds up to about
-1,200 flops. In shift mode ``test_mode`` is 1, which opens the clock gates and blocks
-the asynchronous clears, and ``scan_en`` selects shift. In functional mode both are
-tied 0.
+Every port is listed with its meaning and budget in *Tresco-HDM interface*.
 
 Power
 =====
 
-Power is taken from bumps on M9 at a 50 um pitch. The specification's 3% static IR-drop limit
-per rail is split as 2.5% for the top and 0.5% for each lane, and the chip grid outside the
-block is not included in that. The SRAM macros are estimated at 42 mW in total (3 mW
-per ``fakeram7_64x256``, 0.5 mW per ``fakeram7_64x21``, 1 mW per
-``fakeregfile_32x46``).
+The supply pins are the top's M9 straps, 35 for ``VDD`` and 35 for ``VSS``. Each strap
+is 1.6 um wide and runs the full height of the block, and straps of one net repeat
+every 12.5 um. The block is fed from bumps on M9 at a 50 um pitch, 40 for each net:
+``VDD`` bumps at x = 36.41 + 50i and y = 25.74 + 50j (i = 0 to 7, j = 0 to 4), and
+``VSS`` bumps at x = 55.16 + 50i and y = 50.74 + 50j. The IR-drop analysis feeds each
+bump at three points 6 um apart along its strap (``signoff/tresco_hdm.power.toml``,
+written by ``make power-sources``). The chip's bump array must land on these
+positions, or the drop must be analysed again. The last ``VDD`` column leaves 54 um to
+the east edge without a bump, which is where the queue register files sit.
 
-Hand-off views
-==============
+The specification allows 3% static IR drop per rail across the block. We split it as
+2.5% for the top, whose grid also feeds the lanes, and 0.5% for the lane, since the two
+drops add. The chip grid outside the block is not part of that budget. The third pass
+misses the top's share (table above). Its power is sign-off's figure for the
+sustained workload's activity, with each SRAM stand-in at the specification's power
+(3 mW per ``fakeram7_64x256``, 0.5 mW per ``fakeram7_64x21``, 1 mW per
+``fakeregfile_32x46``) instead of its stand-in Liberty's. Both the power and the drop
+are therefore estimates.
 
-The Makefile builds these views from a clean checkout:
+Clocks
+======
+
+``core_clk`` enters at the middle of the south edge and runs at 1.0 GHz. A trunk
+carries it north to an H that feeds the four lane gates, and a second trunk feeds the
+regional gates of the top, which are copied once for each cluster of about 150 of
+their registers, and the free-running tap buffers. ``cfg_clk`` runs at 100 MHz, is
+asynchronous to ``core_clk`` and clocks only the register port logic. In scan shift
+both pins carry the tester's 100 MHz clock.
+
+The latency of every tap, lane gate, lane clock pin and leaf group at SS and at FF is in
+*Tresco-HDM clock latency table* (``doc/clock_latency.rst``), which ``make
+latency-table`` generates from the hand-off netlists with sign-off's parasitics. Its
+figures include the delay of the ``BUFx4_ASAP7_75t_R`` that the constraints put on the
+clock pin. The latest leaves are behind taps of the core and control regions.
+
+The block's port budgets count from the mean arrival of ``core_clk`` at its own
+registers. The chip therefore balances the link layer's and the crossbar's port
+registers to that mean: its latency to a neighbour's registers should equal its latency
+to the block's ``core_clk`` pin plus the block's mean arrival. The specification places
+every leaf of the block between 480 and 595 ps at SS, and the neighbours are planned
+inside that window. The hand-off gives the mean for each corner in
+``tresco_hdm_CORNER_clocks.txt``, taken as the constraints take it (midway between
+early and late arrival) but without a driver on the pin, like the model. The block
+cannot take more latency, because its gate enables launch from leaves into taps that
+see the clock up to 300 ps earlier.
+
+The third pass misses the window at its late end, while its mean lies inside, so the
+neighbours can still be planned to the hand-off mean. The port registers that are
+clocked late take that lateness out of their own budget, and the timing model's arcs
+include it, so a chip that times the block with the model sees it directly. ``make
+handoff-check`` does this with virtual neighbours at the mean arrival and finds every
+port within its budget (table above).
+
+Constraints
+===========
+
+The constraints of each mode are ``tresco_hdm_func.sdc`` and ``tresco_hdm_shift.sdc``
+in the hand-off. Input and output delays are the outside share of each cycle, counted
+from the mean clock arrival at the block's port registers. A link input, for example,
+may arrive 400 ps after that mean, which leaves the block 600 ps less 30 ps of
+uncertainty to its first register. An output must leave early enough for the crossbar
+to have 450 ps. Every input enters a register and every output leaves one, so these are
+plain register-to-register paths across the boundary. The one exception is the lane
+gate enables, which take the link valid bits through one gate.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - View
-     - ``tresco_hdm``
-     - ``hdm_lane``
-   * - GDS
-     - Full layout, lanes included
-     - Layout
-   * - LEF
-     - Abstract with pins and blockages
-     - Abstract used by the top
-   * - Liberty
-     - Timing model, SS and FF
-     - Timing model, SS and FF
-   * - Netlist
-     - Verilog gate-level
-     - Verilog gate-level
-   * - SPEF
-     - Parasitics, SS and FF
-     - Parasitics, SS and FF
-   * - SDC
-     - ``func`` and ``shift``
-     - ``func`` and ``shift``
+   * - Item
+     - func
+     - shift
+   * - ``core_clk``
+     - 1,000 ps, uncertainty 30 ps setup and 10 ps hold
+     - 10 ns, same uncertainty
+   * - ``lane_clk0`` to ``lane_clk3``
+     - generated at the lane gates, divide by 1
+     - the same
+   * - ``cfg_clk``
+     - 10 ns, uncertainty 300 ps setup and 10 ps hold
+     - 10 ns, same uncertainty
+   * - ``test_mode``, ``scan_en``
+     - 0 by case analysis
+     - 1 by case analysis
+   * - ``link_*``
+     - input 400 ps, output 450 ps, minimum 0
+     - 5 ns
+   * - ``xbar*``
+     - input 400 ps, output 450 ps, minimum 0
+     - 5 ns
+   * - ``snp_*``
+     - input 500 ps, output 450 ps, minimum 0
+     - 5 ns
+   * - ``reg_*`` (on ``cfg_clk``)
+     - 5 ns in and out
+     - 5 ns
+   * - ``scan_in``, ``scan_out``
+     - nominal 100 ps, since the chains carry nothing
+     - 5 ns, bit 29 on ``cfg_clk``, the rest on ``core_clk``
+   * - ``core_rst_n``, ``cfg_rst_n``
+     - at most 1,000 ps from the pin to each register, no removal check
+     - the same
+   * - ``cfg_clk`` to ``core_clk`` and back
+     - at most 1,000 ps, no hold check (synchronized handshake)
+     - the same
+   * - Derates
+     - 5% OCV on cells and nets, 10% on the SRAM stand-ins' own delays
+     - the same
+   * - Ports
+     - ``BUFx4_ASAP7_75t_R`` driving each input, 5 fF on each output
+     - the same
 
-With the views come the table of measured tap and leaf latencies and the documents
-*Tresco-HDM interface* and *Tresco-HDM design plan*. Figures that rest on the
-abstract or typical-only SRAM models are marked as estimates there.
+The SDC files source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that
+finds the register nearest the mean arrival (``at_mean_arrival``). A chip flow without
+that file can replace each ``-reference_pin`` by a clock latency of the hand-off mean.
+Only functional mode and scan shift are constrained. Capture after a shift is not
+constrained as a mode of its own.
+
+Resets
+======
+
+``core_rst_n`` and ``cfg_rst_n`` are active low. They are asserted asynchronously and
+released through two-flop synchronizers in their own clock, so the chip needs no
+synchronizer of its own. Both clocks must run while a reset is low. The minimum low
+time is 24 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
+``cfg_rst_n``. The resets may be asserted and released in any order, and each may be
+applied alone while the other domain runs.
+
+The port flops that clear asynchronously (``link_ready``, ``snp_ready``, ``snp_done``,
+``xbar0_valid``, ``xbar1_valid`` and ``reg_ack``) fall as soon as their reset is
+asserted, so no transfer is taken in the cycle in which a reset arrives.
+``link_ready`` and ``snp_ready`` rise within 4 ``core_clk`` cycles after
+``core_rst_n`` rises. A core reset clears the decoders, ``ERR_TARGET``, the counters
+and the tracker copies, so management software must program the decoders again and
+the snoop side must send its allocates again. A cfg reset touches only the register
+port.
+
+The crossbar port behind ``xbar0_`` and ``xbar1_`` must be reset by the same
+``core_rst_n`` net. On reset it empties its port buffer, drops the credit returns not
+yet sent and stops pulsing ``xbarN_credit`` within 2 ``core_clk`` cycles, so that both
+sides restart from 16 credits a port. The outcome of each reset for traffic in flight is
+given in *Tresco-HDM interface*, and the minimum lengths are derived in *Tresco-HDM
+design plan*, section Resets.
+
+Scan
+====
+
+The block has 30 scan chains, and no chain mixes clocks. Shift runs at 100 MHz on both
+clock pins with ``scan_en`` and ``test_mode`` at 1. ``test_mode`` opens every clock gate
+and blocks the asynchronous clears, so the port flops shift like any other. In
+functional operation both pins must be held at 0. The lengths are those that the
+placement stages stitched (``scan_chains.txt`` of each level), with the top's
+scan-muxed port flops counted in, and ``make scan-flush`` shifts through every chain of
+the final netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Ports
+     - Clock
+     - Chains
+     - Flops per chain
+   * - ``scan_in[5k+4:5k]``, ``scan_out[5k+4:5k]``
+     - ``core_clk`` through lane k's gate
+     - 5 per lane
+     - 882, 882, 882, 882 and 878 (4,406 a lane)
+   * - ``scan_in[28:20]``, ``scan_out[28:20]``
+     - ``core_clk``
+     - 9
+     - 1,200 to 1,202 (10,805 in all)
+   * - ``scan_in[29]``, ``scan_out[29]``
+     - ``cfg_clk``
+     - 1
+     - 105
+
+The first stages of the synchronizers stay off the chains.
+
+SRAM macros
+===========
+
+The block holds 28 memories, all in the top: eight ``fakeram7_64x256`` and four
+``fakeram7_64x21`` in the write buffer, and sixteen ``fakeregfile_32x46`` in the
+target queues. They are the kit's stand-ins. Their abstracts come from the kit and
+they have no layout, so their cells in the hand-off GDS are empty, and the chip must
+merge the real memories' layouts under the same names and check them against the
+abstracts.
+
+Each stand-in comes with one typical Liberty view and no slow or fast one. We time them
+at SS and at FF with that view, taking 10% off their own delays for hold and adding
+10% for setup. Every path that starts or ends at a memory pin (the write buffer's inputs
+from the ingress, the read paths into the egress and the queue writes and reads) is
+therefore an estimate at both corners, and so are the clock latencies at the memories'
+clock pins, the power and the IR drop. Real memories will move these paths, so the
+block must be timed again with them before its model is used for sign-off.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels under ``build/handoff/LEVEL`` from the
+level's final database (``6_final`` today, the make variables
+``HANDOFF_STAGE_tresco_hdm`` and ``HANDOFF_STAGE_hdm_lane`` name another stage) and
+sign-off's extracted parasitics of that layout. ``make handoff-check`` then reads the
+top's abstract and model into a harness of chip ports and times every port against its
+budget at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - View
+     - File
+     - How it is made
+   * - Layout
+     - ``LEVEL.gds``
+     - The final DEF streamed with the kit's cell layouts by ``scripts/write_gds.py``.
+       The top's GDS has the lane's layout merged in and empty SRAM stand-ins
+   * - Abstract
+     - ``LEVEL.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database: pins,
+       obstructions over every occupied layer and the supply pins (M9 straps for the
+       top, M6 straps for the lane)
+   * - Timing model
+     - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
+     - ``write_timing_model`` in one OpenROAD session per corner, with that corner's
+       cells, sign-off's parasitics and the func SDC without its driving cells. In the
+       top's session the lane clocks are left to ``core_clk``, so that the lanes' scan
+       ports keep their arcs. Functional mode only
+   * - Mean clock arrival
+     - ``LEVEL_CORNER_clocks.txt``
+     - The same sessions, the mean arrival of each clock at the registers, from which
+       the budgets count
+   * - Netlist
+     - ``LEVEL.v``, ``LEVEL.pg.v``
+     - ``write_verilog`` of the final database without the fill, tap and end-cap cells,
+       the second with supply connections
+   * - Parasitics
+     - ``LEVEL_ss.spef``, ``LEVEL_tt.spef``, ``LEVEL_ff.spef``
+     - Sign-off's extraction of the final layout. It uses the kit's one set of RC rules,
+       so the three files are the same extraction
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The project's constraints as they are
+
+The model has no arc on ``test_mode`` and ``scan_en``, which every mode holds
+constant. It has none on ``reg_wdata[31:24]``, which no register reads, and none on
+``reg_rdata`` bits 24 to 26, 28, 29 and 31, which read 0 in every register (bits 27
+and 30 carry ones of ``ID``). ``write_timing_model`` leaves the constraints' OCV derates
+out, so the arcs carry no OCV and the chip applies its own derates. The arcs also
+assume no driver on the pins.

@@ -79,6 +79,10 @@ Clocks, resets and test
 In functional mode ``test_mode`` and ``scan_en`` are 0 and held there by case
 analysis.
 
+While ``core_rst_n`` is low, ``link_ready``, ``snp_ready``, ``snp_done``, ``xbar0_valid``
+and ``xbar1_valid`` are 0, and while ``cfg_rst_n`` is low ``reg_ack`` is 0. They fall as
+soon as the reset is asserted, without waiting for a clock edge.
+
 Link
 ----
 
@@ -389,13 +393,16 @@ when it is committed and ``base <= HPA[51:28] <= limit``. With exactly one hit t
 target is entry ``way`` of that decoder's target list. With no hit or several,
 ``xbarN_dec_err`` is set, the target is ``ERR_TARGET`` and ``DEC_ERR_COUNT`` goes up
 by one. An RwD header without a line is sent to ``ERR_TARGET`` whatever its decode, and
-counts in ``DEC_ERR_COUNT`` only if its decode also failed.
+counts in ``DEC_ERR_COUNT`` only if its decode also failed. ``xbarN_bi_conflict``
+follows the tracker rule below whatever the decode result, so a header with
+``xbarN_dec_err`` set can be flagged too.
 
 Crossbar valid and credit
 -------------------------
 
 Each port sends at most one header a cycle, flagged by ``xbarN_valid`` for one cycle.
-There is no ready. Each header sent takes one crossbar credit of its port, and the
+The other ``xbarN_`` outputs have a meaning only in a cycle in which ``xbarN_valid`` is
+high. There is no ready. Each header sent takes one crossbar credit of its port, and the
 block holds 16 credits per port after a core reset, so at most 16 headers per port are
 unreturned at any time. The crossbar returns a credit with a one-cycle pulse on
 ``xbarN_credit`` when it frees the entry, in any cycle, including one in which the port
@@ -474,9 +481,9 @@ are ignored on writes.
    * - 0x001
      - ``CAPS``
      - RO
-     - 0x00207310
-     - [4:0] ``NUM_DECODERS``, [10:8] lanes - 1 (3), [15:12] targets - 1 (7),
-       [21:16] tracker entries (32). The reset value shown is for 16 decoders
+     - 0x00207318
+     - [4:0] ``NUM_DECODERS`` (24), [10:8] lanes - 1 (3), [15:12] targets - 1 (7),
+       [21:16] tracker entries (32)
    * - 0x002
      - ``ERR_TARGET``
      - RW
@@ -507,7 +514,8 @@ are ignored on writes.
      - ``POISON_COUNT``
      - RO, write clears
      - 0
-     - [15:0] lines sent with a parity or tag mismatch, saturating
+     - [15:0] lines sent with a parity or tag mismatch, saturating. A line poisoned on
+       the link is not counted
 
 Decoder d (0 to ``NUM_DECODERS`` - 1) has five registers at 0x100 + 8d. All of them
 reset to 0, so all decoders start uncommitted, with one way at 256 B.
@@ -677,11 +685,14 @@ outcome, or with a statement that the order is free.
        that the core finds high when it leaves reset (held across the reset or raised
        during it) gets ``reg_err`` = 1, read data 0 and no access. A request that rises
        within the last 22 ``core_clk`` cycles of the reset may get either outcome, because
-       the cfg side takes up to 2 ``cfg_clk`` cycles to pass ``reg_req`` on. Writes
-       made before the reset are undone by it.
+       the cfg side takes up to 2 ``cfg_clk`` cycles to pass ``reg_req`` on. A request
+       raised after ``core_rst_n`` rises is served normally. Writes made before the reset
+       are undone by it.
    * - Both resets together
      - Each must meet its own minimum. They may be released in either order. A request
-       raised while the core is still in reset gets the error acknowledge.
+       raised while the core is still in reset gets the error acknowledge, or either
+       outcome in the last 22 ``core_clk`` cycles of the core reset as above. A request
+       that the host holds over a cfg reset counts as raised when that reset ends.
 
 The minimum low time is 24 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk``
 cycles for ``cfg_rst_n``. Both are derived in *Tresco-HDM design plan*, section

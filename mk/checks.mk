@@ -79,3 +79,25 @@ scan-flush:
 	status=0; for level in hdm_lane tresco_hdm; do \
 	  LEVEL=$$level $(CHECK_ENV) python3 scripts/scan_flush.py || status=1; \
 	done; exit $$status
+
+# Tap and leaf latency table of the clock tree (doc/clock_latency.rst), flat on the hand-off netlists, which make
+# handoff writes from the final databases, with sign-off's parasitics, one corner a session. LATENCY_RUN names the
+# run in the generated file's first line.
+LATENCY_RUN ?=
+LATENCY_TOP_NETLIST ?= $(BUILD)/handoff/tresco_hdm/tresco_hdm.v
+LATENCY_LANE_NETLIST ?= $(BUILD)/handoff/hdm_lane/hdm_lane.v
+LATENCY_DOC := doc/clock_latency.rst
+
+.PHONY: latency-table
+latency-table:
+	@[ -n "$(LATENCY_RUN)" ] || { echo "FAIL: name the run, e.g. make latency-table LATENCY_RUN='the third-pass top'"; exit 1; }
+	mkdir -p $(BUILD)/checks; rm -f $(BUILD)/checks/clock_latency_*.rst
+	for corner in ss ff; do \
+	  run=$$([ $$corner = ss ] && echo "$(LATENCY_RUN)"); \
+	  CORNER=$$corner LATENCY_RUN="$$run" LATENCY_PART=$(BUILD)/checks/clock_latency_$$corner.rst \
+	    FLAT_TOP_NETLIST=$(LATENCY_TOP_NETLIST) FLAT_LANE_NETLIST=$(LATENCY_LANE_NETLIST) \
+	    $(CHECK_ENV) timeout 3600 sta -no_init -threads 4 -exit scripts/clock_latency_table.tcl 2>&1 \
+	    | grep -v -e "^\[INFO" -e "STA-1111"; [ $${PIPESTATUS[0]} -eq 0 ] || exit 1; \
+	done
+	cat $(BUILD)/checks/clock_latency_ss.rst $(BUILD)/checks/clock_latency_ff.rst > $(LATENCY_DOC)
+	@echo "latency-table: $(LATENCY_DOC)"

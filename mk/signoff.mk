@@ -51,22 +51,54 @@ signoff-checks:
 power-sources: $(BUILD)/tresco_hdm/2_floorplan.odb
 	SOURCES_ODB=$< SOURCES_OUT=signoff/tresco_hdm.power.toml openroad -no_init -exit scripts/power_sources.tcl
 
-# Hand-off views of each level after its sign-off run: GDS, LEF, Liberty, netlist, SPEF and SDC under build/handoff
+# Hand-off views of each level after its sign-off run, under build/handoff: GDS, LEF, Liberty at every corner, netlist,
+# SPEF and SDC. Each view comes from the level's last stage and sign-off's parasitics of that stage's layout.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
-handoff:
-	for level in hdm_lane tresco_hdm; do \
-	  dir=$(HANDOFF)/$$level; mkdir -p $$dir; \
-	  for corner in ss tt ff; do \
-	    LEVEL=$$level CORNER=$$corner HANDOFF_DIR=$(ROOT)/$$dir $(CHECK_OPENROAD) scripts/handoff.tcl > $$dir/views_$$corner.log 2>&1 \
-	      || { tail -5 $$dir/views_$$corner.log; exit 1; }; \
-	  done; \
-	  cp $(BUILD)/$$level/6_final.gds $$dir/$$level.gds; \
-	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $$dir/; \
-	  for corner in SS TT FF; do \
-	    cp $(BUILD)/signoff/$$level/parasitics/$$corner.spef $$dir/$${level}_$$corner.spef || exit 1; \
-	  done; \
+HANDOFF_STAGE_hdm_lane ?= 6_final
+HANDOFF_STAGE_tresco_hdm ?= 6_final
+HANDOFF_CORNERS := ss tt ff
+
+define handoff_level
+	@rm -rf $(HANDOFF)/$(1); mkdir -p $(HANDOFF)/$(1)
+	for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=$(1) CORNER=$$corner HANDOFF_STAGE=$(HANDOFF_STAGE_$(1)) HANDOFF_DIR=$(HANDOFF)/$(1) \
+	    $(CHECK_OPENROAD) scripts/handoff.tcl > $(HANDOFF)/$(1)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/$(1)/views_$$corner.log; exit 1; }; \
+	  if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(HANDOFF)/$(1)/views_$$corner.log | grep -v STA-1652; then \
+	    echo "FAIL: the constraints name objects that do not exist ($(HANDOFF)/$(1)/views_$$corner.log)"; exit 1; fi; \
+	  cp $(BUILD)/signoff/$(1)/parasitics/$${corner^^}.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
+	cp $(BUILD)/$(1)/$(HANDOFF_STAGE_$(1)).gds $(HANDOFF)/$(1)/$(1).gds
+	cp constraints/$(1)/func.sdc $(HANDOFF)/$(1)/$(1)_func.sdc
+	cp constraints/$(1)/shift.sdc $(HANDOFF)/$(1)/$(1)_shift.sdc
+	cd $(HANDOFF)/$(1) && for view in $(1).gds $(1).lef $(1).v $(1).pg.v $(1)_func.sdc $(1)_shift.sdc \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef $(1)_$(corner)_clocks.txt); do \
+	  [ -s $$view ] || { echo "FAIL: handoff view $$view of $(1) missing or empty"; exit 1; }; \
+	done
+	@echo "handoff: $(1) from $(HANDOFF_STAGE_$(1)) in $(HANDOFF)/$(1)"
+endef
+
+.PHONY: handoff handoff-lane handoff-top
+handoff:
+	$(call handoff_level,hdm_lane)
+	$(call handoff_level,tresco_hdm)
+
+handoff-lane:
+	$(call handoff_level,hdm_lane)
+
+handoff-top:
+	$(call handoff_level,tresco_hdm)
+
+# Chip-side check of the hand-off: the top's abstract and timing model in a harness of chip ports, every port
+# timed against its budget from the mean clock arrival, one corner a session
+HANDOFF_CHECK_VIEWS ?= $(HANDOFF)
+.PHONY: handoff-check
+handoff-check:
+	status=0; for corner in ss tt ff; do \
+	  CORNER=$$corner HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) $(CHECK_ENV) timeout 1800 openroad -no_init -threads 4 -exit \
+	    scripts/handoff_check.tcl 2>&1 \
+	    | grep -v "^\[INFO"; [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
 # Worst paths of each mode and corner from the last sign-off runs, committed under runs/reports (generated)
 .PHONY: worst-paths
