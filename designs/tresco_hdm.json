@@ -51,9 +51,9 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=sustained_workload",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random,random,random,weak_window,poison,err_target +seed=1",
+      "+test=reset_min,reset_first_access",
+      "+test=reset_transfer,reset_random"
     ]
   },
   "spec": "doc/plan.rst",

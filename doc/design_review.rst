@@ -23,8 +23,11 @@ runs by the check and the database they run on.
        send both their headers to one target. A two-row write window then lets four rows
        through in five cycles, 1,600 headers per thousand cycles instead of 2,000.
      - Write window of four rows, with a registered room term.
-     - ``sustained_workload`` prints 2000 for headers and lines. ``backpressure`` sends
-       rows of four headers to one target and asserts that the window never overflows.
+     - ``sustained_workload`` prints 2000 for headers and lines. ``weak_window`` sends
+       rows of four headers to one target until they fill the 11 row places ahead of the
+       queues (ingress, lane stages, boundary head and skid, window). Every run counts at
+       every edge, from the transfers and the queues' single write port, the rows that must
+       still be in those places, and fails above 11.
    * - R2
      - high
      - Enable flops placed beside the gates were clocked at 180 to 395 ps, outside the
@@ -70,8 +73,12 @@ runs by the check and the database they run on.
      - The core leaves reset waiting for the request to be low and answers a held
        request with an error and no access. The cfg side leaves reset waiting for the
        acknowledge to be low. A write the core has seen takes effect.
-     - ``core_reset`` and ``cfg_reset`` at the minimum length in every cycle of a
-       register write, each followed by an access in the first cycle after the reset.
+     - ``core_reset`` and ``cfg_reset`` swept over a register write. ``reset_transfer``
+       asserts each reset, and both together, for exactly its minimum length in every
+       cycle of a decoder commit and a read (every core cycle for the core reset, every
+       cfg cycle for the others) and checks the outcome and the next access.
+       ``reset_first_access`` offers a row, an update and a register access in the first
+       cycle after each reset ends.
    * - R7
      - high
      - A request hits decoder 2 in stage 1 and is held by a stall while decoder 2 is
@@ -90,7 +97,10 @@ runs by the check and the database they run on.
        written, and an RwD without a line leaves with ``dec_err`` and no slot. Both are
        counted.
      - ``lines`` with more lines than RwD headers and the reverse, checking that the
-       free count is back to 256 when idle.
+       free count is back to 256 when idle. ``weak_window`` reads ``STATUS`` under
+       traffic and with the block still and compares the free count with the lines held
+       at the ports. Its RwD headers carry counting tags, so a slot that two lines hold at
+       once fails the egress tag check and ``POISON_COUNT`` leaves 0.
    * - R9
      - medium
      - A core reset 0.3 ns into a cycle left a synchronous ``link_ready`` high, so the
@@ -100,7 +110,8 @@ runs by the check and the database they run on.
        behind a scan mux, clear blocked by ``test_mode``). Synchronizer first stages are
        off the chains.
      - ``core_reset`` asserts the reset at several phases of a cycle with traffic
-       offered and checks that every accepted row is delivered. Scan flush simulation.
+       offered and checks that every accepted row is delivered. ``reset_min`` does the
+       same at the minimum length, alone and with the cfg reset. Scan flush simulation.
    * - R10
      - high
      - The plan claimed two spare cycles before the 9-cycle queue bound, but headers of
@@ -128,7 +139,8 @@ runs by the check and the database they run on.
        If the request falls before the acknowledge, the core finishes the access without
        acknowledging and waits for a new rising request.
      - ``cfg_reset`` in every cycle of a read and a write, followed by an access in the
-       first cycle after the reset. Model runs ``messages_register`` and
+       first cycle after the reset. ``reset_transfer`` with the host dropping its request
+       at the reset or holding it. Model runs ``messages_register`` and
        ``messages_short_cfg_reset``.
    * - D2
      - high
@@ -139,7 +151,9 @@ runs by the check and the database they run on.
        pending returns, and both sides restart from 16. The reset's minimum length
        covers returns in flight.
      - ``core_reset`` and ``both_resets`` with credits outstanding, asserting at most 16
-       unreturned headers per port.
+       unreturned headers per port. ``reset_min`` and ``reset_random`` check after each
+       minimum-length reset that each port takes exactly 16 headers with no returns, and
+       that queue credits and free lines are as after the first reset.
    * - D3
      - high
      - The total free count is 100 but bank 1 is full, and the drain reads bank 0 at E2.
@@ -168,7 +182,8 @@ runs by the check and the database they run on.
        the edge where it captures the response, and the response registers are not
        reset.
      - ``core_reset`` at 24 cycles, swept over a register access so that the reset
-       lands just after the acknowledge.
+       lands just after the acknowledge. ``reset_transfer`` asserts the core reset for
+       exactly 24 cycles in every core cycle of a read.
    * - D6
      - medium
      - With the first die estimate of 350 x 220 um, the two bands, the header and result

@@ -8,6 +8,15 @@ package hdm_tb_env;
   localparam longint SNOOP_DONE_LIMIT = 21;
   localparam int ERROR_LIMIT = 20;
 
+  // Rows the block can hold ahead of its queues: the ingress register, lane stages s0 to s3,
+  // the boundary's head and skid rows and the four rows of the write window
+  localparam int ROWS_AHEAD_OF_QUEUES = 11;
+
+  // edges from a transfer (E1) to the queue write (E8) at the earliest, and from a line's
+  // read (E10) to the edge that loads the port (E12)
+  localparam longint QUEUE_WRITE_EDGE = 7;
+  localparam longint LINE_READ_BEFORE_LAUNCH = 2;
+
   typedef struct packed {
     logic [3:0] header_valid;
     logic [319:0] headers;
@@ -25,6 +34,11 @@ package hdm_tb_env;
     logic poison;
     longint transfer;
     logic alone;
+    longint serial;
+    logic [1:0] slot;
+    logic either;
+    logic to_new;
+    longint row_serial;
   } expect_t;
 
   typedef struct packed {
@@ -106,6 +120,43 @@ package hdm_tb_env;
     event core_edge;
     bit link_offered;
     bit snoop_offered;
+    bit snoop_enable;
+
+    // rows ahead of the queues, each with the earliest edge that can write its last header
+    longint row_release[$];
+    longint write_chain[NUM_TARGETS];
+    int rows_ahead_max;
+
+    // Lines in the write buffer at each edge, known three edges later. A row's lines are
+    // written as it leaves the ingress register, at the edge after its transfer at the
+    // earliest and at the next row's transfer at the latest. A line is freed at the edge that
+    // reads it or at the next, which the ports cannot tell apart.
+    int take_early[longint];
+    int take_late[longint];
+    int free_early[longint];
+    int free_late[longint];
+    int held_high_at[longint];
+    int held_low_at[longint];
+    longint history_from;
+    longint status_checks;
+    longint status_spread;
+    longint rows_seen;
+    longint ingress_row;
+    int ingress_lines;
+    longint row_written_by[longint];
+
+    // ERR_TARGET written while headers with dec_err are in flight
+    bit err_change_open;
+    bit err_change_acked;
+    logic [2:0] err_change_old;
+    logic [2:0] err_change_new;
+    int either_state[longint];
+    int either_pending;
+    longint either_count[2];
+    longint item_serial;
+    int tag_serial;
+    longint poisoned_sent;
+    longint poisoned_delivered;
 
     // register requests, run by the master process of the bench module
     reg_request_t reg_requests[$];
@@ -114,6 +165,8 @@ package hdm_tb_env;
     logic [31:0] reg_answer_data[int];
     bit reg_answer_err[int];
     bit reg_answer_completed[int];
+    longint reg_answer_start[int];
+    longint reg_answer_stop[int];
 
     function new();
       test_name = "";
@@ -155,6 +208,23 @@ package hdm_tb_env;
       for (int i = 0; i < 16; i++) hot_lines[i] = '0;
       link_offered = 1'b0;
       snoop_offered = 1'b0;
+      snoop_enable = 1'b1;
+      rows_ahead_max = 0;
+      history_from = 0;
+      status_checks = 0;
+      status_spread = 0;
+      rows_seen = 0;
+      ingress_row = -1;
+      ingress_lines = 0;
+      err_change_open = 1'b0;
+      err_change_acked = 1'b0;
+      either_pending = 0;
+      either_count = '{0, 0};
+      item_serial = 0;
+      tag_serial = 0;
+      poisoned_sent = 0;
+      poisoned_delivered = 0;
+      foreach (write_chain[t]) write_chain[t] = 0;
       exact_latency_checks = 0;
       withdraw_percent = 0;
       withdrawn_offers = 0;
@@ -296,6 +366,8 @@ package hdm_tb_env;
       bit alone;
       int line;
       decoder_t pending[NUM_DECODERS];
+      longint write_edge;
+      longint last_write;
 
       for (int k = 0; k < 4; k++) rwd[k] = row.headers[80 * k + RWD_BIT];
       owned = own_lines(row.header_valid, rwd, row.line_valid);
@@ -303,6 +375,14 @@ package hdm_tb_env;
               xbar_held[1] <= 14;
       if (decoder_write_pending) begin
         pending = regs.decoders;
+      end
+      last_write = 0;
+      if (row.header_valid != '0 || row.line_valid != '0) begin
+        if (ingress_lines > 0) begin
+          take_late[transfer] += ingress_lines;
+          row_written_by[ingress_row] = transfer;
+        end
+        ingress_lines = 0;
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -331,13 +411,45 @@ package hdm_tb_env;
         item.poison = row.poison[line];
         item.transfer = transfer;
         item.alone = alone;
-        expected[item.target].push_back(item);
+        item.serial = item_serial++;
+        item.slot = 2'(k);
+        item.either = 1'b0;
+        item.to_new = 1'b0;
+        item.row_serial = rows_seen;
+
+        // before ERR_TARGET's acknowledge an error header may take the old or the new target
+        if (item.dec_err && err_change_open && !err_change_acked && err_change_new != err_change_old) begin
+          item.either = 1'b1;
+          expected[err_change_old].push_back(item);
+          item.target = err_change_new;
+          item.to_new = 1'b1;
+          expected[err_change_new].push_back(item);
+          either_pending++;
+        end else begin
+          expected[item.target].push_back(item);
+        end
         in_flight++;
-        if (item.has_line) lines_held++;
+        if (item.has_line) begin
+          lines_held++;
+          take_early[transfer + 1]++;
+          ingress_row = rows_seen;
+          ingress_lines++;
+          if (item.poison) poisoned_sent++;
+        end
         accepted_headers++;
+
+        // a target's queue takes one write a cycle in link order
+        write_edge = transfer + QUEUE_WRITE_EDGE;
+        if (!item.either) begin
+          if (write_chain[item.target] + 1 > write_edge) write_edge = write_chain[item.target] + 1;
+          write_chain[item.target] = write_edge;
+        end
+        if (write_edge > last_write) last_write = write_edge;
       end
+      if (last_write != 0) row_release.push_back(last_write);
       regs.orphan_line_count += $countones(owned.orphan);
       accepted_rows++;
+      rows_seen++;
       last_accept = transfer;
       if (lines_held > WB_LINES) begin
         fail($sformatf("%0d lines held in the block, more than the write buffer has", lines_held));
@@ -369,15 +481,50 @@ package hdm_tb_env;
                                longint'(rand_below(credit_delay_max[port] - credit_delay_min[port] + 1)));
       end
 
-      if (expected[target].size() == 0) begin
-        fail($sformatf("port %0d: unexpected header %h to target %0d", port, header, target));
-        return;
+      // A header free to go to either of two targets stands in both streams. The copy that
+      // a different header of its stream overtakes has to arrive at the other target.
+      forever begin
+        if (expected[target].size() == 0) begin
+          fail($sformatf("port %0d: unexpected header %h to target %0d", port, header, target));
+          return;
+        end
+        item = expected[target][0];
+        if (!item.either) break;
+        if (either_state.exists(item.serial) && either_state[item.serial] == 1) begin
+          void'(expected[target].pop_front());
+          continue;
+        end
+        if (header === item.header || either_state.exists(item.serial)) break;
+        either_state[item.serial] = 2;
+        void'(expected[target].pop_front());
       end
       item = expected[target].pop_front();
+      if (item.either) begin
+        either_state[item.serial] = 1;
+        either_pending--;
+        if (header === item.header) either_count[item.to_new]++;
+      end
       in_flight--;
-      if (item.has_line) lines_held--;
+      if (item.has_line) begin
+        lines_held--;
+        // A line read before the next row came is left out of the lower count. Otherwise its
+        // free there waits for the edge that counted its write.
+        if (line_valid) begin
+          free_late[launch - LINE_READ_BEFORE_LAUNCH + 1]++;
+          if (item.row_serial == ingress_row && ingress_lines > 0) begin
+            ingress_lines--;
+          end else if (row_written_by.exists(item.row_serial)) begin
+            if (row_written_by[item.row_serial] > launch - LINE_READ_BEFORE_LAUNCH) begin
+              free_early[row_written_by[item.row_serial]]++;
+            end else begin
+              free_early[launch - LINE_READ_BEFORE_LAUNCH]++;
+            end
+          end
+        end
+      end
       delivered_headers++;
       if (line_valid) delivered_lines++;
+      if (line_valid && poison) poisoned_delivered++;
       if (cycle > measure_start && cycle <= measure_end) begin
         measured_headers++;
         if (line_valid) measured_lines++;
@@ -445,6 +592,20 @@ package hdm_tb_env;
       blocked_target = -1;
       in_flight = 0;
       lines_held = 0;
+      row_release.delete();
+      foreach (write_chain[t]) write_chain[t] = 0;
+      take_early.delete();
+      take_late.delete();
+      free_early.delete();
+      free_late.delete();
+      held_high_at.delete();
+      held_low_at.delete();
+      history_from = cycle + 1;
+      ingress_lines = 0;
+      row_written_by.delete();
+      either_state.delete();
+      either_pending = 0;
+      err_change_open = 1'b0;
       for (int p = 0; p < 2; p++) begin
         xbar_held[p] = 0;
         xbar_due[p].delete();
@@ -542,6 +703,15 @@ package hdm_tb_env;
     // register access through the master process, which answers by id
     task reg_access(bit write, logic [9:0] address, logic [31:0] data,
                     output logic [31:0] rdata, output bit err, output bit completed);
+      longint start;
+      longint stop;
+      reg_access_timed(write, address, data, rdata, err, completed, start, stop);
+    endtask
+
+    // the core cycles at which the request rose and the acknowledge was seen
+    task reg_access_timed(bit write, logic [9:0] address, logic [31:0] data,
+                          output logic [31:0] rdata, output bit err, output bit completed,
+                          output longint start, output longint stop);
       int id;
       reg_issued++;
       id = reg_issued;
@@ -550,9 +720,13 @@ package hdm_tb_env;
       rdata = reg_answer_data[id];
       err = reg_answer_err[id];
       completed = reg_answer_completed[id];
+      start = reg_answer_start.exists(id) ? reg_answer_start[id] : 0;
+      stop = reg_answer_stop.exists(id) ? reg_answer_stop[id] : 0;
       reg_answer_data.delete(id);
       reg_answer_err.delete(id);
       reg_answer_completed.delete(id);
+      reg_answer_start.delete(id);
+      reg_answer_stop.delete(id);
     endtask
 
     task reg_read(logic [9:0] address, output logic [31:0] value, output bit err);
@@ -685,6 +859,140 @@ package hdm_tb_env;
         for (int r = 0; r < 5; r++) reg_check(decoder_address(d, 3'(r)));
       end
     endtask
+
+    // ---------------------------------------------------------------------------------------
+    // checks that watch the write window and the write buffer from the ports
+
+    // Rows held ahead of the queues after this edge. Each row is counted until the earliest
+    // edge that can write its last header, so the count never exceeds what the block holds.
+    function void check_rows_ahead();
+      for (int i = row_release.size() - 1; i >= 0; i--) begin
+        if (row_release[i] <= cycle) row_release.delete(i);
+      end
+      if (row_release.size() > rows_ahead_max) rows_ahead_max = row_release.size();
+      if (row_release.size() > ROWS_AHEAD_OF_QUEUES) begin
+        fail($sformatf("%0d rows held ahead of the queues, more than the %0d places before them (write window overflow)",
+                       row_release.size(), ROWS_AHEAD_OF_QUEUES));
+      end
+    endfunction
+
+    // lines held at the edge three cycles back, whose frees are all known by now
+    function void advance_line_history();
+      longint edge_done;
+      int high;
+      int low;
+      edge_done = cycle - 3;
+      if (edge_done < history_from) return;
+      high = held_high_at.exists(edge_done - 1) ? held_high_at[edge_done - 1] : 0;
+      low = held_low_at.exists(edge_done - 1) ? held_low_at[edge_done - 1] : 0;
+      if (take_early.exists(edge_done)) high += take_early[edge_done];
+      if (free_late.exists(edge_done)) high -= free_late[edge_done];
+      if (take_late.exists(edge_done)) low += take_late[edge_done];
+      if (free_early.exists(edge_done)) low -= free_early[edge_done];
+      held_high_at[edge_done] = high;
+      held_low_at[edge_done] = low;
+      if (low < 0) fail($sformatf("bench: %0d lines held at edge %0d", low, edge_done));
+      held_high_at.delete(edge_done - 2000);
+      held_low_at.delete(edge_done - 2000);
+      take_early.delete(edge_done - 2000);
+      take_late.delete(edge_done - 2000);
+      free_early.delete(edge_done - 2000);
+      free_late.delete(edge_done - 2000);
+    endfunction
+
+    // STATUS taken between the request and the acknowledge must lie within the free lines
+    // that the ports allow at the edges of that span, with one edge of slack on each side for
+    // the count's own register
+    task check_status_snapshot(logic [31:0] value, longint start, longint stop, string where);
+      int fewest;
+      int most;
+      while (cycle < stop + 6) @(core_edge);
+      if (start - 1 < history_from || start == 0) return;
+      fewest = WB_LINES;
+      most = 0;
+      for (longint e = start - 1; e <= stop + 1; e++) begin
+        if (!held_high_at.exists(e) || !held_low_at.exists(e)) return;
+        if (WB_LINES - held_high_at[e] < fewest) fewest = WB_LINES - held_high_at[e];
+        if (WB_LINES - held_low_at[e] > most) most = WB_LINES - held_low_at[e];
+      end
+      status_checks++;
+      status_spread += longint'(most - fewest);
+      if (int'(value[8:0]) < fewest || int'(value[8:0]) > most) begin
+        fail($sformatf("%s: STATUS shows %0d free lines, but between edges %0d and %0d the lines held leave %0d to %0d",
+                       where, value[8:0], start, stop, fewest, most));
+      end
+    endtask
+
+    task status_under_traffic(string where);
+      logic [31:0] value;
+      bit err;
+      bit completed;
+      longint start;
+      longint stop;
+      reg_access_timed(1'b0, REG_STATUS, '0, value, err, completed, start, stop);
+      if (err || !completed) begin
+        fail($sformatf("%s: STATUS read gave reg_err %0d", where, err));
+        return;
+      end
+      check_status_snapshot(value, start, stop, where);
+    endtask
+
+    // Tag bits 3 to 0 of successive RwD headers count up, so a write-buffer slot that two
+    // lines hold at once fails the egress tag check unless their headers are a multiple of
+    // 16 apart.
+    function void number_tags(ref row_t row);
+      for (int k = 0; k < 4; k++) begin
+        if (row.header_valid[k] && row.headers[80 * k + RWD_BIT]) begin
+          row.headers[80 * k + TAG_LSB +: 4] = 4'(tag_serial);
+          tag_serial++;
+        end
+      end
+    endfunction
+
+    // ---------------------------------------------------------------------------------------
+    // ERR_TARGET written under traffic
+
+    // Every header with dec_err still in flight may now take either target. Its copy goes
+    // into the new target's stream in link order.
+    function void begin_err_change(logic [2:0] new_target);
+      expect_t copy;
+      int place;
+      err_change_old = regs.err_target;
+      err_change_new = new_target;
+      err_change_open = 1'b1;
+      err_change_acked = 1'b0;
+      if (new_target == err_change_old) return;
+
+      // the rows counted ahead of the queues assumed the old target, so they are dropped
+      row_release.delete();
+      foreach (write_chain[t]) write_chain[t] = 0;
+      foreach (expected[err_change_old][i]) begin
+        if (!expected[err_change_old][i].dec_err || expected[err_change_old][i].either) continue;
+        expected[err_change_old][i].either = 1'b1;
+        copy = expected[err_change_old][i];
+        copy.target = new_target;
+        copy.to_new = 1'b1;
+        place = expected[new_target].size();
+        while (place > 0 && (expected[new_target][place - 1].transfer > copy.transfer ||
+                             (expected[new_target][place - 1].transfer == copy.transfer &&
+                              expected[new_target][place - 1].slot > copy.slot))) begin
+          place--;
+        end
+        expected[new_target].insert(place, copy);
+        either_pending++;
+      end
+    endfunction
+
+    // reg_ack has risen: headers accepted from now on go to the new target
+    function void err_change_acknowledged();
+      if (!err_change_open || err_change_acked) return;
+      err_change_acked = 1'b1;
+      regs.err_target = err_change_new;
+    endfunction
+
+    function void end_err_change();
+      err_change_open = 1'b0;
+    endfunction
   endclass
 
 endpackage

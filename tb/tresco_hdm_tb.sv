@@ -8,29 +8,42 @@ module tresco_hdm_tb;
   import hdm_ref_model::*;
   import hdm_tb_env::*;
 
-  // Runs and the review findings they cover (+test=NAME):
-  //   R1  -> sustained_workload, backpressure (rows of four headers to one target)
+  // Runs and the review findings they cover (+test=NAME, or NAME,NAME,... run in turn):
+  //   R1  -> sustained_workload, backpressure (rows of four headers to one target);
+  //          weak_window (those rows fill the 11 places ahead of the queues, and every run
+  //          checks at every edge that no more rows than that are held there)
   //   R2  -> decode (isolated headers in each slot after idle gaps, exact latency)
   //   R3  -> sustained_workload, lines (both bands read while two-line rows arrive)
   //   R4  -> tracker (allocate and release at every offset, stage 0 just before U)
   //   R5  -> decode (every way count and granularity, residues above bits 15 and 16)
-  //   R6  -> core_reset, cfg_reset (reset swept over a register write)
+  //   R6  -> core_reset, cfg_reset (reset swept over a register write); reset_transfer (each
+  //          reset at its minimum swept over a decoder commit, an ERR_TARGET write and a
+  //          read); reset_first_access (an access in the first cycle after each reset)
   //   R7  -> backpressure (zero credits, reprogram the decoder that held rows hit)
-  //   R8  -> lines (RwD count against line count, free count back to 256)
-  //   R9  -> core_reset (reset at five phases of a cycle with traffic offered)
+  //   R8  -> lines (RwD count against line count, free count back to 256); weak_window
+  //          (STATUS against the lines held at the ports, numbered tags so that a slot held
+  //          twice fails the egress check, POISON_COUNT under traffic)
+  //   R9  -> core_reset (reset at five phases of a cycle with traffic offered); reset_min
+  //          (each reset at its minimum at phases across its clock cycle, alone and together)
   //   R10 -> every run (latency of every header, exact when uncontended)
   //   C1  -> cfg_reset (cfg reset while a held decoder write waits)
-  //   C2  -> core_reset (crossbar credits after a core reset)
+  //   C2  -> core_reset (crossbar credits after a core reset); reset_min, reset_random
+  //          (credits, places and free lines after a reset match those after the first)
   //   C3  -> lines (band full while the drain is paused, then resumed; a bank down to its last line)
   //   C4  -> tracker (allocate against a full target queue)
-  //   D1  -> cfg_reset (reset swept over reads and writes)
-  //   D2  -> core_reset, both_resets (credits outstanding at the reset)
+  //   D1  -> cfg_reset (reset swept over reads and writes); reset_transfer (host drops or
+  //          holds its request)
+  //   D2  -> core_reset, both_resets (credits outstanding at the reset); reset_min, reset_random
   //   D3  -> lines (band full while the drain is paused)
   //   D4  -> tracker (snp_done does not wait for ungranted rows)
-  //   D5  -> core_reset (reset swept over a read just after its acknowledge)
+  //   D5  -> core_reset (reset swept over a read just after its acknowledge); reset_transfer
+  //          (core reset at its minimum in every core cycle of a read)
   //   D8  -> backpressure (row held in the ingress register at the decoder write)
   //   D9  -> tracker (a target that holds its crossbar entries until snp_done)
-  // R11 is a timing finding and has no run.
+  // R11 is a timing finding and has no run. Runs for rules that no finding names:
+  //   reset_random -> random traffic and register accesses, then a reset at a random cycle
+  //   poison       -> link poison passes through, and POISON_COUNT counts only mismatches
+  //   err_target   -> ERR_TARGET written with error headers in flight
 
   localparam int CORE_RESET_CYCLES = 24;
   localparam int CFG_RESET_CYCLES = 4;
@@ -154,7 +167,17 @@ module tresco_hdm_tb;
   bit master_drops_req;
   int cfg_reset_count;
   realtime cfg_reset_time;
+  realtime cfg_release_time;
   realtime last_core_reset_fall;
+  realtime req_rise_time;
+  realtime ack_rise_time;
+  realtime ack_fall_time;
+  bit traffic_running;
+  bit register_busy;
+  int probe_figures[$];
+  int probe_reference[$];
+  int transfer_outcomes[4];
+  int err_changes;
 
   task automatic finish_bench();
     env.finish();
@@ -261,6 +284,8 @@ module tresco_hdm_tb;
       env.accept_row(env.link_queue.pop_front(), env.cycle);
       env.link_accepted = 1'b1;
     end
+    env.check_rows_ahead();
+    env.advance_line_history();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -300,7 +325,7 @@ module tresco_hdm_tb;
     end
 
     // snoop
-    if (snp_valid && !env.snoop_accepted && env.chance(env.withdraw_percent)) begin
+    if (snp_valid && !env.snoop_accepted && (!env.snoop_enable || env.chance(env.withdraw_percent))) begin
       snp_valid = 1'b0;
       snp_line = {2{env.rand32()}};
     end else if (!(snp_valid && !env.snoop_accepted)) begin
@@ -372,6 +397,18 @@ module tresco_hdm_tb;
     end
   end
 
+  always @(posedge cfg_rst_n) cfg_release_time = $realtime;
+
+  // an ERR_TARGET write is in force for headers accepted after its acknowledge rises
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    env.err_change_acknowledged();
+  end
+
+  always @(negedge reg_ack) ack_fall_time = $realtime;
+
+  always @(posedge reg_req) req_rise_time = $realtime;
+
   always @(posedge cfg_clk) begin
     if (env.checks_on && !cfg_rst_n && reg_ack && $realtime != cfg_reset_time) begin
       env.fail($sformatf("reg_ack high while cfg_rst_n is low (asserted at %0t)", cfg_reset_time));
@@ -438,6 +475,7 @@ module tresco_hdm_tb;
     int previous_resets;
     int waited;
     bit aborted;
+    realtime raised;
 
     previous_resets = 0;
     forever begin
@@ -455,6 +493,8 @@ module tresco_hdm_tb;
       reg_addr = request.address;
       reg_wdata = request.data;
       reg_req = 1'b1;
+      raised = $realtime;
+      env.reg_answer_start[request.id] = env.cycle;
 
       // wait for the acknowledge, unless a cfg reset takes the request away
       waited = 0;
@@ -475,6 +515,7 @@ module tresco_hdm_tb;
       end
 
       if (!aborted) begin
+        env.reg_answer_stop[request.id] = env.cycle;
         env.reg_answer_data[request.id] = reg_rdata;
         env.reg_answer_err[request.id] = reg_err;
         env.reg_answer_completed[request.id] = 1'b1;
@@ -482,7 +523,7 @@ module tresco_hdm_tb;
         // Acknowledge within 6 cfg cycles, except for a decoder write and for the first access
         // after a cfg reset, which may wait while the core finishes a decoder write it had seen.
         // No read data with an error or a write, and an error once a core reset passed under
-        // the request.
+        // the request. A request held over a cfg reset is raised anew when that reset ends.
         if (waited > 6 && cfg_reset_count == start_resets && env.core_reset_count == start_core_resets &&
             previous_resets == start_resets &&
             !(request.write && register_model::decoder_of(request.address) >= 0)) begin
@@ -493,8 +534,9 @@ module tresco_hdm_tb;
           env.fail($sformatf("reg_rdata %h with reg_err %0d on a %s of 0x%03h", reg_rdata, reg_err,
                              request.write ? "write" : "read", request.address));
         end
+        if (cfg_release_time > raised) raised = cfg_release_time;
         if (env.core_reset_count != start_core_resets && $realtime > last_core_reset_fall + 4.5 * cfg_period_ns &&
-            !reg_err) begin
+            last_core_reset_fall > raised && !reg_err) begin
           env.fail($sformatf("access to 0x%03h held across a core reset was acknowledged without reg_err",
                              request.address));
         end
@@ -940,6 +982,7 @@ module tresco_hdm_tb;
     int busy_cycles;
     logic [45:0] lines[4];
     logic [45:0] first_line;
+    logic [47:0] targets;
     longint start;
 
     env.setup_traffic_decoders();
@@ -1001,6 +1044,10 @@ module tresco_hdm_tb;
     // rewritten and committed. In rounds 0 to 3 only slot k is used and 70 rows to one target
     // stop in the lanes with the ingress empty, 64 being granted. In round 4 the link keeps
     // offering, so a row also waits in the ingress register, and the offer is withdrawn.
+    // Entry 0 of each target list is the next round's target, so that a line to it exists.
+    targets = env.random_targets();
+    targets[2:0] = 3'd1;
+    env.program_decoder(3, 24'h000300, 24'h0003ff, 3'd4, IW_12, targets, 1'b1);
     for (int round = 0; round < 5; round++) begin
       int served;
       env.xbar_withhold[0] = 1'b1;
@@ -1016,9 +1063,11 @@ module tresco_hdm_tb;
       env.wait_cycles(2);
 
       served = env.reg_served;
+      targets = env.random_targets();
+      targets[2:0] = 3'(round + 2);
       fork
         env.program_decoder(3, 24'h000300, 24'h0003ff, 3'(env.rand_below(7)),
-                            iw_of_ways(round % 2 == 0 ? 6 : 16), env.random_targets(), 1'b1);
+                            iw_of_ways(round % 2 == 0 ? 6 : 16), targets, 1'b1);
         begin
           env.wait_cycles(600);
           if (env.reg_served != served) begin
@@ -1726,19 +1775,1261 @@ module tresco_hdm_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // resets at their minimum length
+
+  function automatic logic [45:0] fresh_line();
+    logic [45:0] line;
+    line = {env.rand32(), env.rand32()};
+    line[45:40] = 6'h3f;
+    return line;
+  endfunction
+
+  // the link and snoop sides stop offering when the core reset starts
+  task automatic stop_traffic(bit keep_link);
+    traffic_running = 1'b0;
+    env.snoop_enable = 1'b0;
+    env.snoop_queue.delete();
+    if (!keep_link) begin
+      env.link_enable = 1'b0;
+      env.link_queue.delete();
+    end
+    env.link_gap_percent = 0;
+    env.withdraw_percent = 0;
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.set_credit_delay(0, 1, 6);
+    env.set_credit_delay(1, 1, 6);
+  endtask
+
+  // offer a row or an update at once instead of a quarter cycle after the next edge
+  task automatic offer_row_now(row_t row);
+    env.link_enable = 1'b1;
+    env.link_queue.push_front(row);
+    env.link_accepted = 1'b0;
+    link_valid = 1'b1;
+    link_hdr_valid = row.header_valid;
+    link_hdr = row.headers;
+    link_line_valid = row.line_valid;
+    link_line_data = row.line_data;
+    link_line_poison = row.poison;
+  endtask
+
+  task automatic offer_snoop_now(snoop_t update);
+    env.snoop_enable = 1'b1;
+    env.snoop_queue.push_front(update);
+    env.snoop_accepted = 1'b0;
+    snp_valid = 1'b1;
+    snp_alloc = update.alloc;
+    snp_entry = update.entry;
+    snp_line = update.line;
+  endtask
+
+  // each reset low for exactly its minimum, from now
+  task automatic core_reset_minimum_now();
+    core_rst_n = 1'b0;
+    #(CORE_RESET_CYCLES * period_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic cfg_reset_minimum_now();
+    cfg_rst_n = 1'b0;
+    #(CFG_RESET_CYCLES * cfg_period_ns);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // What a core reset leaves behind, seen at the ports from the moment it ends: when the first
+  // row and update offered then are taken, four updates back to back, what the block takes
+  // with both crossbar ports paused, and the free lines with two-line rows held. The first two
+  // figures depend on the reset alone, the others on every credit, place and free list that the
+  // reset must restore.
+  task automatic probe_core_reset(string where, bit wait_registers, bit all_registers);
+    longint released;
+    longint first;
+    longint start_rows;
+    int waited;
+    row_t row;
+    logic [31:0] value;
+    bit err;
+    bit completed;
+    longint start;
+    longint stop;
+
+    probe_figures.delete();
+    released = env.cycle;
+
+    // first row and update, offered as the reset ends
+    row = env.empty_row();
+    for (int k = 0; k < 4; k++) env.put_header(row, k, env.make_header(k < 2, fresh_line()));
+    env.put_line(row, 0, 1'b0);
+    env.put_line(row, 1, 1'b1);
+    start_rows = env.accepted_rows;
+    offer_row_now(row);
+    offer_snoop_now('{1'b1, 5'd31, fresh_line()});
+    waited = 0;
+    while ((env.accepted_rows == start_rows || env.snoop_queue.size() > 0) && waited < 20) begin
+      @(env.core_edge);
+      waited++;
+    end
+    probe_figures.push_back(int'(env.last_accept - released));
+    probe_figures.push_back(int'(env.last_snoop_accept - released));
+    env.wait_idle(4000, {where, ": first row after the reset"});
+    while (wait_registers && register_busy) @(env.core_edge);
+
+    // four updates taken back to back
+    for (int i = 0; i < 4; i++) env.snoop_queue.push_back('{1'b1, 5'(26 + i), fresh_line()});
+    first = env.cycle;
+    waited = 0;
+    while ((env.snoop_queue.size() > 0 || snp_valid) && waited < 40) begin
+      @(env.core_edge);
+      waited++;
+    end
+    probe_figures.push_back(int'(env.last_snoop_accept - first));
+    env.wait_idle(4000, {where, ": four updates"});
+
+    // both crossbar ports paused, single headers to the error target
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    start_rows = env.accepted_rows;
+    for (int i = 0; i < 100; i++) begin
+      row = env.empty_row();
+      env.put_header(row, i % 4, env.make_header(1'b0, fresh_line()));
+      env.link_queue.push_back(row);
+    end
+    env.wait_cycles(300);
+    probe_figures.push_back(int'(env.accepted_rows - start_rows));
+    probe_figures.push_back(env.xbar_held[0]);
+    probe_figures.push_back(env.xbar_held[1]);
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.wait_idle(4000, {where, ": single headers"});
+
+    // two-line rows with both ports paused, so nothing moves while STATUS is read
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    start_rows = env.accepted_rows;
+    for (int i = 0; i < 120; i++) begin
+      row = env.empty_row();
+      env.put_header(row, 0, env.make_header(1'b1, fresh_line()));
+      env.put_header(row, 2, env.make_header(1'b1, fresh_line()));
+      env.put_line(row, 0, 1'b0);
+      env.put_line(row, 1, 1'b0);
+      env.link_queue.push_back(row);
+    end
+    env.wait_cycles(300);
+    probe_figures.push_back(int'(env.accepted_rows - start_rows));
+    env.reg_access_timed(1'b0, REG_STATUS, '0, value, err, completed, start, stop);
+    if (err || !completed) env.fail($sformatf("%s: STATUS read failed", where));
+    env.check_status_snapshot(value, start, stop, where);
+    probe_figures.push_back(int'(value[8:0]));
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.wait_idle(4000, {where, ": two-line rows"});
+    env.check_idle_registers(where);
+    if (all_registers) begin
+      env.check_all_registers();
+    end else begin
+      env.reg_check(REG_ERR_TARGET);
+      for (int d = 0; d < NUM_DECODERS; d++) env.reg_check(env.decoder_address(d, DEC_REG_CTRL));
+    end
+  endtask
+
+  function automatic string figure_list(int figures[$], int from);
+    string text;
+    text = "";
+    for (int i = from; i < figures.size(); i++) text = {text, $sformatf(" %0d", figures[i])};
+    return text;
+  endfunction
+
+  task automatic compare_probe(string where, int from);
+    if (figure_list(probe_figures, from) != figure_list(probe_reference, from)) begin
+      env.fail($sformatf("%s: after the reset the block shows%s, after the first reset%s", where,
+                         figure_list(probe_figures, from), figure_list(probe_reference, from)));
+    end
+  endtask
+
+  task automatic core_reset_probed(string where, bit keep_link, bit wait_registers);
+    stop_traffic(keep_link);
+    core_reset_minimum_now();
+    probe_core_reset(where, wait_registers, !wait_registers);
+  endtask
+
+  // both resets at their minimum, the core's starting core_lag_ns after the cfg's (before it
+  // when negative), so that either may end first
+  task automatic both_resets_probed(real core_lag_ns, string where, bit wait_registers);
+    fork
+      begin
+        if (core_lag_ns < 0.0) #(-core_lag_ns);
+        cfg_reset_minimum_now();
+      end
+      begin
+        if (core_lag_ns > 0.0) #(core_lag_ns);
+        core_reset_probed(where, 1'b0, wait_registers);
+      end
+    join
+  endtask
+
+  task automatic random_snoops_while_running();
+    while (traffic_running) begin
+      env.snoop_queue.push_back(env.random_snoop());
+      env.wait_cycles(1 + int'(env.rand_below(5)));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: reset_min
+
+  task automatic test_reset_min();
+    real phases[9];
+    real lags[3];
+    logic [31:0] value;
+    bit err;
+    string where;
+
+    phases = '{0.1, 0.2, 0.3, 0.4, 0.5, 0.6, 0.7, 0.8, 0.9};
+    lags = '{0.0, 20.0, -10.0};
+    env.default_traffic_settings();
+
+    // reference from the idle block
+    @(posedge core_clk);
+    #(0.5 * period_ns);
+    core_reset_probed("reset_min reference", 1'b0, 1'b0);
+    probe_reference = probe_figures;
+    $display("reset probe after the first reset:%s", figure_list(probe_reference, 0));
+
+    for (int round = 0; round < 9; round++) begin
+      int kind;
+      real phase;
+      kind = round % 3;
+      phase = phases[(round * 4) % 9];
+      env.setup_traffic_decoders();
+      env.choose_hot_lines();
+      env.default_traffic_settings();
+      env.set_credit_delay(0, 2, 30);
+      env.set_credit_delay(1, 1, 12);
+      env.xbar_withhold[round % 2] = (round % 4 == 1);
+      traffic_running = 1'b1;
+      env.send_rows(200);
+      fork
+        random_snoops_while_running();
+        begin
+          env.wait_cycles(40 + int'(env.rand_below(80)));
+          case (kind)
+            0: begin
+              where = $sformatf("reset_min core at phase %.1f", phase);
+              @(posedge core_clk);
+              #(phase * period_ns);
+              core_reset_probed(where, 1'b0, 1'b0);
+              compare_probe(where, 0);
+            end
+            1: begin
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              cfg_reset_minimum_now();
+              env.reg_read(env.decoder_address(3, DEC_REG_LIMIT), value, err);
+              if (err || value != 32'(env.regs.decoders[3].limit)) begin
+                env.fail($sformatf("reset_min: first read after a cfg reset gave %h err %0d", value, err));
+              end
+              env.wait_cycles(100);
+              traffic_running = 1'b0;
+              env.wait_idle(40000, "reset_min cfg");
+              env.xbar_withhold[0] = 1'b0;
+              env.xbar_withhold[1] = 1'b0;
+              env.check_all_registers();
+            end
+            default: begin
+              where = $sformatf("reset_min both, core %.0f ns after cfg", lags[round / 3]);
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              both_resets_probed(lags[round / 3], where, 1'b0);
+              compare_probe(where, 0);
+            end
+          endcase
+        end
+      join
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: reset_first_access
+
+  // A row and an update offered in the first cycle after the core reset ends. The row is
+  // judged by the model, and its single header by the exact uncontended latency.
+  task automatic core_first_row(string where, bit offer_at_release, output logic [45:0] line);
+    longint released;
+    longint start_rows;
+    row_t row;
+    int slot;
+
+    released = env.cycle;
+    start_rows = env.accepted_rows;
+    line = fresh_line();
+    slot = int'(env.rand_below(4));
+    if (offer_at_release) begin
+      row = env.empty_row();
+      env.put_header(row, slot, env.make_header(1'b1, line));
+      env.put_line(row, 0, 1'b0);
+      offer_row_now(row);
+    end
+    offer_snoop_now('{1'b1, 5'd5, line});
+    row = env.empty_row();
+    for (int k = 0; k < 4; k++) env.put_header(row, k, env.make_header(k != slot, fresh_line()));
+    env.put_line(row, 0, 1'b0);
+    env.put_line(row, 1, 1'b0);
+    env.link_queue.push_back(row);
+    env.link_enable = 1'b1;
+    while (env.accepted_rows == start_rows && env.cycle < released + 10) @(env.core_edge);
+    if (env.accepted_rows == start_rows || env.last_accept > released + 5) begin
+      env.fail($sformatf("%s: the row offered as the core reset ended was not taken within 5 edges", where));
+    end
+    while (env.snoop_queue.size() > 0 && env.cycle < released + 10) @(env.core_edge);
+    if (env.snoop_queue.size() > 0 || env.last_snoop_accept > released + 5) begin
+      env.fail($sformatf("%s: the update offered as the core reset ended was not taken within 5 edges", where));
+    end
+  endtask
+
+  task automatic test_reset_first_access();
+    logic [31:0] value;
+    logic [31:0] data;
+    bit err;
+    logic [45:0] line;
+    logic [45:0] lines[4];
+    string where;
+
+    for (int round = 0; round < 12; round++) begin
+      int kind;
+      real phase;
+      bit keep_link;
+      kind = round % 4;
+      phase = 0.15 + 0.3 * real'(round / 4);
+      keep_link = round % 8 >= 4;
+      env.setup_traffic_decoders();
+      env.choose_hot_lines();
+      env.default_traffic_settings();
+      traffic_running = 1'b1;
+      env.send_rows(150);
+      fork
+        random_snoops_while_running();
+        begin
+          env.wait_cycles(30 + int'(env.rand_below(60)));
+          case (kind)
+
+            // core alone: row, update and a register access raised in the first cycle after it
+            0: begin
+              where = $sformatf("reset_first_access core, phase %.2f", phase);
+              @(posedge core_clk);
+              #(phase * period_ns);
+              stop_traffic(keep_link);
+              core_reset_minimum_now();
+              fork
+                core_first_row(where, !keep_link, line);
+                begin
+                  if (round % 2 == 0) begin
+                    env.reg_read(REG_ERR_TARGET, value, err);
+                    if (err || value != 32'd0) env.fail($sformatf("%s: first read gave %h err %0d", where, value, err));
+                  end else begin
+                    data = {8'd0, 24'(env.rand32())};
+                    env.reg_write_checked(env.decoder_address(12, DEC_REG_BASE), data);
+                    env.reg_check(env.decoder_address(12, DEC_REG_BASE));
+                  end
+                end
+              join
+            end
+
+            // cfg alone, traffic going on: the first access is served with its own result
+            1: begin
+              where = $sformatf("reset_first_access cfg, phase %.2f", phase);
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              cfg_reset_minimum_now();
+              if (round % 2 == 1) begin
+                env.reg_read(env.decoder_address(1, DEC_REG_TARGET_LO), value, err);
+                if (err || value != {8'd0, env.regs.decoders[1].targets[23:0]}) begin
+                  env.fail($sformatf("%s: first read gave %h err %0d", where, value, err));
+                end
+              end else begin
+                data = {8'd0, 24'(env.rand32())};
+                env.reg_write_checked(env.decoder_address(12, DEC_REG_LIMIT), data);
+                env.reg_check(env.decoder_address(12, DEC_REG_LIMIT));
+              end
+              env.wait_cycles(50);
+              traffic_running = 1'b0;
+            end
+
+            // Both, the core's ending first: row and update at its end, the register access
+            // at the end of the cfg reset, when the core is running
+            2: begin
+              where = $sformatf("reset_first_access both, core first, phase %.2f", phase);
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              fork
+                cfg_reset_minimum_now();
+                begin
+                  stop_traffic(keep_link);
+                  core_reset_minimum_now();
+                  core_first_row(where, !keep_link, line);
+                end
+              join
+              env.reg_read(REG_ID, value, err);
+              if (err || value != ID_VALUE) env.fail($sformatf("%s: first read gave %h err %0d", where, value, err));
+            end
+
+            // Both, the cfg's ending first: a request raised while the core is still in reset
+            // may get the error acknowledge, the next one is served
+            default: begin
+              where = $sformatf("reset_first_access both, cfg first, phase %.2f", phase);
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              fork
+                begin
+                  cfg_reset_minimum_now();
+                  env.reg_read(REG_ERR_TARGET, value, err);
+                  if (value != 32'd0) env.fail($sformatf("%s: first read gave %h err %0d", where, value, err));
+                  env.reg_read(REG_ID, value, err);
+                  if (err || value != ID_VALUE) env.fail($sformatf("%s: second read gave %h err %0d", where, value, err));
+                end
+                begin
+                  #(20.0);
+                  stop_traffic(keep_link);
+                  core_reset_minimum_now();
+                  core_first_row(where, !keep_link, line);
+                end
+              join
+            end
+          endcase
+        end
+      join
+
+      // after a core reset: the updated line is flagged, the decoders are all uncommitted
+      env.wait_idle(40000, where);
+      if (kind != 1) begin
+        for (int k = 0; k < 4; k++) lines[k] = line;
+        env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0101));
+        env.wait_idle(2000, where);
+        snoop_now(1'b0, 5, line);
+      end
+      env.check_idle_registers(where);
+    end
+    env.check_all_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: reset_transfer
+
+  // Three register transfers between the clocks: a decoder commit (the update sequence), and a
+  // write and a read of ERR_TARGET. Decoder 5 covers a range that nothing else uses.
+  task automatic transfer_access(int kind, output bit write, output logic [9:0] address,
+                                 output logic [31:0] data);
+    case (kind)
+      0: begin
+        write = 1'b1;
+        address = env.decoder_address(5, DEC_REG_CTRL);
+        data = {23'd0, 1'b1, IW_4, 1'b0, 3'd1};
+      end
+      1: begin
+        write = 1'b1;
+        address = REG_ERR_TARGET;
+        data = 32'd6;
+      end
+      default: begin
+        write = 1'b0;
+        address = REG_ERR_TARGET;
+        data = '0;
+      end
+    endcase
+  endtask
+
+  // After a core reset every decoder is cleared, so decoder 5's range of one granule overlaps
+  // no other. Otherwise it covers a range of its own.
+  task automatic prepare_transfer(int kind);
+    if (kind == 0) begin
+      if (env.regs.decoders[5].commit) env.reg_write_checked(env.decoder_address(5, DEC_REG_CTRL), '0);
+      if (env.regs.decoders[0].commit && env.regs.decoders[5].base != 24'h000900) begin
+        env.program_decoder(5, 24'h000900, 24'h00090f, 3'd1, IW_4, env.counting_targets(), 1'b0);
+      end
+    end else if (env.regs.err_target != 3'd2) begin
+      env.reg_write_checked(REG_ERR_TARGET, 32'd2);
+    end
+  endtask
+
+  // one row to decoder 5's range shows at the ports whether the commit is in force
+  task automatic transfer_row(string where);
+    logic [45:0] lines[4];
+    for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(5);
+    env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0011));
+    env.wait_idle(2000, where);
+  endtask
+
+  // The host holds its request across a core reset. An access that the core finds high when
+  // it leaves reset is refused, and one that had its acknowledge before keeps its result.
+  // reg_req rises a quarter cfg cycle after an edge, so a reset asserted within 7.5 ns starts
+  // before the cfg side has sampled the request, which then stands for the whole reset.
+  task automatic transfer_core_step(int kind, real offset_ns);
+    bit write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit err;
+    bit completed;
+    string where;
+
+    where = $sformatf("reset_transfer core, kind %0d at %.2f ns", kind, offset_ns);
+    prepare_transfer(kind);
+    transfer_access(kind, write, address, data);
+    fork
+      env.reg_access(write, address, data, value, err, completed);
+      begin
+        @(posedge reg_req);
+        #(offset_ns);
+        core_reset_minimum_now();
+      end
+    join
+    if (!completed) env.fail($sformatf("%s: no acknowledge", where));
+    if (offset_ns < 7.5 && !err) env.fail($sformatf("%s: a request held over the whole core reset was served", where));
+    if (!err && !write && value != 32'd2) env.fail($sformatf("%s: read answered %h", where, value));
+    transfer_outcomes[err ? 1 : 0]++;
+
+    // writes before the reset are undone, and the first accesses after it see reset values
+    env.reg_check(address);
+    env.reg_check(env.decoder_address(5, DEC_REG_CTRL));
+    transfer_row(where);
+  endtask
+
+  // The host drops its request at the cfg reset, or holds it, when it must be served as a new
+  // access. A write the core has seen takes effect, one the cfg side never sampled does not.
+  task automatic transfer_cfg_step(int kind, real offset_ns, bit hold);
+    bit write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] first;
+    logic [31:0] again;
+    bit err;
+    bit first_err;
+    bit again_err;
+    bit completed;
+    bit acknowledged;
+    register_model shadow;
+    string where;
+
+    where = $sformatf("reset_transfer cfg, kind %0d at %.2f ns, host %s", kind, offset_ns, hold ? "holds" : "drops");
+    prepare_transfer(kind);
+    transfer_access(kind, write, address, data);
+    old_value = env.regs.read(address, 9'd256, 1'b1);
+    shadow = new();
+    shadow.decoders = env.regs.decoders;
+    shadow.err_target = env.regs.err_target;
+    if (write) shadow.write(address, data);
+    new_value = shadow.read(address, 9'd256, 1'b1);
+
+    master_drops_req = !hold;
+    acknowledged = 1'b0;
+    fork
+      env.reg_access(write, address, data, value, err, completed);
+      begin
+        @(posedge reg_req);
+        #(offset_ns);
+        acknowledged = reg_ack || ack_rise_time > req_rise_time;
+        cfg_reset_minimum_now();
+      end
+    join
+    master_drops_req = 1'b1;
+    if (hold && !completed) env.fail($sformatf("%s: the held request was not served after the reset", where));
+    if (completed && err) env.fail($sformatf("%s: answered with reg_err", where));
+    if (completed && !write && value !== old_value) env.fail($sformatf("%s: read answered %h, expected %h", where, value, old_value));
+
+    env.reg_read(address, first, first_err);
+    env.reg_read(address, again, again_err);
+    if (first_err || again_err || first !== again || (first !== old_value && first !== new_value)) begin
+      env.fail($sformatf("%s: reads %h then %h after the reset (before %h, written %h)", where, first, again,
+                         old_value, new_value));
+    end else if ((acknowledged || completed) && first !== new_value) begin
+      env.fail($sformatf("%s: the write was acknowledged but reads %h", where, first));
+    end else if (!hold && offset_ns < 7.5 && first !== old_value) begin
+      env.fail($sformatf("%s: a request the cfg side never sampled was performed", where));
+    end
+    if (write && first === new_value) env.regs.write(address, data);
+    if (write && old_value !== new_value) transfer_outcomes[2 + (first === new_value ? 1 : 0)]++;
+    transfer_row(where);
+  endtask
+
+  // Both resets. The core reset undoes every write, and a request raised before the core has
+  // left reset may be refused.
+  task automatic transfer_both_step(int kind, real offset_ns, real core_lag_ns);
+    bit write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit err;
+    bit completed;
+    string where;
+
+    where = $sformatf("reset_transfer both, kind %0d at %.2f ns, core %.0f ns after cfg", kind, offset_ns, core_lag_ns);
+    prepare_transfer(kind);
+    transfer_access(kind, write, address, data);
+    fork
+      env.reg_access(write, address, data, value, err, completed);
+      begin
+        @(posedge reg_req);
+        #(offset_ns);
+        fork
+          begin
+            if (core_lag_ns < 0.0) #(-core_lag_ns);
+            cfg_reset_minimum_now();
+          end
+          begin
+            if (core_lag_ns > 0.0) #(core_lag_ns);
+            core_reset_minimum_now();
+          end
+        join
+      end
+    join
+    if (completed && !err && !write && value != 32'd2) env.fail($sformatf("%s: read answered %h", where, value));
+    for (int tries = 0; tries < 2; tries++) begin
+      env.reg_read(address, value, err);
+      if (!err) break;
+    end
+    if (err || value != '0) env.fail($sformatf("%s: 0x%03h reads %h err %0d after both resets", where, address, value, err));
+    env.reg_check(env.decoder_address(5, DEC_REG_CTRL));
+    transfer_row(where);
+  endtask
+
+  task automatic test_reset_transfer();
+    real span[3];
+    bit write;
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    bit err;
+    real lags[3];
+
+    lags = '{-8.0, 0.0, 20.0};
+    transfer_outcomes = '{0, 0, 0, 0};
+    env.default_traffic_settings();
+    env.setup_traffic_decoders();
+
+    // an undisturbed transfer of each kind gives the span to sweep, from reg_req rising to reg_ack falling
+    for (int kind = 0; kind < 3; kind++) begin
+      prepare_transfer(kind);
+      transfer_access(kind, write, address, data);
+      if (write) begin
+        env.reg_write_checked(address, data);
+      end else begin
+        env.reg_read(address, value, err);
+      end
+      span[kind] = ack_fall_time - req_rise_time;
+      if (span[kind] <= 0.0 || span[kind] > 200.0) env.fail($sformatf("reset_transfer: kind %0d spans %.1f ns", kind, span[kind]));
+      transfer_row("reset_transfer undisturbed");
+    end
+    $display("reset_transfer: transfers span %.1f, %.1f and %.1f ns from reg_req rising to reg_ack falling",
+             span[0], span[1], span[2]);
+
+    // A core reset in every core cycle of the decoder commit and the read, at three phases in
+    // turn, and in every third cycle of the ERR_TARGET write
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int i = 0; real'(i) * period_ns <= span[kind] + 2.0 * period_ns; i += kind == 1 ? 3 : 1) begin
+        transfer_core_step(kind, real'(i) * period_ns + (0.1 + 0.3 * real'(i % 3)) * period_ns);
+      end
+    end
+    $display("reset_transfer core: %0d served, %0d refused with reg_err", transfer_outcomes[0], transfer_outcomes[1]);
+    if (transfer_outcomes[0] == 0 || transfer_outcomes[1] == 0) env.fail("reset_transfer: the core sweep did not reach both outcomes");
+
+    // a cfg reset in every cfg cycle, early and late in it with the host dropping its request,
+    // and in the middle with the host holding it
+    env.setup_traffic_decoders();
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int j = 0; real'(j) * cfg_period_ns <= span[kind] + cfg_period_ns; j++) begin
+        transfer_cfg_step(kind, (real'(j) + 0.3) * cfg_period_ns, 1'b0);
+        transfer_cfg_step(kind, (real'(j) + 0.8) * cfg_period_ns, 1'b0);
+        transfer_cfg_step(kind, (real'(j) + 0.55) * cfg_period_ns, 1'b1);
+      end
+    end
+    $display("reset_transfer cfg: %0d writes lost, %0d performed", transfer_outcomes[2], transfer_outcomes[3]);
+    if (transfer_outcomes[2] == 0 || transfer_outcomes[3] == 0) env.fail("reset_transfer: the cfg sweep did not reach both outcomes");
+
+    // both resets in every cfg cycle, released in either order
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int j = 0; real'(j) * cfg_period_ns <= span[kind] + cfg_period_ns; j++) begin
+        for (int lag = 0; lag < 3; lag++) begin
+          if (kind == 0 || lag == (j + kind) % 3) transfer_both_step(kind, (real'(j) + 0.3) * cfg_period_ns, lags[lag]);
+        end
+      end
+    end
+    env.check_all_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: reset_random
+
+  // One register access while resets may strike, judged by the documented outcome of each
+  // reset that passed under it. Writes go to fields of decoders 12 and 13, which stay
+  // uncommitted and so never change a decode. A write whose fate the rules leave open is
+  // read back once both domains are out of reset.
+  task automatic scratch_access();
+    logic [9:0] address;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] current;
+    bit write;
+    bit err;
+    bit completed;
+    int cfg_before;
+    int core_before;
+
+    case (env.rand_below(6))
+      0: address = REG_ID;
+      1: address = REG_CAPS;
+      2: address = REG_ERR_TARGET;
+      default: begin
+        logic [2:0] field;
+        field = 3'(env.rand_below(4));
+        if (field == DEC_REG_CTRL) field = DEC_REG_TARGET_HI;
+        address = env.decoder_address(12 + int'(env.rand_below(2)), field);
+      end
+    endcase
+    write = address >= REG_DEC_FIRST && env.chance(60);
+    data = {8'd0, 24'(env.rand32())};
+    old_value = env.regs.read(address, 9'd256, 1'b1);
+    cfg_before = cfg_reset_count;
+    core_before = env.core_reset_count;
+    env.reg_access(write, address, data, value, err, completed);
+
+    if (cfg_reset_count == cfg_before && env.core_reset_count == core_before) begin
+      if (!completed || err) env.fail($sformatf("reset_random: access to 0x%03h answered err %0d", address, err));
+      if (write && !err) env.regs.write(address, data);
+      if (!write && value !== old_value) env.fail($sformatf("reset_random: 0x%03h reads %h, expected %h", address, value, old_value));
+      return;
+    end
+
+    // a read keeps its own result from before a core reset, or sees the value after it
+    current = env.regs.read(address, 9'd256, 1'b1);
+    if (completed && !err && !write && value !== old_value && value !== current) begin
+      env.fail($sformatf("reset_random: read of 0x%03h across a reset answered %h (before %h, after %h)", address,
+                         value, old_value, current));
+    end
+    if (!write) return;
+    while (!core_rst_n || !cfg_rst_n) @(posedge cfg_clk);
+    env.wait_cycles(30);
+    env.reg_read(address, value, err);
+    current = env.regs.read(address, 9'd256, 1'b1);
+    if (err || (value !== data && value !== current)) begin
+      env.fail($sformatf("reset_random: write of %h to 0x%03h across a reset left %h err %0d (model %h)", data,
+                         address, value, err, current));
+    end
+    if (value === data) env.regs.write(address, data);
+  endtask
+
+  task automatic test_reset_random();
+    int kind;
+    real phase;
+    real lag;
+    string where;
+
+    env.default_traffic_settings();
+    @(posedge core_clk);
+    #(0.5 * period_ns);
+    core_reset_probed("reset_random reference", 1'b0, 1'b0);
+    probe_reference = probe_figures;
+
+    for (int round = 0; round < 8; round++) begin
+      kind = round < 3 ? round : int'(env.rand_below(3));
+      phase = real'(env.rand_below(100)) / 100.0;
+      lag = real'(env.rand_below(60)) - 25.0;
+      env.setup_traffic_decoders();
+      env.choose_hot_lines();
+      env.default_traffic_settings();
+      env.link_gap_percent = int'(env.rand_below(40));
+      env.withdraw_percent = env.chance(50) ? 30 : 0;
+      for (int p = 0; p < 2; p++) env.set_credit_delay(p, int'(env.rand_below(8)), 8 + int'(env.rand_below(40)));
+      env.xbar_withhold[env.rand_below(2)] = env.chance(40);
+      traffic_running = 1'b1;
+      register_busy = 1'b1;
+      env.send_rows(400);
+      fork
+        random_snoops_while_running();
+        begin
+          while (traffic_running) begin
+            scratch_access();
+            env.wait_cycles(int'(env.rand_below(30)));
+          end
+          register_busy = 1'b0;
+        end
+        begin
+          env.wait_cycles(30 + int'(env.rand_below(370)));
+          case (kind)
+            0: begin
+              where = $sformatf("reset_random round %0d core", round);
+              @(posedge core_clk);
+              #(phase * period_ns);
+              core_reset_probed(where, env.chance(50), 1'b1);
+              compare_probe(where, 2);
+            end
+            1: begin
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              cfg_reset_minimum_now();
+              env.wait_cycles(100);
+              traffic_running = 1'b0;
+              while (register_busy) @(env.core_edge);
+              env.default_traffic_settings();
+              env.wait_idle(40000, "reset_random cfg");
+              env.check_all_registers();
+            end
+            default: begin
+              where = $sformatf("reset_random round %0d both, core %.0f ns after cfg", round, lag);
+              @(posedge cfg_clk);
+              #(phase * cfg_period_ns);
+              both_resets_probed(lag, where, 1'b1);
+              compare_probe(where, 2);
+            end
+          endcase
+        end
+      join
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: weak_window
+
+  task automatic status_while_running(string where);
+    while (traffic_running) begin
+      env.status_under_traffic(where);
+      env.wait_cycles(int'(env.rand_below(20)));
+    end
+  endtask
+
+  // R8's row shapes: more lines than RwD headers, more RwD headers than lines, lines alone
+  function automatic row_t slot_row(int kind);
+    row_t row;
+    row = env.empty_row();
+    case (kind % 6)
+      0: begin
+        env.put_header(row, 1, env.make_header(1'b1, env.random_line_in(0)));
+        env.put_header(row, 2, env.make_header(1'b0, env.random_line_in(1)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+      1: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(0)));
+        env.put_header(row, 2, env.make_header(1'b1, env.random_line_in(3)));
+        env.put_header(row, 3, env.make_header(1'b1, env.random_line_in(4)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+      2: begin
+        for (int k = 0; k < 4; k++) env.put_header(row, k, env.make_header(1'b1, env.random_line_in(k)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+      3: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(1)));
+        env.put_header(row, 3, env.make_header(1'b1, env.random_line_in(2)));
+        env.put_line(row, 1, 1'b0);
+      end
+      4: begin
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+      default: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(2)));
+        env.put_header(row, 1, env.make_header(1'b1, env.random_line_in(0)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+    endcase
+    env.number_tags(row);
+    return row;
+  endfunction
+
+  // With the block still, STATUS must show the lines held at the ports, less those of a row
+  // that may still wait in the ingress register
+  task automatic status_still(string where);
+    logic [31:0] value;
+    bit err;
+    env.status_under_traffic(where);
+    env.reg_read(REG_STATUS, value, err);
+    if (err || int'(value[8:0]) < WB_LINES - env.lines_held ||
+        int'(value[8:0]) > WB_LINES - env.lines_held + env.ingress_lines) begin
+      env.fail($sformatf("%s: STATUS shows %0d free lines with %0d lines held, %0d of them possibly still in the ingress",
+                         where, value[8:0], env.lines_held, env.ingress_lines));
+    end
+    env.reg_read(REG_POISON_COUNT, value, err);
+    if (err || value != 32'(env.regs.poison_count)) begin
+      env.fail($sformatf("%s: POISON_COUNT reads %h, expected %0d", where, value, env.regs.poison_count));
+    end
+  endtask
+
+  task automatic wait_link_stopped(int cycles, string where);
+    int low_cycles;
+    low_cycles = 0;
+    for (int waited = 0; low_cycles < cycles; waited++) begin
+      @(posedge core_clk);
+      low_cycles = link_ready ? 0 : low_cycles + 1;
+      if (waited > 20000) begin
+        env.fail($sformatf("%s: link_ready never stays low", where));
+        break;
+      end
+    end
+  endtask
+
+  task automatic test_weak_window();
+    logic [45:0] lines[4];
+    logic [45:0] first_line;
+    row_t row;
+
+    env.setup_traffic_decoders();
+    env.choose_hot_lines();
+    env.default_traffic_settings();
+    env.reg_write_checked(REG_POISON_COUNT, '0);
+    for (int p = 0; p < 2; p++) env.set_credit_delay(p, 1, 2);
+
+    // R1: rows of four headers to one target, each target in turn, fill every place ahead of
+    // the queues. The count of rows held there must reach the limit and never pass it.
+    env.rows_ahead_max = 0;
+    traffic_running = 1'b1;
+    fork
+      begin
+        for (int i = 0; i < 240; i++) begin
+          first_line = env.line_in(0, 0);
+          first_line[4:0] = 5'(((i / 6) % 8) << 2);
+          for (int k = 0; k < 4; k++) lines[k] = first_line | 46'(k);
+          row = env.traffic_row(lines, 4'b1111, i % 3 == 0 ? 4'b0000 : i % 3 == 1 ? 4'b0011 : 4'b0101);
+          env.number_tags(row);
+          env.link_queue.push_back(row);
+        end
+        env.wait_idle(20000, "weak_window one target");
+        traffic_running = 1'b0;
+      end
+      status_while_running("weak_window one target");
+    join
+    $display("weak_window: at most %0d rows held ahead of the queues (places: %0d)", env.rows_ahead_max,
+             ROWS_AHEAD_OF_QUEUES);
+    if (env.rows_ahead_max != ROWS_AHEAD_OF_QUEUES) begin
+      env.fail($sformatf("weak_window: rows to one target filled %0d of the %0d places ahead of the queues",
+                         env.rows_ahead_max, ROWS_AHEAD_OF_QUEUES));
+    end
+
+    // R8: rows whose RwD count differs from their line count, both ports paused, then drained
+    // one port at a time while STATUS is read
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    for (int i = 0; i < 200; i++) env.link_queue.push_back(slot_row(i));
+    wait_link_stopped(100, "weak_window slot rows");
+    status_still("weak_window slot rows held");
+    traffic_running = 1'b1;
+    fork
+      begin
+        env.xbar_withhold[0] = 1'b0;
+        env.wait_cycles(150);
+        env.xbar_withhold[1] = 1'b0;
+        for (int i = 0; i < 300; i++) env.link_queue.push_back(slot_row(i + int'(env.rand_below(6))));
+        env.wait_idle(40000, "weak_window slot rows");
+        traffic_running = 1'b0;
+      end
+      status_while_running("weak_window slot rows");
+    join
+    env.check_idle_registers("weak_window slot rows");
+
+    // The buffer filled with two-line rows to every target, nothing read, then drained at
+    // full rate while new rows take the freed slots at once
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    for (int i = 0; i < 200; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        lines[k] = env.line_in(0, 0);
+        lines[k][4:2] = 3'(i + 4 * k);
+      end
+      row = env.traffic_row(lines, 4'b0011, 4'b0011);
+      env.number_tags(row);
+      env.link_queue.push_back(row);
+    end
+    wait_link_stopped(100, "weak_window full buffer");
+    $display("weak_window: %0d lines held with the buffer full", env.lines_held);
+    status_still("weak_window full buffer");
+    traffic_running = 1'b1;
+    fork
+      begin
+        env.xbar_withhold[0] = 1'b0;
+        env.xbar_withhold[1] = 1'b0;
+        for (int i = 0; i < 400; i++) begin
+          for (int k = 0; k < 4; k++) lines[k] = env.random_line_in(0);
+          row = env.traffic_row(lines, 4'b0011, 4'b0011);
+          env.number_tags(row);
+          env.link_queue.push_back(row);
+        end
+        env.wait_idle(40000, "weak_window refill");
+        traffic_running = 1'b0;
+      end
+      status_while_running("weak_window refill");
+    join
+    env.check_idle_registers("weak_window end");
+    $display("weak_window: %0d STATUS snapshots matched the lines held, each within a range of %0d lines on average",
+             env.status_checks, env.status_spread / (env.status_checks > 0 ? env.status_checks : 1));
+    if (env.status_checks < 10) env.fail($sformatf("weak_window: only %0d STATUS snapshots could be judged", env.status_checks));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: poison
+
+  // Poisoned lines in every place a line can take: owned, orphaned, with a header that misses
+  // every decoder, beside RwD headers that get no line, and in rows of two owned lines
+  function automatic row_t poison_row(int kind);
+    row_t row;
+    logic [45:0] miss;
+    miss = env.line_in(0, 24'h800 + env.rand_below(24'h1000));
+    row = env.empty_row();
+    case (kind % 8)
+      0: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(0)));
+        env.put_header(row, 1, env.make_header(1'b0, env.random_line_in(1)));
+        env.put_line(row, 0, 1'b1);
+        env.put_line(row, 1, 1'b1);
+      end
+      1: begin
+        env.put_header(row, 1, env.make_header(1'b1, env.random_line_in(2)));
+        env.put_header(row, 3, env.make_header(1'b1, env.random_line_in(3)));
+        env.put_line(row, 0, 1'b1);
+        env.put_line(row, 1, 1'b1);
+      end
+      2: begin
+        env.put_header(row, 2, env.make_header(1'b1, miss));
+        env.put_line(row, 0, 1'b1);
+      end
+      3: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(4)));
+        env.put_header(row, 1, env.make_header(1'b1, env.random_line_in(0)));
+        row.poison = 2'b11;
+      end
+      4: begin
+        for (int k = 0; k < 4; k++) env.put_header(row, k, env.make_header(1'b1, k == 1 ? miss : env.random_line_in(k)));
+        env.put_line(row, 0, 1'b1);
+        env.put_line(row, 1, 1'b1);
+      end
+      5: begin
+        env.put_line(row, 0, 1'b1);
+        env.put_line(row, 1, 1'b1);
+      end
+      6: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(1)));
+        env.put_header(row, 3, env.make_header(1'b1, env.random_line_in(3)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+      default: begin
+        env.put_header(row, 0, env.make_header(1'b1, env.random_line_in(2)));
+        env.put_header(row, 2, env.make_header(1'b1, miss));
+        env.put_line(row, 0, 1'b1);
+        env.put_line(row, 1, 1'b0);
+      end
+    endcase
+    env.number_tags(row);
+    return row;
+  endfunction
+
+  // POISON_COUNT counts parity and tag mismatches found at the egress, and a line poisoned on
+  // the link is not one, so under poisoned traffic the register must follow the model, which
+  // stays at 0. Every poisoned line must still leave poisoned, and no clean line may.
+  task automatic poison_count_check(string where);
+    logic [31:0] value;
+    bit err;
+    env.reg_read(REG_POISON_COUNT, value, err);
+    if (err || value != 32'(env.regs.poison_count)) begin
+      env.fail($sformatf("%s: POISON_COUNT reads %h, expected %0d", where, value, env.regs.poison_count));
+    end
+  endtask
+
+  task automatic test_poison();
+    longint sent;
+    longint delivered;
+
+    env.setup_traffic_decoders();
+    env.choose_hot_lines();
+    env.default_traffic_settings();
+    env.reg_write_checked(REG_ERR_TARGET, 32'd6);
+    env.reg_write_checked(REG_POISON_COUNT, 32'hffff_ffff);
+    sent = env.poisoned_sent;
+    delivered = env.poisoned_delivered;
+
+    // flowing, then with credits scarce and the ports paused in turn
+    for (int phase = 0; phase < 4; phase++) begin
+      traffic_running = 1'b1;
+      env.link_gap_percent = 10 * phase;
+      for (int p = 0; p < 2; p++) env.set_credit_delay(p, 1 + 4 * phase, 4 + 12 * phase);
+      fork
+        begin
+          for (int i = 0; i < 160; i++) env.link_queue.push_back(poison_row(i + phase));
+          if (phase >= 2) begin
+            env.wait_cycles(100);
+            env.xbar_withhold[phase % 2] = 1'b1;
+            env.wait_cycles(200);
+            env.xbar_withhold[phase % 2] = 1'b0;
+          end
+          env.wait_idle(40000, "poison traffic");
+          traffic_running = 1'b0;
+        end
+        while (traffic_running) begin
+          poison_count_check("poison under traffic");
+          env.wait_cycles(int'(env.rand_below(30)));
+        end
+      join
+      env.check_idle_registers("poison");
+    end
+
+    // the buffer full of poisoned lines, then drained
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    for (int i = 0; i < 200; i++) env.link_queue.push_back(poison_row(1));
+    wait_link_stopped(100, "poison full buffer");
+    status_still("poison full buffer");
+    env.default_traffic_settings();
+    env.wait_idle(40000, "poison full buffer");
+    env.check_idle_registers("poison end");
+
+    $display("poison: %0d poisoned lines sent, %0d left poisoned, POISON_COUNT %0d", env.poisoned_sent - sent,
+             env.poisoned_delivered - delivered, env.regs.poison_count);
+    if (env.poisoned_sent == sent || env.poisoned_delivered - delivered != env.poisoned_sent - sent) begin
+      env.fail($sformatf("poison: %0d poisoned lines sent but %0d left poisoned", env.poisoned_sent - sent,
+                         env.poisoned_delivered - delivered));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: err_target
+
+  // rows rich in errors: headers that miss every decoder and RwD headers without their line
+  function automatic row_t error_row();
+    logic [45:0] lines[4];
+    row_t row;
+    for (int k = 0; k < 4; k++) begin
+      lines[k] = env.chance(60) ? env.line_in(0, 24'h800 + env.rand_below(24'h1000)) : env.traffic_line();
+    end
+    row = env.traffic_row(lines, 4'(env.rand32()) | 4'b0001, 4'(env.rand32()));
+    if (env.chance(30)) row.line_valid = 2'b00;
+    return row;
+  endfunction
+
+  // ERR_TARGET written while error headers are in flight. Every header accepted after reg_ack
+  // rises must reach the new target. Earlier ones may reach either, each stream in link order.
+  task automatic change_err_target(string where);
+    logic [2:0] new_target;
+    int waited;
+    new_target = env.regs.err_target + 3'(1 + env.rand_below(7));
+    env.begin_err_change(new_target);
+    env.reg_write_checked(REG_ERR_TARGET, 32'(new_target));
+    env.end_err_change();
+    err_changes++;
+    waited = 0;
+    while (env.either_pending > 0 && waited < 20000) begin
+      @(env.core_edge);
+      waited++;
+    end
+  endtask
+
+  task automatic test_err_target();
+    env.setup_traffic_decoders();
+    env.choose_hot_lines();
+    env.default_traffic_settings();
+    env.reg_write_checked(REG_ERR_TARGET, 32'd1);
+    err_changes = 0;
+
+    // flowing traffic, a change every few dozen cycles
+    traffic_running = 1'b1;
+    fork
+      while (traffic_running) begin
+        while (env.link_queue.size() < 8) env.link_queue.push_back(error_row());
+        @(posedge core_clk);
+      end
+      begin
+        for (int i = 0; i < 12; i++) begin
+          env.link_gap_percent = i < 6 ? 0 : 30;
+          change_err_target("err_target flowing");
+          env.wait_cycles(int'(env.rand_below(40)));
+        end
+        traffic_running = 1'b0;
+      end
+    join
+    env.wait_idle(40000, "err_target flowing");
+
+    // error headers held in the lanes and the boundary by zero credits while ERR_TARGET changes
+    for (int round = 0; round < 4; round++) begin
+      env.xbar_withhold[0] = 1'b1;
+      env.xbar_withhold[1] = 1'b1;
+      for (int i = 0; i < 80; i++) env.link_queue.push_back(error_row());
+      env.wait_cycles(300 + 10 * round);
+      fork
+        change_err_target("err_target held");
+        begin
+          env.wait_cycles(200 + 40 * round);
+          env.xbar_withhold[0] = 1'b0;
+          env.wait_cycles(round * 20);
+          env.xbar_withhold[1] = 1'b0;
+        end
+      join
+      env.wait_idle(40000, "err_target held");
+    end
+    env.check_idle_registers("err_target");
+    $display("err_target: %0d changes, %0d headers free to take either target: %0d took the old one, %0d the new",
+             err_changes, env.either_count[0] + env.either_count[1], env.either_count[0], env.either_count[1]);
+    if (env.either_count[0] + env.either_count[1] == 0) env.fail("err_target: no error header was in flight at a change");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // main
 
+  task automatic run_test(string name);
+    case (name)
+      "regs": test_regs();
+      "decode": test_decode();
+      "tracker": test_tracker();
+      "backpressure": test_backpressure();
+      "lines": test_lines();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "both_resets": test_both_resets();
+      "sustained_workload": test_sustained();
+      "random": test_random();
+      "reset_min": test_reset_min();
+      "reset_first_access": test_reset_first_access();
+      "reset_transfer": test_reset_transfer();
+      "reset_random": test_reset_random();
+      "weak_window": test_weak_window();
+      "poison": test_poison();
+      "err_target": test_err_target();
+      default: env.fail($sformatf("unknown test %s", name));
+    endcase
+    env.wait_idle(40000, "end of run");
+  endtask
+
+  // A run names one test or a list of them, separated by commas. Each test of a list starts
+  // from a fresh reset of both domains, with the seed counting up from +seed.
   initial begin
     longint seed;
-    string name;
+    string list;
+    string names[$];
+    int from;
 
-    if (!$value$plusargs("test=%s", name)) name = "regs";
+    if (!$value$plusargs("test=%s", list)) list = "regs";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
-    env.configure(name, seed);
+    from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+    env.configure(names[0], seed);
     master_drops_req = 1'b1;
     cfg_reset_count = 0;
     cfg_reset_time = 0;
+    cfg_release_time = 0;
     last_core_reset_fall = 0;
+    req_rise_time = 0;
+    ack_rise_time = 0;
+    ack_fall_time = 0;
+    traffic_running = 1'b0;
+    register_busy = 1'b0;
 
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1763,22 +3054,14 @@ module tresco_hdm_tb;
     scan_in = '0;
 
     $display("run %s, seed %0d", env.test_name, seed);
-
     reset_all();
-    case (env.test_name)
-      "regs": test_regs();
-      "decode": test_decode();
-      "tracker": test_tracker();
-      "backpressure": test_backpressure();
-      "lines": test_lines();
-      "core_reset": test_core_reset();
-      "cfg_reset": test_cfg_reset();
-      "both_resets": test_both_resets();
-      "sustained_workload": test_sustained();
-      "random": test_random();
-      default: env.fail($sformatf("unknown test %s", env.test_name));
-    endcase
-    env.wait_idle(40000, "end of run");
+    run_test(env.test_name);
+    for (int i = 1; i < names.size(); i++) begin
+      env.configure(names[i], seed + longint'(i));
+      $display("run %s, seed %0d", env.test_name, seed + longint'(i));
+      reset_all();
+      run_test(env.test_name);
+    end
     finish_bench();
   end
 
