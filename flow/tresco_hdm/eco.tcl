@@ -202,21 +202,46 @@ if {$phase eq "setup"} {
   save_stage $result
 } else {
   # Detailed route of every net that either session changed
-  # The router can stop at once on a pin with no access point (DRT-1231). It then routes again with every signal wire
-  # taken off and the global routes kept.
+  # The router can stop on a pin with no access point (DRT-1231) on a cell beside a new one. The wires of every net
+  # on the cells within 3 um of that pin are then taken off and the route runs again, up to five times. On the
+  # third-pass trial, taking off every signal wire instead left 1,683 violations that no iteration touched.
   set_thread_count 14
-  if {[catch {detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1} message]} {
-    puts "eco: detailed route stopped ($message); every signal net is routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
+  set attempt 0
+  set route_command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1]
+  while {[catch {tee -variable route_log $route_command} message]} {
+    incr attempt
+    if {$attempt > 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> inst_name]} {
+      error "eco: detailed route stopped: $message"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: detailed route stopped at $inst_name, which is not in the design"
+    }
+    set box [$inst getBBox]
+    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+    set cleared 0
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+          || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
         continue
       }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
       }
     }
-    detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1
+    puts "eco: detailed route stopped at [$inst getName] (attempt $attempt); $cleared nets around it routed again"
   }
   puts "eco: detailed route left [detailed_route_num_drvs] violations"
 
