@@ -208,6 +208,24 @@ figure. The records below the table explain the runs that decided something.
      - 10,488 um2
      - pass
      - SIGNOFF FAIL, 24 pass; open: IR 3.49%, slack, clocks, electrical; ``runs/top_third_pass.rst``
+   * - ``hdm_lane``
+     - tree rebuilt, ECO round at 25 ps, full sign-off (own build)
+     - +21.4
+     - 0
+     - +11.2
+     - 0
+     - 3,139 um2
+     - pass
+     - SIGNOFF PASS, 26 checks; skew 61.1 ps; ``runs/lane_tree_rebuild.rst``
+   * - ``tresco_hdm``
+     - fourth pass, detailed route (``5_route``)
+     - -255.9
+     - -36,691
+     - -99.4
+     - 0
+     - -
+     - 0
+     - flow extraction, both corners; misses at register copies; ``runs/top_fourth_pass.rst``
 
 Records
 -------
@@ -223,4 +241,6 @@ Records
 - ``top_route.rst``: the top's first route, and how its database was lost
 - ``lane_eco.rst``: the lane's ECO round on extracted parasitics and its passing sign-off
 - ``top_second_pass.rst``: the top placed by make, its tree at SS alone, route and GDS
-- ``top_third_pass.rst``: the top's first full sign-off run, and a third pass (grid, tree, one-corner repair) with a second
+- ``top_third_pass.rst``: the top's first full sign-off run, and a third pass (grid, tree, one-corner repair) with a second full run
+- ``lane_tree_rebuild.rst``: the lane's tree rebuilt in quarters and taps of equal load, its ECO round and passing sign-off
+- ``top_fourth_pass.rst``: register copies for gate enables and lane updates, chains by clock leaf, the top's ECO stage

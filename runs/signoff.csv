@@ -3,18 +3,18 @@ hdm_lane,bench_cycles,3485
 hdm_lane,bench_sustained_headers_per_kcycle,2000
 hdm_lane,bench_sustained_lines_per_kcycle,2000
 hdm_lane,bench_sustained_max_latency_cycles,16
-hdm_lane,cell_area_um2,2886.23
+hdm_lane,cell_area_um2,3138.69
 hdm_lane,core_area_um2,4412.78
 hdm_lane,die_area_um2,4728.64
 hdm_lane,excepted_endpoints,0
 hdm_lane,exceptions,4
-hdm_lane,hold_slack_ns,0.003319
+hdm_lane,hold_slack_ns,0.011231
 hdm_lane,period_ns,1
-hdm_lane,power_mw,1.40746
-hdm_lane,setup_slack_ns,0.026753
+hdm_lane,power_mw,2.06594
+hdm_lane,setup_slack_ns,0.021358
 hdm_lane,synth_cells,12245
-hdm_lane,timed_endpoints,18388
-hdm_lane,wire_length_um,122318
+hdm_lane,timed_endpoints,19014
+hdm_lane,wire_length_um,126687
 tresco_hdm,bench_cycles,3485
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000

@@ -11,18 +11,21 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # Tree
 # The lane's tree is built here rather than by the tree builder, which put the 60 gates on a tree of their own and
-# their flops on another below each gate, so gated flops came one to two buffer levels after free ones (218 to
-# 339 ps at SS). Here every flop sits three cells below lane_clk: a root buffer at the pin, a tap buffer, and a
-# clock gate or a free-branch buffer. The decoder gates each enable about 100 flops spread over the whole north
+# their flops on another below each gate, so gated flops came one to two buffer levels after free ones. Every flop
+# sits four cells below lane_clk: a root buffer at the pin, a branch buffer for each quarter of the lane, a tap, and
+# a clock gate or a free-branch buffer. The decoder gates each enable about 100 flops spread over the whole north
 # half, so each gate is cloned, one copy for each compact group of flops, and placed in the middle of its group.
-# The root stays at the pin because the top's trunk ends there.
-set leaf_limit 20
-set leaf_span 40.0
-set tap_limit 20
+# Leaf groups are cut to a bounded load, and quarters and taps take equal counts of leaf drivers, so that the
+# buffers of one level see about the same load. A buffer level costs 45 to 70 ps at SS, so the quarters hang from
+# the root itself: a buffer at the lane's centre ahead of them balanced the quarters 12 ps better at placement but
+# added 50 ps of insertion. The root stays at the pin because the top's trunk ends there.
+set leaf_load 8.0
+set tap_leaves 8
 set root_master BUFx24_ASAP7_75t_R
+set branch_master BUFx16f_ASAP7_75t_R
 set tap_master BUFx12_ASAP7_75t_R
 set gate_master ICGx5_ASAP7_75t_R
-set free_master BUFx4_ASAP7_75t_R
+set free_master BUFx8_ASAP7_75t_R
 
 # Input pins on a net, each as {iterm x y} at the centre of its cell
 proc net_sinks {net} {
@@ -31,30 +34,51 @@ proc net_sinks {net} {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    set box [[$iterm getInst] getBBox]
-    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend sinks [sink_of $iterm]
   }
   return $sinks
 }
 
-# Groups of at most limit sinks and at most span (dbu, width plus height), each cut across its longer side
-proc split_sinks {sinks limit {span 0}} {
-  set count [llength $sinks]
+proc sink_of {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc extent {sinks} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set parts [expr {int(ceil($count / double($limit)))}]
-  if {$span > 0 && $count > 1 && $width + $height > $span && $parts < 2} {
-    set parts 2
-  }
-  if {$parts <= 1} {
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Groups whose estimated load stays under limit (fF): 0.45 fF a flop clock pin and 0.2 fF for each um of width
+# plus height, which is how the gates' delay followed their groups at placement. Each cut is across the longer side
+# and halves the count.
+proc split_load {sinks limit} {
+  global dbu
+  set count [llength $sinks]
+  lassign [extent $sinks] width height
+  if {$count < 2 || 0.45 * $count + 0.2 * ($width + $height) / $dbu <= $limit} {
     return [list $sinks]
   }
   set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set cut [expr {int(round($count * ($parts / 2) / double($parts)))}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $limit $span] \
-    [split_sinks [lrange $sorted $cut end] $limit $span]]
+  set cut [expr {$count / 2}]
+  return [concat [split_load [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+    [split_load [lrange $sorted $cut end] $limit]]
+}
+
+# Exactly parts groups of equal count, each cut across the longer side
+proc split_count {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set count [llength $sinks]
+  lassign [extent $sinks] width height
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round($count * $first / double($parts)))}]
+  return [concat [split_count [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [split_count [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
 proc centroid {sinks} {
@@ -114,9 +138,21 @@ proc clone_clock_gate {gate name sinks} {
   place_centre $clone {*}[centroid $sinks]
 }
 
+# Quarters of equal count, cut north-south and then east-west
+proc quarter {sinks} {
+  set sorted [lsort -integer -index 2 $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set quarters {}
+  foreach half [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+    set sorted [lsort -integer -index 1 $half]
+    set cut [expr {[llength $sorted] / 2}]
+    lappend quarters [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
+  }
+  return $quarters
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set span [expr {round($leaf_span * $dbu)}]
 set root_net [[$block findBTerm $clock_port] getNet]
 
 # Gates, cloned per group of flops
@@ -133,7 +169,7 @@ foreach sink [net_sinks $root_net] {
 set clone_count 0
 foreach gate $gates {
   set gated_net [[$gate findITerm GCLK] getNet]
-  set groups [split_sinks [net_sinks $gated_net] $leaf_limit $span]
+  set groups [split_load [net_sinks $gated_net] $leaf_load]
   $gate swapMaster [[ord::get_db] findMaster $gate_master]
   place_centre $gate {*}[centroid [lindex $groups 0]]
   set index 0
@@ -146,97 +182,70 @@ foreach gate $gates {
 
 # Free flops, one buffer a group in place of a gate
 set free_count 0
-foreach group [split_sinks $free $leaf_limit $span] {
+foreach group [split_load $free $leaf_load] {
   add_clock_buffer clock_free_$free_count $free_master $root_net $group
   incr free_count
 }
 
-# Taps and root
-set tap_count 0
-foreach group [split_sinks [net_sinks $root_net] $tap_limit] {
-  add_clock_buffer clock_tap_$tap_count $tap_master $root_net $group
-  incr tap_count
+# Quarters, and taps over equal shares of each quarter's leaf drivers
+set taps {}
+set branches {}
+foreach part [quarter [net_sinks $root_net]] {
+  set part_taps {}
+  foreach group [split_count $part [expr {max(1, int(round([llength $part] / double($tap_leaves))))}]] {
+    lappend part_taps [sink_of [[add_clock_buffer clock_tap_[llength $taps] $tap_master $root_net $group] findITerm A]]
+    lappend taps [lindex $part_taps end]
+  }
+  set branch [add_clock_buffer clock_branch_[llength $branches] $branch_master $root_net $part_taps]
+  lappend branches [sink_of [$branch findITerm A]]
 }
 set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
-set root [add_clock_buffer clock_root $root_master $root_net [net_sinks $root_net]]
+set root [add_clock_buffer clock_root $root_master $root_net $branches]
 place_centre $root [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$pin_box yMax] + 2 * $dbu}]
-puts "tree: [llength $gates] gates with $clone_count clones, $free_count free-branch buffers, $tap_count taps, one root"
+puts "tree: [llength $gates] gates with $clone_count clones, $free_count free-branch buffers, [llength $taps] taps,\
+  [llength $branches] branches, one root"
 
 connect_supplies
 detailed_placement
 set_propagated_clock [all_clocks]
-
-# Balance
-# The taps near the pin see the root's wire as a short stub, so their flops come 50 to 60 ps before those of the
-# northern taps. A tap is made one size smaller when all its flops arrive more than 40 ps before the latest, or when
-# its earliest flop is more than 46 ps before the latest and it holds no flop within 15 ps of it. A tap holding a
-# flop within 10 ps of the latest is made one size larger. These are late arrivals with the SDC's derates, while
-# the clock report takes skew from early to late arrival, which spreads them by another 10 to 20 ps. Rounds go on until none changes, and
-# parasitics are estimated again after each, because a resized cell loses them on its nets. Gates are not resized,
-# since a smaller gate is faster at these loads.
-proc arrivals_below {inst} {
-  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  set early 1e9
-  set late -1e9
-  foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set load [$iterm getInst]
-    if {[regexp {^(ICG|BUF)} [[$load getMaster] getName]]} {
-      lassign [arrivals_below $load] low high
-    } else {
-      set pin [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]
-      set low [get_property $pin arrival_max_rise]
-      set high $low
-    }
-    set early [expr {min($early, $low)}]
-    set late [expr {max($late, $high)}]
-  }
-  return [list $early $late]
-}
-
-proc latest_flop {} {
-  set latest -1e9
-  foreach pin [all_registers -clock_pins] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-  }
-  return $latest
-}
-
-set tap_sizes {BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f}
-set taps {}
-for {set index 0} {$index < $tap_count} {incr index} {
-  lappend taps [$block findInst clock_tap_$index]
-}
 estimate_parasitics -placement
-for {set round 0} {$round < 10} {incr round} {
-  set latest [latest_flop]
-  set steps {}
-  foreach tap $taps {
-    lassign [arrivals_below $tap] early late
-    if {$late < $latest - 40 || ($early < $latest - 46 && $late < $latest - 15)} {
-      lappend steps $tap -1
-    } elseif {$late > $latest - 10} {
-      lappend steps $tap 1
+
+# Arrivals by level, late at SS, from the clock pins of the flops back up to the root
+proc tree_levels {} {
+  set block [ord::get_db_block]
+  set net [[[ord::get_db_block] findBTerm $::clock_port] getNet]
+  set level 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set low 1e9
+    set high -1e9
+    set next {}
+    set count 0
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+        set arrival [get_property $pin arrival_max_rise]
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+        incr count
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master] && [[$iterm getMTerm] getName] in {A CLK}} {
+          lappend next [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+        }
+      }
     }
-  }
-  set changed 0
-  foreach {tap step} $steps {
-    set index [lsearch -exact $tap_sizes [regsub {_ASAP7_75t_R$} [[$tap getMaster] getName] ""]]
-    set next [expr {$index + $step}]
-    if {$index >= 0 && $next >= 0 && $next < [llength $tap_sizes]} {
-      $tap swapMaster [[ord::get_db] findMaster [lindex $tap_sizes $next]_ASAP7_75t_R]
-      incr changed
+    if {$count} {
+      puts [format "tree level %d: %d inputs, late arrival %.1f to %.1f ps at SS" $level $count $low $high]
     }
-  }
-  estimate_parasitics -placement
-  puts [format "balance round %d: %d taps resized, latest flop %.1f ps" $round $changed [latest_flop]]
-  if {!$changed} {
-    break
+    set nets $next
+    incr level
   }
 }
-detailed_placement
+tree_levels
 
 # Port budgets move to the mean arrival once the tree exists
 set clock_tree_built 1

@@ -40,8 +40,9 @@ set block [ord::get_db_block]
 # The first routed lane came out at 0.3 ps of hold at FF on extracted parasitics (decoder base and limit registers
 # into the target registers), against 22 ps at global route, and five scan-link pins at 352 ps of slew against the
 # 320 ps limit. Flat timing reads hold inside a lane 4 to 6 ps worse than the lane alone. Both are repaired here on
-# the extracted parasitics: hold to 12 ps, and slew with a fifth in hand. Cells that exist stay where they are, and
-# only the nets whose pins change are rerouted.
+# the extracted parasitics: hold to 25 ps, and slew with a fifth in hand. Cells that exist stay where they are, and
+# only the nets whose pins change are rerouted. The repair times its new buffers' nets without wires, and a margin
+# of 12 ps left 1.4 ps in the flow and 3.3 ps in sign-off, so the margin allows about 10 ps for that.
 proc net_signatures_of {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -68,8 +69,12 @@ foreach inst [$block getInsts] {
 }
 set_ocv_derates
 global_route -start_incremental
+# The resizer leaves nets under case analysis alone, so scan_en and test_mode are freed while slew is repaired. The
+# test enable reaches every gate clone, and sign-off read up to 338 ps at their SE pins against the 320 ps limit.
+unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -hold -hold_margin 12
+set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+repair_timing -hold -hold_margin 25
 # A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.
 foreach inst $unchanged {
   if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
