@@ -774,13 +774,14 @@ off the macro tree and hung on the register tree of their region.
    * - Every flop and SRAM clock pin
      - 480 to 595 ps
    * - ``lane_clk`` pins
-     - 345 ps, all four within 25 ps (333 to 358 ps)
+     - the top's leaf target less the lane tree's mean, all four within 25 ps (292 ps on
+       the third-pass lane, whose tree averages 258 ps)
    * - Lane's own tree
-     - 150 to 200 ps, so lane leaves sit at 483 to 558 ps
+     - 150 to 200 ps planned; the rebuilt lane reads 197 to 258 ps (``runs/lane_tree_rebuild.rst``)
    * - Top regional gate inputs
      - 300 to 350 ps
    * - Top leaves
-     - 490 to 570 ps
+     - 490 to 570 ps, balanced to 550 ps at placement estimates
    * - Skew
      - 87 ps across the block (limit 100), at most 80 ps within a lane or the top
 

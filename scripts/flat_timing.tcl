@@ -25,14 +25,28 @@ if {$::flat_annotated} {
     puts [string range $text 0 2000]
     give_up "cannot read the parasitic annotation report"
   }
+  # The report lists the unannotated drivers after their count, then the partially annotated ones after theirs,
+  # each of these followed by its pins without parasitics, indented one step further.
   set loaded {}
-  set listed 0
+  set section ""
+  set listed [dict create unannotated 0 partial 0]
   foreach line [split $text "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
+    if {[regexp {^Found \d+ unannotated drivers} $name]} {
+      set section unannotated
       continue
     }
-    incr listed
+    if {[regexp {^Found \d+ partially unannotated drivers} $name]} {
+      set section partial
+      continue
+    }
+    if {$name eq "" || [string match "  *" $line]} {
+      continue
+    }
+    if {$section eq ""} {
+      give_up "cannot read the annotation report at: $name"
+    }
+    dict incr listed $section
     set pin [get_pins -quiet $name]
     if {[llength $pin]} {
       set net [get_nets -quiet -of_objects $pin]
@@ -51,8 +65,11 @@ if {$::flat_annotated} {
       }
     }
   }
-  if {$listed != $unannotated + $partial} {
-    give_up "the annotation report lists $listed drivers where it counts [expr {$unannotated + $partial}]"
+  set channel [open $report_dir/flat_unannotated_${check_mode}_$check_corner.txt w]
+  puts -nonewline $channel $text
+  close $channel
+  if {[dict get $listed unannotated] != $unannotated || [dict get $listed partial] != $partial} {
+    give_up "the annotation report lists [dict get $listed unannotated] and [dict get $listed partial] drivers where it counts $unannotated and $partial"
   }
   set passed [expr {![llength $loaded]}]
   puts [format "%s parasitics: %d unannotated and %d partially annotated drivers, %d of them with a load (limit 0)" \
@@ -61,9 +78,6 @@ if {$::flat_annotated} {
     incr failures
     puts "drivers with a load and no parasitics: [lrange $loaded 0 19]"
   }
-  set channel [open $report_dir/flat_unannotated_${check_mode}_$check_corner.txt w]
-  puts -nonewline $channel $text
-  close $channel
 }
 
 # Slack

@@ -485,6 +485,10 @@ foreach load [clock_loads $clock_net] {
 restitch_by_leaf $stage_dir/scan_chains.txt
 source $::env(ROOT)/flow/tresco_hdm/copies.tcl
 
+# The copies of one group stand on one point until legalized, and the tree builder kept one clock sink of each such
+# stack and left the others unconnected (197 copied registers in the fourth pass), so they are legalized first.
+detailed_placement
+
 # Register trees
 # Only the nets that drive registers get a tree. The trunks, the H branch, the chains and the gates' own clock
 # inputs are built by this script. A tap that feeds gates or SRAM clock pins gets no tree, since those sit close

@@ -169,12 +169,24 @@ set unchanged [lmap name $unchanged {
   }
   set inst
 }]
-foreach inst $unchanged {
-  if {[[$inst getMaster] getName] ne [dict get $masters [$inst getName]]} {
+# New cells keep a site clear on either side. Set against a locked cell, they left that cell's pins without
+# access points, and the router stopped on them (DRT-1231) again and again in the fourth pass.
+# Each name goes to get_cells alone, because a Tcl list of names loses the backslashes of escaped brackets.
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [[$inst getMaster] getName] ne [dict get $masters $name]} {
     $inst setPlacementStatus PLACED
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} {
+      error "eco: no timing cell for $name"
+    }
+    lappend moving {*}$cell
   }
 }
+set_placement_padding -instances $moving -left 1 -right 1
 detailed_placement
+set_placement_padding -instances $moving -left 0 -right 0
 check_placement -verbose
 foreach inst $unchanged {
   $inst setPlacementStatus PLACED
