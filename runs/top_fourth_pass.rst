@@ -115,8 +115,10 @@ New and resized cells now keep a site clear on either side when they are legaliz
 first session with that padding failed the flow's name check, because a Tcl list of
 instance names loses the backslashes of escaped brackets
 (``instance 'u_write_buffer.u_north.line_data\\[246\\]$_DFF_P_' not found``); the
-names now go to ``get_cells`` one by one. The session after that fix had not finished its
-detailed route when this record was written.
+names now go to ``get_cells`` one by one. With the padding in force, the next session's
+route stopped at the same pin (``line_data\\[328\\]``) after its first iteration (3,198
+violations), so a new neighbour's spacing is not the cause; the retry around that pin was
+still running when this record was written, and the cause is open.
 
 Flat checks on the routed fourth pass
 -------------------------------------
@@ -168,7 +170,8 @@ Next
 * Build the top on the rebuilt lane (``runs/lane_tree_rebuild.rst``): its tree averages
   about 225 ps, so the lane pin target moves to about 325 ps, which also gives the lane
   gate clones' enables back the time they lost.
-* Judge the ECO route with padding; if DRT-1231 remains, route the ECO's cells with the
-  pin access of the changed cells recomputed.
+* Find why the ECO route loses the access points of ``line_data[328]/D`` (padding did not
+  help): look at the cells and wires at that pin after the ECO's placement, and compare
+  with an ECO that inserts only the hold buffers.
 * Register trees under the taps take 150 to 200 ps, and the branch leaf means still spread
   from 488 to 718 ps; smaller clusters under each tap are the next step for the window.
