@@ -129,13 +129,16 @@ Power
 
 The supply pins are the top's M9 straps, 35 for ``VDD`` and 35 for ``VSS``. Each strap
 is 1.6 um wide and runs the full height of the block, and straps of one net repeat
-every 12.5 um. The block is fed from bumps on M9 at a 50 um pitch, 40 for each net:
-``VDD`` bumps at x = 36.41 + 50i and y = 25.74 + 50j (i = 0 to 7, j = 0 to 4), and
-``VSS`` bumps at x = 55.16 + 50i and y = 50.74 + 50j. The IR-drop analysis feeds each
-bump at three points 6 um apart along its strap (``signoff/tresco_hdm.power.toml``,
-written by ``make power-sources``). The chip's bump array must land on these
-positions, or the drop must be analysed again. The last ``VDD`` column leaves 54 um to
-the east edge without a bump, which is where the queue register files sit.
+every 12.5 um. The block is fed from bumps on M9 at a 50 um pitch, 45 for each net, nine
+columns by five rows centred on the die: ``VDD`` bump centres at x = 7.82 + 50i and
+y = 25.74 + 50j (i = 0 to 8, j = 0 to 4), and ``VSS`` bump centres at x = 32.82 + 50i and
+y = 50.74 + 50j. A bump is taken as a 16 um pad; the IR-drop analysis feeds every strap of
+its net under the pad at three points 6 um apart (``signoff/tresco_hdm.power.toml``,
+written by ``make power-sources``). The west ``VDD`` and east ``VSS`` pads overhang the
+block's edge by 0.2 um, so the chip's array continues across the edge. The chip's bump
+array must land on these positions, or the drop must be analysed again. Up to the fourth
+pass the array had eight columns, which left 54 um of the east edge, where the queue
+register files sit, beyond the last ``VDD`` bump.
 
 The specification allows 3% static IR drop per rail across the block. We split it as
 2.5% for the top, whose grid also feeds the lanes, and 0.5% for the lane, since the two

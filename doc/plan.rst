@@ -882,8 +882,8 @@ Power
 
 The lane has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6 and its
 signal pins on M5 (design review D10). The top
-carries power on M8 and M9, fed at bump points on M9 at a 50 um pitch (8 x 5 sites on
-the die above), with M5 and M6 straps over its own cells and over the macros, whose
+carries power on M8 and M9, fed at bump points on M9 at a 50 um pitch (9 x 5 sites of each
+net on the die above, centred; eight columns up to the fourth pass), with M5 and M6 straps over its own cells and over the macros, whose
 supply pins are M4 stripes. M7 carries straps too (0.544 um at a 12.5 um pitch, about 9%
 of its tracks), and each strap layer joins the next, M6 to M7 and M8 to M9 at cut pitches
 of 0.078 and 0.114 um; the lanes' M6 straps join the top's M7. The first plan reached M8

@@ -83,7 +83,7 @@ $(LANE_DIR)/4_clock.odb: $(LANE_DIR)/clock.stamp
 # Routing and final database
 ROUTE_LIB := flow/lib/route.tcl
 
-# The lane's tree, routing and views run on five threads, beside the top, and results repeat only at one count.
+# The lane's tree, routing and views run on five threads; results repeat only at one count.
 $(LANE_DIR)/4_clock.odb $(LANE_DIR)/5_route.odb $(LANE_DIR)/6_eco.odb $(LANE_DIR)/6_final.odb $(LANE_DIR)/views/hdm_lane.lef: \
   FLOW_THREADS := 5
 

@@ -9,8 +9,8 @@ LANE_GDS := $(LANE_DIR)/6_final.gds
 TOP_STAGES := $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/3_place.odb $(TOP_DIR)/4_clock.odb $(TOP_DIR)/5_route.odb \
   $(TOP_DIR)/6_eco.odb $(TOP_DIR)/6_final.odb
 
-# The top runs on five threads, beside the lane flow.
-$(TOP_STAGES): FLOW_THREADS := 5
+# The top runs on ten threads once the lane's views exist; results repeat only at one count.
+$(TOP_STAGES): FLOW_THREADS := 10
 
 .PHONY: floorplan-top place-top clock-top route-top eco-top final-top
 floorplan-top: $(TOP_DIR)/2_floorplan.odb

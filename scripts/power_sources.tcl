@@ -1,8 +1,12 @@
 # Supply feed points of the top at the chip's bumps: openroad -exit scripts/power_sources.tcl (SOURCES_ODB, SOURCES_OUT)
 #
-# Bumps sit on a 50 um pitch for each rail, 8 by 5 sites centred on the die, with the VSS array offset by half a
-# pitch in both directions from the VDD array. A bump is a 16 um pad over the M9 straps, so every M9 strap of its
-# net that passes under the pad gets three feed points, at the pad's middle and 6 um to either side.
+# Bumps sit on a 50 um pitch for each rail, with the VSS array offset by half a pitch in both directions from the VDD
+# array, and the block sits under the chip's array wherever that falls. Nine columns and five rows of each rail are
+# centred on the die: the block is 440.64 um wide, so the two arrays span 425 um between their outer bump centres.
+# Eight columns, as first drawn, left 54 um of the east edge beyond the last VDD bump, and the third pass read its
+# worst drop there. A bump is a 16 um pad over the M9 straps, so every M9 strap of its net that passes under the
+# pad gets three feed points, at the pad's middle and 6 um to either side. The west VDD pads and the east VSS pads
+# overhang the die edge by 0.2 um; only straps inside the die are fed.
 set database $::env(SOURCES_ODB)
 set output $::env(SOURCES_OUT)
 read_db $database
@@ -14,7 +18,7 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 
 set bump_pitch 50.0
-set bump_columns 8
+set bump_columns 9
 set bump_rows 5
 set pad_half 8.0
 set along {-6.0 0.0 6.0}

@@ -24,9 +24,10 @@ set core [$block getCoreArea]
 # sign-off's parasitics. With the far taps on the region trunk, the fourth aims at 550.
 set leaf_target 550.0
 
-# The lane's own tree takes 258 ps on average at SS without derates (flat, third pass: lane clock pins at 348 ps,
-# lane registers at 606), so its clock pins are set that much ahead of the leaf target.
-set lane_pin_target 292.0
+# The lane's own tree takes about 235 ps on average at SS without derates (the rebuilt lane read 197.3 to 258.4 ps on
+# sign-off's parasitics; flat timing of the third pass read its older tree about 15 ps later than the lane alone), so
+# its clock pins are set that much ahead of the leaf target.
+set lane_pin_target 315.0
 
 # SRAM clock pins are set 40 ps ahead of the registers, inside the window. The macros need 50 ps of hold at their
 # inputs, and their read paths into the egress are the longest of the top.
@@ -777,12 +778,44 @@ for {set round 0} {$round < 6} {incr round} {
   }
 }
 
+# A branch that is still late at its shortest chain moves to the region trunk, as the far taps do. In the fourth pass
+# the gates with over 100 registers behind a nested gate (u_control_gate.u_icg_8: 109) read up to 718 ps at the
+# shortest chain, since their own tree is two gates and two buffer levels deep.
+set express_total_limit 20
+proc express_count {} {
+  global chains branches express_net
+  set count 0
+  foreach {name pin} $branches {
+    if {[dict get [dict get $chains $name] source] eq $express_net} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc move_to_express {name} {
+  global chains express_net express_total_limit
+  set chain [dict get $chains $name]
+  if {[dict get $chain source] eq $express_net || [express_count] >= $express_total_limit} {
+    return 0
+  }
+  dict set chain source $express_net
+  dict set chains $name $chain
+  resize_chain $name [chain_minimum $name]
+  puts "branch $name moves to the region trunk"
+  return 1
+}
+
 for {set round 0} {$round < 8} {incr round} {
   measure
   set changed 0
   foreach {name pin} $branches {
     set target [expr {$pin in $sram_taps ? $sram_target : $leaf_target}]
     set steps [steps_for [expr {$target - [chain_mean $name]}]]
+    if {$steps < -1 && [chain_length $name] == [chain_minimum $name] && [move_to_express $name]} {
+      incr changed
+      continue
+    }
     incr changed [lengthen $name $steps]
   }
   puts "branches $round: $changed changed"

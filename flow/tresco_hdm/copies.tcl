@@ -115,8 +115,12 @@ proc nearest_leaf {key x y} {
 }
 
 # Logic from registers to a net: the cells in order from the registers, and the registers. Empty when the net
-# is reached from a port, a macro or a clock gate, or when the cone is larger than a few gates.
-proc register_cone {net {cell_limit 24} {register_limit 16}} {
+# is reached from a port, a macro or a clock gate, or when the cone is larger than a few gates. The enable logic of
+# the control registers holds 19 registers, hence the register limit of 24. A copy of a register that reads a port
+# far from that port misses setup at its D pin (fourth pass: link_ready, -146.7 ps after the tree); skipping every
+# cone with such a register left 23 shared enables uncopied in a trial, so those copies are made and the ECO
+# stage merges back each one whose D misses.
+proc register_cone {net {cell_limit 24} {register_limit 24}} {
   set cells {}
   set registers {}
   set pending [list $net]

@@ -214,46 +214,41 @@ if {$phase eq "setup"} {
   save_stage $result
 } else {
   # Detailed route of every net that either session changed
-  # The router can stop on a pin with no access point (DRT-1231) on a cell beside a new one. The wires of every net
-  # on the cells within 3 um of that pin are then taken off and the route runs again, up to five times. On the
-  # third-pass trial, taking off every signal wire instead left 1,683 violations that no iteration touched.
+  # On the routed database the router stopped on a pin without access point (DRT-1231) at the start of its third
+  # iteration, after the ECO of the fourth pass (3,864 hold buffers, 8,852 nets changed), at a flop whose cells and
+  # nets were unchanged. Taking off the wires of every net within 3 um of that pin and routing again stopped at the
+  # same pin each time; taking off every signal wire and keeping the incremental global routes left 1,683
+  # violations on the third pass. An ECO that changes more than full_route_limit nets is therefore routed again
+  # from a fresh global route, as the route stage does, where the router reached no violations; a smaller one is
+  # routed incrementally, and routed again in full if the router stops.
   set_thread_count 14
-  set attempt 0
+  set full_route_limit 2000
   set route_command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1]
-  while {[catch {tee -variable route_log $route_command} message]} {
-    incr attempt
-    if {$attempt > 5 || ![regexp {Pin (\S+)/[^/ ]+ does not have access point} $route_log -> inst_name]} {
-      error "eco: detailed route stopped: $message"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped at $inst_name, which is not in the design"
-    }
-    set box [$inst getBBox]
-    set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+  proc route_everything_again {route_command} {
+    global min_layer max_layer
+    set block [ord::get_db_block]
     set cleared 0
-    foreach other [$block getInsts] {
-      set other_box [$other getBBox]
-      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
-          || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
         continue
       }
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr cleared
-        }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
       }
     }
-    puts "eco: detailed route stopped at [$inst getName] (attempt $attempt); $cleared nets around it routed again"
+    puts "eco: every signal net routed again ($cleared wires taken off)"
+    set_layer_adjustments [list $min_layer-$max_layer 0.25]
+    global_route -congestion_iterations 50 -congestion_report_file [report_file 6_eco_congestion.rpt] -verbose
+    repair_antenna_violations "" 5
+    {*}$route_command
+  }
+  if {$touched > $full_route_limit} {
+    route_everything_again $route_command
+  } elseif {[catch {{*}$route_command} message]} {
+    puts "eco: detailed route stopped ($message)"
+    route_everything_again $route_command
   }
   puts "eco: detailed route left [detailed_route_num_drvs] violations"
 

@@ -10,7 +10,8 @@ foreach part {kit stage timing scan checks} {
   source $::env(ROOT)/flow/lib/$part.tcl
 }
 source $::env(ROOT)/flow/tresco_hdm/scan.tcl
-set_thread_count 5
+# The top runs after the lane's flow, on ten threads, leaving the rest of the machine to sign-off of the lane.
+set_thread_count 10
 file mkdir $stage_dir
 
 # Macro views
