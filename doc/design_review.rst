@@ -2,11 +2,11 @@
 Tresco-HDM design review
 ==========================
 
-The plan was reviewed before any design work. Each fault below was shown with a
-concrete failing case and the plan was changed to fix it. Rows R1 to R11 come from that
-review. Rows D1 to D10 are the project's own later findings, made while the
-specification and RTL were written. Bench runs are named as in the testbench, and flow
-runs by the check and the database they run on.
+The plan of Tresco-HDM was reviewed before any design work. Each fault in the table was
+shown with a concrete failing case, and the plan was changed to fix it. Rows R1 to R11
+come from that review. Rows D1 to D9 were found later, while the specification and RTL
+were written, and D10 in a layout trial. In the last column, testbench runs are given by their test name and flow
+runs by the check and the database it runs on.
 
 .. list-table::
    :header-rows: 1
@@ -23,19 +23,20 @@ runs by the check and the database they run on.
        send both their headers to one target. A two-row write window then lets four rows
        through in five cycles, 1,600 headers per thousand cycles instead of 2,000.
      - Write window of four rows, with a registered room term.
-     - ``sustained_workload`` prints 2000 for headers and lines. ``weak_window`` sends
-       rows of four headers to one target until they fill the 11 row places ahead of the
-       queues (ingress, lane stages, boundary head and skid, window). Every run counts at
-       every edge, from the transfers and the queues' single write port, the rows that must
-       still be in those places, and fails above 11.
+     - ``sustained_workload`` prints 2000 for headers and for lines. ``weak_window``
+       sends rows of four headers to one target until they fill the 11 row places ahead
+       of the queues (ingress, lane stages, boundary head and skid, window). At each
+       edge, each run counts the rows that must still be in those places, from the
+       transfers and the single write port of the queues, and fails above 11.
    * - R2
      - high
      - Enable flops placed beside the gates were clocked at 180 to 395 ps, outside the
        480 to 595 ps window. The first row after an idle gap reaches the link one cycle
        before E1, so no enable computed a cycle early can open the lanes for E2.
-     - Every flop, enable flops included, is clocked inside the window, and the enable
-       path is budgeted from the tap advance. Lane enables are registered at E1 from the
-       link valid bits through one gate. The ingress gate follows the registered ready.
+     - All flops, the enable flops included, are clocked inside the window, and the
+       enable path is budgeted from the tap advance. Lane enables are registered at E1
+       from the link valid bits through one gate. The ingress gate follows the registered
+       ready.
      - ``decode`` with idle gaps and single headers in each slot, checking the exact
        latency. Insertion and skew check on the routed top. SS timing of the gate enables
        on the placed top.
@@ -61,9 +62,9 @@ runs by the check and the database they run on.
      - medium
      - Residues were formed for bits 8 to 14 only, but 6 ways at 16 KB and 12 ways at
        8 KB need the residue above bit 15, and 12 ways at 16 KB above bit 16.
-     - Residues above every bit position from 8 to 16.
-     - ``decode`` over every way count and granularity with high address bits varied,
-       against the reference model.
+     - Residues above each bit position from 8 to 16.
+     - ``decode`` over all way counts and granularities with the high address bits
+       varied, against the reference model.
    * - R6
      - high
      - The core commits a decoder and acknowledges, and is then reset. It still sees the
@@ -74,9 +75,9 @@ runs by the check and the database they run on.
        request with an error and no access. The cfg side leaves reset waiting for the
        acknowledge to be low. A write the core has seen takes effect.
      - ``core_reset`` and ``cfg_reset`` swept over a register write. ``reset_transfer``
-       asserts each reset, and both together, for exactly its minimum length in every
-       cycle of a decoder commit and a read (every core cycle for the core reset, every
-       cfg cycle for the others) and checks the outcome and the next access.
+       asserts each reset alone and both together, at the minimum length, in each cycle
+       of a decoder commit and a read (core cycles for the core reset, cfg cycles for
+       the others), and checks the outcome and the next access.
        ``reset_first_access`` offers a row, an update and a register access in the first
        cycle after each reset ends.
    * - R7
@@ -98,14 +99,14 @@ runs by the check and the database they run on.
        counted.
      - ``lines`` with more lines than RwD headers and the reverse, checking that the
        free count is back to 256 when idle. ``weak_window`` reads ``STATUS`` under
-       traffic and with the block still and compares the free count with the lines held
-       at the ports. Its RwD headers carry counting tags, so a slot that two lines hold at
-       once fails the egress tag check and ``POISON_COUNT`` leaves 0.
+       traffic and with the block idle, and compares the free count with the lines held
+       at the ports. Its RwD headers carry counting tags, and a slot that two lines hold
+       at once would fail the egress tag check and raise ``POISON_COUNT`` above 0.
    * - R9
      - medium
      - A core reset 0.3 ns into a cycle left a synchronous ``link_ready`` high, so the
-       link counted a transfer that the same edge cleared. The kit's scan flops have no
-       reset pin.
+       link counted a transfer that the same edge cleared. The scan flops of the PDK
+       have no reset pin.
      - Ready, valid, done and acknowledge flops clear asynchronously (``DFFASRHQNx1``
        behind a scan mux, clear blocked by ``test_mode``). Synchronizer first stages are
        off the chains.
@@ -133,7 +134,7 @@ runs by the check and the database they run on.
    * - D1
      - high
      - After a cfg-only reset the cfg side starts a new access while the core still
-       sees the old request. The old access's acknowledge then completes the new
+       sees the old request. The acknowledge of the old access then completes the new
        access with the old result.
      - The core captures address, data and write flag when it first sees the request.
        If the request falls before the acknowledge, the core finishes the access without
@@ -148,17 +149,18 @@ runs by the check and the database they run on.
        for headers sent before the reset. With 16 new credits the block can overrun the
        crossbar buffer.
      - The crossbar port takes the same ``core_rst_n``, empties its buffer and drops
-       pending returns, and both sides restart from 16. The reset's minimum length
+       pending returns, and both sides restart from 16. The minimum length of the reset
        covers returns in flight.
-     - ``core_reset`` and ``both_resets`` with credits outstanding, asserting at most 16
-       unreturned headers per port. ``reset_min`` and ``reset_random`` check after each
-       minimum-length reset that each port takes exactly 16 headers with no returns, and
-       that queue credits and free lines are as after the first reset.
+     - ``core_reset`` and ``both_resets`` with credits outstanding, checking that no
+       port has more than 16 unreturned headers. ``reset_min`` and ``reset_random``
+       check after each minimum-length reset that each port takes exactly 16 headers
+       with no returns, and that queue credits and free lines are as after the first
+       reset.
    * - D3
      - high
      - The total free count is 100 but bank 1 is full, and the drain reads bank 0 at E2.
        The next north line has no bank to go to.
-     - ``link_ready`` is registered high only while every bank has at least 3 free
+     - ``link_ready`` is registered high only while each bank has at least 3 free
        lines, one for each row that can still place a line before ready falls.
      - ``lines`` fills a band while the drain is paused and then resumes it, checking
        that no owned line is lost and the free count returns to 256.
@@ -183,7 +185,7 @@ runs by the check and the database they run on.
        reset.
      - ``core_reset`` at 24 cycles, swept over a register access so that the reset
        lands just after the acknowledge. ``reset_transfer`` asserts the core reset for
-       exactly 24 cycles in every core cycle of a read.
+       24 cycles, starting in each core cycle of a read.
    * - D6
      - medium
      - With the first die estimate of 350 x 220 um, the two bands, the header and result
@@ -206,8 +208,8 @@ runs by the check and the database they run on.
        ``advance``. The config unit sees ``busy`` low and broadcasts, and the row enters
        s0 one edge before the lanes apply the update. It takes its stage-1 hits from the
        old decoders and its way and target from the new ones, as in R7.
-     - The decoder update also waits for the ingress register to be empty, so the
-       config unit's busy input includes the row held there.
+     - The decoder update also waits for the ingress register to be empty. The busy
+       input of the config unit includes the row held there.
      - ``backpressure`` with a row held in the ingress register by zero credits when
        the decoder write arrives, then credits released. Model run
        ``pipeline_decoder_ingress`` gives the counterexample without the fix.
@@ -215,20 +217,21 @@ runs by the check and the database they run on.
      - low
      - A target that stops taking requests while it waits for its back-invalidate answer
        keeps its headers in the crossbar port buffers. They can take all credits of both
-       ports, so every other target stalls until ``snp_done``.
+       ports, and the other targets then stall until ``snp_done``.
      - None in the block, because crossbar credits are per port. The loss of throughput
-       is stated in the interface and the integration notes, and D4 keeps it from
-       becoming a deadlock.
+       is stated in *Tresco-HDM interface*, and D4
+       keeps it from becoming a deadlock.
      - Model run ``messages_joint`` (no deadlock). ``tracker`` with a target that stops
        taking requests until its back-invalidate is answered.
    * - D10
      - medium
-     - The lane's signal pins on M6, as the architecture placed them, cannot be reached
-       on the north and south edges: M6 runs east to west there, and a trial detailed
-       route of the placed lane stopped at once with DRT-0255 on ``out_bi_conflict``,
-       ``out_hdr[7]`` and other south-edge outputs.
+     - Signal pins of the lane on M6, where the plan first placed them, cannot be
+       reached on the north and south edges, because M6 runs east to west there. A trial
+       detailed route of the placed lane stopped at once with DRT-0255 on
+       ``out_bi_conflict``, ``out_hdr[7]`` and other south-edge outputs.
      - Signal pins on M5, one track wide at the M5 pitch. The supply pins stay on the M6
        straps, and the lane still routes on M2 to M6. The top reaches the pins from M5,
-       beside the lane's edge, so no top wire crosses the lane.
-     - Trial detailed route of the clocked lane with M5 pins: every pin accessed, no
-       global-route overflow (stopped at 10 violations, not yet a clean route).
+       beside the edge of the lane, and no top wire crosses the lane.
+     - Trial detailed route of the clocked lane with M5 pins. All pins were accessed and
+       global routing had no overflow. The lane's later full routes with M5 pins reached 0
+       violations, and its sign-off passes DRC and LVS (``runs/lane_tree_rebuild.rst``).

@@ -2,11 +2,16 @@
 Tresco-HDM interface
 ====================
 
-Every output of ``tresco_hdm`` leaves a register and every input enters one, with
-nothing in front but the scan mux. The lane gate enables are the one exception, taking the link valid
-bits through one gate. Budgets are the external input and output delays, counted from
-the mean clock arrival at the port registers. In shift mode all ports are held to 5 ns,
-half the 10 ns shift period.
+Tresco-HDM takes up to four CXL.mem M2S headers and two write lines a cycle from the
+link layer, decodes each header against the HDM decoders and sends it with its line to
+one of eight targets through two crossbar ports. The decoders are programmed through a
+register port on ``cfg_clk``, and a snoop port fills the back-invalidate tracker.
+
+Each input of ``tresco_hdm`` enters a register and each output leaves one, with only the
+scan mux in between. The one exception is the lane gate enables, which take the link
+valid bits through one gate. Budgets are the external input and output delays, counted
+from the mean clock arrival at the port registers. In shift mode all ports are held to
+5 ns (half the 10 ns shift period).
 
 Ports
 =====
@@ -34,27 +39,28 @@ Clocks, resets and test
      - in
      - 1
      -
-     - 100 MHz register-port clock, asynchronous to ``core_clk``. Shift clock of the
-       cfg chain
+     - 100 MHz register-port clock, asynchronous to ``core_clk``, and shift clock of
+       the cfg chain
      -
    * - ``core_rst_n``
      - in
      - 1
      - async
-     - Core-domain reset, active low. Asserted asynchronously, released through a
+     - Core-domain reset, active low, asserted asynchronously and released through a
        two-flop synchronizer
      -
    * - ``cfg_rst_n``
      - in
      - 1
      - async
-     - Cfg-domain reset, active low, same treatment
+     - Cfg-domain reset, active low, handled as ``core_rst_n``
      -
    * - ``test_mode``
      - in
      - 1
      - static
-     - 1 in shift mode. Opens the clock gates and blocks the asynchronous clears
+     - 1 in shift mode, where it opens the clock gates and blocks the asynchronous
+       clears
      - case
    * - ``scan_en``
      - in
@@ -65,23 +71,26 @@ Clocks, resets and test
    * - ``scan_in``
      - in
      - 30
-     - see text
+     - core_clk, cfg_clk
      - Chain inputs. Bits 19 to 0 go to the lanes (lane k uses [5k+4:5k]), bits 28 to
        20 are the top's core-domain chains and bit 29 is the cfg-domain chain
      - 5 ns
    * - ``scan_out``
      - out
      - 30
-     - see text
+     - core_clk, cfg_clk
      - Chain outputs, same order
      - 5 ns
 
-In functional mode ``test_mode`` and ``scan_en`` are 0 and held there by case
-analysis.
+In functional mode ``test_mode`` and ``scan_en`` are 0, and the timing constraints hold
+them there by case analysis.
 
 While ``core_rst_n`` is low, ``link_ready``, ``snp_ready``, ``snp_done``, ``xbar0_valid``
-and ``xbar1_valid`` are 0, and while ``cfg_rst_n`` is low ``reg_ack`` is 0. They fall as
-soon as the reset is asserted, without waiting for a clock edge.
+and ``xbar1_valid`` are 0, and while ``cfg_rst_n`` is low ``reg_ack`` is 0. These outputs
+fall as soon as the reset is asserted, without waiting for a clock edge. ``core_rst_n``
+must stay low for at least 24 ``core_clk`` cycles and ``cfg_rst_n`` for at least 4
+``cfg_clk`` cycles. Both minimum lengths are derived in *Tresco-HDM design plan*,
+section "Minimum lengths".
 
 Link
 ----
@@ -319,11 +328,10 @@ Transfers
 Valid and ready
 ---------------
 
-A link row or a snoop update is taken at a rising edge of ``core_clk`` where valid and
-ready are both high. An offer made while ready is low has no effect, and it may be
-changed or withdrawn. Ready is a registered output, so it never depends on valid in the
-same cycle. A row with ``link_valid`` high but no header and no line is legal and is
-ignored.
+A link row or a snoop update is accepted at a rising edge of ``core_clk`` at which valid
+and ready are both high. While ready is low, an offer has no effect and may be changed
+or withdrawn. Ready is registered and does not depend on valid in the same cycle. A row
+with ``link_valid`` high but no header and no line is legal and is ignored.
 
 Header
 ------
@@ -364,8 +372,9 @@ Line ownership
 --------------
 
 Within a row, the first RwD header in slot order owns line 0 and the second owns line 1,
-each only if that line's ``link_line_valid`` bit is set. A header that owns a line leaves
-with that line and ``xbarN_line_valid`` set, even when its decode fails. Other outcomes:
+provided that the ``link_line_valid`` bit of the line is set. A header that owns a line
+leaves with it and with ``xbarN_line_valid`` set, even when its decode fails. The other
+cases are these:
 
 .. list-table::
    :header-rows: 1
@@ -381,65 +390,61 @@ with that line and ``xbarN_line_valid`` set, even when its decode fails. Other o
    * - Req header (rwd = 0)
      - No line, whatever the row carries
 
-For example, RwD in slots 0, 2 and 3 with both lines valid: slot 0 takes line 0, slot 2
-takes line 1, and slot 3 goes out with ``dec_err`` and no line. RwD in slots 1 and 2
-with only line 1 valid: slot 1 has no line, and slot 2 takes line 1.
+For example, with RwD headers in slots 0, 2 and 3 and both lines valid, slot 0 takes
+line 0, slot 2 takes line 1, and slot 3 goes out with ``dec_err`` and no line. With RwD
+headers in slots 1 and 2 and only line 1 valid, slot 1 has no line and slot 2 takes
+line 1.
 
 Decode
 ------
 
-A header's address is decoded as set out in the decoder registers below. A decoder hits
-when it is committed and ``base <= HPA[51:28] <= limit``. With exactly one hit the
-target is entry ``way`` of that decoder's target list. With no hit or several,
-``xbarN_dec_err`` is set, the target is ``ERR_TARGET`` and ``DEC_ERR_COUNT`` goes up
-by one. An RwD header without a line is sent to ``ERR_TARGET`` whatever its decode, and
-counts in ``DEC_ERR_COUNT`` only if its decode also failed. ``xbarN_bi_conflict``
-follows the tracker rule below whatever the decode result, so a header with
-``xbarN_dec_err`` set can be flagged too.
+A decoder hits when it is committed and ``base <= HPA[51:28] <= limit``. When one
+decoder hits, the target is entry ``way`` of its target list, with the way computed as
+given under Register map. When no decoder hits, or several do, ``xbarN_dec_err`` is set,
+the target is ``ERR_TARGET`` and ``DEC_ERR_COUNT`` is incremented. An RwD header without
+a line goes to ``ERR_TARGET`` whatever its decode, and it counts in ``DEC_ERR_COUNT``
+only if its decode failed as well. ``xbarN_bi_conflict`` follows the tracker rule
+whatever the decode result, and a header with ``xbarN_dec_err`` set can be flagged too.
 
 Crossbar valid and credit
 -------------------------
 
-Each port sends at most one header a cycle, flagged by ``xbarN_valid`` for one cycle.
-The other ``xbarN_`` outputs have a meaning only in a cycle in which ``xbarN_valid`` is
-high. There is no ready. Each header sent takes one crossbar credit of its port, and the
-block holds 16 credits per port after a core reset, so at most 16 headers per port are
-unreturned at any time. The crossbar returns a credit with a one-cycle pulse on
-``xbarN_credit`` when it frees the entry, in any cycle, including one in which the port
-sends. It must never return more credits than headers received since its reset.
+Each port sends at most one header a cycle, marked by ``xbarN_valid`` for one cycle.
+The other ``xbarN_`` outputs are meaningful only while ``xbarN_valid`` is high, and
+there is no ready. The block holds 16 credits per port after a core reset and spends one
+for each header sent, which limits each port to 16 unreturned headers. The crossbar
+returns a credit with a one-cycle pulse on ``xbarN_credit`` when it frees the entry. A
+return may come in any cycle, including one in which the port sends. The crossbar must
+not return more credits than it has received headers since its reset.
 
-The two ports in the same cycle always carry headers of different targets. Headers of
-one target can leave on either port in successive cycles, so the crossbar must take its
-two ports in cycle order. Which port a header uses is free.
+In one cycle the two ports carry headers to different targets. Headers to one target can
+leave on either port in successive cycles, and the crossbar must therefore take its two
+ports in cycle order. Which port a header uses is free.
 
 The crossbar port is reset by the same ``core_rst_n``. On reset it empties its port
-buffer and drops the credit returns it has not yet sent, and it stops pulsing
-``xbarN_credit`` within 2 ``core_clk`` cycles of ``core_rst_n`` falling. Both sides
-then start again from 16 credits.
+buffer, drops the credit returns it has not yet sent and stops pulsing ``xbarN_credit``
+within 2 ``core_clk`` cycles of ``core_rst_n`` falling. Both sides then restart from 16
+credits.
 
 Snoop update and done
 ---------------------
 
-An update is accepted at edge A. An allocate writes ``snp_line`` into entry
-``snp_entry`` and marks it valid, and a release marks the entry invalid. The four lane
-copies change at A + 1. A header is delivered with ``xbarN_bi_conflict`` set when its
-line matches a valid entry at the time of its tracker compare. The rule at the ports is
-this:
+An allocate accepted at edge A writes ``snp_line`` into entry ``snp_entry`` and marks it
+valid, and a release marks the entry invalid. The four lane copies change at A + 1. A
+header is delivered with ``xbarN_bi_conflict`` set when its line matches a valid entry at
+its tracker compare. Seen from the ports, the rule is as follows:
 
-* Every header to the allocated line whose transfer is accepted at or after A is
-  flagged while the entry stays valid.
+* A header to the allocated line whose transfer is accepted at or after A is flagged as
+  long as the entry stays valid.
 * A header to that line that is delivered without the flag was written into its target
   queue before ``snp_done`` for the update.
 * A header accepted before A may be flagged or not.
 * After a release accepted at A, headers accepted at or after A are not flagged by that
   entry. Headers accepted before A may still be flagged.
 
-``snp_done`` is high for one cycle per update, in acceptance order, no later than the
-cycle after edge A + 21. The bound is 1 cycle to write the copies, 16 cycles for the
-four window rows present at that point to reach their queues, 1 cycle to register the
-pulse, and 3 cycles behind up to three earlier updates. At most four updates are
-outstanding. ``snp_ready`` is low in reset and whenever one more update could make a
-fifth.
+``snp_done`` is high for one cycle per update, in acceptance order, within the bound
+given under Latency. At most four updates are outstanding, and ``snp_ready`` is low in
+reset and whenever one more update could make a fifth.
 
 Register handshake
 ------------------
@@ -447,22 +452,19 @@ Register handshake
 The register port is a four-phase handshake on ``cfg_clk``. The host raises ``reg_req``
 with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and keeps them stable until
 ``reg_ack`` rises. The block raises ``reg_ack`` with ``reg_rdata`` and ``reg_err`` valid.
-The host drops ``reg_req``, and the block then drops ``reg_ack``. The host must not
+The host then drops ``reg_req``, and the block drops ``reg_ack``. The host must not
 raise ``reg_req`` again until ``reg_ack`` is low.
 
-For any access except a decoder write, ``reg_ack`` rises within 6 ``cfg_clk`` cycles
-of the edge that first samples ``reg_req`` high. A decoder write also waits until no
-lane holds a row in stages 0 to 2. That takes a few core cycles while traffic moves and
-is unbounded while the lanes are stalled on credits. The first access after a ``cfg_rst_n``
-that cut off a decoder write waits in the same way, because the core finishes that write
-before it serves the new request. ``reg_ack`` falls within 3
-``cfg_clk`` cycles of the edge that first samples ``reg_req`` low.
+The bounds on ``reg_ack`` are given under Latency. A decoder write is acknowledged only
+after the decoder update (see the access rules under Register map). The update takes a
+few core cycles while traffic moves and has no bound while the lanes are stalled on
+credits. The first access after a ``cfg_rst_n`` that cut off a decoder write waits in
+the same way, because the core finishes that write before it serves the new request.
 
 Register map
 ============
 
-Registers are 32 bits wide and ``reg_addr`` is a word address. Unused bits read 0 and
-are ignored on writes.
+Registers are 32 bits wide. Unused bits read 0 and are ignored on writes.
 
 .. list-table:: Block registers
    :header-rows: 1
@@ -517,8 +519,8 @@ are ignored on writes.
      - [15:0] lines sent with a parity or tag mismatch, saturating. A line poisoned on
        the link is not counted
 
-Decoder d (0 to ``NUM_DECODERS`` - 1) has five registers at 0x100 + 8d. All of them
-reset to 0, so all decoders start uncommitted, with one way at 256 B.
+Decoder d (0 to ``NUM_DECODERS`` - 1) has five registers at 0x100 + 8d. They reset to
+0, which leaves each decoder uncommitted with one way at 256 B.
 
 .. list-table:: Decoder registers
    :header-rows: 1
@@ -566,7 +568,7 @@ With G = 8 + ig, the way for 2^n ways (iw = n) is HPA[G+n-1:G], and 0 for one wa
 with 12 ways at 256 B (ig = 0, iw = 10) and HPA = 0x1F00, HPA[9:8] is 3 and HPA[51:10]
 is 7, which is 1 mod 3, so the way is 3 + 4 x 1 = 7.
 
-Access rules:
+Accesses follow these rules:
 
 * An unmapped address (0x008 to 0x0FF, offsets 5 to 7 of a decoder, a decoder
   d >= ``NUM_DECODERS``, or anything above) gives ``reg_err`` = 1, read data 0 and no
@@ -578,10 +580,11 @@ Access rules:
 * Writes to ``DEC_BASE``, ``DEC_LIMIT`` and the target lists of a committed decoder
   are ignored without an error. A ``DEC_CTRL`` write to a committed decoder changes only
   the commit bit, so writing commit = 0 uncommits it.
-* Every write to a mapped decoder register that is not refused with ``reg_err`` runs
-  the decoder update. ``link_ready`` is held low, the write waits until no lane holds a
-  row in stages 0 to 2, all four lane copies change at the same edge, and only then is
-  ``reg_ack`` raised. This holds even for a write that the rules above ignore.
+* A write to a mapped decoder register that is not refused with ``reg_err`` runs the
+  decoder update, even when the rules above ignore it. ``link_ready`` is held low, the
+  update waits until no lane holds a row in stages 0 to 2 and the ingress register is
+  empty, and all four lane copies then
+  change at the same edge. ``reg_ack`` is raised only after that.
 
 Latency
 =======
@@ -591,28 +594,35 @@ Latency
    :widths: 45 55
 
    * - Path
-     - Cycles
+     - Cycles of ``core_clk`` unless noted
    * - Link transfer accepted at edge E1 to ``xbarN_valid``, uncontended
-     - 11. ``xbarN_valid`` is high in the cycle after edge E1 + 11
+     - 11, with ``xbarN_valid`` high in the cycle after edge E1 + 11
    * - k-th of n headers of the write window to one target
-     - Written into its queue k - 1 cycles after the first, so it leaves at least k - 1
+     - Written into its queue k - 1 cycles after the first, and leaves at least k - 1
        cycles later
    * - Snoop update accepted at A to ``snp_done``
-     - At most 21
-   * - ``reg_req`` sampled high to ``reg_ack``, not a decoder write
+     - At most 21, with ``snp_done`` high no later than the cycle after edge A + 21.
+       The bound is 1 cycle to write the lane copies, 16 for the four window rows
+       present at that point to reach their queues, 1 to register the pulse and 3
+       behind up to three earlier updates
+   * - ``reg_req`` first sampled high to ``reg_ack`` rising, any access but a decoder
+       write
      - At most 6 ``cfg_clk`` cycles
+   * - ``reg_req`` first sampled low to ``reg_ack`` falling
+     - At most 3 ``cfg_clk`` cycles
    * - ``core_rst_n`` rising to ``link_ready`` and ``snp_ready``
      - At most 4
 
-Uncontended means that the target queue is empty, no other header of the window goes to
-the same target, the port has a crossbar credit, the drain's other pick does not read
-the same band, and nothing is stalled. A queue drains at most one header a cycle.
+A header is uncontended when its target queue is empty, no other header of the window
+goes to the same target, the port has a crossbar credit, the other header drained in
+that cycle does not read the same write-buffer band, and nothing is stalled. A queue
+drains at most one header a cycle.
 
 Where requests meet
 ===================
 
-The cases in which two requests meet on one address or resource are listed here with their
-outcome, or with a statement that the order is free.
+Wherever two requests can meet on one address or resource, the table gives the outcome.
+Free means that either order or outcome is allowed.
 
 .. list-table::
    :header-rows: 1
@@ -630,27 +640,25 @@ outcome, or with a statement that the order is free.
        between them
      - Order free.
    * - Several RwD headers and lines in one row
-     - Ownership as in Line ownership above.
+     - As in Line ownership.
    * - Both crossbar ports in one cycle
-     - Always different targets. The port a header takes is free.
+     - Different targets. The port a header takes is free.
    * - Credit return and send on one port in the same cycle
      - Both are counted. The return can be used by a later send.
    * - No crossbar credits on a port
-     - Headers wait in their queues. When the queue credits or the window run out the
+     - Headers wait in their queues. When the queue credits or the window run out, the
        lanes stall and ``link_ready`` falls. Nothing is dropped.
    * - A target that stops taking entries from the crossbar, for example while it waits
        for its back-invalidate answer
      - Its headers stay in the crossbar port buffers and can use up the credits of both
-       ports, so the other targets stall until it takes entries again. ``snp_done`` does
-       not depend on crossbar credits, so this costs throughput but cannot deadlock.
+       ports, and the other targets then stall until it takes entries again. Because
+       ``snp_done`` does not depend on crossbar credits, this costs throughput but cannot
+       deadlock.
    * - One write-buffer bank nearly full
      - ``link_ready`` is low while any bank has fewer than 3 free lines. Lines are not
        dropped. ``STATUS`` shows the total free lines.
-   * - Tracker allocate against headers to that line
-     - As in Snoop update and done. Headers accepted at or after A are flagged.
-   * - Tracker release against headers to that line
-     - Headers accepted at or after A are not flagged by that entry. Earlier headers are
-       free.
+   * - Tracker allocate or release against headers to that line
+     - As in Snoop update and done.
    * - Two updates to the same entry
      - Applied in acceptance order. The later one wins.
    * - The same line in two entries
@@ -666,8 +674,7 @@ outcome, or with a statement that the order is free.
      - Headers accepted after ``reg_ack`` rises go to the new target. For earlier headers
        the choice is free.
    * - Counter clear against counted events
-     - An event in the cycles around the clear may be counted before or after it (free).
-       Counters saturate at 0xFFFF.
+     - An event in the cycles around the clear may be counted before or after it.
    * - ``STATUS`` read against traffic
      - A snapshot taken by the core during the access.
    * - Register accesses
@@ -681,19 +688,15 @@ outcome, or with a statement that the order is free.
        ends is served as a new access. The first access after the reset completes
        normally with its own result.
    * - Register access against a core reset
-     - An access acknowledged before the reset completes with its own result. A request
-       that the core finds high when it leaves reset (held across the reset or raised
-       during it) gets ``reg_err`` = 1, read data 0 and no access. A request that rises
+     - An access acknowledged before the reset completes normally. A request that the
+       core finds high when it leaves reset (held across the reset or raised during it)
+       gets ``reg_err`` = 1, read data 0 and no access. A request that rises
        within the last 22 ``core_clk`` cycles of the reset may get either outcome, because
        the cfg side takes up to 2 ``cfg_clk`` cycles to pass ``reg_req`` on. A request
        raised after ``core_rst_n`` rises is served normally. Writes made before the reset
        are undone by it.
    * - Both resets together
-     - Each must meet its own minimum. They may be released in either order. A request
-       raised while the core is still in reset gets the error acknowledge, or either
-       outcome in the last 22 ``core_clk`` cycles of the core reset as above. A request
+     - Each must meet its minimum length, and they may be released in either order. A
+       request raised while the core is still in reset gets the error acknowledge, with
+       the same window of either outcome at the end of the core reset as above. A request
        that the host holds over a cfg reset counts as raised when that reset ends.
-
-The minimum low time is 24 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk``
-cycles for ``cfg_rst_n``. Both are derived in *Tresco-HDM design plan*, section
-Resets.

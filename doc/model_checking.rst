@@ -2,21 +2,21 @@
 Model checking
 ==============
 
-The tracker update, the decoder update and the credit, window and drain order are
-checked with two small Murphi models in ``model/murphi``, written before their RTL and
-checked with rumur. The message model, ``hdm_messages.m``, lets every agent move on its
-own and treats any message that its receiver does not expect as an error. The pipeline
-model, ``hdm_pipeline.m``, moves the lanes, boundary, grant, window, queues and drain
-by one ``core_clk`` edge per rule, using the registers and stalls of the plan and no
-others. Both models are cut to the smallest size at which requests still collide.
-Fields that a position does not use are left undefined, so they do not multiply the
+We checked the tracker update, the decoder update and the order through credits, write
+window and drain with two small Murphi models in ``model/murphi``, written before their
+RTL and run with rumur. The message model (``hdm_messages.m``) lets each agent move
+independently and treats any message that its receiver does not expect as an error. The
+pipeline model (``hdm_pipeline.m``) moves the lanes, boundary, grant, window, queues and
+drain by one ``core_clk`` edge per rule, with the registers and stalls of the plan and
+no others. Both models are cut to the smallest size at which requests still collide.
+Fields that a position does not use are left undefined to avoid multiplying the
 states.
 
 ``make model`` runs both models outside CI. Each run writes the model with its
 constants set, generates the verifier, compiles it with ``cc -O2 -mcx16`` and runs it on
 one thread under ``build/model/``, with a limit of five minutes. Some runs are expected
-to pass. The others switch off one design rule and must end in that rule's
-counterexample, so they also show that the checks can fail. A time-out, a crash or any
+to pass. The others switch off one design rule and must end in the counterexample for
+that rule, which also shows that the checks can fail. A time-out, a crash or any
 other result fails the target.
 
 Message model
@@ -32,14 +32,14 @@ a queue.
 The snoop agent stands for a target that sends a back-invalidate for one of its lines
 and then stops taking requests from the crossbar until the host has answered it. The
 host sends the allocate, answers after ``snp_done`` and then sends the release. A new
-allocate may follow the release before its ``snp_done``, so two updates can be
-outstanding and their ``snp_done`` pulses must come back in order. The block applies an
+allocate may follow the release before its ``snp_done``. Two updates can then be
+outstanding, and their ``snp_done`` pulses must come back in order. The block applies an
 update at edge U and flags or marks requests by the tracker rule.
 
 The register port is the four-phase handshake with a two-flop synchronizer each way,
 modelled as a level that the other side sees some time later. The core holds the
 ingress, waits until stages 0 to 2 are empty, writes the decoder and acknowledges. A
-cfg reset can strike at any point.
+cfg reset can be asserted at any point.
 
 The checks are these:
 
@@ -47,10 +47,10 @@ The checks are these:
   error, and so is an acknowledge for a different access.
 * A write-buffer slot is never held by two requests, and queue and crossbar credits are
   conserved.
-* Every request decodes with one decoder state.
+* Each request is decoded with one decoder state.
 * Requests to one target are written and sent in link order.
 * At the ``snp_done`` of an allocate, every request past stage 1 on that line is flagged.
-* From every reachable state, a state with no request, update or access in flight can
+* From each reachable state, a state with no request, update or access in flight can
   be reached (rumur liveness), and no state is stuck.
 
 .. list-table:: Message model size
@@ -76,14 +76,14 @@ The checks are these:
      - 32, 4
      - 1, 2
    * - Decoders
-     - 16
+     - 24
      - one, with two states
 
 The model leaves out core reset, register reads, the error target, lines without an
-owner and RwD headers without a line (every header carries a line). Lane stages move on
-their own instead of in lock step, which allows more orders than the design has. One
-run holds snoop updates and register accesses together but only two requests and no
-cfg reset, because all of them at once do not finish in five minutes. Three requests
+owner and RwD headers without a line (each header carries a line). Lane stages move
+independently instead of in lock step, which allows more orders than the design has.
+One run holds snoop updates and register accesses together but only two requests and no
+cfg reset, because the full combination does not finish in five minutes. Three requests
 are checked with each kind of update alone.
 
 Pipeline model
@@ -98,16 +98,16 @@ round robin, against one crossbar credit per port. The tracker copy is updated a
 one edge after the snoop port accepts the update, and the decoder is written one edge
 after the core decides, because ``dec_wr_valid`` is registered.
 
-The crossbar takes every entry at once except those for a target that waits for its
-back-invalidate, and its credit pulse arrives at that edge. A window row leaves when its
+The crossbar takes each entry at once, except those for a target that waits for its
+back-invalidate, and the credit pulse arrives at that edge. A window row leaves when its
 last entry is written, and the room term counts places after the edge.
 
-It checks the same properties as the message model, at edge timing. The link order of
-entries to one target is kept as a rank that counts the older entries to that target, so
-a write of an entry whose rank is not zero is an error. The decoder state is checked at
-every s2 and s3 capture, including the first one after a hold. Covers show that an
-allocate lands on a matching row in each of the ingress register, s0 to s3, the head and
-the window.
+The pipeline model checks the same properties as the message model, at edge timing.
+Link order to one target is kept as a rank that counts the older entries to that target,
+and a write of an entry whose rank is not zero is an error. The decoder state is checked
+at each s2 and s3 capture, including the first one after a hold. Cover properties show
+that an allocate lands on a matching row in each of the ingress register, s0 to s3, the
+head and the window.
 
 .. list-table:: Pipeline model size
    :header-rows: 1
@@ -142,24 +142,25 @@ the window.
      - 1, 1
      - 1, 1
 
-The window size is the constant ``WINDOW_ROWS``. Only two rows were run. Four rows can
-only fill with four requests between ingress and queues, and a window run at that limit
-took 339 s with the snoop updates alone, so it was not run with four rows. A queue of
-one entry never fills the window, so the held run covers stalls and the window runs
-cover a full window. The snoop and decoder updates share the held run but are split in
-the window runs to keep each under five minutes.
+The window size is the constant ``WINDOW_ROWS``, and only two rows were run. Four rows
+fill only with four requests between ingress and queues. A window run at that limit
+took 339 s with the snoop updates alone, so four rows were not run. A queue of one entry
+cannot fill the window, so the held run covers stalls and the window runs cover a full
+window. The snoop and decoder updates share the held run but are split in the window
+runs to keep each under five minutes. With both kinds of update, the
+``pipeline_window`` settings took 155 to 289 s.
 
-The model leaves out the write buffer and the drain's one-read-per-band rule, the egress
-stages (a pop goes straight to the port), decode errors and the error target, resets,
-and a crossbar that stops taking entries on its own. It returns a queue credit at the
-edge of the pop, one cycle earlier than the plan, and models the register port only as
-request, hold, write and acknowledge. The throughput figures of the sustained workload
-are not measured here.
+The model leaves out the write buffer and the one-read-per-band rule of the drain, the
+egress stages (a pop goes straight to the port), decode errors and the error target,
+resets, and a crossbar that stops taking entries by itself. It returns a queue credit at
+the edge of the pop, one cycle earlier than the plan, and models the register port only
+as request, hold, write and acknowledge.
 
 Results
 =======
 
-These are from one ``make model`` run (single thread each, 4 min 3 s in total).
+The figures come from one ``make model`` run, each run on a single thread, 4 min 3 s in
+total.
 
 .. list-table::
    :header-rows: 1
@@ -231,21 +232,19 @@ These are from one ``make model`` run (single thread each, 4 min 3 s in total).
      - 120,471
      - 2.0
 
-Every passing run explored its whole state space, so no error, deadlock or liveness
-failure is reachable at these sizes. Times vary with the load on the machine. The same
-``pipeline_window`` settings with the decoder updates added took 155 to 289 s, so the
-two kinds of update are run apart there.
+Each passing run explored its whole state space, so no error, deadlock or liveness
+failure is reachable at these sizes. Times vary with the load on the machine.
 
 Decisions
 =========
 
-These rules had to be fixed to make the models pass. The specification carries each of
-them.
+The models passed only once the rules below were fixed. The specification contains each
+of them.
 
-#. An allocate at U flags every ungranted request past stage 1 whose line matches: rows
-   captured into s1, s2 and s3 at U (compared against the value entering each
-   register) and the boundary head and skid rows. ``snp_done`` then waits only for the
-   rows in the write window after U. A release flags nothing and waits the same way.
+#. An allocate at U flags the ungranted requests past stage 1 whose line matches. These
+   are the rows captured into s1, s2 and s3 at U (compared against the value entering
+   each register) and the boundary head and skid rows. ``snp_done`` then waits only for
+   the rows in the write window after U. A release flags nothing and waits the same way.
 #. Rows that the stall holds at U are flagged as well as rows that move, in the lanes
    and at the boundary.
 #. ``snp_done`` is registered from the state before the edge, so it rises one edge after
@@ -258,7 +257,7 @@ them.
 #. The core samples the synchronized request in every cycle while it holds an access
    and remembers a fall. An access whose request fell is finished without an
    acknowledge even if a new request is already high, and the new request is then
-   captured as its own access.
+   captured as a separate access.
 #. The cfg side stays in reset until the core has seen the request low and an
    acknowledge the core raised for it has fallen and passed the cfg synchronizer. The
    synchronized acknowledge being low at one moment is not enough.
@@ -270,25 +269,25 @@ them.
    oldest row first, and a queue pops at most once a cycle. With these, no entry
    overtakes an older one to its target.
 #. A target that waits for its back-invalidate holds its entries in the crossbar port
-   buffers, so it can use up both ports' credits and stall the other targets until
-   ``snp_done``. This is not a deadlock under the first rule, but it is a throughput loss the
-   interface notes should state.
+   buffers. It can use up the credits of both ports and stall the other targets until
+   ``snp_done``. Under rule 1 this is not a deadlock but a loss of throughput, which
+   *Tresco-HDM interface* states.
 
 Counterexamples
 ===============
 
-Each failing run keeps its trace in ``build/model/<run>.log``. Below is each trace in
-short, with the bench test that should reproduce it.
+Each counterexample run leaves its trace in ``build/model/<run>.log``. The traces are
+summarized below, each with the testbench case that should reproduce it.
 
 ``messages_r4_rule`` (deadlock without rule 1)
-   ``snp_done`` waits for every request past stage 1 at U, as the reviewed plan first
-   had it. Three requests to target 0, queue depth 1, one crossbar credit: request A is
-   sent and sits in the crossbar, B is written into queue 0 (credit 0), C reaches the
-   boundary. Target 0 sends a back-invalidate for C's line and stops taking requests.
-   The allocate is applied at U and marks C. C needs a credit, the credit needs B to
-   drain, B needs the crossbar credit that A holds, A waits for the target, and the
-   target waits for ``snp_done``, which waits for C. No rule can fire.
-   Bench test: target that stops taking requests until its back-invalidate is
+   ``snp_done`` waits for all requests past stage 1 at U, as the reviewed plan first had
+   it. There are three requests to target 0, a queue depth of 1 and one crossbar credit.
+   Request A is sent and sits in the crossbar, B is written into queue 0 (credit 0), and
+   C reaches the boundary. Target 0 sends a back-invalidate for the line of C and stops
+   taking requests. The allocate is applied at U and marks C. C needs a credit, the
+   credit needs B to drain, B needs the crossbar credit that A holds, A waits for the
+   target, and the target waits for ``snp_done``, which waits for C. No rule can fire.
+   Testbench case: target that stops taking requests until its back-invalidate is
    answered, with its queue full and a header to it held at the boundary at U.
 
 ``messages_short_cfg_reset`` (acknowledge after the cfg side left reset)
@@ -297,8 +296,8 @@ short, with the bench test that should reproduce it.
    writes and raises the acknowledge. It then sees the request low. The cfg side leaves
    reset, sees its synchronized acknowledge still low and goes idle, and the
    acknowledge arrives with no request outstanding. A request raised at that point
-   would take it as its own.
-   Bench test: ``cfg_rst_n`` asserted in the ``cfg_clk`` cycle after ``reg_req`` rises
+   would take it as its acknowledge.
+   Testbench case: ``cfg_rst_n`` asserted in the ``cfg_clk`` cycle after ``reg_req`` rises
    on a decoder write to an idle block, held for the specified minimum, and a new write
    in the first cycle after it, which must get its own acknowledge while the first
    write takes effect once.
@@ -309,7 +308,7 @@ short, with the bench test that should reproduce it.
    allocate of line 0 is accepted. At U (edge 3) it is captured into s1 against the old
    tracker copy, unflagged and not waited for. At edge 4 ``snp_done`` rises with it
    still in s2.
-   Bench test: tracker allocate one cycle after a header on the line enters stage 0
+   Testbench case: tracker allocate one cycle after a header on the line enters stage 0
    (its stage-1 capture at U), for every slot.
 
 ``pipeline_decoder_ingress`` (R7 at the ingress)
@@ -318,7 +317,7 @@ short, with the bench test that should reproduce it.
    the core registers ``dec_wr_valid``, and the row enters s0. At edge 3 the decoder is
    written and the row captures its stage-1 compare from the old state. At edge 4 its
    s2 capture uses the new state.
-   Bench test: decoder write whose request reaches the core in the cycle a row is
+   Testbench case: decoder write whose request reaches the core in the cycle a row is
    accepted on the link, with the lanes otherwise empty, checking the row against the
    old and the new decode.
 
@@ -327,7 +326,7 @@ short, with the bench test that should reproduce it.
    while the skid is full. A decoder write arrives, s0 and s1 are empty, and the
    decoder is written while the row is still held. When the stall ends, the row reads
    its way and target from the new state.
-   Bench test: zero-credit stall with a row held in s2 and s0 and s1 empty, then a
+   Testbench case: zero-credit stall with a row held in s2 and s0 and s1 empty, then a
    decoder write that changes the target list of the decoder the row hit.
 
 ``pipeline_held_rows`` (flag held rows)
@@ -336,17 +335,18 @@ short, with the bench test that should reproduce it.
    the skid, and ``advance`` falls. The allocate of line 0 lands at U while both are
    held. They stay unflagged, the granted slot is written at U, and ``snp_done`` rises
    at the next edge while two unflagged headers on the line wait at the boundary.
-   Bench test: tracker allocate of a row's line while that row is held at the boundary
+   Testbench case: tracker allocate of a row's line while that row is held at the boundary
    head and skid by a credit stall.
 
 Not checked
 ===========
 
-Throughput and latency (the figures of R1 and R10) are for the bench and the reference
-model. The models do not cover resets of the core domain, the write-buffer banks and
-bands, the egress, parity and poison, or decode errors. All sizes are far below the
-design's, so a fault that needs more than three or four requests in flight, more than
-two outstanding updates or more than one tracker entry would not be found. The
-crossbar in the pipeline model never stalls except for a waiting target, and the queue
-credit comes back one cycle early, so stalls that depend on the plan's exact credit
-return timing are not explored.
+Throughput and latency (findings R1 and R10 in *Tresco-HDM design review*) are left to
+the testbench and the reference model, and the sustained-workload figures are not
+measured here. Neither model covers core-domain resets, the write-buffer banks and
+bands, the egress, parity and poison, or decode errors. All sizes are far below those of
+the design, and a fault that needs more than three or four requests in flight, more
+than two outstanding updates or more than one tracker entry would not be found. The
+crossbar of the pipeline model stalls only for a waiting target, and the queue credit
+comes back one cycle early. Stalls that depend on the exact credit return timing of the
+plan are therefore not explored.
