@@ -110,8 +110,9 @@ runs by the check and the database it runs on.
      - Ready, valid, done and acknowledge flops clear asynchronously (``DFFASRHQNx1``
        behind a scan mux, clear blocked by ``test_mode``). Synchronizer first stages are
        off the chains.
-     - ``core_reset`` asserts the reset at several phases of a cycle with traffic
-       offered and checks that every accepted row is delivered. ``reset_min`` does the
+     - ``core_reset`` asserts the reset at five phases of a cycle with traffic offered,
+       and checks the first accesses after it and the registers once the block is idle
+       (rows accepted before the reset are dropped from the scoreboard). ``reset_min`` does the
        same at the minimum length, alone and with the cfg reset. Scan flush simulation.
    * - R10
      - high

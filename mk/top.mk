@@ -43,7 +43,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/place.stamp
 
 $(TOP_DIR)/clock.stamp: $(TOP_DIR)/3_place.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/place.stamp $(LANE_LIBS) $(TOP_SETUP) flow/tresco_hdm/clock.tcl \
-	  flow/tresco_hdm/copies.tcl flow/tresco_hdm/clock_repair.tcl flow/tresco_hdm/clock_hold.tcl flow/tresco_hdm/corner_timing.tcl)
+	  flow/tresco_hdm/copies.tcl flow/tresco_hdm/merge.tcl flow/tresco_hdm/clock_repair.tcl flow/tresco_hdm/clock_hold.tcl flow/tresco_hdm/corner_timing.tcl)
 
 # The tree is built and balanced in a session with the slow corner alone, setup is repaired in a second with the
 # slow corner alone, and hold in a third with the fast corner alone.
@@ -68,7 +68,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # own on the route stage's extraction, and one detailed route of the nets that either changed
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
-	  flow/tresco_hdm/eco.tcl constraints/tresco_hdm/shift.sdc)
+	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/merge.tcl constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \

@@ -559,6 +559,22 @@ foreach side {west east} sign {-1 1} pair {{0 1} {2 3}} {
 # H centre it splits into four nodes, for the taps to the west, east, south and north. A node of its own out in its
 # region cost the far taps three more buffers, about 100 ps, and the taps on the east edge are the farthest from
 # the clock pin.
+# The node buffers stand apart, in the channel south of the lane row: the fourth pass stacked the region node and its
+# nineteen side nodes, each a BUFx12f driving up to ten branches, within 2 um of the H centre, and the third pass
+# read its worst IR drop there (3.45% on VDD with the bump array of this pass). West and east nodes stand in a row
+# along their branches' first leg, 5 um apart; north and south nodes in two columns below the centre.
+set node_spacing [expr {5.0 * $dbu}]
+proc node_point {side index} {
+  global centre_x centre_y node_spacing dbu
+  set step [expr {round($node_spacing * ($index + 1))}]
+  set below [expr {round(1.5 * $dbu)}]
+  switch $side {
+    west {return [list [expr {$centre_x - $step}] [expr {$centre_y - $below}]]}
+    east {return [list [expr {$centre_x + $step}] [expr {$centre_y - $below}]]}
+    south {return [list [expr {$centre_x + round(3 * $dbu)}] [expr {$centre_y - $step}]]}
+    north {return [list [expr {$centre_x - round(3 * $dbu)}] [expr {$centre_y - $step}]]}
+  }
+}
 set region_node [new_buffer clock_region_node $trunk_master $centre_x $centre_y]
 set region_net [new_net clock_region_node]
 [$region_node findITerm Y] connect $region_net
@@ -568,7 +584,7 @@ set nodes {}
 foreach {side x y} [list west [expr {$lane_row_left - round(20 * $dbu)}] $centre_y \
     east [expr {$lane_row_right + round(20 * $dbu)}] $centre_y \
     south $centre_x [expr {([$core yMin] + $centre_y) / 2}] north $centre_x $north_y] {
-  set node [new_buffer clock_${side}_node $trunk_master $centre_x $centre_y]
+  set node [new_buffer clock_${side}_node $trunk_master {*}[node_point $side 0]]
   set net [new_net clock_${side}_node]
   [$node findITerm Y] connect $net
   [$node findITerm A] connect $region_net
@@ -586,7 +602,7 @@ build_chain clock_region_trunk $clock_net [list [$region_node findITerm A]] 0 \
 set node_fanout 10
 set node_nets [dict create]
 proc node_net {side first_net} {
-  global node_nets node_fanout region_net centre_x centre_y trunk_master
+  global node_nets node_fanout region_net trunk_master
   if {![dict exists $node_nets $side]} {
     dict set node_nets $side [list [list $first_net 0]]
   }
@@ -602,7 +618,7 @@ proc node_net {side first_net} {
     incr index
   }
   set number [llength $entries]
-  set node [new_buffer clock_${side}_node$number $trunk_master $centre_x $centre_y]
+  set node [new_buffer clock_${side}_node$number $trunk_master {*}[node_point $side $number]]
   set net [new_net clock_${side}_node$number]
   [$node findITerm Y] connect $net
   [$node findITerm A] connect $region_net

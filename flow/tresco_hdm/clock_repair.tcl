@@ -22,6 +22,15 @@ unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
 repair_design
 set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
 estimate_parasitics -placement
+
+# Copies that miss at D
+# In the fifth pass's first try, setup read -404.7 ps at enable_copy29_r1/D after the tree, with 1,924 endpoints
+# failing, and the repair had not passed its first iteration after 12 minutes.
+source $::env(ROOT)/flow/tresco_hdm/merge.tcl
+set_ocv_derates
+merge_failing_copies
+unset_timing_derate
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 # Hold is repaired here at SS as well: in the second pass sign-off read hold at SS 180 ps short on scan paths between
 # taps (trk_wr_alloc to head_entry[37]/SI), worse than at FF, where the tree's skew is smaller.

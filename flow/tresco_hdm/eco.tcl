@@ -57,77 +57,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-# Register copies whose own input misses
-# The clock stage copies enable and lane update registers beside their loads. A copy of a register whose next state
-# is deep logic placed near its source gets that logic's wire as well: in the fourth pass the copies of link_ready,
-# a port register, missed setup by up to 177 ps at their D pins. An enable copy that misses at D is merged back into
-# its original, whose output then serves the copy's loads as before. A lane update copy is merged back only when it
-# misses by more than the repair below can win (100 ps), since its original misses the lane's input budget.
-# Repair may have resized or swapped the Vt of either register since the copy was made
-proc register_family {inst} {
-  return [regsub {x[0-9p]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] ""]
-}
-
-proc merge_failing_copies {} {
-  set block [ord::get_db_block]
-  set merged {}
-  # Pin slack properties are read only from an updated timing graph.
-  sta::worst_slack_cmd max
-  set failing {}
-  foreach copy [$block getInsts] {
-    set name [$copy getName]
-    if {![regexp {^(enable_copy|lane_copy_).*_r\d+$} $name]} {
-      continue
-    }
-    set slack [get_property [get_pins $name/D] slack_max]
-    set limit [expr {[string match enable_copy* $name] ? 0.0 : -100.0}]
-    if {[string is double -strict $slack] && $slack < $limit} {
-      lappend failing $copy $slack
-    }
-  }
-  foreach {copy slack} $failing {
-    set name [$copy getName]
-    # The original shares the copy's D source, behind any repair buffers
-    set net [[$copy findITerm D] getNet]
-    while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      set net [[[$driver getInst] findITerm A] getNet]
-    }
-    set original ""
-    set pending [list $net]
-    while {[llength $pending] && $original eq ""} {
-      set net [lindex $pending 0]
-      set pending [lrange $pending 1 end]
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        if {[string match BUF* [[$inst getMaster] getName]]} {
-          lappend pending [[$inst findITerm Y] getNet]
-        } elseif {$pin eq "D" && [register_family $inst] eq [register_family $copy]
-            && ![regexp {^(enable_copy|lane_copy_)} [$inst getName]]} {
-          set original $inst
-        }
-      }
-    }
-    if {$original eq ""} {
-      continue
-    }
-    set output [[$copy findITerm QN] getNet]
-    set target [[$original findITerm QN] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $target
-      }
-    }
-    odb::dbInst_destroy $copy
-    odb::dbNet_destroy $output
-    lappend merged [format "%s (%.1f ps) into %s" $name $slack [$original getName]]
-  }
-  puts "eco: [llength $merged] register copies merged back: $merged"
-}
+source $::env(ROOT)/flow/tresco_hdm/merge.tcl
 
 set unchanged {}
 set masters [dict create]
