@@ -761,7 +761,10 @@ region to the result channel, where a symmetric H feeds the four lane gates. The
 split goes 57.2 um each way, the second 28.6 um, so each lane gate is 85.8 um of wire
 from the H centre. The trunk goes on north in the middle lane channel to the north
 band, and branches feed the ingress, the south band, the east region, and the config and
-snoop region. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
+snoop region. The four side nodes and the region node at the H centre stand a few um
+apart along their branches, because twenty node buffers stacked at one point made the
+block's worst IR drop. Taps that stay late at their shortest branch hang on the region
+trunk ahead of the nodes. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
 ``hdm_clock_gate``, test enable on ``test_mode``) at its tap. SRAM clock pins are taken
 off the macro tree and hung on the register tree of their region.
 
@@ -774,8 +777,8 @@ off the macro tree and hung on the register tree of their region.
    * - Every flop and SRAM clock pin
      - 480 to 595 ps
    * - ``lane_clk`` pins
-     - the top's leaf target less the lane tree's mean, all four within 25 ps (292 ps on
-       the third-pass lane, whose tree averages 258 ps)
+     - the top's leaf target less the lane tree's mean, all four within 25 ps (315 ps on
+       the rebuilt lane, whose tree averages about 235 ps)
    * - Lane's own tree
      - 150 to 200 ps planned; the rebuilt lane reads 197 to 258 ps (``runs/lane_tree_rebuild.rst``)
    * - Top regional gate inputs

@@ -18,10 +18,11 @@ define update_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
-# OpenSTA's warning for an SDC name that matches nothing ends in "not found." The SPEF reader's own (STA-1652) is
-# left to the stage's report, since it is no constraint and the stage has already written its database.
+# OpenSTA's warning for an SDC name that matches nothing ends in "not found." The SPEF reader's own (STA-1652, and
+# STA-1648 with the file's name and line, for instances that an ECO removed) are left to the stage's report, since
+# they are no constraints and the stage has already written its database.
 define check_sdc_names
-	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1) | grep -v "STA-1652"; then \
+	@if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$$" $(1) | grep -v -e "STA-1652" -e "\.spef line "; then \
 	  echo "FAIL: the constraints name objects that do not exist ($(1))"; rm -f $@; exit 1; fi
 endef
 

@@ -154,12 +154,20 @@ if {$phase eq "setup"} {
   set_thread_count 14
   set full_route_limit 2000
   set route_command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1]
-  proc route_everything_again {route_command} {
-    global min_layer max_layer
+  # The clock nets that the ECO left alone keep their wires: in the fifth pass, routing them again as well moved
+  # leaf arrivals enough that hold at FF fell from +10.0 ps after repair to -49.4 ps after the route, on scan links
+  # between taps (u_window.entry[657] to entry[1014]/SI).
+  proc route_everything_again {route_command {keep_clocks 1}} {
+    global min_layer max_layer routed
     set block [ord::get_db_block]
     set cleared 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$net getName]
+      if {$keep_clocks && [$net getSigType] eq "CLOCK" && [dict exists $routed $name]
+          && [dict get $routed $name] eq [net_signature $net]} {
         continue
       }
       set wire [$net getWire]
@@ -168,14 +176,17 @@ if {$phase eq "setup"} {
         incr cleared
       }
     }
-    puts "eco: every signal net routed again ($cleared wires taken off)"
+    puts "eco: every signal net but the unchanged clock nets routed again ($cleared wires taken off)"
     set_layer_adjustments [list $min_layer-$max_layer 0.25]
     global_route -congestion_iterations 50 -congestion_report_file [report_file 6_eco_congestion.rpt] -verbose
     repair_antenna_violations "" 5
     {*}$route_command
   }
   if {$touched > $full_route_limit} {
-    route_everything_again $route_command
+    if {[catch {route_everything_again $route_command} message]} {
+      puts "eco: detailed route around the clock nets stopped ($message)"
+      route_everything_again $route_command 0
+    }
   } elseif {[catch {{*}$route_command} message]} {
     puts "eco: detailed route stopped ($message)"
     route_everything_again $route_command
