@@ -226,6 +226,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0
      - flow extraction, both corners; misses at register copies; ``runs/top_fourth_pass.rst``
+   * - ``tresco_hdm``
+     - fifth pass, layout groups of sign-off (void: netlist fails equivalence)
+     - -372.6
+     - -54,410
+     - -28.4 (FF), -30.4 (SS)
+     - 0
+     - -
+     - not run
+     - equiv and gatesim fail (scan-out ports moved by the restitch); 634 slew misses; ``runs/top_fifth_pass.rst``
 
 Records
 -------
@@ -244,3 +253,4 @@ Records
 - ``top_third_pass.rst``: the top's first full sign-off run, and a third pass (grid, tree, one-corner repair) with a second full run
 - ``lane_tree_rebuild.rst``: the lane's tree rebuilt in quarters and taps of equal load, its ECO round and passing sign-off
 - ``top_fourth_pass.rst``: register copies for gate enables and lane updates, chains by clock leaf, the top's ECO stage
+- ``top_fifth_pass.rst``: the top on the rebuilt lane with nine bump columns, spread tree nodes and a fresh ECO route; void, since the restitched chains broke the scan-out ports

@@ -293,6 +293,18 @@ proc chain_load {net} {
       lappend loads $bterm
     }
   }
+
+  # Chains stitched again after placement end at the port's buffer
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend loads $bterm
+        }
+      }
+    }
+  }
   if {[llength $loads] != 1} {
     error "scan: net [$net getName] drives [llength $loads] chain inputs"
   }

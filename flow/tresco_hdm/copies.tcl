@@ -6,6 +6,15 @@ proc is_register {inst} {
   return [regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]
 }
 
+set copy_ties {}
+proc place_copy_ties {x y} {
+  foreach tie $::copy_ties {
+    $tie setLocation {*}[row_point $x $y]
+    $tie setPlacementStatus PLACED
+  }
+  set ::copy_ties {}
+}
+
 proc copy_instance {inst name} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$inst getMaster] $name]
@@ -16,10 +25,19 @@ proc copy_instance {inst name} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
+    set driver [$net getFirstOutput]
     if {[$iterm isOutputSignal]} {
       set output [odb::dbNet_create $block ${name}_$pin]
       [$copy findITerm $pin] connect $output
       dict set outputs [$net getName] $output
+    } elseif {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      # A tie cell of its own, placed with the copy: sharing the original's tie put 2.3 ns of slew on the fifth
+      # pass's SETN pins of far copies (634 pins over the limit at SS).
+      set tie [odb::dbInst_create $block [[$driver getInst] getMaster] ${name}_${pin}_tie]
+      set tie_net [odb::dbNet_create $block ${name}_${pin}_tie_net]
+      [$tie findITerm [[$driver getMTerm] getName]] connect $tie_net
+      [$copy findITerm $pin] connect $tie_net
+      lappend ::copy_ties $tie
     } else {
       [$copy findITerm $pin] connect $net
     }
@@ -185,6 +203,7 @@ proc copy_cone {net cone name x y loads} {
     $clock connect [nearest_leaf [clock_key [[$register findITerm CLK] getNet]] $x $y]
     $copy setLocation {*}[row_point $x $y]
     $copy setPlacementStatus PLACED
+    place_copy_ties $x $y
     incr index
   }
   foreach cell $cells {
@@ -199,6 +218,7 @@ proc copy_cone {net cone name x y loads} {
     set mapped [dict merge $mapped $outputs]
     $copy setLocation {*}[row_point $x $y]
     $copy setPlacementStatus PLACED
+    place_copy_ties $x $y
     incr index
   }
   set output [dict get $mapped [$net getName]]

@@ -154,9 +154,9 @@ if {$phase eq "setup"} {
   set_thread_count 14
   set full_route_limit 2000
   set route_command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1]
-  # The clock nets that the ECO left alone keep their wires: in the fifth pass, routing them again as well moved
-  # leaf arrivals enough that hold at FF fell from +10.0 ps after repair to -49.4 ps after the route, on scan links
-  # between taps (u_window.entry[657] to entry[1014]/SI).
+  # The clock nets that the ECO left alone keep their wires. In the fifth pass, hold at FF read +10.0 ps after
+  # repair and -49.4 ps after a route of every net, on scan links between taps (u_window.entry[657] to
+  # entry[1014]/SI); with the clock wires kept it read -28.8 ps, at port registers.
   proc route_everything_again {route_command {keep_clocks 1}} {
     global min_layer max_layer routed
     set block [ord::get_db_block]

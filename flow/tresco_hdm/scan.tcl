@@ -109,13 +109,20 @@ proc restitch_by_leaf {chain_file} {
         set net [[$flop findITerm QN] getNet]
       }
     }
+    # The port keeps its own net, named after it, and the buffer in front of the port reads the chain's new last
+    # flop. Moving the port onto that flop's net, as first written, left the old net with the port's name and its
+    # driver: the written netlist then tied both drivers to the port, and the clock stage's netlist failed sign-off's
+    # equivalence (loops through scan_out[20] and 16 more, 1,677 registers) and every gate-level test.
     set out [$block findBTerm $output]
-    set old [$out getNet]
-    $out disconnect
-    $out connect $net
-    if {$old ne "NULL" && $old ne $net && [llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
+    set port_net [$out getNet]
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan: $output is not driven by a port buffer"
     }
+    set buffer_input [[$driver getInst] findITerm A]
+    lappend abandoned [$buffer_input getNet]
+    $buffer_input disconnect
+    $buffer_input connect $net
     incr links [llength $leaves]
   }
   set ports {}

@@ -26,12 +26,14 @@ hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 The top's last full sign-off run is that of the third pass (`runs/top_third_pass.rst`,
 `runs/signoff.csv`): SIGNOFF FAIL with 24 checks passing, DRC and LVS among them, and IR
 drop (3.49%), slack (setup -115.1 ps, hold -71.3 ps), clocks and electrical open. It runs
-on the lane before its rebuild. A fourth pass (`runs/top_fourth_pass.rst`) added register
-copies for the gate enables and the lane updates, chains stitched by clock leaf, spread
-branch leads and an ECO stage on the routed database; it was routed to 0 violations, but
-197 of its copied registers were left without a clock by the tree builder, so its tree,
-route and ECO are void and were not signed off. The clock stage now legalizes the copies
-before the tree is built. Every open item stands in `signoff/pending` with its figure.
+on the lane before its rebuild. The fourth and fifth passes (`runs/top_fourth_pass.rst`,
+`runs/top_fifth_pass.rst`) added register copies for the gate enables and the lane
+updates, chains stitched again by clock leaf, an ECO stage on the routed database, nine
+bump columns and spread tree nodes, and the fifth runs on the rebuilt lane. Both are
+void: the restitch of the chains moved the `scan_out` ports in a way that broke the
+written netlist, so the fifth pass fails sign-off's equivalence and gate-level tests.
+The flow is fixed and checked on the clock stage's databases, but has not run through
+again. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -52,10 +54,10 @@ before the tree is built. Every open item stands in `signoff/pending` with its f
 | SLVT at most 35% of cells | 4.1% of 130,178 cells (final netlists, the lane four times) | `make vt-share`, third pass |
 | gate enables meet setup with no exception | miss: flat -115.1 ps at `u_south_gate.u_icg_4/ENA`, 339 of 1,354 enables negative (gate copies share their enable across the die) | `make gate-enables`, third pass |
 | insertion delay 480 to 595 ps at SS | miss: 485.7 to 705.0 ps over every flop and SRAM pin, flat (second pass 499.6 to 792.4) | `make clock-report-flat`, third pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat on the third-pass lane 129.9 ps; the top has not yet been built on the rebuilt lane | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, third pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the fifth pass 76.6 to 77.0 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, fifth pass (void, see status) |
 | top skew 80 ps, lane clock pins within 25 ps | skew miss: 219.3 ps; lane pins 335.1 to 354.6 ps, 19.5 ps apart (pass) | `make clock-report-top` on `6_final` with sign-off's parasitics, third pass |
 | skew 100 ps across the block | miss: 219.3 ps | `make clock-report-flat`, third pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well); 3.45% and 3.22% on the same database with the bump array of nine columns, worst at the H centre (`signoff --only power,ir`, `runs/top_fifth_pass.rst`) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the third pass's final netlists: 30 chains, 28,534 flops, 0 failed; the fourth pass's placement counts the scan-muxed flops into the balance: eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, third pass; `make floorplan-placed`, fourth pass |
 | flat timing of both levels | run: setup -173.5 ps func SS, +800.8 ps shift SS; hold -71.3 ps func FF, -107.3 ps shift FF; 895 drivers unannotated, none with a load (837 tree dummy loads, 42 dangling repair buffers, 8 unread `reg_wdata` bits, 8 spare SRAM outputs) | `make flat-timing`, third pass |
