@@ -153,7 +153,9 @@ their own:
    PASS  parasitics, corners, grid
 
 IR drop was not measured, since the power check's workload failed on the broken
-netlist.
+netlist. The worst paths of each mode and corner are in
+``runs/reports/tresco_hdm_fifth_pass_worst_paths.txt`` and the routed layout in
+``runs/pictures/tresco_hdm_routed_fifth_pass.png``.
 
 Faults found
 ------------
@@ -178,6 +180,12 @@ Faults found
   ``enable_copy9_r17/D``), which then missed setup at SS by 372.6 ps. The hold session
   cannot see SS setup. This is open; one remedy is to keep the SS setup slack of the
   first session and leave endpoints with little of it to a setup-aware repair.
+* **Lane copies of port registers.** The tracker's update registers (``trk_wr_line``)
+  capture ``snp_line`` straight from the port, and their lane copies stand at the lanes,
+  so the port's path crosses the die: -98.0 ps at TT and -6.2 ps at FF
+  (``snp_line[44]`` to ``lane_copy_u_lane0_trk_wr_line_44__r0``). A lane copy is merged
+  back only below -100 ps at SS, as planned for copies whose originals miss the lane's
+  budget; copies of registers that read a port should not be made at all.
 * **Tree.** Sign-off's parasitics read 457.2 to 736.1 ps over every flop and SRAM pin
   (skew 278.9 ps) against 480 to 595 ps. The latest leaves are the config decoder
   registers behind nested gates (``dec_wr_data[36]``, 736.1 ps). The lane clock pins
