@@ -185,7 +185,9 @@ Faults found
   so the port's path crosses the die: -98.0 ps at TT and -6.2 ps at FF
   (``snp_line[44]`` to ``lane_copy_u_lane0_trk_wr_line_44__r0``). A lane copy is merged
   back only below -100 ps at SS, as planned for copies whose originals miss the lane's
-  budget; copies of registers that read a port should not be made at all.
+  budget. The clock stage now leaves a register that reads a port (through its scan mux
+  or buffers) shared: 440 lane copies instead of 620, and the database after the copies
+  still passes equivalence.
 * **Tree.** Sign-off's parasitics read 457.2 to 736.1 ps over every flop and SRAM pin
   (skew 278.9 ps) against 480 to 595 ps. The latest leaves are the config decoder
   registers behind nested gates (``dec_wr_data[36]``, 736.1 ps). The lane clock pins

@@ -132,6 +132,33 @@ proc nearest_leaf {key x y} {
   return $best
 }
 
+# A register that captures a port through its scan mux or a buffer or two
+proc reads_port {inst} {
+  set pending [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 3 && [llength $pending]} {incr level} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [$net getBTerms]]} {
+        return 1
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![regexp {^(BUF|AO22)} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
+}
+
 # Logic from registers to a net: the cells in order from the registers, and the registers. Empty when the net
 # is reached from a port, a macro or a clock gate, or when the cone is larger than a few gates. The enable logic of
 # the control registers holds 19 registers, hence the register limit of 24. A copy of a register that reads a port
@@ -334,7 +361,10 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
-    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"} {
+    # A register that captures a port stays at the port: the fifth pass's lane copies of trk_wr_line, which take
+    # snp_line straight from its pins, missed setup by 98.0 ps at TT.
+    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"
+        || [reads_port [lindex $registers 0]]} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
