@@ -859,13 +859,17 @@ same inputs as its original, its scan input among them, and is clocked from the
 nearest leaf of the same gate, so it holds the same value in every cycle and in shift.
 The enable is still registered at E-1. Cones that reach a synchronizer's last stage
 read it from the original, since a crossing must end in one flop, and cones with more
-than 24 gates or 16 registers, or with a register off the core clock, are not copied.
+than 24 gates or 24 registers, or with a register off the core clock, are not copied.
+A copy gets tie cells of its own. A copy whose own D input misses setup is merged back
+into its original after the tree and again in the ECO stage.
 
 The tracker and decoder updates and ``advance`` reach the four lanes in the same way:
 each lane gets its own copy of each update register, with the inverter behind it, in
 the channel at its pins. The copies load at the same edge as the originals, so the
 tracker copies still change at U = A + 1. Without them the update crossed up to 250 um
-of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass).
+of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass). A
+register that captures a port (the tracker lines from ``snp_line``) stays shared, since
+its port's input budget ends at the port's pins.
 
 Gated share
 -----------
