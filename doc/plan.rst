@@ -869,7 +869,7 @@ the channel at its pins. The copies load at the same edge as the originals, so t
 tracker copies still change at U = A + 1. Without them the update crossed up to 250 um
 of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass). A
 register that captures a port (the tracker lines from ``snp_line``) stays shared, since
-its port's input budget ends at the port's pins.
+the port's input budget covers only the wire to registers near its pins.
 
 Gated share
 -----------
