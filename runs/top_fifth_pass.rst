@@ -1,5 +1,5 @@
 Top fifth pass: rebuilt lane, bump array over the whole die, spread tree nodes, ECO routed afresh
-================================================================================================
+=================================================================================================
 
 The fourth pass (``runs/top_fourth_pass.rst``) was void, because the tree builder left
 197 copied registers without a clock, and its ECO route stopped on DRT-1231. The fifth
