@@ -227,10 +227,27 @@ Own checks
      - at SS in func no constrained setup path was found (the netlist's loops); at FF in
        func hold -28.3 ps, and 0 of 1,336 lane ports outside their budgets (worst margin
        28.9 ps at ``u_lane1/in_hdr[75]``); 1,143 drivers unannotated, 7 with a load
+   * - gate enables, flat at SS
+     - fail
+     - 241 of 2,603 enables negative; the worst reads -inf at ``_73492_/ENA`` on the
+       broken netlist
+   * - scan flush
+     - fail
+     - lane chains pass; at the top 3 of 30 chains fail (``scan_in[21]``, ``[25]`` and
+       ``[27]``, about 600 of 1,209 output bits wrong), from the scan-out fault; 628
+       register copies are off the chains
 
-The gate-enable check and the scan flush had not finished when this record was written.
-The scan flush would be the project's own check of the broken ports; it has not been run
-on a database with the fault.
+The scan flush saw the scan-out fault as well. It also counts the register copies as
+scan flops off the chains. A copy takes its original's scan input, so it loads the same
+bit in shift, but no chain observes it. That is open: either the copies join the
+chains, or the plan states that they are mirrors and the flush checks them against
+their originals.
+
+The whole clock stage with the fixes (restitch, tie cells, no lane copies of port
+registers) ran again in a build of its own from the fifth pass's ``3_place``: 440 lane
+copies, 204 copies merged back after the tree, setup -77.6 ps at SS after repair (was
+-107.4 ps), 2,090 hold buffers for +4.1 ps at FF (was 3,173), and its ``4_clock``
+passes ``--only equiv``. It was not routed.
 
 Before and after
 ----------------
@@ -270,8 +287,9 @@ Before and after
 Next
 ----
 
-* Run the clock stage again with the restitch and tie fixes, then route, ECO and a full
-  sign-off run; check ``--only equiv`` on ``4_clock_tree`` before routing.
+* Run the top again (the library change reruns it from the floorplan), route, ECO and a
+  full sign-off run; check ``--only equiv`` on ``4_clock`` before routing.
+* Decide how the register copies meet the scan flush (628 off the chains).
 * Keep the hold session from lengthening paths that miss setup at SS, and add a second,
   incremental hold round after the ECO route for the port registers.
 * The tree: the nested-gate taps of the config decoders are the latest leaves; the
