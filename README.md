@@ -59,7 +59,7 @@ again. Every open item stands in `signoff/pending` with its figure.
 | skew 100 ps across the block | miss: 219.3 ps | `make clock-report-flat`, third pass |
 | static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well); 3.45% and 3.22% on the same database with the bump array of nine columns, worst at the H centre (`signoff --only power,ir`, `runs/top_fifth_pass.rst`) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the third pass's final netlists: 30 chains, 28,534 flops, 0 failed; the fourth pass's placement counts the scan-muxed flops into the balance: eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, third pass; `make floorplan-placed`, fourth pass |
+| scan chains of at most about 1,200 flops, flushed | flushed on the third pass's final netlists: 30 chains, 28,534 flops, 0 failed; the fourth pass's placement counts the scan-muxed flops into the balance: eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 ; fifth pass (void): 3 of 30 chains fail from the `scan_out` fault, and 628 register copies are scan flops off the chains | `make scan-flush`, third and fifth passes; `make floorplan-placed`, fourth pass |
 | flat timing of both levels | run: setup -173.5 ps func SS, +800.8 ps shift SS; hold -71.3 ps func FF, -107.3 ps shift FF; 895 drivers unannotated, none with a load (837 tree dummy loads, 42 dangling repair buffers, 8 unread `reg_wdata` bits, 8 spare SRAM outputs) | `make flat-timing`, third pass |
 | hand-off views read as the chip reads them | pass on the third pass's views: every port with an arc, worst port setup +110.4 ps at SS, hold +15.6 ps at FF (no OCV derates in the views) | `make handoff-check`, third pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (252 of 1,260 windows) and LVS; open: IR, slack, clocks, electrical (`runs/top_third_pass.rst`) | `runs/signoff.csv` |
