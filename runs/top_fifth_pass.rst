@@ -150,6 +150,9 @@ their own:
    OPEN  electrical   0 of 13 items passed, 1890 s
            fail slew/func/SS: 634 pins over; worst enable_copy33_r6/SETN 2.331 ns (at most 0.32)
            fail capacitance/func/SS: 4 pins over; worst dec_wr_data[63]$_DFFE_PP_/QN 61.59 fF (at most 46.08)
+   OPEN  clocks       11 of 16 items passed, 5032 s
+           fail port_skew/func/SS/core_clk: 0.08324 ns (at most 0.05), link_ready$_DFF_PN0_/CLK at 0.5197, mean 0.603; 479 of 2786 port registers over
+           fail slew/func/TT: 189.41 ps (at most 60), enable_copy9_r5/CLK; 83 of 11577 pins over
    PASS  parasitics, corners, grid
 
 IR drop was not measured, since the power check's workload failed on the broken
@@ -280,6 +283,12 @@ Before and after
    * - IR drop
      - 3.49% VDD, 3.20% VSS (3.45%, 3.22% with nine bump columns)
      - not measured (power workload failed)
+   * - port register skew at SS
+     - 85.8 ps, 718 port registers over 50 ps
+     - 83.2 ps, 479 of 2,786 over
+   * - register clock slew at TT
+     - 175.8 ps on 8 pins
+     - 189.4 ps on 83 pins (``enable_copy9_r5/CLK``)
    * - equivalence, gate-level tests
      - pass
      - fail (scan-out ports)
