@@ -11,7 +11,10 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set_ocv_derates
+set_slow_data_derate
 repair_timing -hold -hold_margin 5
+unset_timing_derate
 detailed_placement
 check_placement -verbose
 connect_supplies

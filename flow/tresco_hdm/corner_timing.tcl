@@ -16,3 +16,13 @@ proc report_corner_timing {stage corner} {
   close $channel
   report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file ${stage}_${corner}_drv.rpt]
 }
+
+# A hold session has FF alone, so the resizer's guard against setup misses sees FF delays, where every path has room
+# to spare. In the fifth pass that session put hold buffers on paths that then missed setup at SS by up to 372.6 ps
+# (u_lane1 out_valid to enable_copy9_r17), and on the scratch clock stage of the fixes setup at SS went from -77.6 to
+# -145.1 ps through three hold buffers at head_valid[3]. The kit's buffer delays at SS are 1.7 to 2.2 times those
+# at FF (BUFx2, LVT, over the table's slews and loads), so late data cell delays are scaled by 1.8 while hold is
+# repaired: the guard then reads setup at about the SS figure. Clock paths and early delays keep the OCV derates.
+proc set_slow_data_derate {} {
+  set_timing_derate -late -data 1.8 -cell_delay
+}

@@ -8,23 +8,33 @@ source $::env(ROOT)/flow/lib/route.tcl
 # Here the routed top is repaired on the route stage's extraction: slew, capacitance and setup at SS in one
 # session, hold at FF in a second, since a session with both corners mixes the lane clocks' latency. Cells that
 # exist stay where they are, and only the nets whose pins change are routed again, once, at the end of the second.
+# A third session repeats the hold repair at FF on the extraction of the second's routing, since a new route moves
+# the wires of neighbouring nets: in the fifth pass hold read +10.0 ps after the second session's repair and -28.8 ps
+# after its route (port registers, link_line_data to line_data).
 set phase $::env(ECO_PHASE)
 if {$phase eq "setup"} {
   set corner ss
   set start 5_route
+  set spef 5_route.spef
   set result 6_eco_setup
 } elseif {$phase eq "hold"} {
   set corner ff
   set start 6_eco_setup
+  set spef 5_route.spef
+  set result 6_eco_hold
+} elseif {$phase eq "hold2"} {
+  set corner ff
+  set start 6_eco_hold
+  set spef 6_eco_hold.spef
   set result 6_eco
 } else {
-  error "ECO_PHASE must be setup or hold"
+  error "ECO_PHASE must be setup, hold or hold2"
 }
 
 read_kit_liberty $macros $corner
 open_stage $start
 set ::clock_tree_built 1
-read_spef $stage_dir/5_route.spef
+read_spef $stage_dir/$spef
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 set_kit_dont_use
@@ -41,9 +51,10 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-# Signatures of the routed nets, kept from the first session so that the second routes what either changed
-set signature_file $stage_dir/6_eco_nets.txt
-if {$phase eq "setup"} {
+# Signatures of the routed nets, kept from the first session so that the second routes what either changed; the
+# third takes its own from the second's routed database
+set signature_file $stage_dir/[expr {$phase eq "hold2" ? "6_eco_hold_nets.txt" : "6_eco_nets.txt"}]
+if {$phase in {setup hold2}} {
   set channel [open $signature_file w]
   foreach net [$block getNets] {
     puts $channel [list [$net getName] [net_signature $net]]
@@ -84,11 +95,14 @@ if {$phase eq "setup"} {
   read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
   set_propagated_clock [all_clocks]
   set_ocv_derates
+  set_slow_data_derate
   repair_timing -hold -hold_margin 10
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   set_ocv_derates
+  set_slow_data_derate
   repair_timing -hold -hold_margin 10
+  set_ocv_derates
 }
 
 # A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.
@@ -142,6 +156,11 @@ report_corner_timing ${result}_placed $corner
 
 if {$phase eq "setup"} {
   save_stage $result
+} elseif {$phase eq "hold2" && $touched == 0} {
+  puts "eco: detailed route left 0 violations (nothing changed)"
+  save_stage $result
+  file copy -force $stage_dir/6_eco_hold.spef $stage_dir/6_eco.spef
+  report_corner_timing 6_eco $corner
 } else {
   # Detailed route of every net that either session changed
   # On the routed database the router stopped on a pin without access point (DRT-1231) at the start of its third
@@ -153,12 +172,12 @@ if {$phase eq "setup"} {
   # routed incrementally, and routed again in full if the router stops.
   set_thread_count 14
   set full_route_limit 2000
-  set route_command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter 30 -verbose 1]
+  set route_command [list detailed_route -output_drc [report_file ${result}_drc.rpt] -droute_end_iter 30 -verbose 1]
   # The clock nets that the ECO left alone keep their wires. In the fifth pass, hold at FF read +10.0 ps after
   # repair and -49.4 ps after a route of every net, on scan links between taps (u_window.entry[657] to
   # entry[1014]/SI); with the clock wires kept it read -28.8 ps, at port registers.
   proc route_everything_again {route_command {keep_clocks 1}} {
-    global min_layer max_layer routed
+    global min_layer max_layer routed result
     set block [ord::get_db_block]
     set cleared 0
     foreach net [$block getNets] {
@@ -178,7 +197,7 @@ if {$phase eq "setup"} {
     }
     puts "eco: every signal net but the unchanged clock nets routed again ($cleared wires taken off)"
     set_layer_adjustments [list $min_layer-$max_layer 0.25]
-    global_route -congestion_iterations 50 -congestion_report_file [report_file 6_eco_congestion.rpt] -verbose
+    global_route -congestion_iterations 50 -congestion_report_file [report_file ${result}_congestion.rpt] -verbose
     repair_antenna_violations "" 5
     {*}$route_command
   }
@@ -195,6 +214,6 @@ if {$phase eq "setup"} {
 
   # The database is written before extraction, which drops the router's patches.
   save_stage $result
-  extract_corners $kit_dir/rcx_patterns.rules $stage_dir/6_eco.spef [list $corner]
-  report_corner_timing 6_eco $corner
+  extract_corners $kit_dir/rcx_patterns.rules $stage_dir/$result.spef [list $corner]
+  report_corner_timing $result $corner
 }
