@@ -13,7 +13,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_ocv_derates
 set_slow_data_derate
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin $setup_guard
 unset_timing_derate
 detailed_placement
 check_placement -verbose

@@ -96,12 +96,12 @@ if {$phase eq "setup"} {
   set_propagated_clock [all_clocks]
   set_ocv_derates
   set_slow_data_derate
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   set_ocv_derates
   set_slow_data_derate
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
   set_ocv_derates
 }
 
