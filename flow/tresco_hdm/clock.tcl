@@ -33,7 +33,12 @@ set lane_pin_target 315.0
 # inputs, and their read paths into the egress are the longest of the top.
 set sram_target 510.0
 
-set trunk_master BUFx12f_ASAP7_75t_R
+# Trunks, branch repeaters and the register trees use LVT buffers. With RVT ones, 100 of the 145 branches came out
+# over 562 ps at their shortest chain (median 577.4 ps against the 550 ps target) and could not be balanced; the
+# scratch tree of the sixth pass with LVT buffers read every chain's leaves at 495.6 to 581.1 ps (median 549.8) and
+# the register and SRAM pins at 472.0 to 591.4 ps, skew 119.5 ps, where RVT read 460.1 to 675.6 ps, skew 215.6 ps
+# (placement estimates at SS, scripts/clock_report.tcl). The delay buffers stay RVT.
+set trunk_master BUFx12f_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_R
 set cluster_size 150
 
@@ -520,8 +525,8 @@ foreach net $tree_nets {
   lappend tree_names [$net getName]
 }
 puts "clock: register trees on [llength $tree_names] nets"
-clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_enable -apply_ndr none
 
 # Trunk and H branch
 # core_clk enters at the middle of the south edge. The lane trunk runs north to the H centre in the result channel,
@@ -753,10 +758,13 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
-# One buffer of a chain is taken as 20 ps at SS, and a chain is left alone within 12 ps of its target. The lane trunk
-# is settled first, from the lane clock pins, and then every branch against the leaf target.
-set delay_step 20.0
-set tolerance 12.0
+# One delay buffer of a chain adds about 32 ps at SS (the lane trunk read 286.3, 318.0 and 381.3 ps with four, five
+# and seven buffers), and a chain is left alone within half of that of its target. Taken as 20 ps with a tolerance
+# of 12, an error between 12 and 16 ps moved a chain by one buffer past its target and back, and 20 to 27 branches
+# changed in every round up to the last. The lane trunk is settled first, from the lane clock pins, and then every
+# branch against the leaf target.
+set delay_step 32.0
+set tolerance 16.0
 
 proc steps_for {error} {
   global delay_step tolerance
