@@ -980,8 +980,12 @@ in simulation.
 Threshold voltage
 =================
 
-Flops, clock gates and clock buffers are RVT everywhere, so that the tree's insertion
-delay does not move with the logic's Vt. Logic starts as RVT. LVT, and then SLVT, go
+Flops and clock gates are RVT everywhere, and so are the lane's clock buffers. The top's
+trunks, branch repeaters and register trees use LVT buffers, whose delay is fixed with the
+tree and does not move with the logic's Vt: with RVT ones, most of the top's branches
+reached their taps later than the leaf target at their shortest chain and could not be
+balanced (sixth pass, ``runs/top_sixth_pass.rst``). The chains' delay buffers stay RVT.
+Logic starts as RVT. LVT, and then SLVT, go
 only on paths that fail at SS after placement. We expect them on the grant loop, the
 lane's stage-1 compares, the bank choice and parity from E1 to the SRAM inputs, the
 egress parity tree and the gate enables. SLVT stays within the specification's 35% of
