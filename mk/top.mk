@@ -69,7 +69,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # again on that route's extraction, with the nets it changes routed again
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
-	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/merge.tcl constraints/tresco_hdm/shift.sdc)
+	  flow/tresco_hdm/eco.tcl constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \

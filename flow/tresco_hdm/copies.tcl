@@ -45,16 +45,43 @@ proc copy_instance {inst name} {
   return [list $copy $outputs]
 }
 
-# A synchronizer's last stage is never copied, since the crossing would then end in two flops: a copied cone
-# reads it from the original.
+# A synchronizer's stages are never copied, since the crossing would then end in two flops: a copied cone reads
+# them from the original. The last stage is found from its D pin, through the scan mux, inverters and buffers, back
+# to a register named as a first stage (meta). In the sixth pass the check looked only at the D pin's driver and the
+# mux's A2 input, which is the inverter after u_core_reset.meta's QN, so the synchronizer went unseen: the enable
+# copies took 29 copies of core_rst_sync_n and one of u_config.u_req_sync's last stage, and sign-off's crossings
+# check failed (stage 1 feeding 30 flops; core_rst_n reaching enable_copy9_r18 with no crossing entry).
 proc is_synchronizer_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match *_scan_mux [[$driver getInst] getName]]} {
-    set net [[[$driver getInst] findITerm A2] getNet]
-    set driver [$net getFirstOutput]
+  if {[string match {*.meta$*} [$inst getName]] || [string match {*.meta} [$inst getName]]} {
+    return 1
   }
-  return [expr {$driver ne "NULL" && [string match {*.meta$*} [[$driver getInst] getName]]}]
+  set pending [list [[$inst findITerm D] getNet]]
+  for {set level 0} {$level < 4 && [llength $pending]} {incr level} {
+    set next {}
+    foreach net $pending {
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set source [$driver getInst]
+      set name [$source getName]
+      if {[string match {*.meta$*} $name] || [string match {*.meta} $name]} {
+        return 1
+      }
+      if {[string match *_scan_mux $name] || [regexp {^(BUF|INV)} [[$source getMaster] getName]]} {
+        foreach iterm [$source getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend next [$iterm getNet]
+          }
+        }
+      }
+    }
+    set pending $next
+  }
+  return 0
 }
 
 # Clock of a register leaf: the enable net that its gate had before any copy, or the free-running taps

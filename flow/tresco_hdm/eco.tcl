@@ -68,7 +68,6 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-source $::env(ROOT)/flow/tresco_hdm/merge.tcl
 
 set unchanged {}
 set masters [dict create]
@@ -85,8 +84,13 @@ global_route -start_incremental
 # Repairs
 # The test controls are freed from case analysis while the resizer buffers them, as at placement. Shift times the
 # scan links against its own constraints, so hold is repaired in shift and then in func.
+# Copies that miss at D are merged back only in the tree's repair session, on placement estimates. Merged here, a
+# net whose pins changed lost its extracted parasitics, and the electrical repair saw its pin loads alone: in the
+# sixth pass u_write_buffer.u_north.read_pending took three merged enable cones across the die at 89.6 fF and
+# 1,455 ps of slew at SS, unrepaired. In a trial on the same database, giving each of the 52 merged nets its pins'
+# half perimeter of wire while repaired (0.173 fF/um, lumped) raised the repair's slew misses from 280 to 285 only.
+# A copy that misses here is left to the timing repair.
 if {$phase eq "setup"} {
-  merge_failing_copies
   unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
