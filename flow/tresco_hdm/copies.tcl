@@ -84,6 +84,14 @@ proc is_synchronizer_stage {inst} {
   return 0
 }
 
+# Synthesis recodes the state machines (u_config.state, three bits in the RTL, is six one-hot flops), so a copy of
+# one of their flops has no partner in the RTL: in a trial of the sixth pass's fixes, sign-off's rtl check left
+# enable_copy8_r0, a copy of u_config.state[3], unmatched, and with it 36 registers that its gate copy enables.
+# State flops are therefore read from the original as well.
+proc is_recoded_state {inst} {
+  return [regexp {\.state\\?\[} [$inst getName]]
+}
+
 # Clock of a register leaf: the enable net that its gate had before any copy, or the free-running taps
 set gate_keys [dict create]
 foreach inst [$block getInsts] {
@@ -211,7 +219,7 @@ proc register_cone {net {cell_limit 24} {register_limit 24}} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[is_register $inst]} {
-      if {$inst ni $registers && ![is_synchronizer_stage $inst]} {
+      if {$inst ni $registers && ![is_synchronizer_stage $inst] && ![is_recoded_state $inst]} {
         lappend registers $inst
       }
       continue
