@@ -857,11 +857,14 @@ the enable's gates and registers beside each group of gate copies within 40 um o
 other, and the group nearest the original logic keeps it. A copied register takes the
 same inputs as its original, its scan input among them, and is clocked from the
 nearest leaf of the same gate, so it holds the same value in every cycle and in shift.
-The enable is still registered at E-1. Cones that reach a synchronizer's last stage
-read it from the original, since a crossing must end in one flop, and cones with more
-than 24 gates or 24 registers, or with a register off the core clock, are not copied.
-A copy gets tie cells of its own. A copy whose own D input misses setup is merged back
-into its original after the tree and again in the ECO stage.
+The enable is still registered at E-1. A cone reads a synchronizer's stages and the
+state machines' flops from the original: a crossing must end in one flop, and synthesis
+recodes the state machines, so a copy of one of their flops has no register of the RTL
+to match. Cones with more than 24 gates or 24 registers, or with a register off the
+core clock, are not copied. A copy gets tie cells of its own. A copy whose own D input
+misses setup is merged back into its original in the tree's repair session, on placement
+estimates; on the routed database a merged net would lose its extracted parasitics, so a
+copy that misses there is left to the timing repair (sixth pass, ``runs/top_sixth_pass.rst``).
 
 The tracker and decoder updates and ``advance`` reach the four lanes in the same way:
 each lane gets its own copy of each update register, with the inverter behind it, in

@@ -37,11 +37,13 @@ signoff:
 	$(call signoff_step,own-checks,$(MAKE) signoff-checks)
 	@cat $(SIGNOFF_STATUS); ! grep -q FAILED $(SIGNOFF_STATUS)
 
+# A full run records its figures in runs/signoff.csv (--record), which is committed with the run's record: the
+# record check compares each run with the last one recorded. The sixth pass's top run went without it.
 signoff-lane:
-	signoff run signoff/hdm_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_hdm_lane.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/hdm_lane.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_hdm_lane.log; exit $${PIPESTATUS[0]}
 
 signoff-top: macro-views
-	signoff run signoff/tresco_hdm.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_tresco_hdm.log; exit $${PIPESTATUS[0]}
+	signoff run signoff/tresco_hdm.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff_tresco_hdm.log; exit $${PIPESTATUS[0]}
 
 signoff-checks:
 	$(MAKE) -k own-checks $(FINAL_CHECK_VARS)

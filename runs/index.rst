@@ -235,6 +235,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - not run
      - equiv and gatesim fail (scan-out ports moved by the restitch); 634 slew misses; ``runs/top_fifth_pass.rst``
+   * - ``tresco_hdm``
+     - sixth pass, full sign-off run
+     - -523.8
+     - -38,410
+     - -7.9 (FF), -10.8 (SS)
+     - 0
+     - 11,049 um2
+     - 0
+     - SIGNOFF FAIL, 23 checks pass; rtl, crossings and record fail (register copies; no ``--record``); merged copies' nets unrepaired at the ECO; ``runs/top_sixth_pass.rst``
 
 Records
 -------
@@ -254,3 +263,4 @@ Records
 - ``lane_tree_rebuild.rst``: the lane's tree rebuilt in quarters and taps of equal load, its ECO round and passing sign-off
 - ``top_fourth_pass.rst``: register copies for gate enables and lane updates, chains by clock leaf, the top's ECO stage
 - ``top_fifth_pass.rst``: the top on the rebuilt lane with nine bump columns, spread tree nodes and a fresh ECO route; void, since the restitched chains broke the scan-out ports
+- ``top_sixth_pass.rst``: LVT tree buffers balanced in whole buffer steps, hold repair that guards setup, a second hold round, and the full sign-off run

@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, third pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, sixth pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -23,23 +23,23 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the third pass (`runs/top_third_pass.rst`,
-`runs/signoff.csv`): SIGNOFF FAIL with 24 checks passing, DRC and LVS among them, and IR
-drop (3.49%), slack (setup -115.1 ps, hold -71.3 ps), clocks and electrical open. It runs
-on the lane before its rebuild. The fourth and fifth passes (`runs/top_fourth_pass.rst`,
-`runs/top_fifth_pass.rst`) added register copies for the gate enables and the lane
-updates, chains stitched again by clock leaf, an ECO stage on the routed database, nine
-bump columns and spread tree nodes, and the fifth runs on the rebuilt lane. Both are
-void: the restitch of the chains moved the `scan_out` ports in a way that broke the
-written netlist, so the fifth pass fails sign-off's equivalence and gate-level tests.
-The flow is fixed and checked on the clock stage's databases, but has not run through
-again. Every open item stands in `signoff/pending` with its figure.
+The top's last full sign-off run is that of the sixth pass (`runs/top_sixth_pass.rst`):
+SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence and every gate-level test among
+them; rtl, crossings and record fail, and IR drop (2.94% `VDD`, 3.30% `VSS`), slack,
+clocks and electrical are open. It runs on the rebuilt lane, with an LVT tree balanced in
+whole buffer steps, a hold repair that keeps setup at SS, and a second hold round. Its
+crossings and rtl failures come from register copies of a synchronizer stage and of a
+recoded state flop, and its worst setup path (-523.8 ps) and slew misses from copies merged
+back at the ECO; all three are fixed in the flow and the first two checked on a scratch
+clock stage, but the flow has not run through again. `runs/signoff.csv` still holds the
+third pass's figures, since the sixth pass's run was made without `--record`. The fourth
+and fifth passes are void. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | miss: sign-off setup -115.1 ps at SS (a gate enable across the die; 563 of 26,163 endpoints, 14.4 ns in all); flat -173.5 ps (a tracker line broadcast to all four lanes) | top sign-off, third pass, `runs/top_third_pass.rst`; `make flat-timing` |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top miss: sign-off -71.3 ps at FF, -56.4 ps at SS (scan paths after routing; no hold repair on routed parasitics); flat -71.3 ps func, -107.3 ps shift | lane sign-off; top sign-off, third pass; `make flat-timing` |
+| 1.0 GHz at SS, top | miss: sign-off setup -523.8 ps at SS (copies merged back at the ECO, 357 of 26,800 endpoints, 38.4 ns in all), -53.6 ps at TT; flat -523.8 ps, lane ports at SS 338 of 1,336 outside their budgets | top sign-off, sixth pass, `runs/top_sixth_pass.rst`; `make flat-timing` |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top miss: sign-off -7.9 ps at FF on 6 endpoints, -10.8 ps at SS on 1 (`line_data[949]`); flat -8.1 ps func FF, shift +6.5 ps | lane sign-off; top sign-off, sixth pass; `make flat-timing` |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -50,19 +50,19 @@ again. Every open item stands in `signoff/pending` with its figure.
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 97.3% of 28,539 flops (final netlists of both levels) | `make gated-share`, third pass |
-| SLVT at most 35% of cells | 4.1% of 130,178 cells (final netlists, the lane four times) | `make vt-share`, third pass |
-| gate enables meet setup with no exception | miss: flat -115.1 ps at `u_south_gate.u_icg_4/ENA`, 339 of 1,354 enables negative (gate copies share their enable across the die) | `make gate-enables`, third pass |
-| insertion delay 480 to 595 ps at SS | miss: 485.7 to 705.0 ps over every flop and SRAM pin, flat (second pass 499.6 to 792.4) | `make clock-report-flat`, third pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the fifth pass 76.6 to 77.0 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, fifth pass (void, see status) |
-| top skew 80 ps, lane clock pins within 25 ps | skew miss: 219.3 ps; lane pins 335.1 to 354.6 ps, 19.5 ps apart (pass) | `make clock-report-top` on `6_final` with sign-off's parasitics, third pass |
-| skew 100 ps across the block | miss: 219.3 ps | `make clock-report-flat`, third pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 3.49% VDD, 3.20% VSS (estimates, memory stand-ins at the specification's power; first run 15.9% with the stand-in Liberty's power as well); 3.45% and 3.22% on the same database with the bump array of nine columns, worst at the H centre (`signoff --only power,ir`, `runs/top_fifth_pass.rst`) | lane sign-off; top sign-off, third pass, `runs/top_third_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.9% of 28,876 flops (final netlists of both levels) | `make gated-share`, sixth pass |
+| SLVT at most 35% of cells | 3.9% of 141,608 cells (final netlists, the lane four times) | `make vt-share`, sixth pass |
+| gate enables meet setup with no exception | miss: flat -523.8 ps at `u_north_gate.u_icg_4/ENA` (a merged copy's net), 75 of 2,603 enables negative | `make gate-enables`, sixth pass |
+| insertion delay 480 to 595 ps at SS | miss: 469.9 to 669.8 ps over every flop and SRAM pin, flat (third pass 485.7 to 705.0); 472.0 to 591.4 ps on placement estimates before routing | `make clock-report-flat`, sixth pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the sixth pass 75.3 to 75.9 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, sixth pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 199.9 ps; lane pins 306.9 to 335.9 ps, 29.0 ps apart | `make clock-report-top` on `6_final` with sign-off's parasitics, sixth pass |
+| skew 100 ps across the block | miss: 199.9 ps | `make clock-report-flat`, sixth pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 2.94% VDD, 3.30% VSS (estimates, memory stand-ins at the specification's power), worst under the H centre where the branches' lead buffers stand; third pass 3.49% and 3.20% | lane sign-off; top sign-off, sixth pass, `runs/top_sixth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the third pass's final netlists: 30 chains, 28,534 flops, 0 failed; the fourth pass's placement counts the scan-muxed flops into the balance: eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 ; fifth pass (void): 3 of 30 chains fail from the `scan_out` fault, and 628 register copies are scan flops off the chains | `make scan-flush`, third and fifth passes; `make floorplan-placed`, fourth pass |
-| flat timing of both levels | run: setup -173.5 ps func SS, +800.8 ps shift SS; hold -71.3 ps func FF, -107.3 ps shift FF; 895 drivers unannotated, none with a load (837 tree dummy loads, 42 dangling repair buffers, 8 unread `reg_wdata` bits, 8 spare SRAM outputs) | `make flat-timing`, third pass |
+| scan chains of at most about 1,200 flops, flushed | flushed on the sixth pass's final netlists: 5 lane and 30 top chains, 0 failed; 303 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, sixth pass; `make floorplan-placed` |
+| flat timing of both levels | run: setup -523.8 ps func SS, +799.7 ps shift SS; hold -8.1 ps func FF, +6.5 ps shift FF; 1,249 drivers unannotated, none with a load | `make flat-timing`, sixth pass |
 | hand-off views read as the chip reads them | pass on the third pass's views: every port with an arc, worst port setup +110.4 ps at SS, hold +15.6 ps at FF (no OCV derates in the views) | `make handoff-check`, third pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (252 of 1,260 windows) and LVS; open: IR, slack, clocks, electrical (`runs/top_third_pass.rst`) | `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 23 checks pass with DRC (0 violations), LVS, equivalence and gate-level tests; failed: rtl, crossings, record; open: IR, slack, clocks, electrical (`runs/top_sixth_pass.rst`) | top sign-off, sixth pass; `runs/signoff.csv` holds the third pass's figures |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
