@@ -65,11 +65,11 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(call check_sdc_names,$(TOP_DIR)/route.log)
 
 # ECO round on the routed database: slew, capacitance and setup at SS, then hold at FF, each in a session of its
-# own on the route stage's extraction, and one detailed route of the nets that either changed; then hold at FF
-# again on that route's extraction, with the nets it changes routed again
+# own on the route stage's extraction (hold at SS beside setup), and one detailed route of the nets that either
+# changed
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
-	  flow/tresco_hdm/eco.tcl constraints/tresco_hdm/shift.sdc)
+	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/balance.tcl constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
@@ -78,9 +78,6 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=hold $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_hold.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_hold.log)
-	ECO_PHASE=hold2 $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_hold2.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco_hold2.log; rm -f $@; exit 1; }
-	$(call check_sdc_names,$(TOP_DIR)/eco_hold2.log)
 
 # Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/6_eco.odb FORCE

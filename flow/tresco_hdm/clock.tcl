@@ -140,7 +140,7 @@ proc path_length {path} {
 }
 
 # A branch chain also starts with a lead buffer near its node, so that the node drives short stubs only. The leads
-# stand 12 to 36 um out along their paths, not at the node: in the third pass about a hundred of them stood at the
+# stand 12 to 54 um out along their paths, not at the node: in the third pass about a hundred of them stood at the
 # H centre with the nodes, which was the worst point of the IR drop (3.49%).
 proc repeater_count {path {lead 0}} {
   global dbu repeater_distance
@@ -651,6 +651,18 @@ foreach pin $taps {
 set express_taps [lmap item [lrange [lsort -real -decreasing -index 1 $far_taps] 0 [expr {$express_limit - 1}]] {
   lindex $item 0
 }]
+# A northern branch climbs past the lane row in the channel between lanes 0 and 1 or 2 and 3, or beyond either end of
+# the row, whichever is nearest its tap, and never in the middle channel. The lane channels have no rows, so buffers
+# on a climb stand at its foot: in the sixth pass every northern branch climbed the middle channel, and 28 lead
+# buffers stood within 4 um of the H centre, where sign-off read its worst IR drop (2.94% on VDD at
+# clock_branch42_0). The leads of each side stand 12 to 54 um out along their first leg, by a count of their own
+# side: counted over all branches, every east lead came out at 12 um.
+set lane_boxes [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $lane] getBBox}]
+set north_legs [list [expr {$lane_row_left - round(10 * $dbu)}] \
+  [expr {([[lindex $lane_boxes 0] xMax] + [[lindex $lane_boxes 1] xMin]) / 2}] \
+  [expr {([[lindex $lane_boxes 2] xMax] + [[lindex $lane_boxes 3] xMin]) / 2}] \
+  [expr {$lane_row_right + round(10 * $dbu)}]]
+set lead_counts [dict create]
 set branches {}
 foreach pin $taps {
   lassign [location [$pin getInst]] x y
@@ -675,11 +687,19 @@ foreach pin $taps {
   }
   set name clock_branch[expr {[llength $branches] / 2}]
   if {$side eq "north"} {
-    set path [list [list $centre_x $centre_y] [list $centre_x $north_y] [list $x $north_y] [list $x $y]]
+    set leg [lindex $north_legs 0]
+    foreach candidate $north_legs {
+      if {abs($candidate - $x) < abs($leg - $x)} {
+        set leg $candidate
+      }
+    }
+    set path [list [list $centre_x $centre_y] [list $leg $centre_y] [list $leg $north_y] [list $x $north_y] \
+      [list $x $y]]
   } else {
     set path [list [list $centre_x $centre_y] [list $x $centre_y] [list $x $y]]
   }
-  build_chain $name $net [list $pin] 1 $path $trunk_master [expr {12.0 + 6.0 * ([llength $branches] / 2 % 5)}]
+  dict incr lead_counts $side
+  build_chain $name $net [list $pin] 1 $path $trunk_master [expr {12.0 + 6.0 * ([dict get $lead_counts $side] % 8)}]
   lappend branches $name $pin
 }
 

@@ -167,6 +167,60 @@ proc nearest_leaf {key x y} {
   return $best
 }
 
+# Clock leaf of a copy at x y: the nearest leaf of its clock within copy_leaf_reach, or else a new one beside it
+# A copy hung on the nearest leaf of its clock however far that was: in the sixth pass the lane and enable copies
+# took free tap 5 from across the die, whose 60 registers then spanned 419 um, and its tree drove five of them over
+# 117 um of wire at 173.2 ps of slew at TT (lane_entry[1]/CLK, 44 register clock pins over 60 ps). A copy with no
+# leaf of its clock within reach gets a tap of its own: a tap buffer for the free-running clock, or a copy of the
+# regional gate with the original's enable and test enable. The new tap takes a branch like any other, and later
+# copies within reach share it. A copy under a nested gate keeps the nearest leaf, since its gate needs a regional
+# copy of its own.
+set copy_leaf_reach [expr {50 * $dbu}]
+set copy_taps 0
+set regional_by_key [dict create]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $lane_gates
+      && [[$inst findITerm CLK] getNet] eq $clock_net && ![dict exists $regional_by_key [dict get $gate_keys [$inst getName]]]} {
+    dict set regional_by_key [dict get $gate_keys [$inst getName]] $inst
+  }
+}
+proc copy_leaf {key x y} {
+  global register_leaves copy_leaf_reach regional_by_key clock_net trunk_master gate_master taps copy_taps block db
+  global gate_keys
+  set best [nearest_leaf $key $x $y]
+  foreach leaf [dict get $register_leaves $key] {
+    lassign $leaf net leaf_x leaf_y
+    if {$net eq $best && abs($leaf_x - $x) + abs($leaf_y - $y) <= $copy_leaf_reach} {
+      return $best
+    }
+  }
+  if {$key eq "free"} {
+    set tap [new_buffer clock_free_tapc$copy_taps $trunk_master $x $y]
+    set net [new_net clock_free_tapc$copy_taps]
+    [$tap findITerm A] connect $clock_net
+    [$tap findITerm Y] connect $net
+    lappend taps [$tap findITerm A]
+  } elseif {[dict exists $regional_by_key $key]} {
+    set original [dict get $regional_by_key $key]
+    set tap [odb::dbInst_create $block [$db findMaster $gate_master] [$original getName]_c$copy_taps]
+    $tap setLocation {*}[row_point $x $y]
+    $tap setPlacementStatus PLACED
+    foreach pin {ENA SE} {
+      [$tap findITerm $pin] connect [[$original findITerm $pin] getNet]
+    }
+    set net [new_net [$original getName]_c$copy_taps]
+    [$tap findITerm GCLK] connect $net
+    [$tap findITerm CLK] connect $clock_net
+    lappend taps [$tap findITerm CLK]
+    dict set gate_keys [$tap getName] $key
+  } else {
+    return $best
+  }
+  incr copy_taps
+  dict lappend register_leaves $key [list $net $x $y]
+  return $net
+}
+
 # A register that captures a port through its scan mux or a buffer or two
 proc reads_port {inst} {
   set pending [list [[$inst findITerm D] getNet]]
@@ -262,7 +316,7 @@ proc copy_cone {net cone name x y loads} {
     set mapped [dict merge $mapped $outputs]
     set clock [$copy findITerm CLK]
     $clock disconnect
-    $clock connect [nearest_leaf [clock_key [[$register findITerm CLK] getNet]] $x $y]
+    $clock connect [copy_leaf [clock_key [[$register findITerm CLK] getNet]] $x $y]
     $copy setLocation {*}[row_point $x $y]
     $copy setPlacementStatus PLACED
     place_copy_ties $x $y
@@ -293,7 +347,68 @@ proc copy_cone {net cone name x y loads} {
 
 set register_leaves [register_leaves]
 
+# Lane update copies
+# The tracker and decoder updates and advance reach all four lanes from one register. Flat timing of the third pass
+# read -173.5 ps at u_lane0 on trk_wr_line[11], whose register sat between the lanes and crossed 250 um of wire,
+# where the lane's input budget leaves 350 ps from the mean clock edge for clock-to-output and wire. Each lane
+# therefore gets its own copy of each such register, with the inverter behind it, in the channel at its pins.
+set lane_copies 0
+set lane_skipped {}
+set freed_nets {}
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set lane_inst [$block findInst $lane]
+  foreach iterm [$lane_inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance)} $pin]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set cone [register_cone $net 8 1]
+    if {![llength $cone]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    lassign $cone cells registers
+    set inverters 0
+    foreach cell $cells {
+      if {[string match INV* [[$cell getMaster] getName]]} {
+        incr inverters
+      }
+    }
+    set cells [expr {$inverters % 2 ? [list [lindex $cells 0]] : {}}]
+    if {[llength $cells] && ![string match INV* [[[lindex $cells 0] getMaster] getName]]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    # A register that captures a port stays at the port: the fifth pass's lane copies of trk_wr_line, which take
+    # snp_line straight from its pins, missed setup by 98.0 ps at TT.
+    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"
+        || [reads_port [lindex $registers 0]]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    if {[llength $cells]} {
+      set source [[[lindex $cells 0] findITerm Y] getNet]
+    } else {
+      set source [[[lindex $registers 0] findITerm QN] getNet]
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
+    set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
+    if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm]]} {
+      lappend lane_skipped "$lane/$pin"
+      continue
+    }
+    lappend freed_nets $net
+    incr lane_copies
+  }
+}
+set removed [remove_unloaded_buffers $freed_nets]
+puts "copies: $lane_copies lane update copies, $removed buffers left driving nothing removed; not copied: $lane_skipped"
+
 # Enable copies
+# They follow the lane copies, whose gated registers may bring gate copies of their own.
 # Copies of one gate share its enable net, whose wire crossed the die to the far copies: the third pass missed
 # setup by 115 ps at u_south_gate.u_icg_4/ENA, with four repeaters after the enable logic. The enable logic and its
 # registers are therefore copied beside each group of gate copies within 40 um of each other, and the group nearest
@@ -362,63 +477,4 @@ dict for {name pins} $enable_nets {
   }
 }
 puts "copies: $enable_groups enable copies of $enable_cells cells in all; not copied: $enable_skipped"
-
-# Lane update copies
-# The tracker and decoder updates and advance reach all four lanes from one register. Flat timing of the third pass
-# read -173.5 ps at u_lane0 on trk_wr_line[11], whose register sat between the lanes and crossed 250 um of wire,
-# where the lane's input budget leaves 350 ps from the mean clock edge for clock-to-output and wire. Each lane
-# therefore gets its own copy of each such register, with the inverter behind it, in the channel at its pins.
-set lane_copies 0
-set lane_skipped {}
-set freed_nets {}
-foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  set lane_inst [$block findInst $lane]
-  foreach iterm [$lane_inst getITerms] {
-    set pin [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance)} $pin]} {
-      continue
-    }
-    set net [$iterm getNet]
-    set cone [register_cone $net 8 1]
-    if {![llength $cone]} {
-      lappend lane_skipped "$lane/$pin"
-      continue
-    }
-    lassign $cone cells registers
-    set inverters 0
-    foreach cell $cells {
-      if {[string match INV* [[$cell getMaster] getName]]} {
-        incr inverters
-      }
-    }
-    set cells [expr {$inverters % 2 ? [list [lindex $cells 0]] : {}}]
-    if {[llength $cells] && ![string match INV* [[[lindex $cells 0] getMaster] getName]]} {
-      lappend lane_skipped "$lane/$pin"
-      continue
-    }
-    # A register that captures a port stays at the port: the fifth pass's lane copies of trk_wr_line, which take
-    # snp_line straight from its pins, missed setup by 98.0 ps at TT.
-    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"
-        || [reads_port [lindex $registers 0]]} {
-      lappend lane_skipped "$lane/$pin"
-      continue
-    }
-    if {[llength $cells]} {
-      set source [[[lindex $cells 0] findITerm Y] getNet]
-    } else {
-      set source [[[lindex $registers 0] findITerm QN] getNet]
-    }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
-    set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
-    if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm]]} {
-      lappend lane_skipped "$lane/$pin"
-      continue
-    }
-    lappend freed_nets $net
-    incr lane_copies
-  }
-}
-set removed [remove_unloaded_buffers $freed_nets]
-puts "copies: $lane_copies lane update copies, $removed buffers left driving nothing removed; not copied: $lane_skipped"
+puts "copies: $copy_taps taps added for copies out of reach of their clock's leaves"

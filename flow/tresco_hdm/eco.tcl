@@ -8,9 +8,11 @@ source $::env(ROOT)/flow/lib/route.tcl
 # Here the routed top is repaired on the route stage's extraction: slew, capacitance and setup at SS in one
 # session, hold at FF in a second, since a session with both corners mixes the lane clocks' latency. Cells that
 # exist stay where they are, and only the nets whose pins change are routed again, once, at the end of the second.
-# A third session repeats the hold repair at FF on the extraction of the second's routing, since a new route moves
-# the wires of neighbouring nets: in the fifth pass hold read +10.0 ps after the second session's repair and -28.8 ps
-# after its route (port registers, link_line_data to line_data).
+# In the sixth pass a third session repeated the hold repair at FF on the extraction of the second's routing; its
+# route stopped on a pin without access point (DRT-1231) and went round every net again, and hold read -2.2 ps
+# before it and -7.3 ps after it. Routing after the repair moves hold by about 12 ps, so the second session repairs
+# to a margin of 25 ps instead, and hold at SS, which read -10.8 ps at a port register (link_line_data[949]) with
+# FF repaired alone, is repaired in the first session beside setup.
 set phase $::env(ECO_PHASE)
 if {$phase eq "setup"} {
   set corner ss
@@ -21,14 +23,9 @@ if {$phase eq "setup"} {
   set corner ff
   set start 6_eco_setup
   set spef 5_route.spef
-  set result 6_eco_hold
-} elseif {$phase eq "hold2"} {
-  set corner ff
-  set start 6_eco_hold
-  set spef 6_eco_hold.spef
   set result 6_eco
 } else {
-  error "ECO_PHASE must be setup, hold or hold2"
+  error "ECO_PHASE must be setup or hold"
 }
 
 read_kit_liberty $macros $corner
@@ -51,10 +48,9 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-# Signatures of the routed nets, kept from the first session so that the second routes what either changed; the
-# third takes its own from the second's routed database
-set signature_file $stage_dir/[expr {$phase eq "hold2" ? "6_eco_hold_nets.txt" : "6_eco_nets.txt"}]
-if {$phase in {setup hold2}} {
+# Signatures of the routed nets, kept from the first session so that the second routes what either changed
+set signature_file $stage_dir/6_eco_nets.txt
+if {$phase eq "setup"} {
   set channel [open $signature_file w]
   foreach net [$block getNets] {
     puts $channel [list [$net getName] [net_signature $net]]
@@ -81,6 +77,14 @@ foreach inst [$block getInsts] {
 set_ocv_derates
 global_route -start_incremental
 
+# Branch balance on the routed parasitics, before any repair reads the tree
+if {$phase eq "setup"} {
+  source $::env(ROOT)/flow/tresco_hdm/balance.tcl
+  balance_branches [report_file 6_eco_balance.txt]
+  set_ocv_derates
+  report_corner_timing ${result}_balanced $corner
+}
+
 # Repairs
 # The test controls are freed from case analysis while the resizer buffers them, as at placement. Shift times the
 # scan links against its own constraints, so hold is repaired in shift and then in func.
@@ -95,19 +99,21 @@ if {$phase eq "setup"} {
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
   repair_timing -setup -setup_margin 5 -repair_tns 100
+  set hold_margin 10
 } else {
-  read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
-  set_propagated_clock [all_clocks]
-  set_ocv_derates
-  set_slow_data_derate
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
-  read_sdc $func_sdc
-  set_propagated_clock [all_clocks]
-  set_ocv_derates
-  set_slow_data_derate
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
-  set_ocv_derates
+  set hold_margin 25
 }
+read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
+set_propagated_clock [all_clocks]
+set_ocv_derates
+set_slow_data_derate
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+set_ocv_derates
+set_slow_data_derate
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
+set_ocv_derates
 
 # A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.
 set unchanged [lmap name $unchanged {
@@ -160,11 +166,6 @@ report_corner_timing ${result}_placed $corner
 
 if {$phase eq "setup"} {
   save_stage $result
-} elseif {$phase eq "hold2" && $touched == 0} {
-  puts "eco: detailed route left 0 violations (nothing changed)"
-  save_stage $result
-  file copy -force $stage_dir/6_eco_hold.spef $stage_dir/6_eco.spef
-  report_corner_timing 6_eco $corner
 } else {
   # Detailed route of every net that either session changed
   # On the routed database the router stopped on a pin without access point (DRT-1231) at the start of its third
