@@ -26,11 +26,12 @@ module tresco_hdm_tb;
   //   R9  -> core_reset (reset at five phases of a cycle with traffic offered); reset_min
   //          (each reset at its minimum at phases across its clock cycle, alone and together)
   //   R10 -> every run (latency of every header, exact when uncontended)
-  //   C1  -> cfg_reset (cfg reset while a held decoder write waits)
-  //   C2  -> core_reset (crossbar credits after a core reset); reset_min, reset_random
+  //   Further cases, which are no rows of the design review:
+  //          cfg_reset (cfg reset while a held decoder write waits)
+  //          core_reset (crossbar credits after a core reset); reset_min, reset_random
   //          (credits, places and free lines after a reset match those after the first)
-  //   C3  -> lines (band full while the drain is paused, then resumed; a bank down to its last line)
-  //   C4  -> tracker (allocate against a full target queue)
+  //          lines (band full while the drain is paused, then resumed; a bank down to its last line)
+  //          tracker (allocate against a full target queue)
   //   D1  -> cfg_reset (reset swept over reads and writes); reset_transfer (host drops or
   //          holds its request)
   //   D2  -> core_reset, both_resets (credits outstanding at the reset); reset_min, reset_random
@@ -903,7 +904,7 @@ module tresco_hdm_tb;
       env.snoop_earliest = 0;
     end
 
-    // C4: allocate against a target whose queue is full and whose head row waits for a credit
+    // Allocate against a target whose queue is full and whose head row waits for a credit
     env.reg_write_checked(REG_ERR_TARGET, 32'd5);
     env.xbar_withhold[0] = 1'b1;
     env.xbar_withhold[1] = 1'b1;
@@ -922,21 +923,21 @@ module tresco_hdm_tb;
     env.link_queue.push_back(env.traffic_row(lines, 4'b0011, 4'b0000));
     env.send_rows(20);
     env.wait_cycles(300);
-    if (link_ready) env.fail("C4: link_ready still high with every queue path blocked");
+    if (link_ready) env.fail("tracker: link_ready still high with every queue path blocked");
     env.snoop_queue.push_back('{1'b1, 5'd17, line});
     done_wait = 0;
     while (env.snoop_queue.size() > 0 || snp_valid || env.snoop_pending.size() > 0) begin
       @(posedge core_clk);
       done_wait++;
       if (done_wait > 100) begin
-        env.fail("C4: snp_done waits for crossbar credits");
+        env.fail("tracker: snp_done waits for crossbar credits");
         break;
       end
     end
     env.wait_cycles(200);
     env.xbar_withhold[0] = 1'b0;
     env.xbar_withhold[1] = 1'b0;
-    env.wait_idle(20000, "tracker C4");
+    env.wait_idle(20000, "tracker, full target queue");
     snoop_now(1'b0, 17, line);
 
     // D9: a target that takes no more requests until its back-invalidate is answered keeps
@@ -1148,7 +1149,7 @@ module tresco_hdm_tb;
     env.wait_idle(40000, "lines mixed");
     env.check_idle_registers("lines mixed");
 
-    // C3: bands fill while the drain is paused, then the drain resumes under new rows
+    // Bands fill while the drain is paused, then the drain resumes under new rows
     for (int shape = 0; shape < 3; shape++) begin
       env.xbar_withhold[0] = 1'b1;
       env.xbar_withhold[1] = 1'b1;
@@ -1173,12 +1174,12 @@ module tresco_hdm_tb;
         @(posedge core_clk);
         low_cycles = link_ready ? 0 : low_cycles + 1;
         if (waited > 20000) begin
-          env.fail("C3: link_ready never stays low with the drain paused");
+          env.fail("lines: link_ready never stays low with the drain paused");
           break;
         end
       end
-      if (env.lines_held == 0) env.fail("C3: no lines held with the drain paused");
-      $display("C3 shape %0d: %0d lines and %0d headers held when link_ready fell", shape,
+      if (env.lines_held == 0) env.fail("lines: no lines held with the drain paused");
+      $display("lines shape %0d: %0d lines and %0d headers held when link_ready fell", shape,
                env.lines_held, env.in_flight);
       env.xbar_withhold[0] = 1'b0;
       env.wait_cycles(40);
@@ -1377,7 +1378,7 @@ module tresco_hdm_tb;
     end
     $display("core reset sweep: %0d of 120 accesses answered with reg_err", core_errors);
 
-    // C2: crossbar credits after a core reset, with held entries and returns in flight
+    // Crossbar credits after a core reset, with held entries and returns in flight
     for (int round = 0; round < 3; round++) begin
       env.setup_traffic_decoders();
       env.choose_hot_lines();
@@ -1395,14 +1396,14 @@ module tresco_hdm_tb;
       env.send_rows(60);
       env.wait_cycles(300);
       if (env.xbar_held[0] != XBAR_CREDITS || env.xbar_held[1] != XBAR_CREDITS) begin
-        env.fail($sformatf("C2: ports took %0d and %0d headers after the core reset, not %0d each",
+        env.fail($sformatf("core_reset: ports took %0d and %0d headers after the core reset, not %0d each",
                            env.xbar_held[0], env.xbar_held[1], XBAR_CREDITS));
       end
       env.xbar_withhold[0] = 1'b0;
       env.xbar_withhold[1] = 1'b0;
       for (int p = 0; p < 2; p++) env.set_credit_delay(p, 0, 2);
       env.send_rows(300);
-      env.wait_idle(40000, "C2 after core reset");
+      env.wait_idle(40000, "core_reset, credits");
       env.check_idle_registers("C2");
     end
 
@@ -1545,7 +1546,7 @@ module tresco_hdm_tb;
     $display("cfg reset sweep: %0d writes lost, %0d performed without acknowledge, %0d acknowledged",
              cfg_outcomes[0], cfg_outcomes[1], cfg_outcomes[2]);
 
-    // C1: a decoder write waits for held rows; a cfg reset; a read must not take its ack. The
+    // A decoder write waits for held rows; a cfg reset; a read must not take its ack. The
     // rounds move the moment the core takes the read against the cfg clock.
     for (int round = 0; round < 4; round++) begin
       env.xbar_withhold[0] = 1'b1;
@@ -1561,7 +1562,7 @@ module tresco_hdm_tb;
       fork
         begin
           env.reg_access(1'b1, address, new_value, value, err, completed);
-          if (completed) env.fail("C1: the held decoder write was acknowledged while rows sat in the lanes");
+          if (completed) env.fail("cfg_reset: the held decoder write was acknowledged while rows sat in the lanes");
         end
         begin
           env.wait_cycles(150);
@@ -1572,7 +1573,7 @@ module tresco_hdm_tb;
         begin
           env.reg_read(address, value, err);
           if (err || value !== new_value) begin
-            env.fail($sformatf("C1: read after cfg reset gave %h err %0d, expected %h (the write the core saw)",
+            env.fail($sformatf("cfg_reset: read after cfg reset gave %h err %0d, expected %h (the write the core saw)",
                                value, err, new_value));
           end
           env.regs.write(address, new_value);
