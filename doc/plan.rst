@@ -759,12 +759,18 @@ Tree
 channel (between ``u_lane1`` and ``u_lane2``). The trunk runs north through the config
 region to the result channel, where a symmetric H feeds the four lane gates. The first
 split goes 57.2 um each way, the second 28.6 um, so each lane gate is 85.8 um of wire
-from the H centre. The trunk goes on north in the middle lane channel to the north
-band, and branches feed the ingress, the south band, the east region, and the config and
-snoop region. The four side nodes and the region node at the H centre stand a few um
-apart along their branches, because twenty node buffers stacked at one point made the
-block's worst IR drop. Taps that stay late at their shortest branch hang on the region
-trunk ahead of the nodes. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
+from the H centre. Beside it a region trunk reaches a region node and four side nodes,
+and a branch runs from a node to each tap: west, east and south along the result
+channel, and north past the lane row in the channel between ``u_lane0`` and ``u_lane1``,
+the one between ``u_lane2`` and ``u_lane3``, or beyond either end of the row, whichever
+is nearest the tap. The lane channels have no rows, so the buffers of a climb stand at
+its foot; the middle channel carries the lane trunk alone. The nodes and each side's
+lead buffers stand apart along their branches (leads 12 to 54 um out), because buffers
+stacked at the H centre made the block's worst IR drop in the third and sixth passes.
+Taps that stay late at their shortest branch hang on the region trunk ahead of the
+nodes. The branches are balanced by whole delay buffers at placement, and once more on
+the route stage's extraction at the start of the ECO round, since routing moved the
+branches' means by -24 to +84 ps in the sixth pass. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
 ``hdm_clock_gate``, test enable on ``test_mode``) at its tap. SRAM clock pins are taken
 off the macro tree and hung on the register tree of their region.
 
@@ -857,6 +863,9 @@ the enable's gates and registers beside each group of gate copies within 40 um o
 other, and the group nearest the original logic keeps it. A copied register takes the
 same inputs as its original, its scan input among them, and is clocked from the
 nearest leaf of the same gate, so it holds the same value in every cycle and in shift.
+A copy with no leaf of its clock within 50 um gets a tap of its own beside it, a tap
+buffer or a copy of the regional gate, on a branch of its own: hung on the nearest leaf,
+the lane copies stretched one free-running tap over 419 um of the die.
 The enable is still registered at E-1. A cone reads a synchronizer's stages and the
 state machines' flops from the original: a crossing must end in one flop, and synthesis
 recodes the state machines, so a copy of one of their flops has no register of the RTL

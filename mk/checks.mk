@@ -14,9 +14,9 @@ CLOCK_SPEF_hdm_lane ?=
 CLOCK_SPEF_tresco_hdm ?=
 
 .PHONY: own-checks floorplan-placed reset-sim gated-share vt-share clock-report clock-report-lane clock-report-top clock-report-flat \
-  flat-timing gate-enables scan-flush
+  flat-timing gate-enables scan-flush copy-check
 
-own-checks: floorplan-placed reset-sim gated-share vt-share clock-report flat-timing gate-enables scan-flush
+own-checks: floorplan-placed reset-sim gated-share vt-share clock-report flat-timing gate-enables scan-flush copy-check
 
 # Outline, lane utilization, channel widths, layers and chain lengths of both placed levels. Utilization is the
 # placement's: the tree, hold buffers and fill add to it later.
@@ -79,6 +79,11 @@ scan-flush:
 	status=0; for level in hdm_lane tresco_hdm; do \
 	  LEVEL=$$level $(CHECK_ENV) python3 scripts/scan_flush.py || status=1; \
 	done; exit $$status
+
+# Register copies of the final top against their originals: cell function, inputs and kind of clock
+COPY_CHECK_ODB ?= $(BUILD)/tresco_hdm/6_final.odb
+copy-check:
+	CHECK_ODB=$(COPY_CHECK_ODB) $(CHECK_OPENROAD) scripts/copy_check.tcl 2>&1 | grep -v "^\[INFO"; exit $${PIPESTATUS[0]}
 
 # Tap and leaf latency table of the clock tree (doc/clock_latency.rst), flat on the hand-off netlists, which make
 # handoff writes from the final databases, with sign-off's parasitics, one corner a session. LATENCY_RUN names the
