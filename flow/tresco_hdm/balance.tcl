@@ -50,6 +50,48 @@ proc balance_arrival {pin_name} {
   return $value
 }
 
+# The H arms
+# The H is symmetric as built, but routed it was not: in the sixth pass the lane clock pins read 311.5, 313.1, 330.9
+# and 326.4 ps (flow extraction, SS; sign-off read them 29.0 ps apart against 25), the east arm's output 11.0 ps
+# after the west's. On that database, the west arm as BUFx12f RVT read 323.0, 324.5, 330.9 and 326.4 ps (11.5 ps
+# later), and as BUFx6f RVT 330.3, 331.8, 330.4 and 325.9 ps (18.8 ps later), each in a session of its own. The
+# earlier side's arm takes the RVT cell whose delay comes nearest the difference of the two sides' means, if that
+# is over 6 ps. An arm's swap is not measured again in the same session, since the timer kept the old arrivals.
+set balance_arm_steps {{0.0 BUFx12f_ASAP7_75t_L} {11.5 BUFx12f_ASAP7_75t_R} {18.8 BUFx6f_ASAP7_75t_R}}
+set balance_arm_tolerance 6.0
+
+proc balance_arms {channel} {
+  global balance_arm_steps balance_arm_tolerance
+  set block [ord::get_db_block]
+  set pins {}
+  foreach lane {0 1 2 3} {
+    lappend pins [balance_arrival "u_lane$lane/lane_clk"]
+  }
+  set west [expr {([lindex $pins 0] + [lindex $pins 1]) / 2.0}]
+  set east [expr {([lindex $pins 2] + [lindex $pins 3]) / 2.0}]
+  set difference [expr {abs($east - $west)}]
+  set arm [expr {$west < $east ? "clock_h_west" : "clock_h_east"}]
+  set choice [lindex $balance_arm_steps 0]
+  foreach step $balance_arm_steps {
+    if {abs([lindex $step 0] - $difference) < abs([lindex $choice 0] - $difference)} {
+      set choice $step
+    }
+  }
+  puts $channel [format "lane clock pins %s ps; west mean %.1f, east mean %.1f" \
+    [join [lmap value $pins {format %.1f $value}] ", "] $west $east]
+  if {$difference <= $balance_arm_tolerance || [lindex $choice 0] == 0.0} {
+    puts $channel "arms left as built"
+    return
+  }
+  set inst [$block findInst $arm]
+  if {$inst eq "NULL"} {
+    error "balance: no $arm"
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $choice 1]]
+  puts $channel [format "%s becomes %s (about %.1f ps later)" $arm [lindex $choice 1] [lindex $choice 0]]
+  puts "balance: $arm becomes [lindex $choice 1]"
+}
+
 proc balance_branches {report} {
   global balance_leaf_target balance_sram_target balance_step balance_tolerance balance_add_limit
   global balance_delay_master
@@ -63,6 +105,7 @@ proc balance_branches {report} {
   }
   unset_timing_derate
   set channel [open $report w]
+  balance_arms $channel
   puts $channel [format "%-18s %7s %7s %9s %7s %6s  %s" branch buffers delays leaves_ps target steps tap]
   set plan {}
   dict for {number members} $chains {
