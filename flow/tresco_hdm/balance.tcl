@@ -108,13 +108,19 @@ proc balance_branches {report} {
   balance_arms $channel
   puts $channel [format "%-18s %7s %7s %9s %7s %6s  %s" branch buffers delays leaves_ps target steps tap]
   set plan {}
+  set empty 0
   dict for {number members} $chains {
     set buffers [lmap item [lsort -integer -index 0 $members] {lindex $item 1}]
     set last [lindex $buffers end]
     set tap_net [[$last findITerm Y] getNet]
     set leaves [balance_leaf_pins $tap_net]
+    # A tap whose copies were all merged back in the tree's repair session drives no leaf any more (seventh pass:
+    # u_ingress_gate.u_icg_c21 on clock_branch166); its branch is listed and left alone.
     if {![llength $leaves]} {
-      error "balance: branch $number reaches no register or SRAM clock pin"
+      puts $channel [format "%-18s %7d %7s %9s %7s %6s  %s" clock_branch$number [llength $buffers] - - - - \
+        "no register or SRAM clock pin behind it"]
+      incr empty
+      continue
     }
     set sum 0.0
     set srams 0
@@ -200,6 +206,6 @@ proc balance_branches {report} {
       }
     }
   }
-  puts "balance: [dict size $chains] branches measured, [llength $plan] moved, $added delay buffers added,\
+  puts "balance: [dict size $chains] branches, $empty without leaves, [llength $plan] moved, $added delay buffers added,\
     $removed taken off"
 }
