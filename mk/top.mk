@@ -64,14 +64,17 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(OPENROAD) flow/tresco_hdm/route.tcl > $(TOP_DIR)/route.log 2>&1 || { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/route.log)
 
-# ECO round on the routed database: slew, capacitance and setup at SS, then hold at FF, each in a session of its
-# own on the route stage's extraction (hold at SS beside setup), and one detailed route of the nets that either
-# changed
+# ECO round on the routed database: the tree's branches balanced on the route stage's extraction and the changed
+# nets routed and extracted; then slew, capacitance, setup and hold at SS, and hold at FF, each in a session of its
+# own on that extraction, and one detailed route of the nets that either changed
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
 	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/balance.tcl constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
+	ECO_PHASE=balance $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_balance.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_balance.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_balance.log)
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_setup.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_setup.log)

@@ -29,6 +29,7 @@ estimate_parasitics -placement
 source $::env(ROOT)/flow/tresco_hdm/merge.tcl
 set_ocv_derates
 merge_failing_copies
+remove_empty_taps
 unset_timing_derate
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10

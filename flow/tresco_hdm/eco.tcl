@@ -1,4 +1,5 @@
-# Top ECO round on the routed database and its extracted parasitics, one corner a session (ECO_PHASE setup or hold)
+# Top ECO round on the routed database and its extracted parasitics, one corner a session (ECO_PHASE balance, setup
+# or hold)
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
 source $::env(ROOT)/flow/lib/route.tcl
@@ -10,22 +11,34 @@ source $::env(ROOT)/flow/lib/route.tcl
 # exist stay where they are, and only the nets whose pins change are routed again, once, at the end of the second.
 # In the sixth pass a third session repeated the hold repair at FF on the extraction of the second's routing; its
 # route stopped on a pin without access point (DRT-1231) and went round every net again, and hold read -2.2 ps
-# before it and -7.3 ps after it. Routing after the repair moves hold by about 12 ps, so the second session repairs
-# to a margin of 25 ps instead, and hold at SS, which read -10.8 ps at a port register (link_line_data[949]) with
-# FF repaired alone, is repaired in the first session beside setup.
+# before it and -7.3 ps after it; that session is gone. Hold at SS, which read -10.8 ps at a port register
+# (link_line_data[949]) with FF repaired alone, is repaired in the setup session as well.
+#
+# In the seventh pass the tree's branches were balanced at the start of the setup session, and the clock nets that
+# the balance changed kept estimated parasitics through both repairs: hold at FF read +25.0 ps after the repair and
+# -13.3 ps after the route, at port registers whose clocks the balance had moved (line_data[796]). The balance is
+# therefore a session of its own (SS), whose changed nets are routed and extracted before either repair reads them.
+# The same pass repaired hold at FF to a margin of 25 ps, which buffered 6,500 endpoints (8,654 buffers in func, 695
+# in shift, against 1,423 in all at 10 ps in the sixth pass), among them 20 buffers in a row on
+# u_lane2/out_valid to enable_copy12_r16, which then missed setup at SS by 394.5 ps; the margin is 10 ps again.
 set phase $::env(ECO_PHASE)
-if {$phase eq "setup"} {
+if {$phase eq "balance"} {
   set corner ss
   set start 5_route
   set spef 5_route.spef
+  set result 6_eco_balance
+} elseif {$phase eq "setup"} {
+  set corner ss
+  set start 6_eco_balance
+  set spef 6_eco_balance.spef
   set result 6_eco_setup
 } elseif {$phase eq "hold"} {
   set corner ff
   set start 6_eco_setup
-  set spef 5_route.spef
+  set spef 6_eco_balance.spef
   set result 6_eco
 } else {
-  error "ECO_PHASE must be setup or hold"
+  error "ECO_PHASE must be balance, setup or hold"
 }
 
 read_kit_liberty $macros $corner
@@ -48,9 +61,10 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-# Signatures of the routed nets, kept from the first session so that the second routes what either changed
+# Signatures of the routed nets: the balance session routes what it changed, and the setup session keeps the
+# signatures of the balanced database, so that the hold session routes what either repair changed
 set signature_file $stage_dir/6_eco_nets.txt
-if {$phase eq "setup"} {
+if {$phase in {balance setup}} {
   set channel [open $signature_file w]
   foreach net [$block getNets] {
     puts $channel [list [$net getName] [net_signature $net]]
@@ -78,11 +92,10 @@ set_ocv_derates
 global_route -start_incremental
 
 # Branch balance on the routed parasitics, before any repair reads the tree
-if {$phase eq "setup"} {
+if {$phase eq "balance"} {
   source $::env(ROOT)/flow/tresco_hdm/balance.tcl
   balance_branches [report_file 6_eco_balance.txt]
   set_ocv_derates
-  report_corner_timing ${result}_balanced $corner
 }
 
 # Repairs
@@ -99,21 +112,20 @@ if {$phase eq "setup"} {
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  set hold_margin 10
-} else {
-  set hold_margin 25
 }
-read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
-set_propagated_clock [all_clocks]
-set_ocv_derates
-set_slow_data_derate
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-set_ocv_derates
-set_slow_data_derate
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
-set_ocv_derates
+if {$phase in {setup hold}} {
+  read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
+  set_propagated_clock [all_clocks]
+  set_ocv_derates
+  set_slow_data_derate
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
+  read_sdc $func_sdc
+  set_propagated_clock [all_clocks]
+  set_ocv_derates
+  set_slow_data_derate
+  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
+  set_ocv_derates
+}
 
 # A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.
 set unchanged [lmap name $unchanged {

@@ -71,3 +71,104 @@ proc merge_failing_copies {} {
   }
   puts "eco: [llength $merged] register copies merged back: $merged"
 }
+
+# Taps left without leaves
+# A tap made for copies out of reach of their clock's leaves serves only those copies, so when all of them are merged
+# back it drives a tree with no register: in the seventh pass eight such taps kept their trees and branches
+# (u_ingress_gate.u_icg_c21 on clock_branch166, for one). The tree under an empty tap, the tap and the buffers of its
+# branch that feed nothing else are taken off.
+proc clock_leaf_count {net} {
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+proc remove_clock_cell {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+}
+
+proc remove_empty_taps {} {
+  set block [ord::get_db_block]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clock_free_tapc\d+$} $name] || [regexp {_c\d+$} $name]
+        && [string match ICG* [[$inst getMaster] getName]]} {
+      set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+      if {[clock_leaf_count [[$inst findITerm $output] getNet]] == 0} {
+        lappend taps $inst
+      }
+    }
+  }
+  set removed 0
+  foreach tap $taps {
+    # The tree below: every buffer behind the tap's output
+    set output [expr {[string match ICG* [[$tap getMaster] getName]] ? "GCLK" : "Y"}]
+    set pending [list [[$tap findITerm $output] getNet]]
+    set tree {}
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend tree [$iterm getInst]
+          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+        }
+      }
+    }
+    set input [[$tap findITerm [expr {$output eq "GCLK" ? "CLK" : "A"}]] getNet]
+    foreach inst [lreverse $tree] {
+      remove_clock_cell $inst
+      incr removed
+    }
+    remove_clock_cell $tap
+    incr removed
+    # The branch back to the first buffer that feeds anything else
+    while {$input ne "NULL"} {
+      set loads 0
+      foreach iterm [$input getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      set driver [$input getFirstOutput]
+      if {$loads > 0 || $driver eq "NULL" || ![string match clock_branch* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [[$inst findITerm A] getNet]
+      remove_clock_cell $inst
+      incr removed
+    }
+  }
+  puts "clock: [llength $taps] taps without leaves taken off with their trees and branches ($removed cells)"
+}
