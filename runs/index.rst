@@ -244,6 +244,15 @@ figure. The records below the table explain the runs that decided something.
      - 11,049 um2
      - 0
      - SIGNOFF FAIL, 23 checks pass; rtl, crossings and record fail (register copies; no ``--record``); merged copies' nets unrepaired at the ECO; ``runs/top_sixth_pass.rst``
+   * - ``tresco_hdm``
+     - seventh pass, full sign-off run
+     - -394.5
+     - -30,880
+     - -15.4 (FF), -6.5 (SS)
+     - 0
+     - 11,700 um2
+     - 0
+     - SIGNOFF FAIL, 24 checks pass (IR and crossings among them); ir and record fail on stale pending rows; hold buffers at a 25 ps margin miss setup at SS; ``runs/top_seventh_pass.rst``
 
 Records
 -------
@@ -264,3 +273,4 @@ Records
 - ``top_fourth_pass.rst``: register copies for gate enables and lane updates, chains by clock leaf, the top's ECO stage
 - ``top_fifth_pass.rst``: the top on the rebuilt lane with nine bump columns, spread tree nodes and a fresh ECO route; void, since the restitched chains broke the scan-out ports
 - ``top_sixth_pass.rst``: LVT tree buffers balanced in whole buffer steps, hold repair that guards setup, a second hold round, and the full sign-off run
+- ``top_seventh_pass.rst``: taps for far copies, northern branches beside the lane row, branch balance on the routed database, the full sign-off run, and a scratch trial of the next ECO

@@ -15,20 +15,20 @@ hdm_lane,setup_slack_ns,0.021358
 hdm_lane,synth_cells,12245
 hdm_lane,timed_endpoints,19014
 hdm_lane,wire_length_um,126687
-tresco_hdm,bench_cycles,3485
+tresco_hdm,bench_cycles,3486
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000
 tresco_hdm,bench_sustained_max_latency_cycles,16
-tresco_hdm,cell_area_um2,10487.8
+tresco_hdm,cell_area_um2,11700.2
 tresco_hdm,core_area_um2,118749
 tresco_hdm,die_area_um2,121828
 tresco_hdm,excepted_endpoints,268
 tresco_hdm,exceptions,16
-tresco_hdm,hold_slack_ns,-0.071266
+tresco_hdm,hold_slack_ns,-0.0154
 tresco_hdm,max_delays_ns,1
 tresco_hdm,period_ns,1
-tresco_hdm,power_mw,101.772
-tresco_hdm,setup_slack_ns,-0.115085
+tresco_hdm,power_mw,106.972
+tresco_hdm,setup_slack_ns,-0.394458
 tresco_hdm,synth_cells,45262
-tresco_hdm,timed_endpoints,54862
-tresco_hdm,wire_length_um,1.88905e+06
+tresco_hdm,timed_endpoints,56327
+tresco_hdm,wire_length_um,2.01085e+06

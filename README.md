@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, sixth pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, seventh pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -23,23 +23,23 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the sixth pass (`runs/top_sixth_pass.rst`):
-SIGNOFF FAIL with 23 checks passing, DRC, LVS, equivalence and every gate-level test among
-them; rtl, crossings and record fail, and IR drop (2.94% `VDD`, 3.30% `VSS`), slack,
-clocks and electrical are open. It runs on the rebuilt lane, with an LVT tree balanced in
-whole buffer steps, a hold repair that keeps setup at SS, and a second hold round. Its
-crossings and rtl failures come from register copies of a synchronizer stage and of a
-recoded state flop, and its worst setup path (-523.8 ps) and slew misses from copies merged
-back at the ECO; all three are fixed in the flow and the first two checked on a scratch
-clock stage, but the flow has not run through again. `runs/signoff.csv` still holds the
-third pass's figures, since the sixth pass's run was made without `--record`. The fourth
-and fifth passes are void. Every open item stands in `signoff/pending` with its figure.
+The top's last full sign-off run is that of the seventh pass (`runs/top_seventh_pass.rst`):
+SIGNOFF FAIL with 24 checks passing, among them crossings, equivalence, DRC, LVS, every
+gate-level test and the IR drop (1.86% `VDD`, 2.35% `VSS`, estimates); ir and record failed
+only on rows that `signoff/pending` then still held, which are gone. Slack, clocks and
+electrical are open, and rtl is open as a tool row: its random runs start register copies
+in states of their own, while its proof matches every register (`make copy-check` stands
+in for the copies). Setup misses at SS (-394.5 ps) through hold buffers that the ECO put in
+at a 25 ps margin, and hold misses by up to 15.4 ps at input port registers after the
+ECO's route. The tree reads 474.6 to 634.7 ps (skew 160.1 ps), port register skew and
+the lane clock pins pass. `runs/signoff.csv` holds this run's figures. The fourth and
+fifth passes are void. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | miss: sign-off setup -523.8 ps at SS (copies merged back at the ECO, 357 of 26,800 endpoints, 38.4 ns in all), -53.6 ps at TT; flat -523.8 ps, lane ports at SS 338 of 1,336 outside their budgets | top sign-off, sixth pass, `runs/top_sixth_pass.rst`; `make flat-timing` |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top miss: sign-off -7.9 ps at FF on 6 endpoints, -10.8 ps at SS on 1 (`line_data[949]`); flat -8.1 ps func FF, shift +6.5 ps | lane sign-off; top sign-off, sixth pass; `make flat-timing` |
+| 1.0 GHz at SS, top | miss: sign-off setup -394.5 ps at SS (hold buffers on `u_lane2/out_valid` to an enable copy, 569 of 26,892 endpoints, 30.9 ns in all), TT and FF pass; flat -415.1 ps, lane ports at SS 295 of 1,336 outside their budgets | top sign-off, seventh pass, `runs/top_seventh_pass.rst`; `make flat-timing` |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top miss: sign-off -15.4 ps at FF on 6 endpoints, -6.5 ps at SS on 4, all input port registers (`line_data[796]`); flat -15.2 ps func FF, shift +15.0 ps | lane sign-off; top sign-off, seventh pass; `make flat-timing` |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -50,19 +50,19 @@ and fifth passes are void. Every open item stands in `signoff/pending` with its 
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 96.9% of 28,876 flops (final netlists of both levels) | `make gated-share`, sixth pass |
-| SLVT at most 35% of cells | 3.9% of 141,608 cells (final netlists, the lane four times) | `make vt-share`, sixth pass |
-| gate enables meet setup with no exception | miss: flat -523.8 ps at `u_north_gate.u_icg_4/ENA` (a merged copy's net), 75 of 2,603 enables negative | `make gate-enables`, sixth pass |
-| insertion delay 480 to 595 ps at SS | miss: 469.9 to 669.8 ps over every flop and SRAM pin, flat (third pass 485.7 to 705.0); 472.0 to 591.4 ps on placement estimates before routing | `make clock-report-flat`, sixth pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the sixth pass 75.3 to 75.9 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, sixth pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 199.9 ps; lane pins 306.9 to 335.9 ps, 29.0 ps apart | `make clock-report-top` on `6_final` with sign-off's parasitics, sixth pass |
-| skew 100 ps across the block | miss: 199.9 ps | `make clock-report-flat`, sixth pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top miss: 2.94% VDD, 3.30% VSS (estimates, memory stand-ins at the specification's power), worst under the H centre where the branches' lead buffers stand; third pass 3.49% and 3.20% | lane sign-off; top sign-off, sixth pass, `runs/top_sixth_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.9% of 28,905 flops (final netlists of both levels) | `make gated-share`, seventh pass |
+| SLVT at most 35% of cells | 3.8% of 149,829 cells (final netlists, the lane four times) | `make vt-share`, seventh pass |
+| gate enables meet setup with no exception | miss: flat -130.8 ps at `_73466_/ENA`, 18 of 2,610 enables negative (sixth pass -523.8 ps, 75) | `make gate-enables`, seventh pass |
+| insertion delay 480 to 595 ps at SS | miss: 474.6 to 634.7 ps over every flop and SRAM pin, flat (sixth pass 469.9 to 669.8); 469.2 to 604.7 ps on placement estimates before routing | `make clock-report-flat`, seventh pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the seventh pass 75.5 to 75.7 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, seventh pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 160.1 ps; lane pins pass, 316.7 to 328.0 ps, 11.3 ps apart; sign-off's port register skew passes | `make clock-report-top` on `6_final` with sign-off's parasitics, seventh pass |
+| skew 100 ps across the block | miss: 160.1 ps | `make clock-report-flat`, seventh pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.86% VDD, 2.35% VSS (pass; estimates, memory stand-ins at the specification's power); sixth pass 2.94% and 3.30% | lane sign-off; top sign-off, seventh pass, `runs/top_seventh_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the sixth pass's final netlists: 5 lane and 30 top chains, 0 failed; 303 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, sixth pass; `make floorplan-placed` |
-| flat timing of both levels | run: setup -523.8 ps func SS, +799.7 ps shift SS; hold -8.1 ps func FF, +6.5 ps shift FF; 1,249 drivers unannotated, none with a load | `make flat-timing`, sixth pass |
+| scan chains of at most about 1,200 flops, flushed | flushed on the seventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 359 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, seventh pass; `make floorplan-placed` |
+| flat timing of both levels | run: setup -415.1 ps func SS, +800.2 ps shift SS; hold -15.2 ps func FF, +15.0 ps shift FF; 1,258 drivers unannotated, none with a load | `make flat-timing`, seventh pass |
 | hand-off views read as the chip reads them | pass on the third pass's views: every port with an arc, worst port setup +110.4 ps at SS, hold +15.6 ps at FF (no OCV derates in the views) | `make handoff-check`, third pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 23 checks pass with DRC (0 violations), LVS, equivalence and gate-level tests; failed: rtl, crossings, record; open: IR, slack, clocks, electrical (`runs/top_sixth_pass.rst`) | top sign-off, sixth pass; `runs/signoff.csv` holds the third pass's figures |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (0 violations), LVS, crossings, equivalence, gate-level tests and IR; failed: ir and record on stale pending rows (since removed); open: rtl (tool), slack, clocks, electrical (`runs/top_seventh_pass.rst`) | top sign-off, seventh pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
@@ -107,7 +107,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics, repairs slew, capacitance, setup and hold at SS and then hold at FF, one corner a session, and routes the changed nets once |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes the changed nets once more |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
@@ -117,6 +117,7 @@ about 10 minutes.
 | `make gated-share`, `make vt-share` | share of flops behind a clock gate, share of SLVT cells |
 | `make gate-enables` | setup of every clock-gate enable, flat at SS |
 | `make clock-report`, `make flat-timing`, `make scan-flush` | insertion delay, skew and clock slew; flat timing across both levels, with every lane port against the lane's budgets; scan flush |
+| `make copy-check` | the final top's register copies against their originals: cell function, inputs and kind of clock |
 | `make pictures` | the routed layout pictures under `runs/pictures` |
 
 `build/` may be a link to a folder outside the checkout; a stage is redone when the
