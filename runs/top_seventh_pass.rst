@@ -222,11 +222,33 @@ and inserted 1,374 hold buffers at FF (241 in shift, 1,133 in func); its 5,662 c
 nets were again routed in full, and hold at FF read +10.0 ps before that route and
 -20.0 ps after it (``head_entry[288]`` to ``u_window.entry[656]``, and input port
 registers). The route of every signal net after the hold repair therefore remains the
-cause of the last hold misses.
+cause of the last hold misses. ``signoff run --only slack,clocks,electrical`` on the
+trial's final layout read setup -270.6 ps at SS (407 endpoints, 13.94 ns in all; TT and
+FF pass), hold -11.0 ps at SS, -9.2 ps at TT and -20.0 ps at FF (10 endpoints), 338 slew
+misses at SS; its clocks group had not finished when this was written. Its worst setup
+path is again ``u_lane2/out_valid``, now to ``link_ready``: of its 11 hold buffers, five
+(``hold43076`` and four more, found in both runs) come from the tree's FF session on
+placement estimates and six from the ECO. The lane's outputs across the die to the port and enable registers need
+delay at FF for hold, and the same buffers are slower at SS, where those paths have no
+room; the clock stage's hold repair on placement estimates is the first place to look.
+
+Hand-off
+--------
+
+``make handoff`` wrote the views of both levels from this run (the top's from ``6_final``
+with sign-off's parasitics), and ``make handoff-check`` passes at every corner: every
+port has an arc, worst port setup +48.6 ps at SS, +216.0 ps at TT, +264.4 ps at FF, hold
++60.0, +43.4 and +31.5 ps; mean ``core_clk`` arrival at the top's registers 517.8 ps at
+SS. ``make latency-table`` stops with ``FAIL clock_latency_table: tap clock_free_tapc22
+has no leaves``, one of the eight empty taps, so ``doc/clock_latency.rst`` still shows the
+third pass.
 
 Next
 ----
 
+* Hold on the lane outputs: the tree's FF session puts hold buffers on paths that cross
+  the die from the lanes, which then miss setup at SS; they need the lane and top clocks
+  balanced at FF as well as at SS, or the repair kept off paths without setup room.
 * The ECO as in the scratch trial, plus a hold repair that survives its route: an
   incremental route of the hold session's nets instead of a route of every net, which
   needs the router to get past DRT-1231 at pins beside new cells.

@@ -61,7 +61,7 @@ fifth passes are void. Every open item stands in `signoff/pending` with its figu
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the seventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 359 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, seventh pass; `make floorplan-placed` |
 | flat timing of both levels | run: setup -415.1 ps func SS, +800.2 ps shift SS; hold -15.2 ps func FF, +15.0 ps shift FF; 1,258 drivers unannotated, none with a load | `make flat-timing`, seventh pass |
-| hand-off views read as the chip reads them | pass on the third pass's views: every port with an arc, worst port setup +110.4 ps at SS, hold +15.6 ps at FF (no OCV derates in the views) | `make handoff-check`, third pass |
+| hand-off views read as the chip reads them | pass on the seventh pass's views: every port with an arc, worst port setup +48.6 ps at SS, hold +31.5 ps at FF (no OCV derates in the views); the latency table (`make latency-table`) stops on the eight taps without leaves and still shows the third pass | `make handoff-check`, seventh pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (0 violations), LVS, crossings, equivalence, gate-level tests and IR; failed: ir and record on stale pending rows (since removed); open: rtl (tool), slack, clocks, electrical (`runs/top_seventh_pass.rst`) | top sign-off, seventh pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
