@@ -253,6 +253,10 @@ Next
   incremental route of the hold session's nets instead of a route of every net, which
   needs the router to get past DRT-1231 at pins beside new cells.
 * An electrical repair after the hold repair, at SS on the hold session's result.
-* Empty taps taken off in the tree's repair session, after the merge.
+* Empty taps taken off in the tree's repair session, after the merge (``08cd1ab``). A
+  scratch clock stage from this pass's placement with that change took off the 8 empty
+  taps with 107 cells and read setup -79.4 ps at SS, hold +5.0 ps at FF, the tree 464.7 to
+  602.2 ps on placement estimates (skew 137.5 ps, lane clock pins 10.5 ps apart), and
+  ``make copy-check`` passes on it (366 copies).
 * The three branches above 600 ps: their taps need a shorter path or more drive, since
   they have no delay left to take off; then the top's skew (160.1 ps) and window.
