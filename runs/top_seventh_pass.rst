@@ -212,6 +212,26 @@ Faults found
   balance, with too few delay buffers to take off (``u_control_gate.u_icg_8``, the config
   decoder's nested gate with 345 registers, at 641.2 ps with one).
 
+Lane clocks in shift
+--------------------
+
+The hold buffers on ``u_lane2/out_valid`` are not needed in func: on ``6_eco`` at FF
+every path through that pin holds by 241.1 ps or more (``enable_copy13_r14`` the
+nearest). In shift they are: with ``constraints/tresco_hdm/shift.sdc`` the same path
+holds by 71.7 ps with them, because the lane clocks start at the lane gate with no
+latency (``clock source latency 0.0``, ``u_lane_gate2.u_icg/GCLK`` at 0.0 ps,
+``u_lane2/lane_clk`` at 0.6 ps) where func traces them from ``core_clk`` through the trunk
+(169.9 ps at FF). The cause is the case analysis on ``test_mode``, which holds the lane
+gates' ``SE`` high: without it the shift run traces the trunk and reads 241.1 ps, as func
+does; without the case on ``scan_en`` it still reads 0.0 ps, and ``-combinational`` on
+the generated clocks changes nothing (OpenROAD sessions on ``6_eco`` with sign-off's SDC
+variants, FF alone). So every shift analysis, the flow's hold repair and sign-off's shift
+groups included, takes the lane clocks about 170 ps early at FF: hold from the lanes to
+the top is that much too hard, which put the hold buffers on the lanes' outputs that
+then miss setup at SS in func, and hold from the top into the lanes is that much too
+easy, which no run has yet measured correctly. The shift constraints need lane clocks
+that keep their latency with the gates held open.
+
 Scratch trial of the next ECO
 -----------------------------
 
@@ -229,8 +249,8 @@ misses at SS; its clocks group had not finished when this was written. Its worst
 path is again ``u_lane2/out_valid``, now to ``link_ready``: of its 11 hold buffers, five
 (``hold43076`` and four more, found in both runs) come from the tree's FF session on
 placement estimates and six from the ECO. The lane's outputs across the die to the port and enable registers need
-delay at FF for hold, and the same buffers are slower at SS, where those paths have no
-room; the clock stage's hold repair on placement estimates is the first place to look.
+delay for hold in shift only, where the lane clocks lose their latency (above), and the
+same buffers then take setup room at SS in func.
 
 Hand-off
 --------
@@ -246,9 +266,9 @@ third pass.
 Next
 ----
 
-* Hold on the lane outputs: the tree's FF session puts hold buffers on paths that cross
-  the die from the lanes, which then miss setup at SS; they need the lane and top clocks
-  balanced at FF as well as at SS, or the repair kept off paths without setup room.
+* Shift constraints whose lane clocks keep their latency with ``test_mode`` held high
+  (above); then the hold repair in shift no longer buffers the lanes' outputs, and shift
+  hold into the lanes is measured for the first time.
 * The ECO as in the scratch trial, plus a hold repair that survives its route: an
   incremental route of the hold session's nets instead of a route of every net, which
   needs the router to get past DRT-1231 at pins beside new cells.
