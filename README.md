@@ -29,9 +29,11 @@ gate-level test and the IR drop (1.86% `VDD`, 2.35% `VSS`, estimates); ir and re
 only on rows that `signoff/pending` then still held, which are gone. Slack, clocks and
 electrical are open, and rtl is open as a tool row: its random runs start register copies
 in states of their own, while its proof matches every register (`make copy-check` stands
-in for the copies). Setup misses at SS (-394.5 ps) through hold buffers that the ECO put in
-at a 25 ps margin, and hold misses by up to 15.4 ps at input port registers after the
-ECO's route. The tree reads 474.6 to 634.7 ps (skew 160.1 ps), port register skew and
+in for the copies). Setup misses at SS (-394.5 ps) through hold buffers on the lanes' outputs,
+which the hold repair put in for shift mode: there the test_mode case analysis leaves the
+lane clocks without their latency (`signoff/pending`, shift_lane_clocks), so shift hold is
+wrong in both directions at the lane boundary. Hold misses by up to 15.4 ps at input port
+registers after the ECO's route. The tree reads 474.6 to 634.7 ps (skew 160.1 ps), port register skew and
 the lane clock pins pass. `runs/signoff.csv` holds this run's figures. The fourth and
 fifth passes are void. Every open item stands in `signoff/pending` with its figure.
 
