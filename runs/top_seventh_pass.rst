@@ -245,7 +245,8 @@ registers). The route of every signal net after the hold repair therefore remain
 cause of the last hold misses. ``signoff run --only slack,clocks,electrical`` on the
 trial's final layout read setup -270.6 ps at SS (407 endpoints, 13.94 ns in all; TT and
 FF pass), hold -11.0 ps at SS, -9.2 ps at TT and -20.0 ps at FF (10 endpoints), 338 slew
-misses at SS; its clocks group had not finished when this was written. Its worst setup
+misses at SS, and clocks as in the full run (port register skew passes;
+``dec_wr_data[32]/CLK`` alone over the slew limit, 122.9 ps at TT). Its worst setup
 path is again ``u_lane2/out_valid``, now to ``link_ready``: of its 11 hold buffers, five
 (``hold43076`` and four more, found in both runs) come from the tree's FF session on
 placement estimates and six from the ECO. The lane's outputs across the die to the port and enable registers need
