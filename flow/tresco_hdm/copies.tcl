@@ -172,9 +172,8 @@ proc nearest_leaf {key x y} {
 # took free tap 5 from across the die, whose 60 registers then spanned 419 um, and its tree drove five of them over
 # 117 um of wire at 173.2 ps of slew at TT (lane_entry[1]/CLK, 44 register clock pins over 60 ps). A copy with no
 # leaf of its clock within reach gets a tap of its own: a tap buffer for the free-running clock, or a copy of the
-# regional gate with the original's enable and test enable. The new tap takes a branch like any other, and later
-# copies within reach share it. A copy under a nested gate keeps the nearest leaf, since its gate needs a regional
-# copy of its own.
+# regional gate with the original's enable and test enable, or, under a nested gate, a copy of that gate behind a
+# regional copy of its own. The new tap takes a branch like any other, and later copies within reach share it.
 set copy_leaf_reach [expr {50 * $dbu}]
 set copy_taps 0
 set regional_by_key [dict create]
@@ -214,7 +213,40 @@ proc copy_leaf {key x y} {
     lappend taps [$tap findITerm CLK]
     dict set gate_keys [$tap getName] $key
   } else {
-    return $best
+    # A copy under a nested gate gets a pair beside it, as each cluster of a nested gate gets one in clock.tcl: a
+    # copy of the nested gate, and a copy of its regional gate that the nested copy alone loads, which is the tap.
+    # Hung on the nearest leaf, the lane copies under _73492_ took its net along the edges of all four lanes (331
+    # registers over 220 um); behind u_control_gate.u_icg_8 its tree read 574 to 632 ps on the scratch clock stage
+    # of the seventh pass's fixes, and sign-off read 122.9 ps of clock slew at TT on dec_wr_data[32]/CLK.
+    set nested_driver [$best getFirstOutput]
+    if {$nested_driver eq "NULL"} {
+      return $best
+    }
+    set nested [$nested_driver getInst]
+    set parent_driver [[[$nested findITerm CLK] getNet] getFirstOutput]
+    if {![string match ICG* [[$nested getMaster] getName]] || $parent_driver eq "NULL"
+        || ![string match ICG* [[[$parent_driver getInst] getMaster] getName]]} {
+      return $best
+    }
+    set parent [$parent_driver getInst]
+    lassign [row_point $x $y] row_x row_y
+    set copy [odb::dbInst_create $block [$db findMaster $gate_master] [$nested getName]_c$copy_taps]
+    set tap [odb::dbInst_create $block [$db findMaster $gate_master] [$parent getName]_c$copy_taps]
+    foreach {gate original} [list $copy $nested $tap $parent] {
+      $gate setLocation $row_x $row_y
+      $gate setPlacementStatus PLACED
+      foreach pin {ENA SE} {
+        [$gate findITerm $pin] connect [[$original findITerm $pin] getNet]
+      }
+      dict set gate_keys [$gate getName] [dict get $gate_keys [$original getName]]
+    }
+    set pair_net [new_net [$parent getName]_c$copy_taps]
+    [$tap findITerm CLK] connect $clock_net
+    [$tap findITerm GCLK] connect $pair_net
+    [$copy findITerm CLK] connect $pair_net
+    set net [new_net [$nested getName]_c$copy_taps]
+    [$copy findITerm GCLK] connect $net
+    lappend taps [$tap findITerm CLK]
   }
   incr copy_taps
   dict lappend register_leaves $key [list $net $x $y]

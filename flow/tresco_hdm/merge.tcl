@@ -122,13 +122,18 @@ proc remove_empty_taps {} {
         && [string match ICG* [[$inst getMaster] getName]]} {
       set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
       if {[clock_leaf_count [[$inst findITerm $output] getNet]] == 0} {
-        lappend taps $inst
+        lappend taps $name
       }
     }
   }
   set removed 0
-  foreach tap $taps {
-    # The tree below: every buffer behind the tap's output
+  foreach name $taps {
+    # A tap may have gone already, behind another
+    set tap [$block findInst $name]
+    if {$tap eq "NULL"} {
+      continue
+    }
+    # The tree below: every buffer and gate behind the tap's output
     set output [expr {[string match ICG* [[$tap getMaster] getName]] ? "GCLK" : "Y"}]
     set pending [list [[$tap findITerm $output] getNet]]
     set tree {}
@@ -139,9 +144,10 @@ proc remove_empty_taps {} {
         continue
       }
       foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} $master]} {
           lappend tree [$iterm getInst]
-          lappend pending [[[$iterm getInst] findITerm Y] getNet]
+          lappend pending [[[$iterm getInst] findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
         }
       }
     }
@@ -161,11 +167,18 @@ proc remove_empty_taps {} {
         }
       }
       set driver [$input getFirstOutput]
-      if {$loads > 0 || $driver eq "NULL" || ![string match clock_branch* [[$driver getInst] getName]]} {
+      if {$loads > 0 || $driver eq "NULL"} {
         break
       }
+      # A nested gate's copy hangs on a regional copy of its own, which goes with it.
       set inst [$driver getInst]
-      set input [[$inst findITerm A] getNet]
+      if {[string match clock_branch* [$inst getName]]} {
+        set input [[$inst findITerm A] getNet]
+      } elseif {[regexp {_c\d+$} [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+        set input [[$inst findITerm CLK] getNet]
+      } else {
+        break
+      }
       remove_clock_cell $inst
       incr removed
     }
