@@ -36,9 +36,19 @@ if {$phase eq "balance"} {
   set corner ff
   set start 6_eco_setup
   set spef 6_eco_balance.spef
+  set result 6_eco_route
+} elseif {$phase eq "trim_ss"} {
+  set corner ss
+  set start 6_eco_route
+  set spef 6_eco_route.spef
+  set result 6_eco_trim
+} elseif {$phase eq "trim_ff"} {
+  set corner ff
+  set start 6_eco_trim
+  set spef 6_eco_route.spef
   set result 6_eco
 } else {
-  error "ECO_PHASE must be balance, setup or hold"
+  error "ECO_PHASE must be balance, setup, hold, trim_ss or trim_ff"
 }
 
 read_kit_liberty $macros $corner
@@ -64,7 +74,7 @@ proc net_signature {net} {
 # Signatures of the routed nets: the balance session routes what it changed, and the setup session keeps the
 # signatures of the balanced database, so that the hold session routes what either repair changed
 set signature_file $stage_dir/6_eco_nets.txt
-if {$phase in {balance setup}} {
+if {$phase in {balance setup trim_ss}} {
   set channel [open $signature_file w]
   foreach net [$block getNets] {
     puts $channel [list [$net getName] [net_signature $net]]
@@ -107,23 +117,47 @@ if {$phase eq "balance"} {
 # 1,455 ps of slew at SS, unrepaired. In a trial on the same database, giving each of the 52 merged nets its pins'
 # half perimeter of wire while repaired (0.173 fF/um, lumped) raised the repair's slew misses from 280 to 285 only.
 # A copy that misses here is left to the timing repair.
-if {$phase eq "setup"} {
+#
+# Under the shift constraints, test_mode held at 1 holds every clock gate's SE at 1, and OpenSTA then passes no
+# rising edge through the gate: the generated lane clocks lost their source latency (u_lane2/lane_clk at 0.6 ps
+# at FF, against 169.9 ps in func, on the seventh pass's ECO database), hold from the lanes' outputs looked 170 ps
+# short and hold into them as much too easy. The seventh pass buffered those outputs for shift, and sign-off,
+# which passes the edge, then read setup at SS -394.5 ps in func through the buffers. These sessions therefore
+# free test_mode after reading the shift constraints: it has no input delay and so launches nothing, every clock
+# gate passes the edge, and scan_en stays at 1. Sign-off keeps the case.
+#
+# The trim sessions (trim_ss, trim_ff) repair what the full route of the hold session moved: in a trial on the
+# seventh pass's route, that route took hold at FF from +10 ps to -20.0 ps on 10 endpoints and left 338 pins over
+# the slew limit at SS. They start from the routed and extracted database, repair at a margin of 5 ps, and route
+# only the nets that they change.
+if {$phase in {setup trim_ss}} {
   unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
   repair_design -slew_margin 20 -cap_margin 10
   set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+}
+# Setup is repaired at SS again in trim_ss, since the hold session's guard reads FF delays scaled: on the seventh
+# pass's final database four hold buffers on head_valid[0] put the gate enable _73466_/ENA at -130.8 ps at SS.
+if {$phase in {setup trim_ss}} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
 }
-if {$phase in {setup hold}} {
+if {$phase in {setup hold trim_ss trim_ff}} {
+  # The slow data derate stands in for SS where FF alone is loaded; a session at SS reads SS itself.
+  set hold_margin [expr {$phase in {setup hold} ? 10 : 5}]
   read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
+  unset_case_analysis [get_ports $test_enable_port]
   set_propagated_clock [all_clocks]
   set_ocv_derates
-  set_slow_data_derate
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
+  if {$corner eq "ff"} {
+    set_slow_data_derate
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   read_sdc $func_sdc
   set_propagated_clock [all_clocks]
   set_ocv_derates
-  set_slow_data_derate
-  repair_timing -hold -hold_margin 10 -setup_margin $setup_guard
+  if {$corner eq "ff"} {
+    set_slow_data_derate
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   set_ocv_derates
 }
 
@@ -150,7 +184,10 @@ foreach inst [$block getInsts] {
     lappend moving {*}$cell
   }
 }
-set_placement_padding -instances $moving -left 1 -right 1
+# The trim sessions route incrementally, with no full route to fall back on short of undoing their purpose, and
+# keep two sites clear.
+set padding [expr {$phase in {trim_ss trim_ff} ? 2 : 1}]
+set_placement_padding -instances $moving -left $padding -right $padding
 detailed_placement
 set_placement_padding -instances $moving -left 0 -right 0
 check_placement -verbose
@@ -176,7 +213,7 @@ connect_supplies
 global_route -end_incremental
 report_corner_timing ${result}_placed $corner
 
-if {$phase eq "setup"} {
+if {$phase in {setup trim_ss}} {
   save_stage $result
 } else {
   # Detailed route of every net that either session changed
@@ -186,7 +223,8 @@ if {$phase eq "setup"} {
   # same pin each time; taking off every signal wire and keeping the incremental global routes left 1,683
   # violations on the third pass. An ECO that changes more than full_route_limit nets is therefore routed again
   # from a fresh global route, as the route stage does, where the router reached no violations; a smaller one is
-  # routed incrementally, and routed again in full if the router stops.
+  # routed incrementally, and routed again in full if the router stops. The trim sessions always route
+  # incrementally first, since a full route would move what they repaired.
   set_thread_count 14
   set full_route_limit 2000
   set route_command [list detailed_route -output_drc [report_file ${result}_drc.rpt] -droute_end_iter 30 -verbose 1]
@@ -218,14 +256,102 @@ if {$phase eq "setup"} {
     repair_antenna_violations "" 5
     {*}$route_command
   }
-  if {$touched > $full_route_limit} {
+  if {$touched > $full_route_limit && $phase ne "trim_ff"} {
     if {[catch {route_everything_again $route_command} message]} {
       puts "eco: detailed route around the clock nets stopped ($message)"
       route_everything_again $route_command 0
     }
-  } elseif {[catch {{*}$route_command} message]} {
-    puts "eco: detailed route stopped ($message)"
-    route_everything_again $route_command
+  } else {
+    # A pin that the router reports without access point (DRT-1231) belongs to an unchanged net that a later
+    # iteration ripped up. Its instance's nets lose their wires as well and the route runs again, a few times,
+    # before every net is routed again.
+    # The error carries only its number, so the pin is read from the session's log, which make writes to
+    # eco_PHASE.log in the stage folder.
+    proc failing_pin_instance {} {
+      global stage_dir phase
+      set log $stage_dir/eco_$phase.log
+      if {![file exists $log]} {
+        return ""
+      }
+      set channel [open $log r]
+      set text [read $channel]
+      close $channel
+      set found ""
+      foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/ ]+ does not have access point} $text] {
+        set found $name
+      }
+      return $found
+    }
+    set attempts 0
+    while {[catch {{*}$route_command} message]} {
+      puts "eco: detailed route stopped ($message)"
+      flush stdout
+      incr attempts
+      set pin_inst [failing_pin_instance]
+      if {$attempts > 3 || $pin_inst eq ""} {
+        route_everything_again $route_command
+        break
+      }
+      set inst [$block findInst $pin_inst]
+      if {$inst eq "NULL"} {
+        route_everything_again $route_command
+        break
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      puts "eco: the wires of [$inst getName] taken off, route again"
+    }
+    # An incremental route can stall with violations left: in a trial of trim_ff on the seventh pass's scratch ECO
+    # database it held 467 from its 6th iteration to its 30th. With the wires of the signal nets in those
+    # violations taken off (334 nets), one more route left none. Clock nets keep their wires.
+    proc clear_violating_nets {report} {
+      set block [ord::get_db_block]
+      set names [dict create]
+      set channel [open $report r]
+      while {[gets $channel line] >= 0} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+          dict set names $name 1
+        }
+      }
+      close $channel
+      set cleared 0
+      foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+          incr cleared
+        }
+      }
+      return $cleared
+    }
+    set rounds 0
+    while {[detailed_route_num_drvs] > 0 && $rounds < 2} {
+      incr rounds
+      global_route -start_incremental
+      set cleared [clear_violating_nets [report_file ${result}_drc.rpt]]
+      global_route -end_incremental
+      puts "eco: [detailed_route_num_drvs] violations left, the wires of $cleared nets in them taken off, route again"
+      if {[catch {{*}$route_command} message]} {
+        puts "eco: detailed route stopped ($message)"
+        route_everything_again $route_command
+        break
+      }
+    }
+    if {[detailed_route_num_drvs] > 0} {
+      route_everything_again $route_command
+    }
   }
   puts "eco: detailed route left [detailed_route_num_drvs] violations"
 
