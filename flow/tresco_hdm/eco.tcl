@@ -128,8 +128,8 @@ if {$phase eq "balance"} {
 #
 # The trim sessions (trim_ss, trim_ff) repair what the full route of the hold session moved: in a trial on the
 # seventh pass's route, that route took hold at FF from +10 ps to -20.0 ps on 10 endpoints and left 338 pins over
-# the slew limit at SS. They start from the routed and extracted database, repair at a margin of 5 ps, and route
-# only the nets that they change.
+# the slew limit at SS. They start from the routed and extracted database, repair at a margin of 10 ps, and route
+# only the nets that they change (in that trial a margin of 5 ps read -2.0 ps at FF after the route).
 if {$phase in {setup trim_ss}} {
   unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
   repair_design -slew_margin 20 -cap_margin 10
@@ -142,7 +142,7 @@ if {$phase in {setup trim_ss}} {
 }
 if {$phase in {setup hold trim_ss trim_ff}} {
   # The slow data derate stands in for SS where FF alone is loaded; a session at SS reads SS itself.
-  set hold_margin [expr {$phase in {setup hold} ? 10 : 5}]
+  set hold_margin 10
   read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
   unset_case_analysis [get_ports $test_enable_port]
   set_propagated_clock [all_clocks]
