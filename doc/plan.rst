@@ -771,8 +771,15 @@ Taps that stay late at their shortest branch hang on the region trunk ahead of t
 nodes. The branches are balanced by whole delay buffers at placement, and once more on
 the route stage's extraction at the start of the ECO round, since routing moved the
 branches' means by -24 to +84 ps in the sixth pass. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
-``hdm_clock_gate``, test enable on ``test_mode``) at its tap. SRAM clock pins are taken
-off the macro tree and hung on the register tree of their region.
+``hdm_clock_gate``, test enable on ``test_mode``) at its tap. The regional gate is copied
+once for each cluster of about 150 of its registers, and a clock gate that synthesis put
+behind it is copied once for each cluster of its own registers, each copy with a regional
+copy of its own beside it; a register copy (see Gate enables and Hierarchical budgets
+below) that lies more than 50 um from every leaf of its clock gets such a tap too. SRAM
+clock pins are taken off the macro tree and hung, two at a time, on taps of their own,
+aimed 25 ps ahead of the registers (525 ps): at 40 ps ahead the seventh pass's earliest
+SRAM pin read 474.6 ps on sign-off's parasitics, under the window, while no SRAM read path
+had less than 235 ps of setup slack.
 
 .. list-table:: Insertion targets at SS
    :header-rows: 1
@@ -864,8 +871,12 @@ other, and the group nearest the original logic keeps it. A copied register take
 same inputs as its original, its scan input among them, and is clocked from the
 nearest leaf of the same gate, so it holds the same value in every cycle and in shift.
 A copy with no leaf of its clock within 50 um gets a tap of its own beside it, a tap
-buffer or a copy of the regional gate, on a branch of its own: hung on the nearest leaf,
-the lane copies stretched one free-running tap over 419 um of the die.
+buffer, a copy of the regional gate, or, under a gate that synthesis nested behind the
+regional one, a copy of that gate behind a regional copy of its own, on a branch of its
+own: hung on the nearest leaf, the lane copies stretched one free-running tap over 419 um
+of the die (sixth pass), and the lane copies under the nested gate ``_73492_`` spread its
+tree along all four lanes' edges, 331 registers over 220 um, whose leaves came out at up
+to 634.7 ps (seventh pass).
 The enable is still registered at E-1. A cone reads a synchronizer's stages and the
 state machines' flops from the original: a crossing must end in one flop, and synthesis
 recodes the state machines, so a copy of one of their flops has no register of the RTL
