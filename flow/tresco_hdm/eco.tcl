@@ -310,46 +310,11 @@ if {$phase in {setup trim_ss}} {
       puts "eco: the wires of [$inst getName] taken off, route again"
     }
     # An incremental route can stall with violations left: in a trial of trim_ff on the seventh pass's scratch ECO
-    # database it held 467 from its 6th iteration to its 30th. With the wires of the signal nets in those
-    # violations taken off (334 nets), one more route left none. Clock nets keep their wires.
-    proc clear_violating_nets {report} {
-      set block [ord::get_db_block]
-      set names [dict create]
-      set channel [open $report r]
-      while {[gets $channel line] >= 0} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
-          dict set names $name 1
-        }
-      }
-      close $channel
-      set cleared 0
-      foreach name [dict keys $names] {
-        set net [$block findNet $name]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-          continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-          incr cleared
-        }
-      }
-      return $cleared
-    }
-    set rounds 0
-    while {[detailed_route_num_drvs] > 0 && $rounds < 2} {
-      incr rounds
-      global_route -start_incremental
-      set cleared [clear_violating_nets [report_file ${result}_drc.rpt]]
-      global_route -end_incremental
-      puts "eco: [detailed_route_num_drvs] violations left, the wires of $cleared nets in them taken off, route again"
-      if {[catch {{*}$route_command} message]} {
-        puts "eco: detailed route stopped ($message)"
-        route_everything_again $route_command
-        break
-      }
-    }
-    if {[detailed_route_num_drvs] > 0} {
+    # database it held 467 from its 6th iteration to its 30th, and in the eighth pass 735. Routed again in the same
+    # session after the wires of their signal nets were taken off, the 735 came back each time; in a session of its
+    # own (flow/tresco_hdm/eco_route.tcl) the 467 went to none. trim_ff therefore leaves them to that session; any
+    # other phase routes every net again.
+    if {[detailed_route_num_drvs] > 0 && $phase ne "trim_ff"} {
       route_everything_again $route_command
     }
   }
