@@ -109,7 +109,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes the changed nets once more |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; two trim sessions then repair slew, capacitance, setup and hold at SS and hold at FF on that route's extraction and route only what they change, and a last session routes what that route left |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
