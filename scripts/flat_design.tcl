@@ -98,6 +98,15 @@ proc load_flat_design {corner mode} {
   if {[catch {read_sdc $sdc} message]} {
     give_up "cannot read $sdc: $message"
   }
+  # In shift, test_mode held at 1 holds every clock gate's SE at 1, and OpenSTA then passes no rising edge through
+  # the gate: the generated lane clocks lose their source latency (118.6 ps at a lane flop at FF, against about
+  # 350 ps at the top's registers, eighth pass), and hold from the lanes reads about 230 ps too hard. signoff help
+  # closing says sign-off times such registers, and its shift reports show the edge through the lane gates. The
+  # case is therefore taken off test_mode here as in the flow's shift sessions: the port has no input delay and
+  # launches nothing, and scan_en stays at 1.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports test_mode]
+  }
   set_propagated_clock [all_clocks]
   return $lanes
 }
