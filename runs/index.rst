@@ -253,6 +253,24 @@ figure. The records below the table explain the runs that decided something.
      - 11,700 um2
      - 0
      - SIGNOFF FAIL, 24 checks pass (IR and crossings among them); ir and record fail on stale pending rows; hold buffers at a 25 ps margin miss setup at SS; ``runs/top_seventh_pass.rst``
+   * - ``tresco_hdm``
+     - eighth pass, full sign-off run
+     - -116.7
+     - -1,715
+     - +1.8 (worst corner)
+     - 0
+     - 11,124 um2
+     - 0
+     - SIGNOFF OPEN, 25 checks pass, hold passes everywhere; open: slack (setup at SS), clocks (5 pins of clock slew), electrical (33 slew pins), rtl (tool row); ``runs/top_eighth_pass.rst``
+   * - ``tresco_hdm``
+     - eighth pass, scratch second trim round, ``signoff --only slack,clocks,electrical``
+     - -79.8
+     - -1,196
+     - pass
+     - -
+     - -
+     - 0 (router)
+     - not a full run; ``runs/top_eighth_pass.rst``, After the run
 
 Records
 -------
@@ -274,3 +292,4 @@ Records
 - ``top_fifth_pass.rst``: the top on the rebuilt lane with nine bump columns, spread tree nodes and a fresh ECO route; void, since the restitched chains broke the scan-out ports
 - ``top_sixth_pass.rst``: LVT tree buffers balanced in whole buffer steps, hold repair that guards setup, a second hold round, and the full sign-off run
 - ``top_seventh_pass.rst``: taps for far copies, northern branches beside the lane row, branch balance on the routed database, the full sign-off run, and a scratch trial of the next ECO
+- ``top_eighth_pass.rst``: taps for copies under nested gates, shift hold with the lane clocks' latency, trim sessions after the ECO's route, the full sign-off run (SIGNOFF OPEN) and a scratch second trim round

@@ -158,3 +158,147 @@ violations routed again in the same session; after the second identical 735 it w
 stopped, ``flow/tresco_hdm/eco_route.tcl`` written, and trim_ff and eco_route run by hand
 with make's commands from the new ECO stamp (commit ``9fde922``), so that ``make
 final-top`` took the result as current.
+
+Sign-off
+--------
+
+One full run, ``make signoff-top SIGNOFF_JOBS=14`` on ``6_final`` (6,644 s). Verdict:
+**SIGNOFF OPEN**, 25 checks passed; open: rtl (tool row), slack, clocks, electrical, each
+under its row of ``signoff/pending``; not applicable: frozen, antenna, rebuilt, faults,
+record. Crossings, equivalence, DRC, LVS, every gate-level test, power (105.5 mW) and the
+IR drop pass, and hold passes in both modes at every corner.
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed
+           fail random: 144 differences from the RTL in 64 random runs of 20000 cycles:
+                u_lane3/dec_wr_data[0] in cycle 0, ... and 139 more
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 33 pins over; worst wire38351/A 0.4261 ns (at most 0.32),
+                u_ingress_gate.u_icg_9/SE 0.4014 ns (at most 0.32)
+   OPEN  slack        41 of 42 items passed
+           fail setup/func/SS: -0.11665 ns (at least 0), head_valid[0]$_SDFF_PN0_/QN to
+                link_ready$_DFF_PN0_/D; 71 of 26820 endpoints miss, by 1.715 ns in all
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/TT: 152.35 ps (at most 60), u_config.decoder[46]$_DFFE_PP_/CLK;
+                5 of 11242 pins over
+   PASS  ir           2 of 2 items passed
+           pass drop/VDD: 1.8993 % (at most 2.5), 13.3 mV at clock_free_tap12 (402.84, 97.47)
+           pass drop/VSS: 2.3973 % (at most 2.5), 16.8 mV at clock_branch58_3 (402.84, 79.92)
+   SIGNOFF OPEN tresco_hdm (not signed off): 25 passed; open: rtl, slack, clocks,
+           electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds this run's figures. The worst paths of each mode and corner are
+in ``runs/reports/tresco_hdm_worst_paths.txt`` and the routed layout in
+``runs/pictures/tresco_hdm_routed_eighth_pass.png``.
+
+.. list-table:: against the last full run
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - seventh pass
+     - eighth pass
+   * - verdict
+     - SIGNOFF FAIL, 24 passed (ir and record on stale rows)
+     - SIGNOFF OPEN, 25 passed
+   * - setup at SS
+     - -394.5 ps, 569 endpoints, 30.88 ns
+     - -116.7 ps, 71 endpoints, 1.715 ns
+   * - hold (SS, TT, FF)
+     - -6.5, -10.5, -15.4 ps
+     - pass at every corner in both modes (+1.8 ps at the worst)
+   * - slew at SS
+     - 318 pins over, worst 520.3 ps
+     - 33 pins over, worst 426.1 ps
+   * - register clock slew at TT
+     - 119.9 ps on 1 pin
+     - 152.4 ps on 5 pins (``u_config.decoder[46]/CLK``)
+   * - port register skew
+     - passes (45.6 ps at most)
+     - passes (43.3 ps at most)
+   * - IR drop (estimates)
+     - 1.86% VDD, 2.35% VSS
+     - 1.90% VDD, 2.40% VSS
+   * - power (estimate)
+     - 107.0 mW
+     - 105.5 mW
+   * - cell area
+     - 11,700 um2
+     - 11,124 um2
+   * - tree, every flop and SRAM pin, flat
+     - 474.6 to 634.7 ps, skew 160.1 ps
+     - 477.8 to 591.3 ps, skew 113.5 ps (the top alone 477.8 to 587.3, 109.5)
+   * - lane clock pins
+     - 11.3 ps apart
+     - 16.7 ps apart
+   * - gate enables, flat at SS
+     - -130.8 ps, 18 of 2,610 negative
+     - -55.5 ps, 159 of 2,617 negative (the top's own -20.3 ps)
+   * - rtl's random differences
+     - 222
+     - 144
+
+Own checks
+----------
+
+``make signoff-checks`` on this run's netlists and parasitics: reset simulation (0 of 16
+unknown), gated share 96.8% of 28,866 flops, SLVT 4.0% of 142,033 cells, the lane's own
+tree (61.1 ps skew), the flat skew in each lane (75.2 to 75.6 ps), the lane clock pin
+spread (16.7 ps), every chain's flush (5 lane and 30 top chains) and the register copy
+check (327 copies) pass. The top tree (477.8 to 587.3 ps, skew 109.5 ps; the early end is
+the SRAM pin ``g_queue[0].u_queue.u_ram.u_ram_hi/rclk``, the top's flops read 492.6 to
+587.3 ps), the block (477.8 to 591.3 ps, skew 113.5 ps against 100), flat func setup at
+SS (-116.7 ps), lane port budgets at SS (176 of 1,336 outside, worst
+``u_lane3/in_hdr[14]`` at -254.5 ps), gate enables (-55.5 ps), the copies off the scan
+chains (319) and the placed floorplan's chains of 1,201 fail.
+
+Flat shift hold read -67.1 ps at FF in that run, from ``u_lane3/out_valid`` with the lane
+clock at 118.6 ps against 347.8 ps at the top's register: the flat script read the shift
+constraints with the ``test_mode`` case, which cost the lane clocks their latency as it had
+cost the flow's sessions. With the case taken off in the script (``4b68511``), ``make
+flat-timing`` on the same netlists and parasitics reads shift hold +6.2 ps at FF (pass),
+shift setup +633.9 ps at SS, and func as before (setup -116.7 ps at SS, hold +6.2 ps at
+FF).
+
+After the run
+-------------
+
+A second trim round ran in a scratch build on this pass's ``6_eco`` (trim_ss, trim_ff and
+eco_route of ``9fde922``; its first trim_ff was killed for memory while sign-off ran and
+was run again): trim_ss read setup -116.7 ps before and +5.2 ps after its repair (330 nets
+changed); trim_ff put in 46 hold buffers for 42 endpoints, changed 402 nets and routed
+them incrementally with no violation (hold +9.0 ps at FF after the route), so eco_route
+had nothing to do. ``signoff --only slack,clocks,electrical`` on that layout: setup -79.8 ps
+at SS (``trk_wr_line[8]`` to ``u_lane0/trk_wr_line[8]``, 41 endpoints, 1.196 ns), hold
+passes, slew misses 25 at SS (worst 364.6 ps). Each round repairs on estimates for the
+nets that it adds and the route moves them; the round converges slowly, and the worst path
+left is a register that captures a port and so stays shared by the four lanes.
+
+Faults found
+------------
+
+* **The full route of the hold session undoes the setup repair.** The setup session ended
+  at +5.2 ps on estimates for its new nets; routed again with every other signal net, the
+  database read -189.7 ps at SS (TNS -5.9 ns). The trim sessions brought it back to +5.1 ps
+  before their own route and -116.7 ps after it, on the nets that they added.
+* **Incremental routes stall.** With 2,128 nets changed, the router stopped once on a pin
+  without access point and, past it, held 735 violations for 25 iterations; in the same
+  session the same nets came back to the same 735 twice. A session of its own routed them
+  clean. The second trim round (402 nets) routed clean at once.
+* **Shift analysis in OpenSTA.** Besides the flow, the flat timing script lost the lane
+  clocks' latency in shift (above); sign-off itself times through the lane gates.
+* **Shared port registers.** ``u_snoop.taken_valid`` and ``trk_wr_line`` capture ports and
+  so are not copied per lane; their wires to the four lanes are the worst lane port budgets,
+  the lanes' gate enables and the scratch round's worst setup path.
+* **Clock slew at ``u_config.decoder``.** Five register clock pins read 152.4 ps at TT; the
+  tree under that tap was not examined in this pass.
+
+Open after this pass
+--------------------
+
+Setup at SS (-116.7 ps; -79.8 ps after a second trim round), 33 slew pins, the clock slew
+of five ``u_config.decoder`` pins, the tree's skew (109.5 ps in the top, 113.5 ps across
+the block) and its early SRAM pin (477.8 ps), the lane port budgets and gate enables fed
+by shared port registers, the copies off the chains, the chains of 1,201 and the rtl tool
+row. Each stands in ``signoff/pending`` with its figure.

@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, seventh pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, eighth pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -23,25 +23,25 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the seventh pass (`runs/top_seventh_pass.rst`):
-SIGNOFF FAIL with 24 checks passing, among them crossings, equivalence, DRC, LVS, every
-gate-level test and the IR drop (1.86% `VDD`, 2.35% `VSS`, estimates); ir and record failed
-only on rows that `signoff/pending` then still held, which are gone. Slack, clocks and
-electrical are open, and rtl is open as a tool row: its random runs start register copies
-in states of their own, while its proof matches every register (`make copy-check` stands
-in for the copies). Setup misses at SS (-394.5 ps) through hold buffers on the lanes' outputs,
-which the hold repair put in for shift mode: there the test_mode case analysis leaves the
-lane clocks without their latency (`signoff/pending`, shift_lane_clocks), so shift hold is
-wrong in both directions at the lane boundary. Hold misses by up to 15.4 ps at input port
-registers after the ECO's route. The tree reads 474.6 to 634.7 ps (skew 160.1 ps), port register skew and
-the lane clock pins pass. `runs/signoff.csv` holds this run's figures. The fourth and
-fifth passes are void. Every open item stands in `signoff/pending` with its figure.
+The top's last full sign-off run is that of the eighth pass (`runs/top_eighth_pass.rst`):
+SIGNOFF OPEN with 25 checks passing, among them crossings, equivalence, DRC, LVS, every
+gate-level test and the IR drop (1.90% `VDD`, 2.40% `VSS`, estimates); hold passes in both
+modes at SS, TT and FF. Open: setup at SS (-116.7 ps on 71 endpoints, through buffers that
+the ECO's last repairs added on estimated wires), 33 pins over the slew limit, register
+clock slew on five pins, and rtl as a tool row (its random runs start register copies in
+states of their own, while its proof matches every register; `make copy-check` stands in
+for the copies). The flow's shift sessions, and the flat timing script, now free
+`test_mode`, since OpenSTA passes no edge through a clock gate whose SE is held at 1 and so
+took the lane clocks without their latency; sign-off itself times through the gates. The
+tree reads 477.8 to 591.3 ps across the block (skew 113.5 ps), the lane clock pins and the
+port register skew pass. `runs/signoff.csv` holds this run's figures. The fourth and fifth
+passes are void. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | miss: sign-off setup -394.5 ps at SS (hold buffers on `u_lane2/out_valid` to an enable copy, 569 of 26,892 endpoints, 30.9 ns in all), TT and FF pass; flat -415.1 ps, lane ports at SS 295 of 1,336 outside their budgets | top sign-off, seventh pass, `runs/top_seventh_pass.rst`; `make flat-timing` |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top miss: sign-off -15.4 ps at FF on 6 endpoints, -6.5 ps at SS on 4, all input port registers (`line_data[796]`); flat -15.2 ps func FF, shift +15.0 ps | lane sign-off; top sign-off, seventh pass; `make flat-timing` |
+| 1.0 GHz at SS, top | miss: sign-off setup -116.7 ps at SS (`head_valid[0]` to `link_ready`, 71 of 26,820 endpoints, 1.7 ns in all), TT and FF pass; a scratch second trim round -79.8 ps; flat -116.7 ps, lane ports at SS 176 of 1,336 outside their budgets | top sign-off, eighth pass, `runs/top_eighth_pass.rst`; `make flat-timing` |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off passes in both modes at SS, TT and FF (+1.8 ps at the worst); flat +6.2 ps func FF and shift FF | lane sign-off; top sign-off, eighth pass; `make flat-timing` |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -52,19 +52,19 @@ fifth passes are void. Every open item stands in `signoff/pending` with its figu
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 96.9% of 28,905 flops (final netlists of both levels) | `make gated-share`, seventh pass |
-| SLVT at most 35% of cells | 3.8% of 149,829 cells (final netlists, the lane four times) | `make vt-share`, seventh pass |
-| gate enables meet setup with no exception | miss: flat -130.8 ps at `_73466_/ENA`, 18 of 2,610 enables negative (sixth pass -523.8 ps, 75) | `make gate-enables`, seventh pass |
-| insertion delay 480 to 595 ps at SS | miss: 474.6 to 634.7 ps over every flop and SRAM pin, flat (sixth pass 469.9 to 669.8); 469.2 to 604.7 ps on placement estimates before routing | `make clock-report-flat`, seventh pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the seventh pass 75.5 to 75.7 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, seventh pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 160.1 ps; lane pins pass, 316.7 to 328.0 ps, 11.3 ps apart; sign-off's port register skew passes | `make clock-report-top` on `6_final` with sign-off's parasitics, seventh pass |
-| skew 100 ps across the block | miss: 160.1 ps | `make clock-report-flat`, seventh pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.86% VDD, 2.35% VSS (pass; estimates, memory stand-ins at the specification's power); sixth pass 2.94% and 3.30% | lane sign-off; top sign-off, seventh pass, `runs/top_seventh_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eighth pass |
+| SLVT at most 35% of cells | 4.0% of 142,033 cells (final netlists, the lane four times) | `make vt-share`, eighth pass |
+| gate enables meet setup with no exception | miss: flat -55.5 ps at `u_lane0/_19589__clone5/ENA`, 159 of 2,617 negative, nearly all inside the lanes behind a shared port register; the top's own worst -20.3 ps (seventh pass -130.8 ps, 18) | `make gate-enables`, eighth pass |
+| insertion delay 480 to 595 ps at SS | miss: 477.8 to 591.3 ps over every flop and SRAM pin, flat (the early end an SRAM pin; seventh pass 474.6 to 634.7); 486.6 to 593.9 ps on placement estimates before routing | `make clock-report-flat`, eighth pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eighth pass 75.2 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eighth pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 109.5 ps (seventh pass 160.1); lane pins pass, 308.5 to 325.2 ps, 16.7 ps apart; sign-off's port register skew passes | `make clock-report-top` on `6_final` with sign-off's parasitics, eighth pass |
+| skew 100 ps across the block | miss: 113.5 ps | `make clock-report-flat`, eighth pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.40% VSS (pass; estimates, memory stand-ins at the specification's power) | lane sign-off; top sign-off, eighth pass, `runs/top_eighth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the seventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 359 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, seventh pass; `make floorplan-placed` |
-| flat timing of both levels | run: setup -415.1 ps func SS, +800.2 ps shift SS; hold -15.2 ps func FF, +15.0 ps shift FF; 1,258 drivers unannotated, none with a load | `make flat-timing`, seventh pass |
+| scan chains of at most about 1,200 flops, flushed | flushed on the eighth pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eighth pass; `make floorplan-placed` |
+| flat timing of both levels | run: setup -116.7 ps func SS, +633.9 ps shift SS; hold +6.2 ps func FF and shift FF; 1,244 drivers unannotated, none with a load | `make flat-timing`, eighth pass |
 | hand-off views read as the chip reads them | pass on the seventh pass's views: every port with an arc, worst port setup +48.6 ps at SS, hold +31.5 ps at FF (no OCV derates in the views); the latency table (`make latency-table`) stops on the eight taps without leaves and still shows the third pass | `make handoff-check`, seventh pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC (0 violations), LVS, crossings, equivalence, gate-level tests and IR; failed: ir and record on stale pending rows (since removed); open: rtl (tool), slack, clocks, electrical (`runs/top_seventh_pass.rst`) | top sign-off, seventh pass; `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 25 checks pass with DRC, LVS, crossings, equivalence, gate-level tests, IR and hold; open: slack (setup at SS), clocks, electrical, rtl (tool) (`runs/top_eighth_pass.rst`) | top sign-off, eighth pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
