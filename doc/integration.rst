@@ -9,59 +9,59 @@ built in ASAP7 for 1.0 GHz on ``core_clk``. The link layer sits to its west and 
 switch-crossbar ports to its east. Clock, reset, snoop, register and scan pins are in
 the middle of the south edge.
 
-The block is not signed off. The figures on this page are those of the third pass of
-the top (``runs/top_third_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
-with the lane after its ECO round, and of the hand-off views and tables made from the
-same databases. They are collected in the table below, so that a later run changes
-only that table and the generated latency table. Figures that rest on the SRAM
-stand-ins are estimates.
+The block is not signed off. The figures on this page are those of the eighth pass of
+the top (``runs/top_eighth_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
+with the lane of its rebuilt tree (``runs/lane_tree_rebuild.rst``), and of the hand-off
+views and tables made from the same databases. They are collected in the table below, so
+that a later run changes only that table and the generated latency table. Figures that
+rest on the SRAM stand-ins are estimates.
 
-.. list-table:: Third-pass figures
+.. list-table:: Eighth-pass figures
    :header-rows: 1
    :widths: 40 36 24
 
    * - Item
-     - Third pass
+     - Eighth pass
      - Source
    * - Sign-off verdict of the top
-     - SIGNOFF FAIL, 24 checks pass (DRC and LVS among them). Open: IR drop,
-       setup -115.1 ps at SS, hold -71.3 ps at FF, clocks, electrical
-     - ``runs/top_third_pass.rst``
+     - SIGNOFF OPEN, 25 checks pass (DRC, LVS, IR drop and hold among them). Open:
+       setup -116.7 ps at SS on 71 endpoints, register clock slew on 5 pins, 33 pins over
+       the slew limit, rtl (a tool row)
+     - ``runs/top_eighth_pass.rst``
    * - Power of the top in its sign-off run (estimate)
-     - 101.8 mW, with the SRAM stand-ins at the specification's 42 mW
+     - 105.5 mW, with the SRAM stand-ins at the specification's 42 mW
      - sign-off, ``power_mw``
    * - Static IR drop of the top (estimate)
-     - 3.49% on VDD, 3.20% on VSS (limit 2.5%), worst at (223, 83) um in the middle
-       channel, about 2.7% at the east edge
+     - 1.90% on VDD, 2.40% on VSS (limit 2.5%), worst at (402.8, 97.5) and
+       (402.8, 79.9) um near the east edge
      - sign-off, ``ir``
    * - Static IR drop of the lane
      - 0.23% (limit 0.5%)
      - lane sign-off
    * - Insertion delay at SS, every flop and SRAM clock pin, with the constraints'
        driver on the pin
-     - 485.7 to 705.0 ps (window 480 to 595 ps)
+     - 477.8 to 591.3 ps (window 480 to 595 ps; the early end is an SRAM clock pin)
      - ``doc/clock_latency.rst``
    * - Insertion delay at FF
-     - 264.0 to 421.8 ps
+     - 276.2 to 374.7 ps
      - ``doc/clock_latency.rst``
    * - Lane clock pins at SS
-     - 340.2 to 345.9 ps, lane flops 522.3 to 658.9 ps
+     - 311.6 to 318.7 ps, lane flops 507.0 to 591.3 ps
      - ``doc/clock_latency.rst``
    * - Taps of the top at SS
-     - 146 taps, clock inputs 350.7 to 564.5 ps, 88 of them with leaves beyond 595 ps
+     - clock inputs 333.5 to 525.0 ps, no leaf beyond 595 ps
      - ``doc/clock_latency.rst``
    * - Mean ``core_clk`` arrival at the top's registers, model without driver
-     - 561.5 ps at SS, 412.8 ps at TT, 326.8 ps at FF
+     - 512.0 ps at SS, 385.8 ps at TT, 315.9 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Mean ``cfg_clk`` arrival
-     - 140.0 ps at SS, 99.9 ps at TT, 76.6 ps at FF
+     - 111.2 ps at SS, 83.4 ps at TT, 67.8 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Worst port slack against the budgets, on the model
-     - setup +110.4 ps at SS (``link_hdr[190]``), hold +15.6 ps at FF
-       (``reg_addr[9]``)
+     - setup +123.9 ps at SS (``link_ready``), hold +21.8 ps at FF
      - ``make handoff-check``
    * - Scan chains
-     - 30 chains, 28,534 flops, all flushed
+     - 30 chains, 28,534 flops, all flushed; 319 register copies off the chains
      - ``make scan-flush``
 
 Pins
@@ -142,8 +142,8 @@ register files sit, beyond the last ``VDD`` bump.
 
 The specification allows 3% static IR drop per rail across the block. We split it as
 2.5% for the top, whose grid also feeds the lanes, and 0.5% for the lane, since the two
-drops add. The chip grid outside the block is not part of that budget. The third pass
-misses the top's share (table above). Its power is sign-off's figure for the
+drops add. The chip grid outside the block is not part of that budget. The eighth pass
+meets the top's share (table above). Its power is sign-off's figure for the
 sustained workload's activity, with each SRAM stand-in at the specification's power
 (3 mW per ``fakeram7_64x256``, 0.5 mW per ``fakeram7_64x21``, 1 mW per
 ``fakeregfile_32x46``) instead of its stand-in Liberty's. Both the power and the drop
@@ -176,12 +176,12 @@ early and late arrival) but without a driver on the pin, like the model. The blo
 cannot take more latency, because its gate enables launch from leaves into taps that
 see the clock up to 300 ps earlier.
 
-The third pass misses the window at its late end, while its mean lies inside, so the
-neighbours can still be planned to the hand-off mean. The port registers that are
-clocked late take that lateness out of their own budget, and the timing model's arcs
-include it, so a chip that times the block with the model sees it directly. ``make
-handoff-check`` does this with virtual neighbours at the mean arrival and finds every
-port within its budget (table above).
+The eighth pass misses the window by 2.2 ps at its early end, at one SRAM clock pin,
+while its mean lies inside, so the neighbours can still be planned to the hand-off mean.
+The port registers that are clocked early or late take that difference out of their own
+budget, and the timing model's arcs include it, so a chip that times the block with the
+model sees it directly. ``make handoff-check`` does this with virtual neighbours at the
+mean arrival and finds every port within its budget (table above).
 
 Constraints
 ===========
@@ -300,7 +300,7 @@ the final netlists.
    * - ``scan_in[28:20]``, ``scan_out[28:20]``
      - ``core_clk``
      - 9
-     - 1,200 to 1,202 (10,805 in all)
+     - 1,201 on eight and 1,197 on one (10,805 in all)
    * - ``scan_in[29]``, ``scan_out[29]``
      - ``cfg_clk``
      - 1

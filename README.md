@@ -63,7 +63,7 @@ passes are void. Every open item stands in `signoff/pending` with its figure.
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the eighth pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eighth pass; `make floorplan-placed` |
 | flat timing of both levels | run: setup -116.7 ps func SS, +633.9 ps shift SS; hold +6.2 ps func FF and shift FF; 1,244 drivers unannotated, none with a load | `make flat-timing`, eighth pass |
-| hand-off views read as the chip reads them | pass on the seventh pass's views: every port with an arc, worst port setup +48.6 ps at SS, hold +31.5 ps at FF (no OCV derates in the views); the latency table (`make latency-table`) stops on the eight taps without leaves and still shows the third pass | `make handoff-check`, seventh pass |
+| hand-off views read as the chip reads them | pass on the eighth pass's views: every port with an arc, worst port setup +123.9 ps at SS, hold +21.8 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eighth pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 25 checks pass with DRC, LVS, crossings, equivalence, gate-level tests, IR and hold; open: slack (setup at SS), clocks, electrical, rtl (tool) (`runs/top_eighth_pass.rst`) | top sign-off, eighth pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
