@@ -261,6 +261,17 @@ flat-timing`` on the same netlists and parasitics reads shift hold +6.2 ps at FF
 shift setup +633.9 ps at SS, and func as before (setup -116.7 ps at SS, hold +6.2 ps at
 FF).
 
+Hand-off
+--------
+
+``make handoff`` rebuilt the views of both levels from this run's final databases and
+sign-off's parasitics, one corner a session. ``make handoff-check`` passes: all 30 views
+present, 2,755 pins on the edges, every port but the 16 constant ones with an arc, worst
+port setup +123.9 ps at SS (``link_ready``) and hold +21.8 ps at FF; mean ``core_clk``
+arrival 512.0, 385.8 and 315.9 ps at SS, TT and FF. ``make latency-table`` wrote
+``doc/clock_latency.rst`` from this run (no tap is left without leaves now): leaves 477.8
+to 591.3 ps at SS and 276.2 to 374.7 ps at FF.
+
 After the run
 -------------
 
