@@ -16,7 +16,7 @@ register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.r
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit `4b46db7` and the outline is
+The design is **not signed off**, and release 1.0 has not been made, since it waits for the closure. The RTL is frozen at commit `4b46db7` and the outline is
 fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
 
 The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round repairs
