@@ -282,7 +282,7 @@ changed); trim_ff put in 46 hold buffers for 42 endpoints, changed 402 nets and 
 them incrementally with no violation (hold +9.0 ps at FF after the route), so eco_route
 had nothing to do. ``signoff --only slack,clocks,electrical`` on that layout: setup -79.8 ps
 at SS (``trk_wr_line[8]`` to ``u_lane0/trk_wr_line[8]``, 41 endpoints, 1.196 ns), hold
-passes, slew misses 25 at SS (worst 364.6 ps). Each round repairs on estimates for the
+passes, slew misses 25 at SS (worst 364.6 ps), register clock slew 152.2 ps at TT on the same 5 pins. Each round repairs on estimates for the
 nets that it adds and the route moves them; the round converges slowly, and the worst path
 left is a register that captures a port and so stays shared by the four lanes.
 
