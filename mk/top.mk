@@ -68,10 +68,13 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # nets routed and extracted; then slew, capacitance, setup and hold at SS, and hold at FF, each in a session of its
 # own on that extraction, and one detailed route of the nets that either changed; then, on that route's extraction,
 # slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change routed incrementally,
-# and what that route left routed once more in a session of its own
+# and what that route left routed once more in a session of its own, in rounds until one starts clean
+# (flow/tresco_hdm/trim_rounds.sh)
+TRIM_ROUNDS ?= 3
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
-	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/eco_route.tcl flow/tresco_hdm/balance.tcl constraints/tresco_hdm/shift.sdc)
+	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/eco_route.tcl flow/tresco_hdm/trim_rounds.sh flow/tresco_hdm/balance.tcl \
+	  constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=balance $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_balance.log 2>&1 \
@@ -83,15 +86,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=hold $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_hold.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_hold.log)
-	ECO_PHASE=trim_ss $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_trim_ss.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco_trim_ss.log; rm -f $@; exit 1; }
-	$(call check_sdc_names,$(TOP_DIR)/eco_trim_ss.log)
-	ECO_PHASE=trim_ff $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_trim_ff.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco_trim_ff.log; rm -f $@; exit 1; }
-	$(call check_sdc_names,$(TOP_DIR)/eco_trim_ff.log)
-	$(OPENROAD) flow/tresco_hdm/eco_route.tcl > $(TOP_DIR)/eco_route.log 2>&1 \
-	  || { tail -20 $(TOP_DIR)/eco_route.log; rm -f $@; exit 1; }
-	$(call check_sdc_names,$(TOP_DIR)/eco_route.log)
+	flow/tresco_hdm/trim_rounds.sh $(TOP_DIR) $(TRIM_ROUNDS) $(OPENROAD) || { rm -f $@; exit 1; }
 
 # Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/6_eco.odb FORCE

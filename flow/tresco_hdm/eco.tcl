@@ -38,14 +38,15 @@ if {$phase eq "balance"} {
   set spef 6_eco_balance.spef
   set result 6_eco_route
 } elseif {$phase eq "trim_ss"} {
+  # A trim round starts from the hold session's database (round 1) or from the last round's (TRIM_START=6_eco)
   set corner ss
-  set start 6_eco_route
-  set spef 6_eco_route.spef
+  set start [expr {[info exists ::env(TRIM_START)] ? $::env(TRIM_START) : "6_eco_route"}]
+  set spef $start.spef
   set result 6_eco_trim
 } elseif {$phase eq "trim_ff"} {
   set corner ff
   set start 6_eco_trim
-  set spef 6_eco_route.spef
+  set spef [expr {[info exists ::env(TRIM_START)] ? $::env(TRIM_START) : "6_eco_route"}].spef
   set result 6_eco
 } else {
   error "ECO_PHASE must be balance, setup, hold, trim_ss or trim_ff"
@@ -69,6 +70,167 @@ proc net_signature {net} {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]/[[[$iterm getInst] getMaster] getName]"
   }
   return [lsort $pins]
+}
+
+# Register clock pins over a slew limit (ps), with their nets
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Routed extraction against the estimate (a probe on the eighth pass's second trim round, 7,426 nets driven by
+# repair cells): the routed wire delay of a net was 1.2 to 1.3 times its estimate in the median of nets of 16 ps and
+# more, 2.1 times at the 90th percentile and up to 3.7 times (net44368, 26 ps estimated and 96 ps routed), while
+# the capacitance read within 3% at the median. The long nets that an ECO adds are routed where tracks are left,
+# mostly on M2 and M3 (net44421: 36 um on M2 and 108 um on M3 for a 100 um span), and the resizer sizes each new
+# net on its estimate: repair_design left 29 slew misses on nets whose estimate met the limit, and the new nets of
+# a round took setup from +5.2 ps estimated to -79.8 ps routed. While the trim session repairs slew and setup,
+# the nets that it changes are therefore estimated with twice the kit's signal resistance and 1.2 times its
+# capacitance; hold, which a slow estimate would hide, is repaired on the kit's values.
+proc set_trim_wire_rc {} {
+  global kit_dir
+  set channel [open $kit_dir/setRC.tcl r]
+  set text [read $channel]
+  close $channel
+  if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $text -> resistance capacitance]} {
+    error "eco: no signal wire values in the kit's RC settings"
+  }
+  set_wire_rc -signal -resistance [expr {2.0 * $resistance}] -capacitance [expr {1.2 * $capacitance}]
+}
+
+# Clock gates whose output is over a slew limit (ps) take the strongest gate with the same pins. On the eighth
+# pass the write-buffer SRAM gates u_north_gate.u_icg_4 and u_south_gate.u_icg_4 (ICGx4, three SRAM clock pins,
+# 84.4 fF) read 326.9 and 335.4 ps at SS, against the 320 ps limit of every pin.
+proc strengthen_clock_gates {limit} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  foreach pin [get_pins -hierarchical */GCLK] {
+    set slew [get_property $pin slew_max_rise]
+    if {![string is double -strict $slew] || $slew <= $limit} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^ICGx(\d+)_(ASAP7_75t_\w+)$} $master -> size flavor] || $size >= 5} {
+      puts "eco: clock gate [$inst getName] ($master) at [format %.1f $slew] ps has no stronger gate"
+      continue
+    }
+    set stronger [$db findMaster ICGx5_$flavor]
+    $inst swapMaster $stronger
+    puts "eco: clock gate [$inst getName] at [format %.1f $slew] ps from $master to [$stronger getName]"
+  }
+}
+
+# A register clock net whose far sinks are over the clock slew limit is split: the leaf buffer that drives it is
+# copied beside the sinks on the far side of the longer axis, fed from the same net, so that their depth stays
+# the same. On the eighth pass clknet_2_2__leaf__39170__1_net (12 sinks in 25 by 14 um) was routed over 164 um,
+# 128 um of it on M3, and five u_config.decoder flops read 150 ps at SS and 152 ps at TT against 60: the router
+# gives a leaf clock net the signal layers, since the clock layers hold only for nets that drive buffers.
+proc split_slow_clock_leaves {limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [slow_clock_pins $limit] {
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set count 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+      puts "eco: clock net $name cannot be split"
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_input [$driver_inst findITerm A]
+    set input [expr {$driver_input eq "NULL" ? "NULL" : [$driver_input getNet]}]
+    if {$input eq "NULL"} {
+      puts "eco: clock net $name has no buffer to copy"
+      continue
+    }
+    lassign [$driver_inst getLocation] dx dy
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set driver_coord [expr {$axis == 0 ? $dx : $dy}]
+    # Sinks sorted by their distance from the driver along the longer axis; the far half moves
+    set order [lsort -real -index 1 [lmap iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      list $iterm [expr {abs(($axis == 0 ? $x : $y) - $driver_coord)}]
+    }]]
+    set far [lrange $order [expr {[llength $order] / 2}] end]
+    set sum_x 0
+    set sum_y 0
+    foreach item $far {
+      lassign [[[lindex $item 0] getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    incr count
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$count]
+    $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block clock_split_${count}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach item $far {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    puts "eco: clock net $name split, [llength $far] of [llength $sinks] sinks to clock_split_$count"
+  }
+}
+
+# Trim rounds: make runs trim_ss, trim_ff and eco_route again on the last round's routed and extracted database
+# until a round starts clean. A round is clean when setup at SS is met, no pin is over the slew or capacitance limit
+# at SS with the test controls free, no register clock pin is over the clock slew limit, and hold at FF was met
+# after the last route (the route's own report, since this session has SS alone).
+set clock_pin_slew_limit 60
+if {$phase eq "trim_ss"} {
+  unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+  set slew_misses [sta::max_slew_violation_count]
+  set cap_misses [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+  set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set clock_misses [llength [slow_clock_pins $clock_pin_slew_limit]]
+  set hold_summary [report_file [expr {$start eq "6_eco_route" ? "6_eco_route_ff_summary.txt" : "6_eco_rerouted_ff_summary.txt"}]]
+  if {![file exists $hold_summary]} {
+    error "eco trim_ss: no hold figure of the last route ($hold_summary)"
+  }
+  set channel [open $hold_summary r]
+  set hold_line [gets $channel]
+  close $channel
+  if {![regexp {hold_wns_ff (\S+)} $hold_line -> hold_wns]} {
+    error "eco trim_ss: no hold figure in $hold_summary"
+  }
+  puts [format "eco trim_ss: %s starts at setup %.1f ps (SS), %d slew, %d capacitance and %d clock slew misses (SS), hold %.1f ps (FF)" \
+    $start $setup_wns $slew_misses $cap_misses $clock_misses $hold_wns]
+  if {$setup_wns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_misses == 0 && $hold_wns >= 0} {
+    puts "eco trim_ss: converged"
+    exit
+  }
 }
 
 # Signatures of the routed nets: the balance session routes what it changed, and the setup session keeps the
@@ -108,6 +270,12 @@ if {$phase eq "balance"} {
   set_ocv_derates
 }
 
+# Clock fixes of the trim rounds, ahead of the repairs that read their latency
+if {$phase eq "trim_ss"} {
+  strengthen_clock_gates 256
+  split_slow_clock_leaves $clock_pin_slew_limit
+}
+
 # Repairs
 # The test controls are freed from case analysis while the resizer buffers them, as at placement. Shift times the
 # scan links against its own constraints, so hold is repaired in shift and then in func.
@@ -130,6 +298,9 @@ if {$phase eq "balance"} {
 # seventh pass's route, that route took hold at FF from +10 ps to -20.0 ps on 10 endpoints and left 338 pins over
 # the slew limit at SS. They start from the routed and extracted database, repair at a margin of 10 ps, and route
 # only the nets that they change (in that trial a margin of 5 ps read -2.0 ps at FF after the route).
+if {$phase eq "trim_ss"} {
+  set_trim_wire_rc
+}
 if {$phase in {setup trim_ss}} {
   unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
   repair_design -slew_margin 20 -cap_margin 10
@@ -139,6 +310,9 @@ if {$phase in {setup trim_ss}} {
 # pass's final database four hold buffers on head_valid[0] put the gate enable _73466_/ENA at -130.8 ps at SS.
 if {$phase in {setup trim_ss}} {
   repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+if {$phase eq "trim_ss"} {
+  set_kit_rc
 }
 if {$phase in {setup hold trim_ss trim_ff}} {
   # The slow data derate stands in for SS where FF alone is loaded; a session at SS reads SS itself.

@@ -41,8 +41,11 @@ if {![file exists $report]} {
 }
 lassign [violating_nets $report] count names
 puts "eco_route: $count violations in $report"
+# The next trim round reads hold at FF of this round's route from 6_eco_rerouted: with nothing to route, that is
+# trim_ff's own figure.
 if {$count == 0} {
   puts "eco_route: nothing to route"
+  file copy -force [report_file ${result}_ff_summary.txt] [report_file ${result}_rerouted_ff_summary.txt]
   exit
 }
 

@@ -1,0 +1,52 @@
+#!/bin/bash
+# Trim rounds of the top ECO: each round repairs slew, capacitance, setup and hold at SS (trim_ss), hold at FF
+# (trim_ff), routes the nets that they changed incrementally, and routes what that route left in a session of its
+# own (eco_route.tcl). The first round starts from the hold session's database (6_eco_route), each later one from
+# the last round's (6_eco). A round that starts clean ends the rounds (eco.tcl, trim_ss: "converged").
+#
+# In the eighth pass one round took setup at SS from -189.7 ps to -116.7 ps after the route, and a second round in a
+# scratch build to -79.8 ps: each round's route moves the nets that it adds. Rounds therefore repeat, up to
+# TRIM_ROUNDS.
+#
+# Usage: trim_rounds.sh STAGE_DIR ROUNDS OPENROAD-COMMAND...
+set -u
+dir=$1
+rounds=$2
+shift 2
+
+check_sdc_names() {
+  if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$" "$1" | grep -v -e "STA-1652" -e "\.spef line "; then
+    echo "FAIL: the constraints name objects that do not exist ($1)"
+    exit 1
+  fi
+}
+run() {
+  local log=$1
+  shift
+  if ! env "$@" > "$log" 2>&1; then
+    tail -20 "$log"
+    exit 1
+  fi
+  check_sdc_names "$log"
+}
+
+start=6_eco_route
+for round in $(seq 1 "$rounds"); do
+  run "$dir/eco_trim_ss.log" TRIM_START=$start ECO_PHASE=trim_ss "$@" flow/tresco_hdm/eco.tcl
+  cp "$dir/eco_trim_ss.log" "$dir/eco_trim_ss_$round.log"
+  if grep -q "^eco trim_ss: converged" "$dir/eco_trim_ss.log"; then
+    if [ "$start" = 6_eco_route ]; then
+      cp "$dir/6_eco_route.odb" "$dir/6_eco.odb"
+      cp "$dir/6_eco_route.spef" "$dir/6_eco.spef"
+    fi
+    echo "trim rounds: round $round starts clean"
+    exit 0
+  fi
+  # trim_ff and eco_route read their own logs by these names (a pin without access point)
+  run "$dir/eco_trim_ff.log" TRIM_START=$start ECO_PHASE=trim_ff "$@" flow/tresco_hdm/eco.tcl
+  cp "$dir/eco_trim_ff.log" "$dir/eco_trim_ff_$round.log"
+  run "$dir/eco_route.log" "$@" flow/tresco_hdm/eco_route.tcl
+  cp "$dir/eco_route.log" "$dir/eco_route_$round.log"
+  start=6_eco
+done
+echo "trim rounds: $rounds rounds, the last did not start clean"
