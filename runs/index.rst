@@ -271,6 +271,33 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - not a full run; ``runs/top_eighth_pass.rst``, After the run
+   * - ``tresco_hdm``
+     - ninth pass, full sign-off run
+     - -51.0
+     - -447
+     - -8.1 at SS (+0.1 at FF)
+     - 0
+     - 11,140 um2
+     - 0
+     - SIGNOFF FAIL, 24 checks pass, clocks and electrical pass in full; failed or open: slack (setup at SS, hold at SS and TT on one port register), ir (VSS 2.69%), clocks and electrical on stale pending rows, rtl (tool row); ``runs/top_ninth_pass.rst``
+   * - ``tresco_hdm``
+     - ninth pass, scratch trim round with placement estimates (flow extraction)
+     - -11.0
+     - -11
+     - +7.4
+     - -
+     - -
+     - 0 (router)
+     - not a sign-off run; ``runs/top_ninth_pass.rst``, Scratch trials
+   * - ``tresco_hdm``
+     - ninth pass, scratch three trim rounds from the hold session, estimates at the median factors (flow extraction)
+     - -40.0
+     - -430
+     - -4.3
+     - -
+     - -
+     - 0 (router)
+     - not a sign-off run; ``runs/top_ninth_pass.rst``, Scratch trials
 
 Records
 -------
@@ -293,3 +320,4 @@ Records
 - ``top_sixth_pass.rst``: LVT tree buffers balanced in whole buffer steps, hold repair that guards setup, a second hold round, and the full sign-off run
 - ``top_seventh_pass.rst``: taps for far copies, northern branches beside the lane row, branch balance on the routed database, the full sign-off run, and a scratch trial of the next ECO
 - ``top_eighth_pass.rst``: taps for copies under nested gates, shift hold with the lane clocks' latency, trim sessions after the ECO's route, the full sign-off run (SIGNOFF OPEN) and a scratch second trim round
+- ``top_ninth_pass.rst``: trim rounds, clock slew fixed on the routed database, the full sign-off run (SIGNOFF FAIL on the VSS drop), and why the trim sessions timed new nets without wire

@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, eighth pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, ninth pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -23,25 +23,28 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the eighth pass (`runs/top_eighth_pass.rst`):
-SIGNOFF OPEN with 25 checks passing, among them crossings, equivalence, DRC, LVS, every
-gate-level test and the IR drop (1.90% `VDD`, 2.40% `VSS`, estimates); hold passes in both
-modes at SS, TT and FF. Open: setup at SS (-116.7 ps on 71 endpoints, through buffers that
-the ECO's last repairs added on estimated wires), 33 pins over the slew limit, register
-clock slew on five pins, and rtl as a tool row (its random runs start register copies in
-states of their own, while its proof matches every register; `make copy-check` stands in
-for the copies). The flow's shift sessions, and the flat timing script, now free
-`test_mode`, since OpenSTA passes no edge through a clock gate whose SE is held at 1 and so
-took the lane clocks without their latency; sign-off itself times through the gates. The
-tree reads 477.8 to 591.3 ps across the block (skew 113.5 ps), the lane clock pins and the
-port register skew pass. `runs/signoff.csv` holds this run's figures. The fourth and fifth
-passes are void. Every open item stands in `signoff/pending` with its figure.
+The top's last full sign-off run is that of the ninth pass (`runs/top_ninth_pass.rst`):
+SIGNOFF FAIL with 24 checks passing, among them crossings, equivalence, DRC, LVS, every
+gate-level test, slew, capacitance and register clock slew (the clocks and electrical
+groups now pass in full) and the VDD drop. Failed or open: setup at SS (-51.0 ps on 24
+endpoints, on wires to the lanes from a shared port register), hold at SS and TT on one port
+register (-8.1 ps), the VSS drop (2.69% against 2.5%, in one row of cells that the ECO's
+last repairs filled; an estimate) and rtl as a tool row (its random runs start register
+copies in states of their own, while its proof matches every register; `make copy-check`
+stands in for the copies). The ECO's trim sessions now run in rounds and fix clock slew on
+the routed database; after the run, the trim sessions were found to time every net that
+they add with no wire at all, since they read the extraction alone; the flow now estimates
+those nets from the placement, and one such round on this pass's database took setup to
+-11.0 ps (a scratch trial, flow extraction). The tree reads 467.6 to 591.6 ps across the
+block (skew 124.0 ps); the lane clock pins and the port register skew pass.
+`runs/signoff.csv` holds this run's figures. The fourth and fifth passes are void. Every
+open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | miss: sign-off setup -116.7 ps at SS (`head_valid[0]` to `link_ready`, 71 of 26,820 endpoints, 1.7 ns in all), TT and FF pass; a scratch second trim round -79.8 ps; flat -116.7 ps, lane ports at SS 176 of 1,336 outside their budgets | top sign-off, eighth pass, `runs/top_eighth_pass.rst`; `make flat-timing` |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off passes in both modes at SS, TT and FF (+1.8 ps at the worst); flat +6.2 ps func FF and shift FF | lane sign-off; top sign-off, eighth pass; `make flat-timing` |
+| 1.0 GHz at SS, top | miss: sign-off setup -51.0 ps at SS (`trk_wr_line[7]` to `u_lane0`, 24 of 26,820 endpoints, 0.45 ns in all), TT and FF pass; a scratch trim round with placement estimates -11.0 ps (flow extraction); flat -127.5 ps, lane ports at SS 176 of 1,336 outside their budgets | top sign-off, ninth pass, `runs/top_ninth_pass.rst`; `make flat-timing` |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off +0.1 ps at FF, miss at SS (-8.1 ps) and TT (-0.8 ps) on one port register (`link_line_data[110]`); flat -0.4 ps func FF and -2.7 ps shift FF on the same path | lane sign-off; top sign-off, ninth pass; `make flat-timing` |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -52,19 +55,19 @@ passes are void. Every open item stands in `signoff/pending` with its figure.
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eighth pass |
-| SLVT at most 35% of cells | 4.0% of 142,033 cells (final netlists, the lane four times) | `make vt-share`, eighth pass |
-| gate enables meet setup with no exception | miss: flat -55.5 ps at `u_lane0/_19589__clone5/ENA`, 159 of 2,617 negative, nearly all inside the lanes behind a shared port register; the top's own worst -20.3 ps (seventh pass -130.8 ps, 18) | `make gate-enables`, eighth pass |
-| insertion delay 480 to 595 ps at SS | miss: 477.8 to 591.3 ps over every flop and SRAM pin, flat (the early end an SRAM pin; seventh pass 474.6 to 634.7); 486.6 to 593.9 ps on placement estimates before routing | `make clock-report-flat`, eighth pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eighth pass 75.2 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eighth pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 109.5 ps (seventh pass 160.1); lane pins pass, 308.5 to 325.2 ps, 16.7 ps apart; sign-off's port register skew passes | `make clock-report-top` on `6_final` with sign-off's parasitics, eighth pass |
-| skew 100 ps across the block | miss: 113.5 ps | `make clock-report-flat`, eighth pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.40% VSS (pass; estimates, memory stand-ins at the specification's power) | lane sign-off; top sign-off, eighth pass, `runs/top_eighth_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, ninth pass |
+| SLVT at most 35% of cells | 4.0% of 142,206 cells (final netlists, the lane four times) | `make vt-share`, ninth pass |
+| gate enables meet setup with no exception | miss: flat -58.3 ps at `u_lane0/_19637__clone4/ENA`, 233 of 2,617 negative, all inside the lanes behind a shared port register; the top's own enables pass (worst +0.9 ps; eighth pass -20.3 ps) | `make gate-enables`, ninth pass |
+| insertion delay 480 to 595 ps at SS | miss: 467.6 to 591.6 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew; eighth pass 477.8 to 591.3) | `make clock-report-flat`, ninth pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the ninth pass 75.2 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, ninth pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 121.1 ps (eighth pass 109.5); lane pins pass, 308.7 to 325.5 ps, 16.8 ps apart; sign-off's port register skew passes | `make clock-report-top` on `6_final` with sign-off's parasitics, ninth pass |
+| skew 100 ps across the block | miss: 124.0 ps (eighth pass 113.5) | `make clock-report-flat`, ninth pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD (pass), 2.69% VSS (miss, one row of cells at y = 224.4 um; eighth pass 2.40%); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, ninth pass, `runs/top_ninth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the eighth pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eighth pass; `make floorplan-placed` |
-| flat timing of both levels | run: setup -116.7 ps func SS, +633.9 ps shift SS; hold +6.2 ps func FF and shift FF; 1,244 drivers unannotated, none with a load | `make flat-timing`, eighth pass |
-| hand-off views read as the chip reads them | pass on the eighth pass's views: every port with an arc, worst port setup +123.9 ps at SS, hold +21.8 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eighth pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 25 checks pass with DRC, LVS, crossings, equivalence, gate-level tests, IR and hold; open: slack (setup at SS), clocks, electrical, rtl (tool) (`runs/top_eighth_pass.rst`) | top sign-off, eighth pass; `runs/signoff.csv` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the ninth pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, ninth pass; `make floorplan-placed` |
+| flat timing of both levels | run: setup -127.5 ps func SS, +634.7 ps shift SS; hold -0.4 ps func FF and -2.7 ps shift FF; 1,244 drivers unannotated, none with a load | `make flat-timing`, ninth pass |
+| hand-off views read as the chip reads them | pass on the ninth pass's views: every port with an arc, worst port setup +108.2 ps at SS, hold +21.8 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, ninth pass |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 24 checks pass with DRC, LVS, crossings, equivalence, gate-level tests, slew, capacitance and clock slew; failed or open: slack (setup at SS, hold at SS and TT), ir (VSS), rtl (tool) (`runs/top_ninth_pass.rst`) | top sign-off, ninth pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
@@ -109,7 +112,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; two trim sessions then repair slew, capacitance, setup and hold at SS and hold at FF on that route's extraction and route only what they change, and a last session routes what that route left |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to three, until one starts clean) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
