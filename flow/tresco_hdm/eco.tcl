@@ -84,15 +84,29 @@ proc slow_clock_pins {limit} {
   return $found
 }
 
+# A session that reads only the extraction gives the nets that it changes no wire at all: OpenROAD warns
+# "EST-0027 no estimated parasitics. Using wire load models", the kit's Liberty defines none, and the resizer
+# timed every new net of the ninth pass's trim sessions on its pin loads alone (wire45074, a BUFx2 for a lane
+# input, drove 33.4 fF at 224.9 ps once routed). The trim sessions therefore estimate every net from the placement
+# and then read the extraction over it again, so that the nets that they change take placement estimates and the
+# others keep the extraction (the session's starting figure stays the extraction's).
+proc estimate_under_extraction {spef} {
+  set_kit_rc
+  estimate_parasitics -placement
+  read_spef $spef
+}
+
 # Routed extraction against the estimate (a probe on the eighth pass's second trim round, 7,426 nets driven by
-# repair cells): the routed wire delay of a net was 1.2 to 1.3 times its estimate in the median of nets of 16 ps and
-# more, 2.1 times at the 90th percentile and up to 3.7 times (net44368, 26 ps estimated and 96 ps routed), while
-# the capacitance read within 3% at the median. The long nets that an ECO adds are routed where tracks are left,
-# mostly on M2 and M3 (net44421: 36 um on M2 and 108 um on M3 for a 100 um span), and the resizer sizes each new
-# net on its estimate: repair_design left 29 slew misses on nets whose estimate met the limit, and the new nets of
-# a round took setup from +5.2 ps estimated to -79.8 ps routed. While the trim session repairs slew and setup,
-# the nets that it changes are therefore estimated with twice the kit's signal resistance and 1.2 times its
-# capacitance; hold, which a slow estimate would hide, is repaired on the kit's values.
+# repair cells): the routed wire delay of a net of 16 ps and more was 1.2 to 1.3 times its placement estimate in
+# the median, 2.1 times at the 90th percentile and up to 3.7 times (net44368, 26 ps estimated and 96 ps routed),
+# while the capacitance read within 3% at the median. The long nets that an ECO adds are routed where tracks are
+# left, mostly on M2 and M3 (net44421: 36 um on M2 and 108 um on M3 for a 100 um span). While the trim session
+# repairs slew and setup, the kit's signal resistance is therefore doubled and its capacitance raised by a fifth;
+# hold, which a slow estimate would hide, is repaired on the kit's values. On the ninth pass's 6_eco, one round
+# so estimated read setup -96.6 ps at SS on its estimates and -11.0 ps after its route, from -51.0 ps; three
+# rounds from the hold session at the median factors (1.2 and 1.05) ended at -40.0 ps with 6 slew misses and hold
+# -4.3 ps at FF, where the ninth pass's rounds without estimates ended at -51.0 ps, none and +1.0 ps
+# (runs/top_ninth_pass.rst).
 proc set_trim_wire_rc {} {
   global kit_dir
   set channel [open $kit_dir/setRC.tcl r]
@@ -274,6 +288,9 @@ if {$phase eq "balance"} {
 if {$phase eq "trim_ss"} {
   strengthen_clock_gates 256
   split_slow_clock_leaves $clock_pin_slew_limit
+}
+if {$phase in {trim_ss trim_ff}} {
+  estimate_under_extraction $stage_dir/$spef
 }
 
 # Repairs
