@@ -298,6 +298,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - not a sign-off run; ``runs/top_ninth_pass.rst``, Scratch trials
+   * - ``tresco_hdm``
+     - trim rounds of ``ca8a554`` from the ninth pass's hold session, round 1 (flow extraction)
+     - -54.3
+     - -
+     - -0.2
+     - -
+     - -
+     - 0 (router)
+     - scratch build; round 2 stopped with the session; ``runs/top_ninth_pass.rst``, Scratch trials
 
 Records
 -------

@@ -229,6 +229,16 @@ Scratch trials after the run
        resized cell's nets lose their extraction to an estimate that reads them shorter
        than their route (``_43710_``, a NAND2x1 swapped to SLVT, drove 27.5 fF at 315.7 ps
        once read from the extraction again)
+   * - the trim rounds of commit ``ca8a554`` (placement estimates under the extraction,
+       resistance x2 and capacitance x1.2) from the hold session, in a scratch build as
+       make runs them
+     - round 1: 411 buffers for slew, 1,848 cells resized (1,686 Vt swaps), 35 hold
+       buffers at SS, 4,403 nets changed; the repair read -215.1 ps on its estimates;
+       trim_ff 223 hold buffers, 4,865 nets routed incrementally, 767 violations left,
+       which eco_route cleared (600 nets); 50 minutes. After the route: setup **-54.3 ps**
+       at SS, 2 slew misses, no clock slew miss, hold -0.2 ps at FF (this pass's round 1:
+       -83.6 ps, 12, +3.9 ps). Round 2 was still routing when the session's runs ended;
+       the next pass runs the rounds again from make
    * - useful skew for captures that come early (delay buffers on their leaf pins)
      - not applied: with the OCV derates, the late arrival at every failing capture pin is
        within 20 ps of its launch's (``ack_rdata[13]``: 562.0 against 565.4 ps); the
@@ -265,5 +275,6 @@ gate enables fed by shared port registers, the copies off the chains, the chains
 of clocks and electrical are gone, since both pass.
 
 The next pass runs the trim rounds with the placement estimates under the extraction at
-the first trial's factors (commit after this record), which took setup from -51.0 to
--11.0 ps in one round.
+the first trial's factors (commit ``ca8a554``), which took setup from -51.0 to -11.0 ps in
+one round on this pass's database and to -54.3 ps in the first round from the hold
+session (this pass: -83.6 ps).
