@@ -90,7 +90,7 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 
 # Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/6_eco.odb FORCE
-	$(call update_stamp,$(TOP_DIR)/eco.stamp $(LANE_LEF) $(LANE_GDS) $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/final.tcl \
+	$(call update_stamp,$(TOP_DIR)/eco.stamp $(LANE_LEF) $(LANE_GDS) $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/final.tcl flow/tresco_hdm/rail_vias.tcl \
 	  scripts/write_gds.py)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/final.stamp

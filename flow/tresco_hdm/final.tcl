@@ -8,6 +8,31 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
+# Rail via stacks at the macros' halo edges (flow/tresco_hdm/rail_vias.tcl): the stacks go in, the signal nets
+# beside them are taken off and routed again, and a route that leaves violations stops the stage.
+source $::env(ROOT)/flow/tresco_hdm/rail_vias.tcl
+set block [ord::get_db_block]
+set rail_nets [connect_halo_rails {VDD VSS} 0.05]
+if {[llength $rail_nets]} {
+  set_kit_rc
+  set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+  set_thread_count 14
+  global_route -start_incremental
+  foreach name $rail_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [report_file 6_final_rail_drc.rpt] -droute_end_iter 30 -verbose 1
+  set left [detailed_route_num_drvs]
+  puts "final: the rail stacks' [llength $rail_nets] nets routed again, $left violations left"
+  if {$left > 0} {
+    error "final: the route around the rail stacks left $left violations"
+  }
+}
+
 # Fill and supplies
 # Decap cells after routing can break spacing to the wires, so only plain filler goes in, in each flavour, because
 # repair put LVT and SLVT cells in the rows and a gap beside them needs filler of their implant.
