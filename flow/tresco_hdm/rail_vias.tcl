@@ -22,6 +22,46 @@ proc rail_via_name {box} {
   return [[$box getBlockVia] getName]
 }
 
+# Cut layer of a supply via by its name: VIA23_1_3_36_36 and via2_3_... are both 23
+proc rail_via_cut {name} {
+  if {![regexp -nocase {^via(\d)_?(\d)} $name -> bottom top]} {
+    error "rail vias: no cut layer in the via name $name"
+  }
+  return $bottom$top
+}
+
+# A supply via of the same cut layer within the clearance of one of the stack's vias at cx cy (the grid generator's
+# stacks that join the macros' M4 pins to the straps lie beside some of these crossings)
+proc rail_stack_meets_via {supply_vias bucket shapes cx cy gap} {
+  foreach shape $shapes {
+    lassign $shape box dx dy
+    if {![$box isVia]} {
+      continue
+    }
+    set cut [rail_via_cut [rail_via_name $box]]
+    set half_x [expr {[$box getDX] / 2 + $gap}]
+    set half_y [expr {[$box getDY] / 2 + $gap}]
+    set x0 [expr {$cx + $dx - $half_x}]
+    set y0 [expr {$cy + $dy - $half_y}]
+    set x1 [expr {$cx + $dx + $half_x}]
+    set y1 [expr {$cy + $dy + $half_y}]
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $supply_vias "$cut $bx $by"]} {
+          continue
+        }
+        foreach other [dict get $supply_vias "$cut $bx $by"] {
+          lassign $other ox0 oy0 ox1 oy1
+          if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 proc connect_halo_rails {nets clearance} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -34,7 +74,10 @@ proc connect_halo_rails {nets clearance} {
     }
   }
 
-  # Crossings of each net's M2 rails and M5 straps without a stack, and a stack that the generator placed
+  # Crossings of each net's M2 rails and M5 straps without a stack, and a stack that the generator placed; the
+  # supply vias of the nets by cut layer, in buckets of 2 um
+  set bucket [expr {2 * $dbu}]
+  set supply_vias [dict create]
   set candidates {}
   foreach name $nets {
     set net [$block findNet $name]
@@ -50,10 +93,20 @@ proc connect_halo_rails {nets clearance} {
         set cx [expr {([$box xMin] + [$box xMax]) / 2}]
         set cy [expr {([$box yMin] + [$box yMax]) / 2}]
         if {[$box isVia]} {
-          if {[string match VIA45* [rail_via_name $box]]} {
+          set via_name [rail_via_name $box]
+          if {[string match VIA45* $via_name]} {
             dict set stacked "$cx $cy" 1
           }
           lappend others [list $box $swire $cx $cy]
+          set cut [rail_via_cut $via_name]
+          if {$cut ni {23 34 45}} {
+            continue
+          }
+          for {set bx [expr {[$box xMin] / $bucket}]} {$bx <= [$box xMax] / $bucket} {incr bx} {
+            for {set by [expr {[$box yMin] / $bucket}]} {$by <= [$box yMax] / $bucket} {incr by} {
+              dict lappend supply_vias "$cut $bx $by" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+          }
           continue
         }
         set layer [[$box getTechLayer] getName]
@@ -122,10 +175,25 @@ proc connect_halo_rails {nets clearance} {
     }
   }
 
+  # A crossing beside a supply via of the same cut layer is left out: on the ninth pass's database, sign-off's deck
+  # found V2.S.1 and V4.S.1 (43 markers of each in the fifth of the die that it ran on) at VDD stacks so placed beside
+  # the queue macros (x = 402.25 um)
+  set kept {}
+  foreach candidate $candidates {
+    lassign $candidate name swire cx cy shapes
+    if {[rail_stack_meets_via $supply_vias $bucket $shapes $cx $cy $gap]} {
+      puts "rail vias: $name at ([expr {$cx / double($dbu)}], [expr {$cy / double($dbu)}]) left out, a supply via\
+        within [format %.3f $clearance] um"
+    } else {
+      lappend kept $candidate
+    }
+  }
+  set beside_vias [expr {[llength $candidates] - [llength $kept]}]
+  set candidates $kept
+
   # Each candidate's keep-out on M2 to M4: the stack's shapes on those layers (a via on its two metals), grown by
   # the clearance
   # (kept in buckets of 2 um, so that each wire is compared with the candidates near it alone)
-  set bucket [expr {2 * $dbu}]
   set keep [dict create]
   set index 0
   foreach candidate $candidates {
@@ -237,7 +305,8 @@ proc connect_halo_rails {nets clearance} {
     }
     incr index
   }
-  puts "rail vias: [llength $candidates] crossings outside the macros without a stack, $added stacks added,\
-    $left_out left out, [dict size $reroute] signal nets to route again"
+  puts "rail vias: [expr {[llength $candidates] + $beside_vias}] crossings outside the macros without a stack,\
+    $added stacks added, $beside_vias left out beside supply vias and $left_out beside clock nets,\
+    [dict size $reroute] signal nets to route again"
   return [dict keys $reroute]
 }
