@@ -69,8 +69,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # own on that extraction, and one detailed route of the nets that either changed; then, on that route's extraction,
 # slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change routed incrementally,
 # and what that route left routed once more in a session of its own, in rounds until one starts clean
-# (flow/tresco_hdm/trim_rounds.sh)
-TRIM_ROUNDS ?= 3
+# (flow/tresco_hdm/trim_rounds.sh). The tenth pass ended its third round with setup -15.2 ps at SS, two slew pins and
+# hold -10.4 ps at SS on one port register; a fourth round in a scratch build left hold and slew met (flow extraction).
+TRIM_ROUNDS ?= 4
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
 	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/eco_route.tcl flow/tresco_hdm/trim_rounds.sh flow/tresco_hdm/balance.tcl \

@@ -6,13 +6,16 @@
 #
 # In the eighth pass one round took setup at SS from -189.7 ps to -116.7 ps after the route, and a second round in a
 # scratch build to -79.8 ps: each round's route moves the nets that it adds. Rounds therefore repeat, up to
-# TRIM_ROUNDS.
+# TRIM_ROUNDS (four since the tenth pass, whose fourth round in a scratch build left hold and slew met).
 #
 # Usage: trim_rounds.sh STAGE_DIR ROUNDS OPENROAD-COMMAND...
+# With TRIM_FIRST_ROUND=N in the environment the rounds resume at round N from the last round's database (6_eco),
+# as make reaches it with the same scripts: the sessions run at a fixed thread count and repeat exactly.
 set -u
 dir=$1
 rounds=$2
 shift 2
+first=${TRIM_FIRST_ROUND:-1}
 
 check_sdc_names() {
   if grep -E "^\[WARNING STA-[0-9]+\] .* not found\.$" "$1" | grep -v -e "STA-1652" -e "\.spef line "; then
@@ -31,7 +34,10 @@ run() {
 }
 
 start=6_eco_route
-for round in $(seq 1 "$rounds"); do
+if [ "$first" -gt 1 ]; then
+  start=6_eco
+fi
+for round in $(seq "$first" "$rounds"); do
   run "$dir/eco_trim_ss.log" TRIM_START=$start ECO_PHASE=trim_ss "$@" flow/tresco_hdm/eco.tcl
   cp "$dir/eco_trim_ss.log" "$dir/eco_trim_ss_$round.log"
   if grep -q "^eco trim_ss: converged" "$dir/eco_trim_ss.log"; then
