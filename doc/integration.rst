@@ -9,56 +9,57 @@ built in ASAP7 for 1.0 GHz on ``core_clk``. The link layer sits to its west and 
 switch-crossbar ports to its east. Clock, reset, snoop, register and scan pins are in
 the middle of the south edge.
 
-The block is not signed off. The figures on this page are those of the ninth pass of
-the top (``runs/top_ninth_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
+The block is not signed off. The figures on this page are those of the tenth pass of
+the top (``runs/top_tenth_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
 with the lane of its rebuilt tree (``runs/lane_tree_rebuild.rst``), and of the hand-off
 views and tables made from the same databases. They are collected in the table below, so
 that a later run changes only that table and the generated latency table. Figures that
 rest on the SRAM stand-ins are estimates.
 
-.. list-table:: Ninth-pass figures
+.. list-table:: Tenth-pass figures
    :header-rows: 1
    :widths: 40 36 24
 
    * - Item
-     - Ninth pass
+     - Tenth pass
      - Source
    * - Sign-off verdict of the top
-     - SIGNOFF FAIL, 24 checks pass (DRC, LVS, slew, capacitance and clock slew among
-       them). Failed or open: setup -51.0 ps at SS on 24 endpoints, hold -8.1 ps at SS
-       and -0.8 ps at TT on one port register, VSS drop 2.69%, rtl (a tool row)
-     - ``runs/top_ninth_pass.rst``
+     - SIGNOFF FAIL, 26 checks pass (DRC, LVS, clocks and IR drop among them). Failed or
+       open: slew on two loads of one net (337.1 ps at SS against 320), setup -15.2 ps at
+       SS on 2 endpoints, hold -10.4 ps at SS, -3.6 ps at TT and -0.2 ps at FF on one port
+       register, rtl (a tool row)
+     - ``runs/top_tenth_pass.rst``
    * - Power of the top in its sign-off run (estimate)
-     - 105.5 mW, with the SRAM stand-ins at the specification's 42 mW
+     - 105.9 mW, with the SRAM stand-ins at the specification's 42 mW
      - sign-off, ``power_mw``
    * - Static IR drop of the top (estimate)
-     - 1.90% on VDD (limit 2.5%), worst at (402.8, 97.5) um near the east edge; 2.69%
-       on VSS (miss), in one row of cells at (86 to 130, 224.4) um
+     - 1.90% on VDD (limit 2.5%), worst at (402.8, 97.5) um near the east edge; 2.41%
+       on VSS, worst at (402.8, 79.9) um, at three clock branch buffers
      - sign-off, ``ir``
    * - Static IR drop of the lane
      - 0.23% (limit 0.5%)
      - lane sign-off
    * - Insertion delay at SS, every flop and SRAM clock pin, with the constraints'
        driver on the pin
-     - 467.6 to 591.6 ps (window 480 to 595 ps; the early end is an SRAM clock pin)
+     - 467.2 to 592.0 ps (window 480 to 595 ps; the early end is an SRAM clock pin)
      - ``doc/clock_latency.rst``
    * - Insertion delay at FF
-     - 273.8 to 370.5 ps
+     - 273.5 to 371.0 ps
      - ``doc/clock_latency.rst``
    * - Lane clock pins at SS
-     - 311.8 to 319.0 ps, lane flops 507.2 to 591.6 ps
+     - 311.9 to 319.4 ps, lane flops 507.3 to 592.0 ps
      - ``doc/clock_latency.rst``
    * - Taps of the top at SS
-     - clock inputs 333.6 to 525.1 ps, no leaf beyond 595 ps
+     - clock inputs 333.2 to 525.0 ps, no leaf beyond 595 ps
      - ``doc/clock_latency.rst``
    * - Mean ``core_clk`` arrival at the top's registers, model without driver
-     - 511.9 ps at SS, 385.8 ps at TT, 315.8 ps at FF
+     - 512.0 ps at SS, 385.8 ps at TT, 315.8 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Mean ``cfg_clk`` arrival
-     - 111.2 ps at SS, 83.4 ps at TT, 67.8 ps at FF
+     - 111.1 ps at SS, 83.4 ps at TT, 67.7 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Worst port slack against the budgets, on the model
-     - setup +108.2 ps at SS (``snp_entry[3]``), hold +21.8 ps at FF
+     - setup +130.0 ps at SS (``link_ready``), hold +21.7 ps at FF (``reg_wdata[17]``)
      - ``make handoff-check``
    * - Scan chains
      - 30 chains, 28,534 flops, all flushed; 319 register copies off the chains
@@ -142,9 +143,10 @@ register files sit, beyond the last ``VDD`` bump.
 
 The specification allows 3% static IR drop per rail across the block. We split it as
 2.5% for the top, whose grid also feeds the lanes, and 0.5% for the lane, since the two
-drops add. The chip grid outside the block is not part of that budget. The ninth pass
-meets the top's share on VDD and misses it on VSS, in one row of cells that its last
-repairs filled (table above). Its power is sign-off's figure for the
+drops add. The chip grid outside the block is not part of that budget. The tenth pass
+meets the top's share on both rails (table above); the ninth pass had missed it on VSS, on
+a rail at a macro halo that had no via stacks to the straps, which the final stage now
+adds. Its power is sign-off's figure for the
 sustained workload's activity, with each SRAM stand-in at the specification's power
 (3 mW per ``fakeram7_64x256``, 0.5 mW per ``fakeram7_64x21``, 1 mW per
 ``fakeregfile_32x46``) instead of its stand-in Liberty's. Both the power and the drop
@@ -177,7 +179,7 @@ early and late arrival) but without a driver on the pin, like the model. The blo
 cannot take more latency, because its gate enables launch from leaves into taps that
 see the clock up to 300 ps earlier.
 
-The ninth pass misses the window by 12.4 ps at its early end, at one SRAM clock pin,
+The tenth pass misses the window by 12.8 ps at its early end, at one SRAM clock pin,
 while its mean lies inside, so the neighbours can still be planned to the hand-off mean.
 The port registers that are clocked early or late take that difference out of their own
 budget, and the timing model's arcs include it, so a chip that times the block with the

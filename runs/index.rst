@@ -307,6 +307,33 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - scratch build; round 2 stopped with the session; ``runs/top_ninth_pass.rst``, Scratch trials
+   * - ``tresco_hdm``
+     - tenth pass, full sign-off run
+     - -15.2
+     - -29
+     - -10.4 at SS (-0.2 at FF)
+     - 0
+     - 11,219 um2
+     - 0
+     - SIGNOFF FAIL, 26 checks pass, ir, clocks, DRC and LVS among them; failed: electrical (two pins of one net over the slew limit); open: slack (setup at SS on 2 endpoints, hold on one port register), rtl (tool row); ``runs/top_tenth_pass.rst``
+   * - ``tresco_hdm``
+     - tenth pass, rail via stacks on the ninth pass's ECO database (scratch final stage)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - FAIL, then pass
+     - IR 2.69% to 2.41% VSS; the deck's V2.S.1 and V4.S.1 at VDD stacks beside supply vias, which are now left out; ``runs/top_tenth_pass.rst``, Scratch trials
+   * - ``tresco_hdm``
+     - tenth pass, scratch fourth trim round (flow extraction)
+     - -15.4
+     - -
+     - +3.1 at SS (+6.3 at FF)
+     - -
+     - -
+     - 0 (router)
+     - not a sign-off run; no slew pin over; ``runs/top_tenth_pass.rst``, A fourth trim round
 
 Records
 -------
@@ -330,3 +357,4 @@ Records
 - ``top_seventh_pass.rst``: taps for far copies, northern branches beside the lane row, branch balance on the routed database, the full sign-off run, and a scratch trial of the next ECO
 - ``top_eighth_pass.rst``: taps for copies under nested gates, shift hold with the lane clocks' latency, trim sessions after the ECO's route, the full sign-off run (SIGNOFF OPEN) and a scratch second trim round
 - ``top_ninth_pass.rst``: trim rounds, clock slew fixed on the routed database, the full sign-off run (SIGNOFF FAIL on the VSS drop), and why the trim sessions timed new nets without wire
+- ``top_tenth_pass.rst``: trim rounds with placement estimates under the extraction, via stacks on the rails at the macro halos, the full sign-off run (SIGNOFF FAIL on two slew pins) and a scratch fourth round
