@@ -69,12 +69,16 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # own on that extraction, and one detailed route of the nets that either changed; then, on that route's extraction,
 # slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change routed incrementally,
 # and what that route left routed once more in a session of its own, in rounds until one starts clean
-# (flow/tresco_hdm/trim_rounds.sh). The tenth pass ended its third round with setup -15.2 ps at SS, two slew pins and
-# hold -10.4 ps at SS on one port register; a fourth round in a scratch build left hold and slew met (flow extraction).
-TRIM_ROUNDS ?= 4
+# (flow/tresco_hdm/trim_rounds.sh); the fifth and later rounds repair setup to 15 ps instead of 5. Last, a repeater
+# goes on each net whose far loads are within 20 ps of the slew limit, which the trim sessions' repair leaves
+# (flow/tresco_hdm/eco_slew.tcl). The tenth pass ended its third round with setup -15.2 ps at SS, two slew pins and
+# hold -10.4 ps at SS on one port register. In the eleventh, rounds four to eight and the repeater ended at setup
+# +7.3 ps and hold +10.8 ps at SS in the flow's extraction, with no pin over the slew limit.
+TRIM_ROUNDS ?= 8
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
 	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/eco_route.tcl flow/tresco_hdm/trim_rounds.sh flow/tresco_hdm/balance.tcl \
+	  flow/tresco_hdm/eco_slew.tcl \
 	  constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
@@ -88,6 +92,8 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	  || { tail -20 $(TOP_DIR)/eco_hold.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_hold.log)
 	flow/tresco_hdm/trim_rounds.sh $(TOP_DIR) $(TRIM_ROUNDS) $(OPENROAD) || { rm -f $@; exit 1; }
+	$(OPENROAD) flow/tresco_hdm/eco_slew.tcl > $(TOP_DIR)/eco_slew.log 2>&1 || { tail -20 $(TOP_DIR)/eco_slew.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_slew.log)
 
 # Final layout: fill, supplies, DEF and GDS with the lane's layout merged in. The SRAM stand-ins have no layout.
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/6_eco.odb FORCE

@@ -325,8 +325,12 @@ if {$phase in {setup trim_ss}} {
 }
 # Setup is repaired at SS again in trim_ss, since the hold session's guard reads FF delays scaled: on the seventh
 # pass's final database four hold buffers on head_valid[0] put the gate enable _73466_/ENA at -130.8 ps at SS.
+# From the fifth trim round on, setup is repaired to a margin of 15 ps (TRIM_SETUP_MARGIN, set by trim_rounds.sh):
+# the fourth round of the tenth pass's scratch build repaired to 5 ps (+5.3 ps on its estimates), and its route
+# left -15.4 ps at u_lane0/trk_wr_alloc, 20.7 ps below what the repair had read.
+set setup_margin [expr {$phase eq "trim_ss" && [info exists ::env(TRIM_SETUP_MARGIN)] ? $::env(TRIM_SETUP_MARGIN) : 5}]
 if {$phase in {setup trim_ss}} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 if {$phase eq "trim_ss"} {
   set_kit_rc

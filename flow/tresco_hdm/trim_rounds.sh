@@ -6,7 +6,9 @@
 #
 # In the eighth pass one round took setup at SS from -189.7 ps to -116.7 ps after the route, and a second round in a
 # scratch build to -79.8 ps: each round's route moves the nets that it adds. Rounds therefore repeat, up to
-# TRIM_ROUNDS (four since the tenth pass, whose fourth round in a scratch build left hold and slew met).
+# TRIM_ROUNDS (four since the tenth pass, whose fourth round in a scratch build left hold and slew met; six since the
+# eleventh, whose fifth and sixth rounds repair setup to a margin of 15 ps instead of 5, since the fourth round's route
+# took setup 20.7 ps below what its repair had read).
 #
 # Usage: trim_rounds.sh STAGE_DIR ROUNDS OPENROAD-COMMAND...
 # With TRIM_FIRST_ROUND=N in the environment the rounds resume at round N from the last round's database (6_eco),
@@ -38,7 +40,11 @@ if [ "$first" -gt 1 ]; then
   start=6_eco
 fi
 for round in $(seq "$first" "$rounds"); do
-  run "$dir/eco_trim_ss.log" TRIM_START=$start ECO_PHASE=trim_ss "$@" flow/tresco_hdm/eco.tcl
+  margin=5
+  if [ "$round" -ge 5 ]; then
+    margin=15
+  fi
+  run "$dir/eco_trim_ss.log" TRIM_START=$start TRIM_SETUP_MARGIN=$margin ECO_PHASE=trim_ss "$@" flow/tresco_hdm/eco.tcl
   cp "$dir/eco_trim_ss.log" "$dir/eco_trim_ss_$round.log"
   if grep -q "^eco trim_ss: converged" "$dir/eco_trim_ss.log"; then
     if [ "$start" = 6_eco_route ]; then
