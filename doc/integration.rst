@@ -9,31 +9,30 @@ built in ASAP7 for 1.0 GHz on ``core_clk``. The link layer sits to its west and 
 switch-crossbar ports to its east. Clock, reset, snoop, register and scan pins are in
 the middle of the south edge.
 
-The block is not signed off. The figures on this page are those of the tenth pass of
-the top (``runs/top_tenth_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
+The block is not signed off. The figures on this page are those of the eleventh pass of
+the top (``runs/top_eleventh_pass.rst`` and the ``tresco_hdm`` rows of ``runs/signoff.csv``)
 with the lane of its rebuilt tree (``runs/lane_tree_rebuild.rst``), and of the hand-off
 views and tables made from the same databases. They are collected in the table below, so
 that a later run changes only that table and the generated latency table. Figures that
 rest on the SRAM stand-ins are estimates.
 
-.. list-table:: Tenth-pass figures
+.. list-table:: Eleventh-pass figures
    :header-rows: 1
    :widths: 40 36 24
 
    * - Item
-     - Tenth pass
+     - Eleventh pass
      - Source
    * - Sign-off verdict of the top
-     - SIGNOFF FAIL, 26 checks pass (DRC, LVS, clocks and IR drop among them). Failed or
-       open: slew on two loads of one net (337.1 ps at SS against 320), setup -15.2 ps at
-       SS on 2 endpoints, hold -10.4 ps at SS, -3.6 ps at TT and -0.2 ps at FF on one port
-       register, rtl (a tool row)
-     - ``runs/top_tenth_pass.rst``
+     - SIGNOFF OPEN, 28 checks pass (slack, electrical, DRC, LVS, clocks and IR drop among
+       them): setup +6.6 ps at SS, hold +9.8 ps at FF (estimates where a path touches an
+       SRAM stand-in). Open: rtl (a tool row)
+     - ``runs/top_eleventh_pass.rst``
    * - Power of the top in its sign-off run (estimate)
      - 105.9 mW, with the SRAM stand-ins at the specification's 42 mW
      - sign-off, ``power_mw``
    * - Static IR drop of the top (estimate)
-     - 1.90% on VDD (limit 2.5%), worst at (402.8, 97.5) um near the east edge; 2.41%
+     - 1.90% on VDD (limit 2.5%), worst at (402.8, 97.5) um near the east edge; 2.40%
        on VSS, worst at (402.8, 79.9) um, at three clock branch buffers
      - sign-off, ``ir``
    * - Static IR drop of the lane
@@ -44,22 +43,22 @@ rest on the SRAM stand-ins are estimates.
      - 467.2 to 592.0 ps (window 480 to 595 ps; the early end is an SRAM clock pin)
      - ``doc/clock_latency.rst``
    * - Insertion delay at FF
-     - 273.5 to 371.0 ps
+     - 273.5 to 370.9 ps
      - ``doc/clock_latency.rst``
    * - Lane clock pins at SS
      - 311.9 to 319.4 ps, lane flops 507.3 to 592.0 ps
      - ``doc/clock_latency.rst``
    * - Taps of the top at SS
-     - clock inputs 333.2 to 525.0 ps, no leaf beyond 595 ps
+     - clock inputs 333.2 to 525.1 ps, no leaf beyond 595 ps
      - ``doc/clock_latency.rst``
    * - Mean ``core_clk`` arrival at the top's registers, model without driver
-     - 512.0 ps at SS, 385.8 ps at TT, 315.8 ps at FF
+     - 511.9 ps at SS, 385.8 ps at TT, 315.8 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Mean ``cfg_clk`` arrival
      - 111.1 ps at SS, 83.4 ps at TT, 67.7 ps at FF
      - ``tresco_hdm_CORNER_clocks.txt``
    * - Worst port slack against the budgets, on the model
-     - setup +130.0 ps at SS (``link_ready``), hold +21.7 ps at FF (``reg_wdata[17]``)
+     - setup +129.8 ps at SS (``link_ready``), hold +21.7 ps at FF (``reg_wdata[17]``)
      - ``make handoff-check``
    * - Scan chains
      - 30 chains, 28,534 flops, all flushed; 319 register copies off the chains
@@ -143,7 +142,7 @@ register files sit, beyond the last ``VDD`` bump.
 
 The specification allows 3% static IR drop per rail across the block. We split it as
 2.5% for the top, whose grid also feeds the lanes, and 0.5% for the lane, since the two
-drops add. The chip grid outside the block is not part of that budget. The tenth pass
+drops add. The chip grid outside the block is not part of that budget. The eleventh pass
 meets the top's share on both rails (table above); the ninth pass had missed it on VSS, on
 a rail at a macro halo that had no via stacks to the straps, which the final stage now
 adds. Its power is sign-off's figure for the
@@ -179,7 +178,7 @@ early and late arrival) but without a driver on the pin, like the model. The blo
 cannot take more latency, because its gate enables launch from leaves into taps that
 see the clock up to 300 ps earlier.
 
-The tenth pass misses the window by 12.8 ps at its early end, at one SRAM clock pin,
+The eleventh pass misses the window by 12.8 ps at its early end, at one SRAM clock pin,
 while its mean lies inside, so the neighbours can still be planned to the hand-off mean.
 The port registers that are clocked early or late take that difference out of their own
 budget, and the timing model's arcs include it, so a chip that times the block with the

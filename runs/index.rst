@@ -334,6 +334,33 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - not a sign-off run; no slew pin over; ``runs/top_tenth_pass.rst``, A fourth trim round
+   * - ``tresco_hdm``
+     - eleventh pass, trim rounds 5 to 8 and a slew repeater (flow extraction, scratch build)
+     - +7.3
+     - 0
+     - +10.8 at SS (+10.0 at FF)
+     - -
+     - -
+     - 0 (router)
+     - setup margin 15 ps from round 5; no pin over the slew limit; ``runs/top_eleventh_pass.rst``
+   * - ``tresco_hdm``
+     - eleventh pass, full sign-off run
+     - +6.6
+     - 0
+     - +9.8 at FF (+13.5 at SS)
+     - 0
+     - 11,223 um2
+     - 0
+     - SIGNOFF OPEN, 28 checks pass; open: rtl (tool row); own checks miss on tree skew, flat setup (-70.2 ps), gate enables (-36.6 ps), lane port budgets and chains; ``runs/top_eleventh_pass.rst``
+   * - ``tresco_hdm``
+     - lane views with an input slew limit, trim round 7 on the eleventh pass's sixth round (scratch build)
+     - -3.6
+     - -
+     - +9.6 at FF
+     - -
+     - -
+     - 0 (router)
+     - not a sign-off run; 913 buffers on 453 lane input nets; flat setup -70.2 to -9.2 ps, gate enables +18.1 ps; ``runs/lane_input_slew_trial.rst``
 
 Records
 -------
@@ -358,3 +385,5 @@ Records
 - ``top_eighth_pass.rst``: taps for copies under nested gates, shift hold with the lane clocks' latency, trim sessions after the ECO's route, the full sign-off run (SIGNOFF OPEN) and a scratch second trim round
 - ``top_ninth_pass.rst``: trim rounds, clock slew fixed on the routed database, the full sign-off run (SIGNOFF FAIL on the VSS drop), and why the trim sessions timed new nets without wire
 - ``top_tenth_pass.rst``: trim rounds with placement estimates under the extraction, via stacks on the rails at the macro halos, the full sign-off run (SIGNOFF FAIL on two slew pins) and a scratch fourth round
+- ``top_eleventh_pass.rst``: trim rounds four to eight with a setup margin, a repeater at the slew limit, the lane rebuilt from the same commit, and the full sign-off run (SIGNOFF OPEN on the rtl tool row)
+- ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views

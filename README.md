@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, tenth pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, eleventh pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -23,29 +23,29 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the tenth pass (`runs/top_tenth_pass.rst`):
-SIGNOFF FAIL with 26 checks passing, among them crossings, equivalence, DRC, LVS, every
-gate-level test, clocks (register clock slew, port register skew) and the IR drop (1.90%
-VDD, 2.41% VSS, estimates). Failed or open: electrical (two loads of one net at 337.1 ps of
-slew against 320 at SS), setup at SS (-15.2 ps on 2 endpoints, at an SRAM stand-in's data
-pin, an estimate), hold on one port register (-10.4 ps at SS, -0.2 ps at FF) and rtl as a
-tool row (its random runs start register copies in states of their own, while its proof
-matches every register; `make copy-check` stands in for the copies). The ECO's trim
-sessions now estimate the nets that they change from the placement, and the final stage
-adds the via stacks that the grid generator leaves out on the rails at the macro halos
-(which took the VSS drop from 2.69% to 2.41%). A fourth trim round in a scratch build left
-slew and hold met and setup at -15.4 ps on a shared port register (`signoff run --only
-slack,electrical` on its final stage: electrical passes, hold +4.2 ps); make now runs four
-rounds. The tree reads 467.2 to 592.0 ps across the block (skew 124.8 ps);
-the lane clock pins and the port register skew pass. `runs/signoff.csv` holds this run's
-figures. The fourth and fifth passes are void. Every open item stands in `signoff/pending`
-with its figure.
+The top's last full sign-off run is that of the eleventh pass (`runs/top_eleventh_pass.rst`, flow of commit `e646072`):
+SIGNOFF OPEN with 28 checks passing, among them slack (setup +6.6 ps at SS, hold +9.8 ps at
+FF; paths through the SRAM stand-ins are estimates), electrical, crossings, equivalence,
+DRC, LVS, every gate-level test, clocks (register clock slew, port register skew) and the
+IR drop (1.90% VDD, 2.40% VSS, estimates). Open: rtl as a tool row (its random runs start
+register copies in states of their own, while its proof matches every register; `make
+copy-check` stands in for the copies). The ECO now runs eight trim rounds, the last four
+with a setup margin of 15 ps, and a last session puts a repeater on any net whose far loads
+come within 20 ps of the slew limit. The project's own checks still miss on the tree's
+skew (124.8 ps across the block, 120.4 ps in the top), on flat setup (-70.2 ps) and the gate
+enables inside the lanes (-36.6 ps), on the lane port budgets and on the scan chains; the
+flat setup and gate-enable misses come from the lane inputs' slew, which the lane's views
+did not limit (`runs/lane_input_slew_trial.rst`: with a limit, a scratch trial read gate
+enables +18.1 ps and flat setup -9.2 ps). From the commit after this record,
+`flow/hdm_lane/views.tcl` writes that limit, which takes a pass from the top's clock stage;
+the figures below are the eleventh pass's, from the views without it. `runs/signoff.csv` holds this run's figures. The fourth and
+fifth passes are void. Every open item stands in `signoff/pending` with its figure.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | miss: sign-off setup -15.2 ps at SS (`u_window.waiting[0]` to `g_queue[5].u_queue.u_ram.u_ram_lo/wdata_in[17]`, an SRAM stand-in with a typical view only, so an estimate; 2 of 26,820 endpoints, 28.7 ps in all), TT and FF pass; flat -88.5 ps (`u_snoop.taken_valid` to `u_lane0`), lane ports at SS 150 of 1,336 outside their budgets | top sign-off, tenth pass, `runs/top_tenth_pass.rst`; `make flat-timing` |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: miss on one port register (`link_line_data[110]` to `line_data[110]`), sign-off -0.2 ps at FF, -3.6 ps at TT, -10.4 ps at SS; flat -0.9 ps func FF and -4.5 ps shift FF on the same path; a scratch fourth trim round passes hold at every corner, +4.2 ps at the worst (`signoff run --only slack,electrical`) | lane sign-off; top sign-off, tenth pass; `make flat-timing` |
+| 1.0 GHz at SS, top | sign-off setup +6.6 ps at SS (paths through the SRAM stand-ins are estimates); miss flat: -70.2 ps (`u_snoop.taken_valid` to `u_lane0/s1_bi_conflict`), lane ports at SS 146 of 1,336 outside their budgets | top sign-off, eleventh pass, `runs/top_eleventh_pass.rst`; `make flat-timing`, eleventh pass |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off +9.8 ps at FF, +15.4 ps at TT, +13.5 ps at SS; flat +9.8 ps at FF in func and shift | lane sign-off; top sign-off, eleventh pass; `make flat-timing`, eleventh pass |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -56,19 +56,19 @@ with its figure.
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, tenth pass |
-| SLVT at most 35% of cells | 5.5% of 142,273 cells (final netlists, the lane four times; the top's own 7.1%) | `make vt-share`, tenth pass |
-| gate enables meet setup with no exception | miss: flat -56.5 ps at `u_lane0/_19589__clone5/ENA`, 123 of 2,617 negative, all inside the lanes behind a shared port register; the top's own enables pass (worst +6.1 ps) | `make gate-enables`, tenth pass |
-| insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, tenth pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the tenth pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, tenth pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.9 ps (ninth pass 121.1); lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart; sign-off's port register skew passes (43.4 ps at most) | `make clock-report-top` on `6_final` with sign-off's parasitics, tenth pass |
-| skew 100 ps across the block | miss: 124.8 ps (ninth pass 124.0) | `make clock-report-flat`, tenth pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.41% VSS (pass; ninth pass 2.69% VSS on a rail without via stacks at a macro halo); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, tenth pass, `runs/top_tenth_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eleventh pass |
+| SLVT at most 35% of cells | 5.6% of 142,296 cells (final netlists, the lane four times; the top's own 7.2%) | `make vt-share`, eleventh pass |
+| gate enables meet setup with no exception | miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, all inside the lanes, behind lane inputs at up to 416 ps of slew; a scratch trial with a slew limit in the lane's views passes (+18.1 ps) | `make gate-enables`, eleventh pass; `runs/lane_input_slew_trial.rst` |
+| insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, eleventh pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eleventh pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps (tenth pass 120.9); lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart; sign-off's port register skew passes (43.4 ps at most) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh pass |
+| skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.40% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, eleventh pass, `runs/top_eleventh_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the tenth pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, tenth pass; `make floorplan-placed` |
-| flat timing of both levels | run: setup -88.5 ps func SS, +636.2 ps shift SS; hold -0.9 ps func FF and -4.5 ps shift FF; 1,244 drivers unannotated, none with a load | `make flat-timing`, tenth pass |
-| hand-off views read as the chip reads them | pass on the tenth pass's views: every port with an arc, worst port setup +130.0 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, tenth pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 26 checks pass with DRC, LVS, crossings, equivalence, gate-level tests, clocks and IR drop; failed or open: electrical (two slew pins of one net), slack (setup at SS, hold on one port register), rtl (tool) (`runs/top_tenth_pass.rst`) | top sign-off, tenth pass; `runs/signoff.csv` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eleventh pass; `make floorplan-placed` |
+| flat timing of both levels | run: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass |
+| hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 28 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests, clocks and IR drop; open: rtl (tool row) (`runs/top_eleventh_pass.rst`) | top sign-off, eleventh pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
@@ -113,7 +113,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to three, until one starts clean) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
