@@ -381,4 +381,8 @@ constant. It has none on ``reg_wdata[31:24]``, which no register reads, and none
 ``reg_rdata`` bits 24 to 26, 28, 29 and 31, which read 0 in every register (bits 27
 and 30 carry ones of ``ID``). ``write_timing_model`` leaves the constraints' OCV derates
 out, so the arcs carry no OCV and the chip applies its own derates. The arcs also
-assume no driver on the pins.
+assume no driver on the pins. Each input pin of the lane's model carries a
+``max_transition`` of 60 ps (``flow/hdm_lane/view_limits.tcl``), the slew up to which its
+single-valued constraints hold; the top's repair and sign-off read it. The eleventh pass's
+top was built on lane views without that limit, so its lane inputs reach up to 416 ps of
+slew at SS (``runs/lane_input_slew_trial.rst``).

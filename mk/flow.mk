@@ -125,7 +125,7 @@ pictures-lane: $(LANE_DIR)/6_final.odb
 
 # Views of the routed lane, one openroad session for each corner
 $(LANE_DIR)/views.stamp: $(LANE_DIR)/6_final.odb FORCE
-	$(call update_stamp,$(LANE_DIR)/final.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/views.tcl)
+	$(call update_stamp,$(LANE_DIR)/final.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/views.tcl flow/hdm_lane/view_limits.tcl)
 
 $(LANE_DIR)/views/hdm_lane.lef: $(LANE_DIR)/views.stamp
 	mkdir -p $(LANE_DIR)/views

@@ -26,7 +26,8 @@ Fix tried
 ---------
 
 ``flow/hdm_lane/views.tcl`` writes ``max_transition : 60`` on each input pin of each view
-(254 pins; ``VDD`` and ``VSS`` left out), so that the top's repair buffers its nets to the
+(254 pins; ``VDD`` and ``VSS`` left out; ``flow/hdm_lane/view_limits.tcl``, which the
+hand-off views of ``scripts/handoff.tcl`` use as well), so that the top's repair buffers its nets to the
 lanes and sign-off's electrical check reads them. At 60 ps a port buffer is about 12 ps
 slower than at 20 ps, inside the lane's own setup margin (+21.4 ps at SS). The views are
 otherwise unchanged: with the limits taken out, the new views equal the old ones line for
@@ -80,4 +81,5 @@ arrive late for reasons of their own (1,217 ps against a budget that ends near 9
 The change enters the top at its clock stage, which reads the lane's timing views, so it
 takes a pass that reruns the clock stage, routing and the ECO; ``flow/hdm_lane/views.tcl``
 carries it from the commit after the eleventh pass's record. Nothing in this trial was
-signed off.
+signed off, and the flat figures rest on the flow's extraction of the top, not on
+sign-off's.

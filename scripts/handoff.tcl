@@ -85,6 +85,11 @@ set_propagated_clock [all_clocks]
 # Views
 file mkdir $handoff_dir
 write_timing_model -library_name ${level}_$corner -cell_name $level $handoff_dir/${level}_$corner.lib
+# The lane's views carry the input slew up to which their constraints hold, as the flow's do
+if {$level eq "hdm_lane"} {
+  source $::env(ROOT)/flow/hdm_lane/view_limits.tcl
+  limit_input_slews $handoff_dir/${level}_$corner.lib $lane_input_slew_limit
+}
 
 # Mean arrival of each clock at its registers, which the port budgets count from
 set channel [open $handoff_dir/${level}_${corner}_clocks.txt w]

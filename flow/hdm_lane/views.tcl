@@ -16,6 +16,8 @@ extract_corners $kit_dir/rcx_patterns.rules $stage_dir/views/hdm_lane_$corner.sp
 
 set view_dir $stage_dir/views
 write_timing_model -library_name hdm_lane_$corner -cell_name hdm_lane $view_dir/hdm_lane_$corner.lib
+source $::env(ROOT)/flow/hdm_lane/view_limits.tcl
+limit_input_slews $view_dir/hdm_lane_$corner.lib $lane_input_slew_limit
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/hdm_lane.lef
