@@ -234,5 +234,7 @@ chains and on the chains of 1,201. Each stands in ``signoff/pending`` with its f
 
 A pass with the slew limit in the lane's views was started in a scratch build from this
 commit and the new views: its clock stage ran (setup -74.7 ps at SS and hold +5.0 ps at FF,
-as in this pass's clock stage; 753 nets repaired for slew against 388) and its routing was
-under way when this record was written; nothing of it is claimed here.
+as in this pass's clock stage; 753 nets repaired for slew against 388), its route finished
+with no violation in 65 minutes, and its ECO was under way (balance session: setup -174.3
+ps at SS on the stage's estimates, against -162.8 ps in this pass) when this record was
+written; nothing of it is claimed here.
