@@ -361,6 +361,33 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - not a sign-off run; 913 buffers on 453 lane input nets; flat setup -70.2 to -9.2 ps, gate enables +18.1 ps; ``runs/lane_input_slew_trial.rst``
+   * - ``tresco_hdm``
+     - twelfth pass, from the clock stage on the lane's slew-limited views; seven trim rounds (flow extraction)
+     - +15.8
+     - 0
+     - +4.6 at FF
+     - 0
+     - -
+     - 0 (router)
+     - round 7 started clean; ``runs/top_twelfth_pass.rst``
+   * - ``tresco_hdm``
+     - twelfth pass, sign-off's timing groups alone (``--only``, no sign-off) and own checks
+     - +15.9
+     - 0
+     - +4.6 at FF (+15.4 at SS)
+     - -
+     - -
+     - -
+     - slack, electrical, parasitics, corners pass; own: flat setup -2.0 ps, gate enables pass (+30.1 ps), lane ports 101 outside, tree 422.9 to 566.5 ps (skew 143.6 ps, 33 tree cells taken to SLVT by the trims); ``runs/top_twelfth_pass.rst``
+   * - ``tresco_hdm``
+     - balance trials on the twelfth pass's route (scratch, one balance session each)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0 (router)
+     - top skew 105.6 ps as built; trials 113.8, 115.5, 90.2, 103.0 and 109.3 ps; not adopted; ``runs/top_tree_balance_trial.rst``
 
 Records
 -------
@@ -387,3 +414,5 @@ Records
 - ``top_tenth_pass.rst``: trim rounds with placement estimates under the extraction, via stacks on the rails at the macro halos, the full sign-off run (SIGNOFF FAIL on two slew pins) and a scratch fourth round
 - ``top_eleventh_pass.rst``: trim rounds four to eight with a setup margin, a repeater at the slew limit, the lane rebuilt from the same commit, and the full sign-off run (SIGNOFF OPEN on the rtl tool row)
 - ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views
+- ``top_twelfth_pass.rst``: the top from its clock stage on the lane's slew-limited views, seven trim rounds, a run of sign-off's timing groups and the own checks
+- ``top_tree_balance_trial.rst``: where the top tree's skew comes from, and balance changes tried on the twelfth pass's route
