@@ -73,7 +73,10 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # goes on each net whose far loads are within 20 ps of the slew limit, which the trim sessions' repair leaves
 # (flow/tresco_hdm/eco_slew.tcl). The tenth pass ended its third round with setup -15.2 ps at SS, two slew pins and
 # hold -10.4 ps at SS on one port register. In the eleventh, rounds four to eight and the repeater ended at setup
-# +7.3 ps and hold +10.8 ps at SS in the flow's extraction, with no pin over the slew limit.
+# +7.3 ps and hold +10.8 ps at SS in the flow's extraction, with no pin over the slew limit. The balance session
+# strengthens the clock gates that the trims would strengthen before it reads the branches, and every session
+# keeps the buffers and inverters on a clock path from its repairs: the twelfth pass's trims took 30 of them and 3
+# clock gates to SLVT, and its tree came out 40 ps early (runs/top_twelfth_pass.rst).
 TRIM_ROUNDS ?= 8
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \

@@ -388,6 +388,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0 (router)
      - top skew 105.6 ps as built; trials 113.8, 115.5, 90.2, 103.0 and 109.3 ps; not adopted; ``runs/top_tree_balance_trial.rst``
+   * - ``tresco_hdm``
+     - lane views with each input's budget, clock stage on the twelfth pass's placement (scratch build)
+     - -100.5
+     - -23,975
+     - +5.0 at FF
+     - -
+     - -
+     - -
+     - estimates; the setup repair read -35.2 ps on 1 endpoint before legalization; 385 lane-pin endpoints short of their budgets after it, against 533 on the twelfth pass's tree; ``runs/lane_budget_views_trial.rst``
 
 Records
 -------
@@ -416,3 +425,4 @@ Records
 - ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views
 - ``top_twelfth_pass.rst``: the top from its clock stage on the lane's slew-limited views, seven trim rounds, a run of sign-off's timing groups and the own checks
 - ``top_tree_balance_trial.rst``: where the top tree's skew comes from, and balance changes tried on the twelfth pass's route
+- ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage

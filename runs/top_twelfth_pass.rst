@@ -128,9 +128,15 @@ write-buffer SRAM pins (459.3 ps). The balanced database had read the top at 482
 branch delays and 3 ICGx4 gates: none in the setup or hold sessions' databases,
 all in the trims'), besides strengthening the two write-buffer SRAM gates to ICGx5, as in
 the eleventh pass. The eleventh pass's final database has no SLVT buffer or gate in its
-tree. From the next commit the ECO keeps every cell on a clock path from the repairs of
-its sessions, and its balance strengthens those gates before it reads the branches
-(``runs/top_tree_balance_trial.rst``).
+tree. From the next commit the ECO keeps the tree's buffers and inverters from the repairs
+of its sessions (its clock gates stay free, since a gate kept from the repairs keeps its
+enable from them too), and its balance strengthens those gates before it reads the branches
+(``runs/top_tree_balance_trial.rst``). That ECO's setup session ran once in a scratch build
+on a balanced database of this pass's route (the second round of balance trial 4): it kept
+3,907 clock buffers and inverters, none of them changed, cleared the flag before writing
+its database and repaired setup to +4.9 ps at SS on its estimates (this pass's own setup
+session: +5.0 ps). A first try that kept the clock gates as well stopped at once
+(``RSZ-3006``: no buffer before the enable of a kept gate).
 
 The top's scan flush and the register copy check were still running when this record was
 written, and the pictures, hand-off views and latency table were not made from this pass.

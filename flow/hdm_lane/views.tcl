@@ -19,6 +19,24 @@ write_timing_model -library_name hdm_lane_$corner -cell_name hdm_lane $view_dir/
 source $::env(ROOT)/flow/hdm_lane/view_limits.tcl
 limit_input_slews $view_dir/hdm_lane_$corner.lib $lane_input_slew_limit
 
+# Mean clock arrival at the lane's registers from its clock pin, late and with the lane's derates, for the inputs'
+# budgets
+set arrival_sum 0.0
+set arrival_count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "views: no clock arrival at [get_full_name $pin]"
+  }
+  set arrival_sum [expr {$arrival_sum + $value}]
+  incr arrival_count
+}
+if {$arrival_count == 0} {
+  error "views: no register clock pin"
+}
+budget_input_setups $view_dir/hdm_lane_$corner.lib [get_property [get_clocks lane_clk] period] \
+  [expr {$arrival_sum / $arrival_count}]
+
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/hdm_lane.lef
 }

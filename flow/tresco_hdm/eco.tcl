@@ -277,8 +277,13 @@ foreach inst [$block getInsts] {
 set_ocv_derates
 global_route -start_incremental
 
-# Branch balance on the routed parasitics, before any repair reads the tree
+# Branch balance on the routed parasitics, before any repair reads the tree. The clock gates that the trim rounds
+# would strengthen for their output slew are strengthened first, so that the balance reads their delay: in the
+# eleventh pass the trims took the write-buffer SRAM gates u_north_gate.u_icg_4 and u_south_gate.u_icg_4 to ICGx5
+# after the balance, and sign-off read their SRAM clock pins at 467.2 to 511.4 ps, the early end of the tree, where
+# the balance had read the north gate's branch at 513.9 ps against its 525 ps target.
 if {$phase eq "balance"} {
+  strengthen_clock_gates 256
   source $::env(ROOT)/flow/tresco_hdm/balance.tcl
   balance_branches [report_file 6_eco_balance.txt]
   set_ocv_derates
@@ -292,6 +297,65 @@ if {$phase eq "trim_ss"} {
 if {$phase in {trim_ss trim_ff}} {
   estimate_under_extraction $stage_dir/$spef
 }
+
+# The tree stays as the balance and the clock fixes above leave it: every buffer and inverter on a clock path from
+# core_clk or cfg_clk is kept from the repairs of the session. In the twelfth pass the trim rounds' repairs took 20
+# BUFx12f trunk and branch buffers, 10 BUFx4 branch delays and 3 ICGx4 gates to their SLVT twins, and sign-off read
+# the top's leaves at 422.9 to 566.5 ps, where the balanced database had read 482.8 to 588.4 ps (flow extraction).
+# The clock gates are left to the repairs: a gate kept from them keeps its enable from them too, and the setup
+# repair stopped at once on the first enable that it buffered (RSZ-3006, on the twelfth pass's balanced database).
+# The flag is cleared again before the database is written.
+proc clock_tree_cells {} {
+  set block [ord::get_db_block]
+  set cells {}
+  set pending {}
+  foreach name {core_clk cfg_clk} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "eco: no clock port $name"
+    }
+    lappend pending [$bterm getNet]
+  }
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          continue
+        }
+        set output [$inst findITerm GCLK]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set output [$inst findITerm Y]
+      } else {
+        continue
+      }
+      lappend cells $inst
+      lappend pending [$output getNet]
+    }
+  }
+  return $cells
+}
+set kept_clock_cells [lmap inst [clock_tree_cells] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set inst
+}]
+foreach inst $kept_clock_cells {
+  $inst setDoNotTouch 1
+}
+puts "eco $phase: [llength $kept_clock_cells] clock buffers and inverters kept from the repairs"
 
 # Repairs
 # The test controls are freed from case analysis while the resizer buffers them, as at placement. Shift times the
@@ -354,6 +418,10 @@ if {$phase in {setup hold trim_ss trim_ff}} {
   }
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_guard
   set_ocv_derates
+}
+
+foreach inst $kept_clock_cells {
+  $inst setDoNotTouch 0
 }
 
 # A cell that the repair resized grew where it stood, so it is freed to move off its neighbours.

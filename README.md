@@ -36,10 +36,22 @@ skew (124.8 ps across the block, 120.4 ps in the top), on flat setup (-70.2 ps) 
 enables inside the lanes (-36.6 ps), on the lane port budgets and on the scan chains; the
 flat setup and gate-enable misses come from the lane inputs' slew, which the lane's views
 did not limit (`runs/lane_input_slew_trial.rst`: with a limit, a scratch trial read gate
-enables +18.1 ps and flat setup -9.2 ps). From the commit after this record,
-`flow/hdm_lane/views.tcl` writes that limit, which takes a pass from the top's clock stage;
-the figures below are the eleventh pass's, from the views without it. `runs/signoff.csv` holds this run's figures. The fourth and
+enables +18.1 ps and flat setup -9.2 ps). `runs/signoff.csv` holds this run's figures. The fourth and
 fifth passes are void. Every open item stands in `signoff/pending` with its figure.
+
+The twelfth pass (`runs/top_twelfth_pass.rst`, flow of commit `8114362`) rebuilt the top
+from its clock stage on the lane's views with that slew limit. It has no full sign-off run
+yet: a run of sign-off's timing groups alone (no sign-off) passes slack (setup +15.9 ps at
+SS, hold +4.6 ps at FF), electrical, parasitics and corners, and the own checks on it read
+flat setup -2.0 ps (from -70.2 ps) and every gate enable positive (+30.1 ps); the lane port
+budgets still miss (101 ports), and the tree came out 40 ps early with 143.6 ps of skew,
+since the trim rounds took 33 of its cells to SLVT. From the commit after that record the
+lane's flow views carry each input's budget (`runs/lane_budget_views_trial.rst`), the ECO
+keeps the tree's buffers and inverters from its repairs, and its balance reads the write-buffer
+SRAM gates as the trims strengthen them (`runs/top_tree_balance_trial.rst`, which also
+records balance changes that were tried and not adopted); they take a pass from the top's
+clock stage. The table keeps the eleventh pass's full-run figures, with the twelfth pass's
+where its timing run measured them.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -58,7 +70,7 @@ fifth passes are void. Every open item stands in `signoff/pending` with its figu
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
 | at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eleventh pass |
 | SLVT at most 35% of cells | 5.6% of 142,296 cells (final netlists, the lane four times; the top's own 7.2%) | `make vt-share`, eleventh pass |
-| gate enables meet setup with no exception | miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, all inside the lanes, behind lane inputs at up to 416 ps of slew; a scratch trial with a slew limit in the lane's views passes (+18.1 ps) | `make gate-enables`, eleventh pass; `runs/lane_input_slew_trial.rst` |
+| gate enables meet setup with no exception | eleventh pass miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, behind lane inputs at up to 416 ps of slew; twelfth pass (lane input slew limited): +30.1 ps, none negative | `make gate-enables`, eleventh pass and twelfth pass's timing run |
 | insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, eleventh pass |
 | lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eleventh pass |
 | top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps (tenth pass 120.9); lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart; sign-off's port register skew passes (43.4 ps at most) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh pass |
@@ -66,7 +78,7 @@ fifth passes are void. Every open item stands in `signoff/pending` with its figu
 | static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.40% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, eleventh pass, `runs/top_eleventh_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eleventh pass; `make floorplan-placed` |
-| flat timing of both levels | run: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass |
+| flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 28 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests, clocks and IR drop; open: rtl (tool row) (`runs/top_eleventh_pass.rst`) | top sign-off, eleventh pass; `runs/signoff.csv` |
 
@@ -113,7 +125,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit; the balance reads the clock gates as the trims would strengthen them, and no repair session touches a buffer or inverter on a clock path |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
