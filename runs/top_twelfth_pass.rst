@@ -138,5 +138,8 @@ its database and repaired setup to +4.9 ps at SS on its estimates (this pass's o
 session: +5.0 ps). A first try that kept the clock gates as well stopped at once
 (``RSZ-3006``: no buffer before the enable of a kept gate).
 
-The top's scan flush and the register copy check were still running when this record was
-written, and the pictures, hand-off views and latency table were not made from this pass.
+Every chain flushes on this pass's final netlists (the 5 lane chains, and the 30 top chains
+of 1,201, 1,197 and 105 flops, 0 wrong bits); 319 register copies are scan flops off the
+chains, as in the eleventh pass. The register copy check passes (every copy's function,
+inputs and kind of clock as its original's). The pictures, hand-off views and latency table
+were not made from this pass.
