@@ -67,11 +67,18 @@ Timing run
                  estimates: the timing views are typical only
            note: timed by the project's Liberty views as given, not flat: hdm_lane
    PASS  corners      11 of 11 items passed
+   FAIL  clocks       15 of 16 items passed
+           fail port_skew/func/SS/core_clk: 0.061046 ns (at most 0.05),
+                u_write_buffer.u_north.line_data[505]$_DFF_P_/CLK at 0.4515, mean 0.5125;
+                2 of 2632 port registers over
+   figures: period_ns=1 setup_slack_ns=0.015879 hold_slack_ns=0.004616
 
 Worst slack in func: setup +15.9 ps at SS (+153.8 at TT, +216.1 at FF); hold +15.4 ps at
 SS, +10.9 ps at TT, +4.6 ps at FF (``reg_wdata[17]`` to ``u_reg_port.host_wdata[17]``).
 Shift: setup +605.2 ps at SS, hold +4.6 ps at FF. Paths through the SRAM stand-ins are
-estimates. The clocks group had not finished when this record was written.
+estimates. The port register skew that the eleventh pass passed (43.4 ps at most) fails
+here at SS on two write-buffer port registers, 61.0 ps before the mean: the early tree
+below.
 
 Own checks
 ----------

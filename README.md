@@ -42,7 +42,9 @@ fifth passes are void. Every open item stands in `signoff/pending` with its figu
 The twelfth pass (`runs/top_twelfth_pass.rst`, flow of commit `8114362`) rebuilt the top
 from its clock stage on the lane's views with that slew limit. It has no full sign-off run
 yet: a run of sign-off's timing groups alone (no sign-off) passes slack (setup +15.9 ps at
-SS, hold +4.6 ps at FF), electrical, parasitics and corners, and the own checks on it read
+SS, hold +4.6 ps at FF), electrical, parasitics and corners, fails clocks on the port
+register skew (61.0 ps against 50, two write-buffer registers on the early tree), and the
+own checks on it read
 flat setup -2.0 ps (from -70.2 ps) and every gate enable positive (+30.1 ps); the lane port
 budgets still miss (101 ports), and the tree came out 40 ps early with 143.6 ps of skew,
 since the trim rounds took 33 of its cells to SLVT. From the commit after that record the
