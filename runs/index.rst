@@ -397,6 +397,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - estimates; the setup repair read -35.2 ps on 1 endpoint before legalization; 385 lane-pin endpoints short of their budgets after it, against 533 on the twelfth pass's tree; ``runs/lane_budget_views_trial.rst``
+   * - ``tresco_hdm``
+     - thirteenth pass, detailed route (``5_route``, scratch build, flow extraction)
+     - -320.9
+     - -216,906
+     - -101.8
+     - 0
+     - -
+     - 0
+     - lane views with input budgets; 62 minutes; ECO under way; ``runs/lane_budget_views_trial.rst``
 
 Records
 -------

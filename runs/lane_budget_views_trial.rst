@@ -84,5 +84,13 @@ the twelfth pass's has 1,053 failing endpoints, 533 of them at lane pins; the tr
 repair reaches most budgets at the clock stage; what is left goes to the route stage's
 repair and the ECO's trim rounds, which repair setup on the routed extraction. Whether
 they close it, and what it costs in buffers and in the ECO's rounds, is for the pass that
-runs this commit from the clock stage (the thirteenth); its route was started in the
-scratch build when this record was written, and nothing of it is claimed here.
+runs this commit from the clock stage (the thirteenth).
+
+The thirteenth pass's clock stage is the trial's. Its route, by make in the scratch build
+with this commit's scripts, ended with no violation in 62 minutes: setup -320.9 ps, TNS
+-216,906 ps at SS and hold -101.8 ps at FF (flow extraction), against -336.0 ps, -100,698
+ps and -93.4 ps in the twelfth pass. Its ECO's balance session strengthened the two
+write-buffer SRAM gates before reading the branches (327.2 and 334.7 ps of output slew),
+moved 133 branches and read setup -191.4 ps on its estimates; its route of the 149 changed
+nets stopped on a pin without access point (``DRT-1231``) and went round every signal net
+again, as the script provides, and was still routing when this record was written.
