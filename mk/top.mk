@@ -65,29 +65,32 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(call check_sdc_names,$(TOP_DIR)/route.log)
 
 # ECO round on the routed database: the tree's branches balanced on the route stage's extraction and the changed
-# nets routed and extracted; then slew, capacitance, setup and hold at SS, and hold at FF, each in a session of its
-# own on that extraction, and one detailed route of the nets that either changed; then, on that route's extraction,
-# slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change routed incrementally,
-# and what that route left routed once more in a session of its own, in rounds until one starts clean
-# (flow/tresco_hdm/trim_rounds.sh); the fifth and later rounds repair setup to 15 ps instead of 5. Last, a repeater
-# goes on each net whose far loads are within 20 ps of the slew limit, which the trim sessions' repair leaves
-# (flow/tresco_hdm/eco_slew.tcl). The tenth pass ended its third round with setup -15.2 ps at SS, two slew pins and
-# hold -10.4 ps at SS on one port register. In the eleventh, rounds four to eight and the repeater ended at setup
-# +7.3 ps and hold +10.8 ps at SS in the flow's extraction, with no pin over the slew limit. The balance session
-# strengthens the clock gates that the trims would strengthen before it reads the branches, and every session
-# keeps the buffers and inverters on a clock path from its repairs: the twelfth pass's trims took 30 of them and 3
-# clock gates to SLVT, and its tree came out 40 ps early (runs/top_twelfth_pass.rst).
+# nets routed and extracted; the top's tree tuned on that extraction by threshold-voltage swaps of its own cells,
+# which change no net (flow/tresco_hdm/eco_tune.tcl); then slew, capacitance, setup and hold at SS, and hold at FF,
+# each in a session of its own on that extraction, and one detailed route of the nets that either changed; then, on
+# that route's extraction, slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change
+# routed incrementally, and what that route left routed once more in a session of its own, in rounds until one
+# starts clean (flow/tresco_hdm/trim_rounds.sh); the fifth and later rounds repair setup to 15 ps instead of 5.
+# Last, a repeater goes on each net whose far loads are within 20 ps of the slew limit, which the trim sessions'
+# repair leaves (flow/tresco_hdm/eco_slew.tcl). The tenth pass ended its third round with setup -15.2 ps at SS, two
+# slew pins and hold -10.4 ps at SS on one port register. In the eleventh, rounds four to eight and the repeater
+# ended at setup +7.3 ps and hold +10.8 ps at SS in the flow's extraction, with no pin over the slew limit. The
+# balance session strengthens the clock gates that the trims would strengthen before it reads the branches, and
+# every session keeps the buffers and inverters on a clock path from its repairs: the twelfth pass's trims took 30
+# of them and 3 clock gates to SLVT, and its tree came out 40 ps early (runs/top_twelfth_pass.rst).
 TRIM_ROUNDS ?= 8
 $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	$(call update_stamp,$(TOP_DIR)/route.stamp $(TOP_SETUP) flow/lib/route.tcl flow/tresco_hdm/corner_timing.tcl \
 	  flow/tresco_hdm/eco.tcl flow/tresco_hdm/eco_route.tcl flow/tresco_hdm/trim_rounds.sh flow/tresco_hdm/balance.tcl \
-	  flow/tresco_hdm/eco_slew.tcl \
+	  flow/tresco_hdm/eco_slew.tcl flow/tresco_hdm/eco_tune.tcl \
 	  constraints/tresco_hdm/shift.sdc)
 
 $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=balance $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_balance.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_balance.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_balance.log)
+	$(OPENROAD) flow/tresco_hdm/eco_tune.tcl > $(TOP_DIR)/eco_tune.log 2>&1 || { tail -20 $(TOP_DIR)/eco_tune.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_tune.log)
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_setup.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_setup.log)

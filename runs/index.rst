@@ -406,6 +406,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0
      - lane views with input budgets; 62 minutes; ECO under way; ``runs/lane_budget_views_trial.rst``
+   * - ``tresco_hdm``
+     - tree tuned by threshold-voltage swaps on the twelfth pass's balanced database (scratch, one session)
+     - -174.3
+     - -87,615
+     - -
+     - -
+     - -
+     - -
+     - flow extraction, before the repairs; top skew 105.6 to 77.9 ps (482.8 to 588.4 ps to 496.3 to 574.3 ps), 26 swaps; adopted as the ECO's tune session; ``runs/top_tree_tune_trial.rst``
 
 Records
 -------
@@ -434,4 +443,5 @@ Records
 - ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views
 - ``top_twelfth_pass.rst``: the top from its clock stage on the lane's slew-limited views, seven trim rounds, a run of sign-off's timing groups and the own checks
 - ``top_tree_balance_trial.rst``: where the top tree's skew comes from, and balance changes tried on the twelfth pass's route
+- ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage

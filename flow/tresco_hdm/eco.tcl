@@ -1,5 +1,5 @@
-# Top ECO round on the routed database and its extracted parasitics, one corner a session (ECO_PHASE balance, setup
-# or hold)
+# Top ECO round on the routed database and its extracted parasitics, one corner a session (ECO_PHASE balance, setup,
+# hold, trim_ss or trim_ff)
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
 source $::env(ROOT)/flow/lib/route.tcl
@@ -28,8 +28,10 @@ if {$phase eq "balance"} {
   set spef 5_route.spef
   set result 6_eco_balance
 } elseif {$phase eq "setup"} {
+  # The tree tuning session between the two (flow/tresco_hdm/eco_tune.tcl) swaps clock cells for their twins of
+  # another threshold voltage and changes no net, so the balance session's extraction holds for its database.
   set corner ss
-  set start 6_eco_balance
+  set start 6_eco_tune
   set spef 6_eco_balance.spef
   set result 6_eco_setup
 } elseif {$phase eq "hold"} {

@@ -127,7 +127,7 @@ about 10 minutes.
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
 | `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
-| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit; the balance reads the clock gates as the trims would strengthen them, and no repair session touches a buffer or inverter on a clock path |
+| `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, tunes the top's tree by threshold-voltage swaps of its cells (no net changes; `runs/top_tree_tune_trial.rst`), then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit; the balance reads the clock gates as the trims would strengthen them, and no repair session touches a buffer or inverter on a clock path |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
 | `make latency-table LATENCY_RUN=...` | `doc/clock_latency.rst`, the tap and leaf latencies of the final top at SS and FF, from the hand-off netlists |
