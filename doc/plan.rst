@@ -770,7 +770,9 @@ stacked at the H centre made the block's worst IR drop in the third and sixth pa
 Taps that stay late at their shortest branch hang on the region trunk ahead of the
 nodes. The branches are balanced by whole delay buffers at placement, and once more on
 the route stage's extraction at the start of the ECO round, since routing moved the
-branches' means by -24 to +84 ps in the sixth pass. Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
+branches' means by -24 to +84 ps in the sixth pass. What the whole-buffer steps leave
+inside the taps is then tuned on that extraction by taking single tree buffers to their
+SLVT or RVT twins, which changes no net (``runs/top_tree_tune_trial.rst``). Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
 ``hdm_clock_gate``, test enable on ``test_mode``) at its tap. The regional gate is copied
 once for each cluster of about 150 of its registers, and a clock gate that synthesis put
 behind it is copied once for each cluster of its own registers, each copy with a regional
@@ -1008,6 +1010,9 @@ trunks, branch repeaters and register trees use LVT buffers, whose delay is fixe
 tree and does not move with the logic's Vt: with RVT ones, most of the top's branches
 reached their taps later than the leaf target at their shortest chain and could not be
 balanced (sixth pass, ``runs/top_sixth_pass.rst``). The chains' delay buffers stay RVT.
+The ECO's tune session then takes single tree buffers of the top to SLVT, where their
+sinks are the latest, or back to RVT, where they are the earliest (26 on the twelfth
+pass's balanced database, ``runs/top_tree_tune_trial.rst``).
 Logic starts as RVT. LVT, and then SLVT, go
 only on paths that fail at SS after placement. We expect them on the grant loop, the
 lane's stage-1 compares, the bank choice and parity from E1 to the SRAM inputs, the

@@ -380,6 +380,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - slack, electrical, parasitics, corners pass, clocks fails (port register skew 61.0 ps at SS, 2 registers); own: flat setup -2.0 ps, gate enables pass (+30.1 ps), lane ports 101 outside, tree 422.9 to 566.5 ps (skew 143.6 ps, 33 tree cells taken to SLVT by the trims); ``runs/top_twelfth_pass.rst``
    * - ``tresco_hdm``
+     - twelfth pass, full sign-off run (scratch checkout of the pass's commit)
+     - +15.9
+     - 0
+     - +4.6 at FF (+15.4 at SS)
+     - 0
+     - 11,312 um2
+     - 0
+     - SIGNOFF FAIL, 26 checks pass; fails clocks (port register skew 61.0 ps at SS); open: rtl (tool row); IR 1.86% VDD, 2.42% VSS; ``runs/top_twelfth_pass.rst``
+   * - ``tresco_hdm``
      - balance trials on the twelfth pass's route (scratch, one balance session each)
      - -
      - -

@@ -19,16 +19,16 @@ tresco_hdm,bench_cycles,3486
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000
 tresco_hdm,bench_sustained_max_latency_cycles,16
-tresco_hdm,cell_area_um2,11223.3
+tresco_hdm,cell_area_um2,11311.6
 tresco_hdm,core_area_um2,118749
 tresco_hdm,die_area_um2,121828
 tresco_hdm,excepted_endpoints,268
 tresco_hdm,exceptions,16
-tresco_hdm,hold_slack_ns,0.009782
+tresco_hdm,hold_slack_ns,0.004616
 tresco_hdm,max_delays_ns,1
 tresco_hdm,period_ns,1
-tresco_hdm,power_mw,105.921
-tresco_hdm,setup_slack_ns,0.006633
+tresco_hdm,power_mw,105.92
+tresco_hdm,setup_slack_ns,0.015879
 tresco_hdm,synth_cells,45262
 tresco_hdm,timed_endpoints,56184
-tresco_hdm,wire_length_um,1.96859e+06
+tresco_hdm,wire_length_um,1.96949e+06

@@ -10,10 +10,10 @@ ended during the ECO's setup session, with make's own commands for the ECO's rem
 phases (ten threads, fourteen for detailed routing). The lane is the signed-off lane of
 ``runs/lane_tree_rebuild.rst``.
 
-It has **no full sign-off run**: a run of the timing groups alone (``signoff run ... --only
+A run of the timing groups alone (``signoff run ... --only
 parasitics,slack,electrical,corners,clocks -j 8``, which is no sign-off) and the project's
-own checks on that run's netlist and parasitics give the figures below. The full run waits
-for the next session.
+own checks on that run's netlist and parasitics give the figures below; the full sign-off
+run followed in the next session (Full sign-off run, at the end).
 
 Stages
 ------
@@ -150,3 +150,28 @@ of 1,201, 1,197 and 105 flops, 0 wrong bits); 319 register copies are scan flops
 chains, as in the eleventh pass. The register copy check passes (every copy's function,
 inputs and kind of clock as its original's). The pictures, hand-off views and latency table
 were not made from this pass.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/tresco_hdm.toml --record -j 6`` in the scratch checkout of commit
+``8114362`` with the pending list of the records that followed, on the same databases
+(2 h 2 min, signoff 1.6d)::
+
+    FAIL  clocks       15 of 16 items passed, 6554 s
+            fail port_skew/func/SS/core_clk: 0.061046 ns (at most 0.05), u_write_buffer.u_north.line_data[505]$_DFF_P_/CLK at 0.4515, mean 0.5125; 2 of 2632 port registers over
+    OPEN  rtl          3 of 6 items passed, 3331 s
+    PASS  ir           2 of 2 items passed, 6917 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL tresco_hdm (not signed off): 26 passed; failed: clocks; open: rtl; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+26 checks pass, among them slack (the timing run's figures), electrical, DRC, LVS,
+equivalence, crossings, every gate-level test, the goals and the IR drop (VDD 1.86% at
+``place25202``, VSS 2.42% at ``clock_branch58_3``, against 2.5%; estimates, memory
+stand-ins at the specification's power, 105.9 mW). The clocks check fails on the port
+register skew, as in the timing run; rtl stands open on its tool row with the same three
+items as in the eleventh pass. The lock check had nothing to compare in the scratch
+checkout, which has no locked limits beside it; its configuration files are those of the
+repository. ``runs/signoff.csv`` holds this run's figures (setup +15.9 ps, hold +4.6 ps,
+cell area 11,312 um2).
+

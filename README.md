@@ -23,7 +23,7 @@ The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round 
 hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
 `runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
 
-The top's last full sign-off run is that of the eleventh pass (`runs/top_eleventh_pass.rst`, flow of commit `e646072`):
+The eleventh pass's full sign-off run (`runs/top_eleventh_pass.rst`, flow of commit `e646072`) gave
 SIGNOFF OPEN with 28 checks passing, among them slack (setup +6.6 ps at SS, hold +9.8 ps at
 FF; paths through the SRAM stand-ins are estimates), electrical, crossings, equivalence,
 DRC, LVS, every gate-level test, clocks (register clock slew, port register skew) and the
@@ -36,30 +36,32 @@ skew (124.8 ps across the block, 120.4 ps in the top), on flat setup (-70.2 ps) 
 enables inside the lanes (-36.6 ps), on the lane port budgets and on the scan chains; the
 flat setup and gate-enable misses come from the lane inputs' slew, which the lane's views
 did not limit (`runs/lane_input_slew_trial.rst`: with a limit, a scratch trial read gate
-enables +18.1 ps and flat setup -9.2 ps). `runs/signoff.csv` holds this run's figures. The fourth and
+enables +18.1 ps and flat setup -9.2 ps). The fourth and
 fifth passes are void. Every open item stands in `signoff/pending` with its figure.
 
 The twelfth pass (`runs/top_twelfth_pass.rst`, flow of commit `8114362`) rebuilt the top
-from its clock stage on the lane's views with that slew limit. It has no full sign-off run
-yet: a run of sign-off's timing groups alone (no sign-off) passes slack (setup +15.9 ps at
-SS, hold +4.6 ps at FF), electrical, parasitics and corners, fails clocks on the port
-register skew (61.0 ps against 50, two write-buffer registers on the early tree), and the
-own checks on it read
-flat setup -2.0 ps (from -70.2 ps) and every gate enable positive (+30.1 ps); the lane port
-budgets still miss (101 ports), and the tree came out 40 ps early with 143.6 ps of skew,
-since the trim rounds took 33 of its cells to SLVT. From the commit after that record the
-lane's flow views carry each input's budget (`runs/lane_budget_views_trial.rst`), the ECO
-keeps the tree's buffers and inverters from its repairs, and its balance reads the write-buffer
-SRAM gates as the trims strengthen them (`runs/top_tree_balance_trial.rst`, which also
-records balance changes that were tried and not adopted); they take a pass from the top's
-clock stage. The table keeps the eleventh pass's full-run figures, with the twelfth pass's
-where its timing run measured them.
+from its clock stage on the lane's views with that slew limit. Its full sign-off run, the
+top's last, gives SIGNOFF FAIL: 26 checks pass, slack among them (setup +15.9 ps at SS,
+hold +4.6 ps at FF), and the IR drop (1.86% VDD, 2.42% VSS, estimates); clocks fails on the
+port register skew (61.0 ps against 50, two write-buffer registers on the early tree), and
+rtl stands open on its tool row. The own checks on it read flat setup -2.0 ps (from -70.2
+ps) and every gate enable positive (+30.1 ps); the lane port budgets still miss (101
+ports), and the tree came out 40 ps early with 143.6 ps of skew, since the trim rounds took
+33 of its cells to SLVT. `runs/signoff.csv` holds this run's figures. From the commit after
+that record the lane's flow views carry each input's budget
+(`runs/lane_budget_views_trial.rst`), the ECO keeps the tree's buffers and inverters from
+its repairs, its balance reads the write-buffer SRAM gates as the trims strengthen them
+(`runs/top_tree_balance_trial.rst`, which also records balance changes that were tried and
+not adopted), and a tune session takes single tree buffers to their SLVT or RVT twins
+(`runs/top_tree_tune_trial.rst`: 105.6 to 77.9 ps of top skew on the twelfth pass's
+balanced database). The table keeps the eleventh pass's figures where the twelfth pass did
+not measure them again.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
-| 1.0 GHz at SS, top | sign-off setup +6.6 ps at SS (paths through the SRAM stand-ins are estimates); miss flat: -70.2 ps (`u_snoop.taken_valid` to `u_lane0/s1_bi_conflict`), lane ports at SS 146 of 1,336 outside their budgets | top sign-off, eleventh pass, `runs/top_eleventh_pass.rst`; `make flat-timing`, eleventh pass |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off +9.8 ps at FF, +15.4 ps at TT, +13.5 ps at SS; flat +9.8 ps at FF in func and shift | lane sign-off; top sign-off, eleventh pass; `make flat-timing`, eleventh pass |
+| 1.0 GHz at SS, top | sign-off setup +15.9 ps at SS (paths through the SRAM stand-ins are estimates); miss flat: -2.0 ps (`trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), lane ports at SS 101 of 1,336 outside their budgets | top sign-off, twelfth pass, `runs/top_twelfth_pass.rst`; `make flat-timing`, twelfth pass |
+| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off +4.6 ps at FF, +10.9 ps at TT, +15.4 ps at SS; flat +4.6 ps at FF in func and shift | lane sign-off; top sign-off, twelfth pass; `make flat-timing`, twelfth pass |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
@@ -75,14 +77,14 @@ where its timing run measured them.
 | gate enables meet setup with no exception | eleventh pass miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, behind lane inputs at up to 416 ps of slew; twelfth pass (lane input slew limited): +30.1 ps, none negative | `make gate-enables`, eleventh pass and twelfth pass's timing run |
 | insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, eleventh pass |
 | lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eleventh pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps (tenth pass 120.9); lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart; sign-off's port register skew passes (43.4 ps at most) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh pass |
+| top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps in the eleventh pass (tenth pass 120.9), 143.6 ps in the twelfth; lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart (eleventh); sign-off's port register skew passed in the eleventh pass (43.4 ps at most) and fails in the twelfth (61.0 ps) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh and twelfth passes; top sign-off, twelfth pass |
 | skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.90% VDD, 2.40% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, eleventh pass, `runs/top_eleventh_pass.rst` |
+| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
 | scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eleventh pass; `make floorplan-placed` |
 | flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF OPEN, 28 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests, clocks and IR drop; open: rtl (tool row) (`runs/top_eleventh_pass.rst`) | top sign-off, eleventh pass; `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 26 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests and IR drop; fails clocks (port register skew 61.0 ps against 50); open: rtl (tool row) (`runs/top_twelfth_pass.rst`); the eleventh pass's full run was SIGNOFF OPEN (28 checks, `runs/top_eleventh_pass.rst`) | top sign-off, twelfth pass; `runs/signoff.csv` |
 
 Figures come from the runs named in the table, on the frozen RTL; each run record gives its
 database and reports. Every miss stands in `signoff/pending`.
