@@ -202,11 +202,21 @@ proc split_slow_clock_leaves {limit} {
       incr sum_x $x
       incr sum_y $y
     }
+    # Names go on from the last round's splits: a name taken already gives no instance
     incr count
+    while {[$block findInst clock_split_$count] ne "NULL"} {
+      incr count
+    }
     set copy [odb::dbInst_create $block [$driver_inst getMaster] clock_split_$count]
+    if {$copy eq "NULL"} {
+      error "eco: no instance clock_split_$count for $name"
+    }
     $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
     $copy setPlacementStatus PLACED
     set copy_net [odb::dbNet_create $block clock_split_${count}_net]
+    if {$copy_net eq "NULL"} {
+      error "eco: no net clock_split_${count}_net for $name"
+    }
     $copy_net setSigType CLOCK
     [$copy findITerm A] connect $input
     [$copy findITerm Y] connect $copy_net
