@@ -414,7 +414,16 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - -
      - 0
-     - lane views with input budgets; 62 minutes; ECO under way; ``runs/lane_budget_views_trial.rst``
+     - lane views with input budgets; 62 minutes; ``runs/lane_budget_views_trial.rst``, ``runs/top_thirteenth_pass.rst``
+   * - ``tresco_hdm``
+     - thirteenth pass, ECO to the first trim round (scratch build, flow extraction)
+     - -124.2
+     - -3,471
+     - +3.4 at FF
+     - -
+     - -
+     - 269
+     - tune 104.9 to 78.7 ps of top skew (40 swaps); 82.8 ps after the hold session's route; the second round stopped on a split name (fixed); trim rounds under way; ``runs/top_thirteenth_pass.rst``
    * - ``tresco_hdm``
      - tree tuned by threshold-voltage swaps on the twelfth pass's balanced database (scratch, one session)
      - -174.3
@@ -452,5 +461,6 @@ Records
 - ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views
 - ``top_twelfth_pass.rst``: the top from its clock stage on the lane's slew-limited views, seven trim rounds, a run of sign-off's timing groups and the own checks
 - ``top_tree_balance_trial.rst``: where the top tree's skew comes from, and balance changes tried on the twelfth pass's route
+- ``top_thirteenth_pass.rst``: the top from its clock stage on the lane's budgeted views, with the tuned tree; ECO under way
 - ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
