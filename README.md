@@ -54,8 +54,10 @@ its repairs, its balance reads the write-buffer SRAM gates as the trims strength
 (`runs/top_tree_balance_trial.rst`, which also records balance changes that were tried and
 not adopted), and a tune session takes single tree buffers to their SLVT or RVT twins
 (`runs/top_tree_tune_trial.rst`: 105.6 to 77.9 ps of top skew on the twelfth pass's
-balanced database). The table keeps the eleventh pass's figures where the twelfth pass did
-not measure them again.
+balanced database). The thirteenth pass (`runs/top_thirteenth_pass.rst`) takes all of
+these from the clock stage; its ECO is under way (tune: 104.9 to 78.7 ps of top skew on its
+balanced database, flow extraction), with no final database or sign-off run yet. The table
+keeps the eleventh pass's figures where the twelfth pass did not measure them again.
 
 | target (specification) | measured | run |
 |---|---|---|
