@@ -416,14 +416,14 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - lane views with input budgets; 62 minutes; ``runs/lane_budget_views_trial.rst``, ``runs/top_thirteenth_pass.rst``
    * - ``tresco_hdm``
-     - thirteenth pass, ECO to the first trim round (scratch build, flow extraction)
-     - -124.2
-     - -3,471
-     - +3.4 at FF
+     - thirteenth pass, ECO to the third trim round (scratch build, flow extraction)
+     - -117.7
+     - -
+     - +7.9 at FF
      - -
      - -
-     - 269
-     - tune 104.9 to 78.7 ps of top skew (40 swaps); 82.8 ps after the hold session's route; the second round stopped on a split name (fixed); trim rounds under way; ``runs/top_thirteenth_pass.rst``
+     - 0
+     - tune 104.9 to 78.7 ps of top skew (40 swaps); 83.2 ps after round 3; the first round's route left 269 violations, the second cleared them; setup misses at the lane pins' budgets; fourth round stopped with the session; ``runs/top_thirteenth_pass.rst``
    * - ``tresco_hdm``
      - tree tuned by threshold-voltage swaps on the twelfth pass's balanced database (scratch, one session)
      - -174.3

@@ -14,8 +14,10 @@ commits, and the fix of ``eeccb71`` changes nothing in a round before a leaf net
 split, so make reaches the same databases from ``eeccb71``. Ten threads, fourteen for
 detailed routing. The lane is the signed-off lane of ``runs/lane_tree_rebuild.rst``.
 
-**State at this record:** the ECO's trim rounds are under way; there is no final database
-and no sign-off run of this pass yet.
+**State at this record:** three trim rounds are done and the fourth was stopped with the
+session; there is no final database and no sign-off run of this pass yet. Setup figures of a
+round are those its successor starts from (the flow's extraction after the round's
+route).
 
 Stages
 ------
@@ -65,6 +67,16 @@ Stages
      - +3.4
      - incremental route stopped on ``DRT-1231`` and left 1,060 violations; its own
        session left 269 after routing every signal net again
+   * - trim round 2 (``6_eco``)
+     - -124.9
+     - -
+     - +7.1
+     - 0 violations
+   * - trim round 3 (``6_eco``)
+     - -117.7
+     - -
+     - +7.9
+     - 0 violations
 
 The balance session moved 133 of 169 branches, added 8 delay buffers and took the
 write-buffer SRAM gates ``u_north_gate.u_icg_4`` and ``u_south_gate.u_icg_4`` to ICGx5
@@ -91,7 +103,24 @@ fourteen ``u_config.decoder`` flops stand east of it, at x 405 to 413 um, where 
 545 to 582 ps late with 183 to 196 ps of slew at SS, against 528 ps at the one flop west
 of the column. The first trim round split this net and
 ``clknet_2_2__leaf__39170__1_net`` (the twelfth pass's limit, the same pattern) for their
-clock slew; the tree is read again on the final database.
+clock slew. After the third round the same probe read 496.7 to 579.9 ps (skew 83.2 ps):
+the far half of the first net, now on ``clock_split_1``, holds the earliest sink
+(``u_config.decoder[97]``), and the latest is ``u_config.decoder[1709]``. The tree is read
+again, with sign-off's parasitics, on the final database.
+
+Setup
+-----
+
+What the rounds leave at SS is at the lane pins, against the budgets that the views now
+carry: at the start of the fourth round the worst paths were ``row_hdr[252]`` to
+``u_lane3/in_hdr[12]`` (-138.6 ps on the round's estimates, -124.9 ps at the start of the
+third), ``trk_wr_line[21]`` and ``trk_wr_line[3]`` into all four lanes (-74.7 to -44.8 ps)
+and the scan inputs ``scan_in[0]``, ``[4]`` and ``[6]`` into ``u_lane0`` and ``u_lane1``
+(-70.9 to -64.6 ps; the lane's constraints give its scan inputs the same 350 ps budget as
+its data inputs, in func as well). ``u_lane3``'s ``in_hdr`` pins stand at x 290 um on the
+lane row's north edge, about 250 um east of the header registers at the west edge. The
+top's own paths pass from the third round on; the worst of them was ``u_window.target[82]``
+to ``g_queue[2].u_queue.stored[3]`` (-53.4 ps) at the start of the third.
 
 Faults met
 ----------
