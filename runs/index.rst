@@ -423,7 +423,7 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - 0
-     - tune 104.9 to 78.7 ps of top skew (40 swaps); 83.2 ps after round 3; the first round's route left 269 violations, the second cleared them; setup misses at the lane pins' budgets; fourth round stopped with the session; ``runs/top_thirteenth_pass.rst``
+     - tune 104.9 to 78.7 ps of top skew (40 swaps); 83.2 ps after round 3; the first round's route left 269 violations, the second cleared them; setup misses mostly at the lane pins' budgets; fourth round stopped with the session; ``runs/top_thirteenth_pass.rst``
    * - ``tresco_hdm``
      - tree tuned by threshold-voltage swaps on the twelfth pass's balanced database (scratch, one session)
      - -174.3

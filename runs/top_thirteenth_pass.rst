@@ -119,8 +119,10 @@ and the scan inputs ``scan_in[0]``, ``[4]`` and ``[6]`` into ``u_lane0`` and ``u
 (-70.9 to -64.6 ps; the lane's constraints give its scan inputs the same 350 ps budget as
 its data inputs, in func as well). ``u_lane3``'s ``in_hdr`` pins stand at x 290 um on the
 lane row's north edge, about 250 um east of the header registers at the west edge. The
-top's own paths pass from the third round on; the worst of them was ``u_window.target[82]``
-to ``g_queue[2].u_queue.stored[3]`` (-53.4 ps) at the start of the third.
+top's own worst paths run from the write window's targets into ``g_queue[2]``'s ``stored``
+registers: ``u_window.target[82]`` to ``g_queue[2].u_queue.stored[3]`` at -53.4 ps at the
+start of the third round, ``u_window.target[98]`` to the same register at -42.6 ps on the
+fourth round's estimates.
 
 Faults met
 ----------
