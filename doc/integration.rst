@@ -228,7 +228,10 @@ gate enables, which take the link valid bits through one gate.
    * - ``reg_*`` (on ``cfg_clk``)
      - 5 ns in and out
      - 5 ns
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
+     - 0 by case analysis, since the chains carry nothing
+     - 5 ns, bit 29 on ``cfg_clk``, the rest on ``core_clk``
+   * - ``scan_out``
      - nominal 100 ps, since the chains carry nothing
      - 5 ns, bit 29 on ``cfg_clk``, the rest on ``core_clk``
    * - ``core_rst_n``, ``cfg_rst_n``

@@ -776,8 +776,8 @@ SLVT or RVT twins, which changes no net (``runs/top_tree_tune_trial.rst``). Each
 ``hdm_clock_gate``, test enable on ``test_mode``) at its tap. The regional gate is copied
 once for each cluster of about 150 of its registers, and a clock gate that synthesis put
 behind it is copied once for each cluster of its own registers, each copy with a regional
-copy of its own beside it; a register copy (see Gate enables and Hierarchical budgets
-below) that lies more than 50 um from every leaf of its clock gets such a tap too. SRAM
+copy of its own beside it; a register copy (see Gate enables below: enable and lane
+update copies) that lies more than 50 um from every leaf of its clock gets such a tap too. SRAM
 clock pins are taken off the macro tree and hung, two at a time, on taps of their own,
 aimed 25 ps ahead of the registers (525 ps): at 40 ps ahead the seventh pass's earliest
 SRAM pin read 474.6 ps on sign-off's parasitics, under the window, while no SRAM read path
@@ -892,9 +892,21 @@ The tracker and decoder updates and ``advance`` reach the four lanes in the same
 each lane gets its own copy of each update register, with the inverter behind it, in
 the channel at its pins. The copies load at the same edge as the originals, so the
 tracker copies still change at U = A + 1. Without them the update crossed up to 250 um
-of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass). A
-register that captures a port (the tracker lines from ``snp_line``) stays shared, since
-the port's input budget covers only the wire to registers near its pins.
+of wire and reached ``u_lane0`` 186 ps after its input budget (flat, third pass).
+
+A register that captures a port feeds the lanes as well: the tracker lines, entries and
+allocate from the ``snp_`` pins on the south edge, and each row's header from the
+``link_`` pins on the west edge to its lane (``in_hdr``). Up to the thirteenth pass these
+stood at their pins and crossed the die (``row_hdr[252]`` to ``u_lane3/in_hdr[12]``, 355
+um, -138.6 ps at SS against the lane's budget in the thirteenth pass's ECO), since copies
+at the lane pins had moved the whole wire to the port side (fifth pass: -98.0 ps at TT).
+From the fourteenth pass each lane gets a copy of such a register on the line from the
+port to its pin, where the two sides' times stand in the ratio of their wires: the port
+side has the period less the port's input budget (600 ps from ``link_``, 500 ps from
+``snp_``), the lane side the lane's 350 ps, so the copy stands at 0.63 or 0.59 of the way
+from the port (out of any lane it would fall in). An original that is then left with its
+chain alone, as a row's header bit is, gives its place to its first copy, which takes its
+name and chain link.
 
 Gated share
 -----------
@@ -968,7 +980,8 @@ No chain mixes clocks, and chains stay under about 1,200 flops. The chains are s
 by place after global placement and again by clock leaf once the taps exist, so that
 neighbours on a chain share a tap except at one link per tap. The register copies of
 the clock stage (gate enables and lane updates) are on no chain: each shares its
-original's scan input and shifts the same bit.
+original's scan input and shifts the same bit. A copy that takes its original's place
+(see Gate enables) takes its chain link too.
 
 .. list-table::
    :header-rows: 1

@@ -433,6 +433,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - flow extraction, before the repairs; top skew 105.6 to 77.9 ps (482.8 to 588.4 ps to 496.3 to 574.3 ps), 26 swaps; adopted as the ECO's tune session; ``runs/top_tree_tune_trial.rst``
+   * - ``tresco_hdm``
+     - lane copies of port registers, scan inputs held in func, repair after merges: clock stage on the thirteenth pass's placement (scratch build)
+     - -75.8
+     - -19,015
+     - +5.0 at FF
+     - -
+     - -
+     - -
+     - estimates; thirteenth pass's clock stage -100.5 ps, -23,975 ps; lane pins short of their budgets: ``in_hdr`` 30 to 0, ``trk_wr_line`` 114 to 1, ``dec_wr_data`` 218 to 86; a first try without the chain buffer and the second repair read -178.2 ps; adopted for the fourteenth pass; ``runs/lane_port_copies_trial.rst``
 
 Records
 -------
@@ -464,3 +473,4 @@ Records
 - ``top_thirteenth_pass.rst``: the top from its clock stage on the lane's budgeted views, with the tuned tree; ECO under way
 - ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
+- ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage

@@ -70,6 +70,11 @@ read_spef $spef
 set views_without_drivers 1
 set clock_tree_built 1
 read_sdc $view_sdc
+# The top's scan inputs are held by case analysis in func, and its view serves shift as well: they are freed, so
+# that their arcs stay in the model.
+if {$level eq "tresco_hdm"} {
+  unset_case_analysis [get_ports scan_in*]
+}
 
 # write_timing_model relates every arc to a clock port, and it leaves out the paths of a clock generated inside,
 # which took the arcs of the lanes' scan ports out of the top's model. The generated clocks are deleted, so that

@@ -55,7 +55,8 @@ for {set bit 24} {$bit < 32} {incr bit} {
 }
 
 # Budgets of the specification in func, ps, counted from the mean clock arrival at the port registers. The scan
-# ports carry nothing in func and get the constraints' nominal 100 ps.
+# ports carry nothing in func, where the constraints hold the inputs by case analysis and give the outputs a nominal
+# 100 ps; the check times both at that 100 ps.
 set budgets {
   {scan_in\[29\]}  cfg  100
   {scan_out\[29\]} cfg  100

@@ -19,8 +19,9 @@ sdc = ["constraints/tresco_hdm/func.sdc"]
 name = "shift"
 sdc = ["constraints/tresco_hdm/shift.sdc"]
 
-# Ports that the specification gives no budget: clocks and resets take the link's driver,
-# and the scan ports carry nothing in func, where they get a nominal 100 ps outside
+# Ports that the specification gives no budget: clocks and resets take the link's driver, and
+# the scan outputs carry nothing in func, where they get a nominal 100 ps outside; the scan
+# inputs are held by case analysis in func (constraints/tresco_hdm/func.sdc)
 [[timing.port]]
 name = "*_clk"
 driver = "BUFx4_ASAP7_75t_R"
@@ -28,13 +29,6 @@ driver = "BUFx4_ASAP7_75t_R"
 [[timing.port]]
 name = "*_rst_n"
 driver = "BUFx4_ASAP7_75t_R"
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_ns = [0.0, 0.1]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"

@@ -36,10 +36,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # muxes on their data inputs and the clock gates and reset clears under their functional control.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
+# The chains carry nothing in functional operation, and the specification holds the scan ports in func by case
+# analysis (Tresco-HDM architecture, Ports). The scan inputs reach only the scan inputs of flops (SI, or B2 of a
+# scan mux), whose selects hang on scan_en, held at 0 above; among them are the lanes' scan inputs, whose budget in
+# the lane's views would otherwise bind the top's wire from the south edge (thirteenth pass: scan_in[6] to
+# u_lane1/scan_in[1], -56.7 ps at SS on the nominal 100 ps that these ports had). Sign-off's rtl check compares
+# the final netlist with the RTL, which has no scan path, under the same hold.
+set_case_analysis 0 [get_ports scan_in*]
 
 # drivers and loads
-# The test controls are held by case analysis and take no outside buffer.
-set driven_inputs [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n link_* xbar* snp_* reg_* scan_in*} \
+# The test controls and scan inputs are held by case analysis and take no outside buffer.
+set driven_inputs [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n link_* xbar* snp_* reg_*} \
   -filter "direction == input"]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $driven_inputs
 set_load 5 [all_outputs]
@@ -81,21 +88,14 @@ set_output_delay {*}$cfg_outside -max 5000 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
 
 # scan ports
-# The chains carry nothing in functional operation, and the ports get a nominal 100 ps outside so that every
-# endpoint stays constrained. Bits 0 to 28 shift on core_clk (the lanes' twenty and the top's nine) and bit 29 is
-# the cfg_clk chain.
-set core_scan_in {}
+# The scan outputs get a nominal 100 ps outside so that the chains' last flops stay constrained. Bits 0 to 28 shift
+# on core_clk (the lanes' twenty and the top's nine) and bit 29 is the cfg_clk chain.
 set core_scan_out {}
 for {set bit 0} {$bit < 29} {incr bit} {
-  lappend core_scan_in [get_ports "scan_in\[$bit\]"]
   lappend core_scan_out [get_ports "scan_out\[$bit\]"]
 }
-set_input_delay {*}$core_outside -max 100 $core_scan_in
-set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 100 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$cfg_outside -max 100 [get_ports {scan_in[29]}]
-set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$cfg_outside -max 100 [get_ports {scan_out[29]}]
 set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[29]}]
 

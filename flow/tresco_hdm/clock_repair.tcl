@@ -18,9 +18,9 @@ set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+unset_case_analysis [get_ports $held_inputs]
 repair_design
-set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+set_case_analysis 0 [get_ports $held_inputs]
 estimate_parasitics -placement
 
 # Copies that miss at D
@@ -31,6 +31,13 @@ set_ocv_derates
 merge_failing_copies
 remove_empty_taps
 unset_timing_derate
+# A merged copy's loads hang on its original's net, which the electrical repair above did not see: in a trial of
+# the fourteenth pass's clock stage lane_rows[15] then drove twelve loads across the die at 102.6 fF and 101 ps of
+# slew (u_core_gate.u_icg_8/ENA at -178.2 ps), and the setup repair left it. The electrical repair runs again.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $held_inputs]
+repair_design
+set_case_analysis 0 [get_ports $held_inputs]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 # Hold is repaired here at SS as well: in the second pass sign-off read hold at SS 180 ps short on scan paths between

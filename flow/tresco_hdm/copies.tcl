@@ -253,8 +253,8 @@ proc copy_leaf {key x y} {
   return $net
 }
 
-# A register that captures a port through its scan mux or a buffer or two
-proc reads_port {inst} {
+# The port that a register captures through its scan mux or a buffer or two, or none
+proc port_read_by {inst} {
   set pending [list [[$inst findITerm D] getNet]]
   for {set level 0} {$level < 3 && [llength $pending]} {incr level} {
     set next {}
@@ -262,8 +262,8 @@ proc reads_port {inst} {
       if {$net eq "NULL"} {
         continue
       }
-      if {[llength [$net getBTerms]]} {
-        return 1
+      foreach bterm [$net getBTerms] {
+        return $bterm
       }
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^(BUF|AO22)} [[[$driver getInst] getMaster] getName]]} {
@@ -277,7 +277,47 @@ proc reads_port {inst} {
     }
     set pending $next
   }
-  return 0
+  return ""
+}
+
+# Place of a lane copy of a register that captures a port: on the line from the port to the copy's place at the
+# lane pin, where the two sides' times are in the ratio of their wires. The port side has the period less the
+# port's input budget (Tresco-HDM architecture, Ports), the lane side the lane's input budget of 350 ps
+# (constraints/hdm_lane/func.sdc, budgets at the lane boundary): 600 to 350 ps from a link_ or xbar port (400 ps),
+# 500 to 350 ps from a snp_ port (500 ps). A point inside a lane goes to the nearest side of it, 2 um out.
+set port_input_budgets {link_ 400 xbar 400 snp_ 500}
+proc port_split_point {bterm x y} {
+  global port_input_budgets dbu block
+  set budget ""
+  dict for {prefix value} $port_input_budgets {
+    if {[string match ${prefix}* [$bterm getName]]} {
+      set budget $value
+    }
+  }
+  if {$budget eq ""} {
+    error "copies: no input budget for port [$bterm getName]"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set port_side [expr {1000.0 - $budget}]
+  set fraction [expr {$port_side / ($port_side + 350.0)}]
+  set px [expr {round($port_x + $fraction * ($x - $port_x))}]
+  set py [expr {round($port_y + $fraction * ($y - $port_y))}]
+  set gap [expr {round(2 * $dbu)}]
+  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+    set lane_box [[$block findInst $lane] getBBox]
+    if {$px > [$lane_box xMin] - $gap && $px < [$lane_box xMax] + $gap
+        && $py > [$lane_box yMin] - $gap && $py < [$lane_box yMax] + $gap} {
+      set sides [list \
+        [list [expr {$px - [$lane_box xMin] + $gap}] [expr {[$lane_box xMin] - $gap}] $py] \
+        [list [expr {[$lane_box xMax] + $gap - $px}] [expr {[$lane_box xMax] + $gap}] $py] \
+        [list [expr {$py - [$lane_box yMin] + $gap}] $px [expr {[$lane_box yMin] - $gap}]] \
+        [list [expr {[$lane_box yMax] + $gap - $py}] $px [expr {[$lane_box yMax] + $gap}]]]
+      lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
+    }
+  }
+  return [list $px $py]
 }
 
 # Logic from registers to a net: the cells in order from the registers, and the registers. Empty when the net
@@ -380,18 +420,21 @@ proc copy_cone {net cone name x y loads} {
 set register_leaves [register_leaves]
 
 # Lane update copies
-# The tracker and decoder updates and advance reach all four lanes from one register. Flat timing of the third pass
+# The tracker and decoder updates and advance reach all four lanes from one register, and each row's header reaches
+# its lane from the ingress register at the west edge. Flat timing of the third pass
 # read -173.5 ps at u_lane0 on trk_wr_line[11], whose register sat between the lanes and crossed 250 um of wire,
 # where the lane's input budget leaves 350 ps from the mean clock edge for clock-to-output and wire. Each lane
 # therefore gets its own copy of each such register, with the inverter behind it, in the channel at its pins.
 set lane_copies 0
+set port_copies 0
+set port_originals [dict create]
 set lane_skipped {}
 set freed_nets {}
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   set lane_inst [$block findInst $lane]
   foreach iterm [$lane_inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance)} $pin]} {
+    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance|in_hdr)} $pin]} {
       continue
     }
     set net [$iterm getNet]
@@ -400,22 +443,27 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
+    # The copy is the register, with one inverter where the path inverts. Until the thirteenth pass that inverter
+    # had to be the register's own load, and a path with a repair buffer ahead of it went without a copy
+    # (row_hdr[252] to u_lane3/in_hdr[12] among them); any inverter of the path now serves, with its input taken
+    # from the copied register.
     lassign $cone cells registers
-    set inverters 0
+    set inverters {}
+    set other 0
     foreach cell $cells {
-      if {[string match INV* [[$cell getMaster] getName]]} {
-        incr inverters
+      set master [[$cell getMaster] getName]
+      if {[string match INV* $master]} {
+        lappend inverters $cell
+      } elseif {![string match BUF* $master]} {
+        set other 1
       }
     }
-    set cells [expr {$inverters % 2 ? [list [lindex $cells 0]] : {}}]
-    if {[llength $cells] && ![string match INV* [[[lindex $cells 0] getMaster] getName]]} {
+    if {$other} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
-    # A register that captures a port stays at the port: the fifth pass's lane copies of trk_wr_line, which take
-    # snp_line straight from its pins, missed setup by 98.0 ps at TT.
-    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"
-        || [reads_port [lindex $registers 0]]} {
+    set cells [expr {[llength $inverters] % 2 ? [list [lindex $inverters 0]] : {}}]
+    if {[llength $registers] != 1 || [[lindex $registers 0] findITerm QN] eq "NULL"} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
@@ -427,17 +475,96 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
+    # A copy of a register that captures a port goes between the port and the lane. Until the thirteenth pass such
+    # registers were not copied, since the fifth pass's lane copies of trk_wr_line at the lane pins, which take
+    # snp_line straight from its pins, missed setup by 98.0 ps at TT; each register then stood at its port and
+    # crossed the die to every lane, and in the thirteenth pass's ECO the lane inputs missed their budgets by up
+    # to 138.6 ps at SS (row_hdr[252] at the west edge to u_lane3/in_hdr[12], 355 um; trk_wr_line[21] at the
+    # south edge to all four lanes).
+    set port [port_read_by [lindex $registers 0]]
+    if {$port ne ""} {
+      lassign [port_split_point $port $x $y] x y
+    }
     set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
     if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm]]} {
       lappend lane_skipped "$lane/$pin"
       continue
+    }
+    if {[llength $cells]} {
+      set input [[$block findInst ${copy_name}_c1] findITerm A]
+      $input disconnect
+      $input connect [[[$block findInst ${copy_name}_r0] findITerm QN] getNet]
+    }
+    if {$port ne ""} {
+      dict lappend port_originals [[lindex $registers 0] getName] ${copy_name}_r0
+      incr port_copies
     }
     lappend freed_nets $net
     incr lane_copies
   }
 }
 set removed [remove_unloaded_buffers $freed_nets]
-puts "copies: $lane_copies lane update copies, $removed buffers left driving nothing removed; not copied: $lane_skipped"
+
+# A register that captures a port and loads nothing but its chain once its lanes have copies (a row's header bit
+# reaches one lane) gives its place to its first copy: the copy takes the original's chain load and name, and the
+# original goes, so that no register stands at the port for its chain alone.
+set replaced 0
+set chain_buffer_master BUFx2_ASAP7_75t_R
+dict for {name copies} $port_originals {
+  set original [$block findInst $name]
+  set copy [$block findInst [lindex $copies 0]]
+  if {$original eq "NULL" || $copy eq "NULL"} {
+    continue
+  }
+  set output [[$original findITerm QN] getNet]
+  if {[llength [$output getBTerms]]} {
+    continue
+  }
+  set chain_loads {}
+  set functional 0
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+        || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])} {
+      lappend chain_loads $iterm
+    } else {
+      set functional 1
+    }
+  }
+  if {$functional} {
+    continue
+  }
+  # The chain link leaves the copy through a buffer beside it, so that the copy's output, which reaches the lane,
+  # does not carry the wire back to the chain's next flop near the port: in a trial clock stage without it, such a
+  # copy drove that wire from an SDFHx1 at 149 ps of slew (row_hdr[10] to u_lane0/in_hdr[10], -50.4 ps).
+  set copy_output [[$copy findITerm QN] getNet]
+  if {[llength $chain_loads]} {
+    lassign [location $copy] copy_x copy_y
+    set chain_buffer [new_buffer [$copy getName]_chain $chain_buffer_master $copy_x $copy_y]
+    set chain_net [odb::dbNet_create $block [$copy getName]_chain_net]
+    [$chain_buffer findITerm A] connect $copy_output
+    [$chain_buffer findITerm Y] connect $chain_net
+    set copy_output $chain_net
+  }
+  foreach iterm $chain_loads {
+    $iterm disconnect
+    $iterm connect $copy_output
+  }
+  foreach iterm [$original getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $original
+  if {![llength [$output getITerms]]} {
+    odb::dbNet_destroy $output
+  }
+  $copy rename $name
+  incr replaced
+}
+puts "copies: $lane_copies lane update copies ($port_copies of registers that capture a port, $replaced of which took their original's place), $removed buffers left driving nothing removed; not copied: $lane_skipped"
 
 # Enable copies
 # They follow the lane copies, whose gated registers may bring gate copies of their own.

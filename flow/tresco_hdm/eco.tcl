@@ -235,10 +235,10 @@ proc split_slow_clock_leaves {limit} {
 # after the last route (the route's own report, since this session has SS alone).
 set clock_pin_slew_limit 60
 if {$phase eq "trim_ss"} {
-  unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+  unset_case_analysis [get_ports $held_inputs]
   set slew_misses [sta::max_slew_violation_count]
   set cap_misses [sta::max_capacitance_violation_count]
-  set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+  set_case_analysis 0 [get_ports $held_inputs]
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set clock_misses [llength [slow_clock_pins $clock_pin_slew_limit]]
   set hold_summary [report_file [expr {$start eq "6_eco_route" ? "6_eco_route_ff_summary.txt" : "6_eco_rerouted_ff_summary.txt"}]]
@@ -395,9 +395,9 @@ if {$phase eq "trim_ss"} {
   set_trim_wire_rc
 }
 if {$phase in {setup trim_ss}} {
-  unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+  unset_case_analysis [get_ports $held_inputs]
   repair_design -slew_margin 20 -cap_margin 10
-  set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+  set_case_analysis 0 [get_ports $held_inputs]
 }
 # Setup is repaired at SS again in trim_ss, since the hold session's guard reads FF delays scaled: on the seventh
 # pass's final database four hold buffers on head_valid[0] put the gate enable _73466_/ENA at -130.8 ps at SS.

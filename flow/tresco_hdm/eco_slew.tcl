@@ -31,7 +31,7 @@ set dbu [$block getDbUnitsPerMicron]
 # transition of 320 ps, which sign-off's electrical check applies to each of them), with the test controls free as
 # sign-off's shift mode has them. Macro and lane pins are left to their own limits.
 set limit 320
-unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+unset_case_analysis [get_ports $held_inputs]
 set slow [dict create]
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] ne "input" || [get_property $pin is_clock]} {
@@ -51,7 +51,7 @@ foreach pin [get_pins -hierarchical *] {
   }
   dict lappend slow [get_full_name $net] [list [get_full_name $pin] $slew $limit]
 }
-set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+set_case_analysis 0 [get_ports $held_inputs]
 puts "eco_slew: [dict size $slow] nets with loads within $slew_margin ps of their slew limit at SS"
 if {[dict size $slow] == 0} {
   exit

@@ -210,11 +210,13 @@ foreach lane [$block getInsts] {
 }
 
 # Port buffers
-# buffer_ports skips the test controls, which are under case analysis, so they get theirs by insert_buffer.
+# buffer_ports skips the test controls and scan inputs, which are under case analysis, so they get theirs by
+# insert_buffer.
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-foreach port [list $scan_enable_port $test_enable_port] {
-  set net [get_nets [[[$block findBTerm $port] getNet] getName]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name ${port}_buffer
+foreach port [get_ports $held_inputs] {
+  set name [get_name $port]
+  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name [string map {[ _ ] _} $name]_buffer
 }
 
 # Tie cells
@@ -225,11 +227,11 @@ foreach tie_pin {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 }
 
 # Electrical repair
-# The resizer leaves nets under case analysis alone, so scan_en (an SE pin on every flop) and test_mode are freed
-# while it buffers them.
-unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+# The resizer leaves nets under case analysis alone, so scan_en (an SE pin on every flop), test_mode and the scan
+# inputs are freed while it buffers them.
+unset_case_analysis [get_ports $held_inputs]
 repair_design
-set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+set_case_analysis 0 [get_ports $held_inputs]
 connect_supplies
 
 # Legal placement

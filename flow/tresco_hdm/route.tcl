@@ -30,9 +30,9 @@ report_stage_timing 5_global_route
 # minutes.
 estimate_parasitics -global_routing
 global_route -start_incremental
-unset_case_analysis [get_ports [list $scan_enable_port $test_enable_port]]
+unset_case_analysis [get_ports $held_inputs]
 repair_design -slew_margin 20 -cap_margin 10
-set_case_analysis 0 [get_ports [list $scan_enable_port $test_enable_port]]
+set_case_analysis 0 [get_ports $held_inputs]
 detailed_placement
 connect_supplies
 global_route -end_incremental

@@ -57,6 +57,9 @@ set clock_port core_clk
 # scan mux. Bits 0 to 19 belong to the lanes, 20 to 28 are the top's core_clk chains and 29 its cfg_clk chain.
 set scan_enable_port scan_en
 set test_enable_port test_mode
+# Inputs that the functional constraints hold by case analysis: the resizer leaves their nets alone, so the flow
+# frees them while it buffers, and gives them their port buffers by insert_buffer.
+set held_inputs [list $scan_enable_port $test_enable_port scan_in*]
 set sync_first_stages {*.meta$*}
 set core_chain_inputs {}
 set core_chain_outputs {}

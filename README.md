@@ -56,8 +56,15 @@ not adopted), and a tune session takes single tree buffers to their SLVT or RVT 
 (`runs/top_tree_tune_trial.rst`: 105.6 to 77.9 ps of top skew on the twelfth pass's
 balanced database). The thirteenth pass (`runs/top_thirteenth_pass.rst`) takes all of
 these from the clock stage; its ECO is under way (tune: 104.9 to 78.7 ps of top skew on its
-balanced database, flow extraction), with no final database or sign-off run yet. The table
-keeps the eleventh pass's figures where the twelfth pass did not measure them again.
+balanced database, flow extraction), with no final database or sign-off run yet; its
+setup misses sit at lane pins fed from port registers across the die. From the commit that
+records `runs/lane_port_copies_trial.rst`, each lane gets a copy of such a register between
+the port and its pin, the scan inputs are held by case analysis in func, as the
+specification holds them, and the tree's repair session buffers the nets of merged copies
+(a scratch clock stage on the thirteenth pass's placement: setup -100.5 to -75.8 ps,
+`in_hdr` pins short of their budgets 30 to 0, `trk_wr_line` 114 to 1); these changes take a
+fourteenth pass from the floorplan. The table keeps the eleventh pass's figures where the
+twelfth pass did not measure them again.
 
 | target (specification) | measured | run |
 |---|---|---|
