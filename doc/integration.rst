@@ -299,13 +299,15 @@ the final netlists.
      - Chains
      - Flops per chain
    * - ``scan_in[5k+4:5k]``, ``scan_out[5k+4:5k]``
-     - ``core_clk`` through lane k's gate
+     - ``core_clk``, through lane k's gate in the lane
      - 5 per lane
-     - 882, 882, 882, 882 and 878 (4,406 a lane)
+     - 100 top flops nearest the lane's scan input, then the lane chain of 882, 882, 882,
+       882 or 878 (4,406 a lane): 982 at most
    * - ``scan_in[28:20]``, ``scan_out[28:20]``
      - ``core_clk``
      - 9
-     - 1,201 on eight and 1,197 on one (10,805 in all)
+     - 979 at most (8,805 in all); chain lengths of the final netlists are those of
+       ``make scan-flush``
    * - ``scan_in[29]``, ``scan_out[29]``
      - ``cfg_clk``
      - 1

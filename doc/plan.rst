@@ -994,14 +994,14 @@ original's scan input and shifts the same bit. A copy that takes its original's 
      - Per chain
    * - Lane
      - ``lane_clk``
-     - 5 chains, top ``scan_in[5k+4:5k]``
+     - 5 chains, top ``scan_in[5k+4:5k]``, each behind 100 top flops
      - 4,406
-     - 882
+     - 882, 982 with the top's prefix
    * - Top
      - ``core_clk``
-     - 9 chains, ``scan_in[28:20]``
-     - about 10,800
-     - about 1,200
+     - 9 chains, ``scan_in[28:20]``, and the lane chains' prefixes
+     - 8,805 and 2,000
+     - 979 at most
    * - Top
      - ``cfg_clk``
      - 1 chain, ``scan_in[29]``
@@ -1010,9 +1010,14 @@ original's scan input and shifts the same bit. A copy that takes its original's 
 
 The flop counts are those of the synthesis at 24 decoders. The top's 10,893 flops, less
 the cfg-side ones and the reset synchronizers' first stages, leave 10,805 core flops
-with the asynchronous-clear port flops behind their scan muxes. Eight core chains then
-hold 1,201 flops each and the ninth 1,197, so the top has 30 scan ports. A tenth core
-chain would need a port that the RTL does not have. Shift runs at 100 MHz on ``core_clk`` and ``cfg_clk``, and all chains are flushed
+with the asynchronous-clear port flops behind their scan muxes. Nine core chains would
+hold 1,201 flops on eight and 1,197 on the ninth (fourth to thirteenth passes), and a
+tenth core chain would need a port that the RTL does not have. From the fourteenth pass's
+commit on, each of the twenty lane chains therefore starts in the top: its port bit first
+takes the 100 core flops nearest the lane's scan input, and the last of them drives that
+input. The nine core chains then hold 979 flops at the most and the lane chains 982. The
+lanes' flops take ``core_clk`` through their lane gates, as the top's take it through the
+regional gates, so no chain mixes clocks. The top has 30 scan ports. Shift runs at 100 MHz on ``core_clk`` and ``cfg_clk``, and all chains are flushed
 in simulation.
 
 Threshold voltage

@@ -442,6 +442,24 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - estimates; thirteenth pass's clock stage -100.5 ps, -23,975 ps; lane pins short of their budgets: ``in_hdr`` 30 to 0, ``trk_wr_line`` 114 to 1, ``dec_wr_data`` 218 to 86; a first try without the chain buffer and the second repair read -178.2 ps; adopted for the fourteenth pass; ``runs/lane_port_copies_trial.rst``
+   * - ``tresco_hdm``
+     - fourteenth pass, first try, clock stage (scratch build; void)
+     - -1,270.4
+     - -19,376
+     - -156.3 at FF
+     - -
+     - -
+     - -
+     - a tap left without registers by the lane copies got 193 delay buffers (6.7 ns); stopped in its route; taps left empty are taken off from the next commit; ``runs/top_fourteenth_pass.rst``
+   * - ``tresco_hdm``
+     - lane chain prefixes, placement on the fourteenth pass's floorplan (scratch build)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 100 core flops ahead of each lane chain: core chains 973 to 979 flops, lane chains 978 to 982 (floorplan check PASS, against 1,201 before); ``runs/top_fourteenth_pass.rst``
 
 Records
 -------
@@ -474,3 +492,4 @@ Records
 - ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage
+- ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; its first try void at the clock stage

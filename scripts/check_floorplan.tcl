@@ -216,6 +216,12 @@ proc next_on_chain {net} {
       return [list port [$bterm getName]]
     }
   }
+  # At the top, a lane chain's prefix of top flops ends at the lane's scan input
+  foreach iterm [loads_of $net] {
+    if {[[[$iterm getInst] getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return [list lane [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
   foreach iterm [loads_of $net] {
     if {[scan_flop [$iterm getInst]] && [[$iterm getMTerm] getName] eq "SI"} {
       return [list flop [$iterm getInst]]
@@ -260,6 +266,25 @@ foreach inst [$block getInsts] {
 set lengths {}
 set problems {}
 set on_chain 0
+
+# The lane's own chains, by scan input, from its chain file: a top chain that enters a lane counts the lane chain's
+# flops too, and goes on from the matching scan output
+set lane_chain_lengths [dict create]
+if {$level eq "tresco_hdm"} {
+  set lane_chain_file [expr {[info exists ::env(SCAN_LANE_CHAINS)] ? $::env(SCAN_LANE_CHAINS)
+    : "$::env(ROOT)/$::env(BUILD)/hdm_lane/scan_chains.txt"}]
+  if {![file readable $lane_chain_file]} {
+    result scan_chains 0 "no lane chain file $lane_chain_file"
+  } else {
+    set channel [open $lane_chain_file]
+    while {[gets $channel line] >= 0} {
+      if {[string match "chain *" $line]} {
+        dict set lane_chain_lengths [lindex $line 1] [list [lindex $line 2] [lindex $line 4]]
+      }
+    }
+    close $channel
+  }
+}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match scan_in* $name]} {
@@ -291,6 +316,23 @@ foreach bterm [$block getBTerms] {
       lappend problems "$name holds synchronizer first stage [$inst getName]"
     }
     set step [next_on_chain [[$inst findITerm QN] getNet]]
+    if {[lindex $step 0] eq "lane"} {
+      lassign $step - lane input
+      if {![dict exists $lane_chain_lengths $input]} {
+        lappend problems "$name enters [$lane getName]/$input, which no lane chain starts at"
+        set step {}
+        break
+      }
+      lassign [dict get $lane_chain_lengths $input] output lane_length
+      incr length $lane_length
+      set lane_output [$lane findITerm $output]
+      if {$lane_output eq "NULL" || [$lane_output getNet] eq "NULL"} {
+        lappend problems "$name leaves [$lane getName] at $output, which drives nothing"
+        set step {}
+        break
+      }
+      set step [next_on_chain [$lane_output getNet]]
+    }
   }
   incr on_chain $scan_length
   lappend lengths "$name:$length"

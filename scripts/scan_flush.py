@@ -4,7 +4,7 @@
 The stitcher writes one chain file per level, build/<level>/scan_chains.txt, in this format:
 
     # comment
-    chain <scan_in port bit> <scan_out port bit> <clock port> <flop count>
+    chain <scan_in port bit> <scan_out port bit> <clock port> <flop count> [<lane scan input>]
     <flop instance nearest scan_in>
     ...
     <flop instance nearest scan_out>
@@ -13,8 +13,9 @@ The stitcher writes one chain file per level, build/<level>/scan_chains.txt, in 
 Port bits are written as in the netlist (scan_in[3]) and instances by their full names in the level's database
 (u_tracker.entry_valid[3]$_SDFFE_PN0P_). A chain's flops are listed in shift order, and only flops appear there:
 buffers and inverters between them are not listed. A backslash before a bracket, as the database prints it, is
-dropped. The top's file lists only the top's own chains. The lane chains are taken from the lane's file and shifted
-through the top's scan ports.
+dropped. The top's file lists only the top's own flops. The lane chains are taken from the lane's file and shifted
+through the top's scan ports; a top chain whose line names a lane scan input (u_lane0/scan_in[3]) is the prefix of
+top flops ahead of that lane chain, which it enters there, and the whole chain ends at the lane chain's port bit.
 """
 
 import os
@@ -50,9 +51,10 @@ def read_chains(path):
                 continue
             words = line.split()
             if words[0] == "chain":
-                if current is not None or len(words) != 5 or not words[4].isdigit():
+                if current is not None or len(words) not in (5, 6) or not words[4].isdigit():
                     give_up(f"{path}:{number}: cannot parse '{line}'")
-                current = {"in": words[1], "out": words[2], "clock": words[3], "count": int(words[4]), "flops": []}
+                current = {"in": words[1], "out": words[2], "clock": words[3], "count": int(words[4]), "flops": [],
+                           "lane": words[5] if len(words) == 6 else None}
             elif words[0] == "end":
                 if current is None or len(current["flops"]) != current["count"]:
                     give_up(f"{path}:{number}: chain ends with a flop count other than declared")
@@ -172,14 +174,28 @@ def main():
             give_up("cannot find LANE_SCAN_CHAINS in hdm_pkg or the four hdm_lane instances")
         if not os.path.isfile(lane_file):
             give_up(f"lane not stitched (no chain file {lane_file})")
-        listed = {chain["in"] for chain in chains}
+        prefixes = {chain["in"]: chain for chain in chains if chain["lane"]}
+        listed = {chain["in"] for chain in chains if not chain["lane"]}
         for number, lane in lanes:
             for chain in read_chains(lane_file):
                 bit = int(width.group(1)) * number + int(re.search(r"\[(\d+)\]", chain["in"]).group(1))
                 if f"scan_in[{bit}]" in listed:
                     give_up(f"scan_in[{bit}] is a lane port, but {chain_file} lists it")
+                flops = [f"{lane}/{flop}" for flop in chain["flops"]]
+                prefix = prefixes.pop(f"scan_in[{bit}]", None)
+                if prefix is not None:
+                    if prefix["lane"] != f"{lane}/{chain['in']}" or prefix["out"] != f"scan_out[{bit}]":
+                        give_up(f"scan_in[{bit}]: the prefix enters {prefix['lane']} and ends at {prefix['out']}, "
+                                f"but the lane chain starts at {lane}/{chain['in']} and leaves at scan_out[{bit}]")
+                    prefix["count"] += chain["count"]
+                    prefix["flops"] += flops
+                    continue
                 chains.append({"in": f"scan_in[{bit}]", "out": f"scan_out[{bit}]", "clock": chain["clock"],
-                               "count": chain["count"], "flops": [f"{lane}/{flop}" for flop in chain["flops"]]})
+                               "count": chain["count"], "flops": flops, "lane": None})
+        if prefixes:
+            give_up(f"prefixes that enter no lane chain: {sorted(prefixes)}")
+    elif any(chain["lane"] for chain in chains):
+        give_up(f"{chain_file}: a lane chain names a lane input")
     if not chains:
         give_up(f"{chain_file}: no chains")
 

@@ -566,6 +566,7 @@ dict for {name copies} $port_originals {
 }
 puts "copies: $lane_copies lane update copies ($port_copies of registers that capture a port, $replaced of which took their original's place), $removed buffers left driving nothing removed; not copied: $lane_skipped"
 
+
 # Enable copies
 # They follow the lane copies, whose gated registers may bring gate copies of their own.
 # Copies of one gate share its enable net, whose wire crossed the die to the far copies: the third pass missed
@@ -637,3 +638,76 @@ dict for {name pins} $enable_nets {
 }
 puts "copies: $enable_groups enable copies of $enable_cells cells in all; not copied: $enable_skipped"
 puts "copies: $copy_taps taps added for copies out of reach of their clock's leaves"
+
+# A tap whose registers all gave their places to copies hung elsewhere drives nothing: in the fourteenth pass's
+# first clock stage the balance aimed u_ingress_gate.u_icg_7, whose 81 registers were all row headers taken to
+# their lanes, at leaves that it no longer had, by 193 delay buffers (6.7 ns), and its enable took hundreds of hold
+# buffers. Such a tap, a copy of its gate or a tap buffer, is taken off with any gate behind it before the trees and
+# branches are built; a gate of the RTL stays.
+proc tap_leaf_count {net} {
+  set count 0
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master]} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } else {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+set emptied {}
+foreach tap $taps {
+  set inst [$tap getInst]
+  if {![regexp {\.u_icg_\d+$|_c\d+$|^clock_free_tap} [$inst getName]]} {
+    continue
+  }
+  set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
+  if {[tap_leaf_count [[$inst findITerm $output] getNet]] == 0} {
+    lappend emptied $tap
+  }
+}
+set emptied_names {}
+foreach tap $emptied {
+  set inst [$tap getInst]
+  lappend emptied_names [$inst getName]
+  set cells [list $inst]
+  set pending [list [[$inst findITerm [expr {[is_gate $inst] ? "GCLK" : "Y"}]] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|ICG)} [[$cell getMaster] getName]]} {
+        lappend cells $cell
+        lappend pending [[$cell findITerm [expr {[is_gate $cell] ? "GCLK" : "Y"}]] getNet]
+      }
+    }
+  }
+  set taps [lsearch -all -inline -not -exact $taps $tap]
+  foreach cell [lreverse $cells] {
+    set output [[$cell findITerm [expr {[is_gate $cell] ? "GCLK" : "Y"}]] getNet]
+    odb::dbInst_destroy $cell
+    if {$output ne "NULL" && ![llength [$output getITerms]] && ![llength [$output getBTerms]]} {
+      odb::dbNet_destroy $output
+    }
+  }
+}
+puts "copies: [llength $emptied] taps left without registers taken off: $emptied_names"

@@ -158,10 +158,24 @@ foreach register $port_registers {
 }
 
 # Scan chains by location
-# Nine core_clk chains and one cfg_clk chain, so that no chain mixes clocks. The scan-muxed asynchronous flops are
-# counted with the scan flops, since they were added to the nearest chain afterwards before and left three chains at
-# 1,201 and 1,202 flops. The 10,805 core_clk flops cannot fit nine chains of 1,200, so eight hold 1,201.
+# Nine core_clk chains, one cfg_clk chain and a prefix of core_clk flops ahead of each lane chain, so that no chain
+# mixes clocks. The scan-muxed asynchronous flops are counted with the scan flops, since they were added to the
+# nearest chain afterwards before and left three chains at 1,201 and 1,202 flops. The 10,805 core_clk flops cannot
+# fit nine chains of 1,200 (eight held 1,201 up to the thirteenth pass), so the lane chains take 2,000 of them first
+# (scan.tcl, lane chain prefixes). The library's stitcher takes every flop of the clock, so the prefixes' flops are
+# held off it by their clock pins, which are connected again once the columns are stitched.
+set lane_entries [lane_chain_entries]
+set prefix_flops [stitch_lane_prefixes $lane_entries $lane_chain_prefix $clock_port]
+set held_clock_pins {}
+foreach flop $prefix_flops {
+  set pin [$flop findITerm CLK]
+  lappend held_clock_pins $pin [$pin getNet]
+  $pin disconnect
+}
 stitch_scan_chains $core_chain_inputs $core_chain_outputs $clock_port
+foreach {pin net} $held_clock_pins {
+  $pin connect $net
+}
 stitch_scan_chains [list $cfg_chain_input] [list $cfg_chain_output] cfg_clk
 set chains {}
 foreach input $core_chain_inputs output $core_chain_outputs {
@@ -169,6 +183,7 @@ foreach input $core_chain_inputs output $core_chain_outputs {
 }
 lappend chains $cfg_chain_input $cfg_chain_output cfg_clk
 set chained [write_scan_chains $stage_dir/scan_chains.txt $chains]
+incr chained [write_prefix_chains $stage_dir/scan_chains.txt $lane_entries $clock_port]
 
 set scan_flop_count 0
 foreach inst [$block getInsts] {

@@ -66,10 +66,10 @@ proc restitch_by_leaf {chain_file} {
   set channel [open $chain_file]
   while {[gets $channel line] >= 0} {
     if {[string match "chain *" $line]} {
-      lassign $line - input output clock
+      lassign $line - input output clock count lane_pin
       set flops {}
     } elseif {$line eq "end"} {
-      lappend chains [list $input $output $clock $flops]
+      lappend chains [list $input $output $clock $flops $lane_pin]
     } elseif {![string match "#*" $line]} {
       lappend flops [$block findInst $line]
     }
@@ -79,7 +79,7 @@ proc restitch_by_leaf {chain_file} {
   set links 0
   set abandoned {}
   foreach chain $chains {
-    lassign $chain input output clock flops
+    lassign $chain input output clock flops lane_pin
     set members [dict create]
     foreach flop $flops {
       dict lappend members [[[$flop findITerm CLK] getNet] getName] $flop
@@ -109,6 +109,15 @@ proc restitch_by_leaf {chain_file} {
         set net [[$flop findITerm QN] getNet]
       }
     }
+    # A lane chain's prefix ends at its lane input, which reads the new last flop.
+    if {$lane_pin ne ""} {
+      set iterm [lane_pin_iterm $lane_pin]
+      lappend abandoned [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $net
+      incr links [llength $leaves]
+      continue
+    }
     # The port keeps its own net, named after it, and the buffer in front of the port reads the chain's new last
     # flop. Moving the port onto that flop's net, as first written, left the old net with the port's name and its
     # driver: the written netlist then tied both drivers to the port, and the clock stage's netlist failed sign-off's
@@ -126,10 +135,19 @@ proc restitch_by_leaf {chain_file} {
     incr links [llength $leaves]
   }
   set ports {}
+  set prefixes {}
   foreach chain $chains {
-    lappend ports {*}[lrange $chain 0 2]
+    if {[lindex $chain 4] eq ""} {
+      lappend ports {*}[lrange $chain 0 2]
+    } else {
+      lappend prefixes [list [lindex $chain 0] [lindex $chain 1] [lindex $chain 4]]
+      set prefix_clock [lindex $chain 2]
+    }
   }
   write_scan_chains $chain_file $ports
+  if {[llength $prefixes]} {
+    write_prefix_chains $chain_file $prefixes $prefix_clock
+  }
   set removed [remove_unloaded_buffers $abandoned]
   puts "scan: [llength $chains] chains stitched again leaf by leaf, $links leaf groups, $removed link buffers removed"
 }
@@ -159,4 +177,176 @@ proc remove_unloaded_buffers {nets} {
     incr removed
   }
   return $removed
+}
+
+# Lane chain prefixes
+# The top has 10,805 core_clk flops and nine core chain ports (bits 20 to 28), so chains of its own hold 1,201 flops
+# at the most, over the 1,200 of the specification (Tresco-HDM architecture, Scan; the placed top of the fourth to
+# thirteenth passes). Each of the twenty lane chains (878 to 882 flops) therefore starts in the top: its port bit
+# first takes the top's core_clk flops nearest the lane's scan input, and the last of them drives that input. With
+# lane_chain_prefix flops (100) ahead of each lane chain, the nine core chains hold 979 flops at the most and the
+# lane chains 982. The lanes' flops are clocked from core_clk through the lane gates, as the top's are through the
+# regional gates, so no chain mixes clocks.
+
+# Port bit, scan output and lane scan input of each lane chain: lane k takes bits 5k to 5k+4 (hdm_pkg,
+# LANE_SCAN_CHAINS)
+proc lane_chain_entries {} {
+  set entries {}
+  for {set lane 0} {$lane < 4} {incr lane} {
+    for {set chain 0} {$chain < 5} {incr chain} {
+      set bit [expr {5 * $lane + $chain}]
+      lappend entries [list "scan_in\[$bit\]" "scan_out\[$bit\]" "u_lane$lane/scan_in\[$chain\]"]
+    }
+  }
+  return $entries
+}
+
+proc lane_pin_iterm {name} {
+  if {![regexp {^(u_lane[0-9])/(.+)$} $name - lane pin]} {
+    error "scan: $name names no lane pin"
+  }
+  set inst [[ord::get_db_block] findInst $lane]
+  if {$inst eq "NULL" || [set iterm [$inst findITerm $pin]] eq "NULL"} {
+    error "scan: no lane pin $name"
+  }
+  return $iterm
+}
+
+# The prefixes are taken lane chain by lane chain, each from the free flops nearest its lane input, farthest first,
+# so that the last flop stands beside the input. Returns the flops taken.
+proc stitch_lane_prefixes {entries prefix clock_port} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    set flop $inst
+    if {[string match *_scan_mux [$inst getName]]} {
+      set flop [muxed_flop $inst]
+    } elseif {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[clock_source $flop] eq $clock_port} {
+      lappend flops $flop
+    }
+  }
+  set taken [dict create]
+  set abandoned {}
+  foreach entry $entries {
+    lassign $entry input output lane_pin
+    set iterm [lane_pin_iterm $lane_pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set candidates {}
+    foreach flop $flops {
+      if {[dict exists $taken $flop]} {
+        continue
+      }
+      lassign [$flop getLocation] x y
+      lappend candidates [list $flop [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+    }
+    set chosen [lrange [lsort -integer -index 1 $candidates] 0 [expr {$prefix - 1}]]
+    if {[llength $chosen] != $prefix} {
+      error "scan: only [llength $chosen] free flops for the prefix of $input"
+    }
+    set bterm [$block findBTerm $input]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $input]
+      $bterm connect $net
+    }
+    lappend abandoned [$iterm getNet]
+    $iterm disconnect
+    foreach item [lreverse $chosen] {
+      set flop [lindex $item 0]
+      dict set taken $flop 1
+      set pin [scan_input $flop]
+      $pin disconnect
+      $pin connect $net
+      set net [[$flop findITerm QN] getNet]
+    }
+    $iterm connect $net
+  }
+  remove_unloaded_buffers $abandoned
+  return [dict keys $taken]
+}
+
+# The flops of a lane chain's prefix, from its port bit to its lane input, in shift order. A link goes to the one scan
+# input among a net's loads, or, where there is none, through a repair buffer to the next scan input or the lane.
+proc prefix_chain_flops {input lane_pin} {
+  set block [ord::get_db_block]
+  set target [lane_pin_iterm $lane_pin]
+  set target_inst [[$target getInst] getName]
+  set target_pin [[$target getMTerm] getName]
+  set net [[$block findBTerm $input] getNet]
+  set flops {}
+  while {1} {
+    set next {}
+    set buffers {}
+    set ends 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[$inst getName] eq $target_inst && $pin eq $target_pin} {
+        set ends 1
+      } elseif {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend next [list flop $inst]
+      } elseif {$pin eq "B2" && [string match *_scan_mux [$inst getName]]} {
+        lappend next [list flop [muxed_flop $inst]]
+      } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {$ends && ![llength $next]} {
+      break
+    }
+    if {![llength $next] && !$ends} {
+      # Only a buffer on the link can carry the chain on: the one whose output drives a scan input or the lane
+      foreach buffer $buffers {
+        foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          set inst [$iterm getInst]
+          if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
+              || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])
+              || ([$inst getName] eq $target_inst && $pin eq $target_pin)} {
+            lappend next [list buffer $buffer]
+            break
+          }
+        }
+      }
+    }
+    if {[llength $next] != 1 || $ends} {
+      error "scan: the chain from $input forks or ends at net [$net getName]"
+    }
+    lassign [lindex $next 0] kind inst
+    if {$kind eq "buffer"} {
+      set net [[$inst findITerm Y] getNet]
+      continue
+    }
+    lappend flops $inst
+    if {[llength $flops] > 100000} {
+      error "scan: the chain from $input does not end"
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  return $flops
+}
+
+# Lane chain prefixes appended to a chain file: each chain line names the lane input where the top's part ends
+proc write_prefix_chains {path entries clock} {
+  set channel [open $path a]
+  set listed 0
+  foreach entry $entries {
+    lassign $entry input output lane_pin
+    set flops [prefix_chain_flops $input $lane_pin]
+    puts $channel "chain $input $output $clock [llength $flops] $lane_pin"
+    foreach flop $flops {
+      puts $channel [$flop getName]
+    }
+    puts $channel "end"
+    incr listed [llength $flops]
+    puts "scan: $input to $lane_pin ($clock), [llength $flops] flops ahead of the lane chain"
+  }
+  close $channel
+  return $listed
 }

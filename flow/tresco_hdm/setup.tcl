@@ -54,7 +54,8 @@ set clock_port core_clk
 
 # Scan
 # Synchronizer first stages stay plain flops, off the chains, and the reset synchronizers' first stages get no
-# scan mux. Bits 0 to 19 belong to the lanes, 20 to 28 are the top's core_clk chains and 29 its cfg_clk chain.
+# scan mux. Bits 0 to 19 belong to the lanes, each behind a prefix of the top's core_clk flops, 20 to 28 are the
+# top's core_clk chains and 29 its cfg_clk chain.
 set scan_enable_port scan_en
 set test_enable_port test_mode
 # Inputs that the functional constraints hold by case analysis: the resizer leaves their nets alone, so the flow
@@ -69,6 +70,8 @@ for {set bit 20} {$bit < 29} {incr bit} {
 }
 set cfg_chain_input {scan_in[29]}
 set cfg_chain_output {scan_out[29]}
+# Core flops ahead of each lane chain (scan.tcl, lane chain prefixes)
+set lane_chain_prefix 100
 
 # Placement
 set place_density 0.60
