@@ -772,7 +772,10 @@ nodes. The branches are balanced by whole delay buffers at placement, and once m
 the route stage's extraction at the start of the ECO round, since routing moved the
 branches' means by -24 to +84 ps in the sixth pass. What the whole-buffer steps leave
 inside the taps is then tuned on that extraction by taking single tree buffers to their
-SLVT or RVT twins, which changes no net (``runs/top_tree_tune_trial.rst``). Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
+SLVT or RVT twins, which changes no net (``runs/top_tree_tune_trial.rst``), and again at
+the start of each trim round, since the routes of the later sessions move the tree (the
+thirteenth pass's top skew went from 78.7 ps after the tune to 83.4 ps after its seventh
+round; tuned again, 54.0 ps, flow extraction). Each region has one regional gate (``ICGx*_ASAP7_75t_*`` through
 ``hdm_clock_gate``, test enable on ``test_mode``) at its tap. The regional gate is copied
 once for each cluster of about 150 of its registers, and a clock gate that synthesis put
 behind it is copied once for each cluster of its own registers, each copy with a regional
@@ -1030,7 +1033,9 @@ reached their taps later than the leaf target at their shortest chain and could 
 balanced (sixth pass, ``runs/top_sixth_pass.rst``). The chains' delay buffers stay RVT.
 The ECO's tune session then takes single tree buffers of the top to SLVT, where their
 sinks are the latest, or back to RVT, where they are the earliest (26 on the twelfth
-pass's balanced database, ``runs/top_tree_tune_trial.rst``).
+pass's balanced database, ``runs/top_tree_tune_trial.rst``), and each trim round does so
+again (400 swaps, the session's limit, on the thirteenth pass's database after seven
+rounds).
 Logic starts as RVT. LVT, and then SLVT, go
 only on paths that fail at SS after placement. We expect them on the grant loop, the
 lane's stage-1 compares, the bank choice and parity from E1 to the SRAM inputs, the

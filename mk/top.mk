@@ -70,7 +70,8 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 # each in a session of its own on that extraction, and one detailed route of the nets that either changed; then, on
 # that route's extraction, slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change
 # routed incrementally, and what that route left routed once more in a session of its own, in rounds until one
-# starts clean (flow/tresco_hdm/trim_rounds.sh); the fifth and later rounds repair setup to 15 ps instead of 5.
+# starts clean (flow/tresco_hdm/trim_rounds.sh), each round starting with the tree tuned again; the fifth and later
+# rounds repair setup to 15 ps instead of 5.
 # Last, a repeater goes on each net whose far loads are within 20 ps of the slew limit, which the trim sessions'
 # repair leaves (flow/tresco_hdm/eco_slew.tcl). The tenth pass ended its third round with setup -15.2 ps at SS, two
 # slew pins and hold -10.4 ps at SS on one port register. In the eleventh, rounds four to eight and the repeater

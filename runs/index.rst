@@ -425,6 +425,15 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - tune 104.9 to 78.7 ps of top skew (40 swaps); 83.2 ps after round 3; the first round's route left 269 violations, the second cleared them; setup misses mostly at the lane pins' budgets; fourth round stopped with the session; ``runs/top_thirteenth_pass.rst``
    * - ``tresco_hdm``
+     - thirteenth pass, trim rounds four to seven (scratch build, flow extraction); stopped in the eighth, superseded
+     - -107.0
+     - -1,304.4
+     - +7.8 at FF
+     - -
+     - -
+     - 0
+     - top skew 83.4 ps after round 7; the tune run once more on that database: 400 swaps, 54.0 ps, setup -98.7 ps; no final database or sign-off run; ``runs/top_thirteenth_pass.rst``
+   * - ``tresco_hdm``
      - tree tuned by threshold-voltage swaps on the twelfth pass's balanced database (scratch, one session)
      - -174.3
      - -87,615
@@ -488,7 +497,7 @@ Records
 - ``lane_input_slew_trial.rst``: the lane inputs' slew behind the flat setup and gate-enable misses, and a scratch trial of a slew limit in the lane's views
 - ``top_twelfth_pass.rst``: the top from its clock stage on the lane's slew-limited views, seven trim rounds, a run of sign-off's timing groups and the own checks
 - ``top_tree_balance_trial.rst``: where the top tree's skew comes from, and balance changes tried on the twelfth pass's route
-- ``top_thirteenth_pass.rst``: the top from its clock stage on the lane's budgeted views, with the tuned tree; ECO under way
+- ``top_thirteenth_pass.rst``: the top from its clock stage on the lane's budgeted views, with the tuned tree; seven trim rounds, then stopped as superseded
 - ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage

@@ -21,15 +21,16 @@ since its clock stage had gone wrong:
    chain                     buffers  input_ps leaves_ps  load
    clock_branch32                193    6684.5       0.0  u_ingress_gate.u_icg_7/CLK
 
-Cause: in this placement the 81 registers of the ingress gate's copy ``u_icg_7`` (around
-81, 185 um) were all row-header registers, and all of them gave their places to lane copies
-hung on leaves near their lanes. The tap was left with no register; the tree builder built
-nothing under it, and the branch balance, which aims each tap's input at the leaf target
-less its tree, kept adding delay buffers to a tap whose tree read 0 ps (193 buffers, 6.7
-ns). Its enable path then took hundreds of hold buffers at FF against that clock, and the
-write into ``u_ingress_gate.u_icg_7/ENA`` missed setup by 1,270.4 ps. The scratch trial on
-the thirteenth pass's placement had not met this, since its row-header registers shared
-their taps with other ingress registers.
+Cause, as far as the logs show it (the database was overwritten by the second try before
+it was traced): the taps report gives ``u_ingress_gate.u_icg_7``, a copy of the ingress
+gate for 81 registers around 81, 185 um, a tree of 0.0 ps, that is, no register below it
+once the copies were made; in this try 284 port registers gave their places to lane copies
+hung on leaves near their lanes, and those 81 registers lie where the row headers' lane
+copies start. The branch balance, which aims each tap's input at the leaf target less its
+tree, kept adding delay buffers to a tap whose tree read 0 ps (193 buffers, 6.7 ns). Its
+enable path then took hundreds of hold buffers at FF against that clock, and the write into
+``u_ingress_gate.u_icg_7/ENA`` missed setup by 1,270.4 ps. The scratch trial on the
+thirteenth pass's placement had not met this.
 
 Fix: ``flow/tresco_hdm/copies.tcl`` takes off every tap left without a register once the
 copies are made (a gate copy, with any gate behind it, or a tap buffer; a gate of the RTL

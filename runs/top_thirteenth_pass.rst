@@ -1,5 +1,5 @@
-Top thirteenth pass: the lane's budgeted views and the tuned tree (ECO under way)
-================================================================================
+Top thirteenth pass: the lane's budgeted views and the tuned tree (stopped in its ECO)
+====================================================================================
 
 The thirteenth pass builds the top from its clock stage on the lane's flow views with each
 input's budget (``runs/lane_budget_views_trial.rst``), with the ECO of the commits after
@@ -14,10 +14,14 @@ commits, and the fix of ``eeccb71`` changes nothing in a round before a leaf net
 split, so make reaches the same databases from ``eeccb71``. Ten threads, fourteen for
 detailed routing. The lane is the signed-off lane of ``runs/lane_tree_rebuild.rst``.
 
-**State at this record:** three trim rounds are done and the fourth was stopped with the
-session; there is no final database and no sign-off run of this pass yet. Setup figures of a
-round are those its successor starts from (the flow's extraction after the round's
-route).
+**State at this record:** seven trim rounds are done (the fourth to seventh on 2026-12-27,
+from the fourth round's start, on commit ``eeccb71``'s scripts), and the eighth was stopped
+in its setup session, since the pass was superseded by the fourteenth
+(``runs/lane_port_copies_trial.rst``, ``runs/top_fourteenth_pass.rst``): its remaining
+misses sit at lane pins that only the later commits' copies reach, and a sign-off run of it,
+which reads the budgeted views, would have failed on them. There is no final database and
+no sign-off run of this pass. Setup figures of a round are those its successor starts from
+(the flow's extraction after the round's route).
 
 Stages
 ------
@@ -77,6 +81,26 @@ Stages
      - -
      - +7.9
      - 0 violations
+   * - trim round 4 (``6_eco``)
+     - -138.6
+     - -1,175.5
+     - +7.9
+     - 0 violations
+   * - trim round 5 (``6_eco``), setup margin 15 ps from here
+     - -119.5
+     - -1,280.0
+     - +7.8
+     - 0 violations
+   * - trim round 6 (``6_eco``)
+     - -111.3
+     - -1,404.9
+     - +7.8
+     - 0 violations
+   * - trim round 7 (``6_eco``)
+     - -107.0
+     - -1,304.4
+     - +7.8
+     - 0 violations; the eighth round was stopped in its setup session
 
 The balance session moved 133 of 169 branches, added 8 delay buffers and took the
 write-buffer SRAM gates ``u_north_gate.u_icg_4`` and ``u_south_gate.u_icg_4`` to ICGx5
@@ -105,8 +129,16 @@ of the column. The first trim round split this net and
 ``clknet_2_2__leaf__39170__1_net`` (the twelfth pass's limit, the same pattern) for their
 clock slew. After the third round the same probe read 496.7 to 579.9 ps (skew 83.2 ps):
 the far half of the first net, now on ``clock_split_1``, holds the earliest sink
-(``u_config.decoder[97]``), and the latest is ``u_config.decoder[1709]``. The tree is read
-again, with sign-off's parasitics, on the final database.
+(``u_config.decoder[97]``), and the latest is ``u_config.decoder[1709]``. After the
+seventh round it read 497.2 to 580.6 ps (skew 83.4 ps; earliest ``u_config.decoder[928]``
+on ``clock_split_2``, latest ``g_queue[1].u_queue.head_entry[90]``).
+
+The tune session, run once more on the seventh round's database in a scratch session of
+the next commit's script (start and result given by name), took 400 swaps, its limit, and
+read 515.8 to 569.8 ps (skew 54.0 ps), with setup at SS from -107.0 to -98.7 ps on its own
+figures (no net changed; hold at FF was not read in that session). The trim rounds' routes had moved the tree by as much as the
+tune at the balance had won; from the commit after this record each trim round starts
+with the tune.
 
 Setup
 -----

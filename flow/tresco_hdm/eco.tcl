@@ -231,8 +231,8 @@ proc split_slow_clock_leaves {limit} {
 
 # Trim rounds: make runs trim_ss, trim_ff and eco_route again on the last round's routed and extracted database
 # until a round starts clean. A round is clean when setup at SS is met, no pin is over the slew or capacitance limit
-# at SS with the test controls free, no register clock pin is over the clock slew limit, and hold at FF was met
-# after the last route (the route's own report, since this session has SS alone).
+# at SS with the test controls free, no register clock pin is over the clock slew limit, hold at FF was met after
+# the last route (the route's own report, since this session has SS alone), and the round's tune swapped nothing.
 set clock_pin_slew_limit 60
 if {$phase eq "trim_ss"} {
   unset_case_analysis [get_ports $held_inputs]
@@ -251,9 +251,11 @@ if {$phase eq "trim_ss"} {
   if {![regexp {hold_wns_ff (\S+)} $hold_line -> hold_wns]} {
     error "eco trim_ss: no hold figure in $hold_summary"
   }
-  puts [format "eco trim_ss: %s starts at setup %.1f ps (SS), %d slew, %d capacitance and %d clock slew misses (SS), hold %.1f ps (FF)" \
-    $start $setup_wns $slew_misses $cap_misses $clock_misses $hold_wns]
-  if {$setup_wns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_misses == 0 && $hold_wns >= 0} {
+  set tune_swaps [expr {[info exists ::env(TRIM_TUNE_SWAPS)] ? $::env(TRIM_TUNE_SWAPS) : 0}]
+  puts [format "eco trim_ss: %s starts at setup %.1f ps (SS), %d slew, %d capacitance and %d clock slew misses (SS), hold %.1f ps (FF), %d tune swaps" \
+    $start $setup_wns $slew_misses $cap_misses $clock_misses $hold_wns $tune_swaps]
+  if {$setup_wns >= 0 && $slew_misses == 0 && $cap_misses == 0 && $clock_misses == 0 && $hold_wns >= 0
+      && $tune_swaps == 0} {
     puts "eco trim_ss: converged"
     exit
   }

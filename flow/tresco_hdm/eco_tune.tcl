@@ -21,9 +21,10 @@
 source $::env(ROOT)/flow/tresco_hdm/setup.tcl
 source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
 
+# The trim rounds tune their start database again in place (TUNE_START and TUNE_RESULT, flow/tresco_hdm/trim_rounds.sh)
 set corner ss
-set start 6_eco_balance
-set result 6_eco_tune
+set start [expr {[info exists ::env(TUNE_START)] ? $::env(TUNE_START) : "6_eco_balance"}]
+set result [expr {[info exists ::env(TUNE_RESULT)] ? $::env(TUNE_RESULT) : "6_eco_tune"}]
 set tune_swap_limit 400
 set tune_min_gain 0.5
 set tune_tolerance 0.05

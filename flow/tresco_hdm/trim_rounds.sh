@@ -44,7 +44,19 @@ for round in $(seq "$first" "$rounds"); do
   if [ "$round" -ge 5 ]; then
     margin=15
   fi
-  run "$dir/eco_trim_ss.log" TRIM_START=$start TRIM_SETUP_MARGIN=$margin ECO_PHASE=trim_ss "$@" flow/tresco_hdm/eco.tcl
+  # The tree is tuned again at the start of each round, in place: the thirteenth pass's tune read 78.7 ps of top
+  # skew on its balanced database, and the setup, hold and trim sessions' routes took it to 83.4 ps by the end of
+  # its seventh round (flow extraction). A round whose tune swapped a cell does not count as clean, since its hold
+  # figure at FF is that of the route before the swaps.
+  run "$dir/eco_tune_round.log" TUNE_START=$start TUNE_RESULT=$start "$@" flow/tresco_hdm/eco_tune.tcl
+  cp "$dir/eco_tune_round.log" "$dir/eco_tune_$round.log"
+  swaps=$(sed -n 's/^eco_tune: \([0-9]*\) swaps,.*/\1/p' "$dir/eco_tune_round.log")
+  if [ -z "$swaps" ]; then
+    echo "FAIL: no swap count in $dir/eco_tune_round.log"
+    exit 1
+  fi
+  run "$dir/eco_trim_ss.log" TRIM_START=$start TRIM_SETUP_MARGIN=$margin TRIM_TUNE_SWAPS=$swaps ECO_PHASE=trim_ss "$@" \
+    flow/tresco_hdm/eco.tcl
   cp "$dir/eco_trim_ss.log" "$dir/eco_trim_ss_$round.log"
   if grep -q "^eco trim_ss: converged" "$dir/eco_trim_ss.log"; then
     if [ "$start" = 6_eco_route ]; then
