@@ -56,3 +56,50 @@ its port through the lane it enters:
    FLOORPLAN CHECK PASS
 
 The placed top of the fourth to thirteenth passes held eight core chains of 1,201 flops.
+
+The placed netlist of that placement flushed in full (``scripts/scan_flush.py`` on the
+netlist written from ``3_place``, the lane's sign-off netlist under it)::
+
+   PASS chain scan_in[13] to scan_out[13] (core_clk): 982 flops, 0 of 990 output bits wrong, 0 flops hold a wrong bit
+   PASS 28524 of 28524 scan flops on a chain
+   FIGURE scan_chains_failed 0 (limit 0, of 30 chains, 28534 flops)
+
+Both checks were seen to fail on bad inputs of the new kind: the flush with a chain file
+whose prefix for ``scan_in[0]`` names ``u_lane1/scan_in[0]`` (``FAIL scan_flush: scan_in[0]:
+the prefix enters u_lane1/scan_in[0] ...``), and the floorplan check without the lane's
+chain file (``FAIL scan_chains no lane chain file``, the prefixed chains then counted at
+100 flops and reaching no scan output).
+
+Second try: stopped at the clock stage
+--------------------------------------
+
+The second try ran from commit ``7e0aaea``. Its floorplan was the same file as the
+first try's (same MD5), and its placement was taken from the scratch placement above,
+which had run from the same inputs at the same thread count; make then ran the clock stage:
+
+.. code-block:: text
+
+   copies: 968 lane update copies (507 of registers that capture a port, 278 of which took their original's place)
+   copies: 0 taps left without registers taken off:
+   TIMING 4_clock_setup setup_wns_ss -225.7 setup_tns_ss -17958.8 (ss alone)
+
+   Startpoint: head_target[1]$_DFFE_PN_
+   Endpoint: link_ready$_DFF_PN0_
+        3   49.6  195.6  134.4 1134.4 ^ core_clk (in)
+        1    0.5   17.9   37.9 1172.3 ^ clone_1_clock_free_tap0/Y (BUFx12f_ASAP7_75t_L)
+                   17.9    0.0 1172.3 ^ link_ready$_DFF_PN0_/CLK (DFFASRHQNx1_ASAP7_75t_R)
+                              -225.7   slack (VIOLATED)
+
+Cause: ``link_ready``, a port register at 2.4, 5.9 um, fell in the cluster of 23
+free-running registers around 207.6, 66.8 um that ``clock_free_tap0`` serves; the check on a
+cluster's width reads it between the 5th and 95th percentiles, so the lone far register
+did not split it. The tree builder reached it by a clone of the tap buffer, placed beside
+it and hung on the tap's input as it stood then, ``core_clk`` itself; the trunk, built
+after, moved the tap onto its branch but not the clone, so ``link_ready`` took its clock at
+172.3 ps, 300 ps ahead of the window. The first try's ``link_ready`` took its clock at the
+same 172.3 ps (-219.9 ps). The thirteenth pass's clock stage has no clone: its ``clock_free_tap0``
+held 285 registers around 329.2, 64.0 um, and ``link_ready`` sat in another cluster.
+
+Fix: ``flow/tresco_hdm/clock.tcl`` takes each register farther than 100 um from its
+cluster's middle to the nearest cluster within 100 um of it, or gives it a cluster of its
+own, and stops with an error if a clone of the tree builder is left on ``core_clk``.

@@ -331,6 +331,68 @@ proc split_wide {clusters} {
   return $result
 }
 
+# A register far from the middle of its cluster goes to the nearest cluster within tap_reach of it, or gets a cluster
+# of its own. split_wide reads a cluster's width between its 5th and 95th percentiles, so a lone register far from
+# the rest stays in: in the fourteenth pass link_ready, a port register at 2.4, 5.9 um, fell in a cluster of 23
+# free-running registers around 207.6, 66.8 um. The tree builder reached it by a clone of the tap buffer, which it
+# hung on the tap's input, core_clk, before the trunk was built, and there it stayed: its clock came at 172.3 ps,
+# and its D missed setup by 225.7 ps after the clock stage.
+set tap_reach [expr {100 * $dbu}]
+proc gather_outliers {clusters} {
+  global tap_reach
+  set kept {}
+  set outliers {}
+  foreach cluster $clusters {
+    lassign $cluster centre members
+    set near {}
+    foreach load $members {
+      lassign [location [$load getInst]] x y
+      if {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) > $tap_reach} {
+        lappend outliers $load
+      } else {
+        lappend near $load
+      }
+    }
+    if {[llength $near]} {
+      lappend kept [list $centre $near]
+    }
+  }
+  foreach load $outliers {
+    lassign [location [$load getInst]] x y
+    set best -1
+    set best_distance -1
+    set index 0
+    foreach cluster $kept {
+      lassign [lindex $cluster 0] centre_x centre_y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$distance <= $tap_reach && ($best_distance < 0 || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best < 0} {
+      lappend kept [list [list $x $y] [list $load]]
+    } else {
+      lset kept $best 1 [concat [lindex $kept $best 1] [list $load]]
+    }
+  }
+  # Each cluster's middle again, from the members it kept
+  set result {}
+  foreach cluster $kept {
+    set members [lindex $cluster 1]
+    set sum_x 0
+    set sum_y 0
+    foreach load $members {
+      lassign [location [$load getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend result [list [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] $members]
+  }
+  return $result
+}
+
 set taps {}
 set sram_taps {}
 foreach source [concat [list $clock_net] $regional_gates] {
@@ -355,7 +417,7 @@ foreach source [concat [list $clock_net] $regional_gates] {
   set groups {}
   if {[llength $registers]} {
     set count [expr {max(1, round([llength $registers] / double($cluster_size)))}]
-    set groups [split_wide [cluster_registers $registers $count]]
+    set groups [gather_outliers [split_wide [cluster_registers $registers $count]]]
   }
   set srams {}
   foreach {iterm sram_net} $sram_clock_pins {
@@ -430,7 +492,7 @@ foreach source [concat [list $clock_net] $regional_gates] {
     set nested_net [[$nested findITerm GCLK] getNet]
     set nested_registers [clock_loads $nested_net]
     set count [expr {max(1, round([llength $nested_registers] / double($cluster_size)))}]
-    set nested_groups [split_wide [cluster_registers $nested_registers $count]]
+    set nested_groups [gather_outliers [split_wide [cluster_registers $nested_registers $count]]]
     set nested_index 0
     set nested_net_name [$nested_net getName]
     foreach group $nested_groups {
@@ -907,5 +969,17 @@ foreach gate [concat $lane_gates [lmap pin $taps {$pin getInst}]] {
     [pin_arrival [$gate findITerm GCLK]]]
 }
 close $channel
+
+# The tree builder may clone a tap's buffer or gate for a far register and hang the clone on the tap's input as it
+# stood then, core_clk, where the trunk leaves it unbalanced (fourteenth pass, above). None may be left there.
+set stray {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isOutputSignal] && [string match clone* [[$iterm getInst] getName]]} {
+    lappend stray [[$iterm getInst] getName]
+  }
+}
+if {[llength $stray]} {
+  error "clock: tree-builder clones left on [$clock_net getName]: $stray"
+}
 
 save_stage 4_clock_tree

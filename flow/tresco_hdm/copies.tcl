@@ -640,9 +640,8 @@ puts "copies: $enable_groups enable copies of $enable_cells cells in all; not co
 puts "copies: $copy_taps taps added for copies out of reach of their clock's leaves"
 
 # A tap whose registers all gave their places to copies hung elsewhere drives nothing: in the fourteenth pass's
-# first clock stage the balance aimed u_ingress_gate.u_icg_7, whose 81 registers were all row headers taken to
-# their lanes, at leaves that it no longer had, by 193 delay buffers (6.7 ns), and its enable took hundreds of hold
-# buffers. Such a tap, a copy of its gate or a tap buffer, is taken off with any gate behind it before the trees and
+# first clock stage the balance aimed u_ingress_gate.u_icg_7, whose tree read 0.0 ps once the copies were made,
+# at leaves that it did not have, by 193 delay buffers (6.7 ns), and its enable took hundreds of hold buffers. Such a tap, a copy of its gate or a tap buffer, is taken off with any gate behind it before the trees and
 # branches are built; a gate of the RTL stays.
 proc tap_leaf_count {net} {
   set count 0
