@@ -201,8 +201,12 @@ runs by the check and the database it runs on.
      - low
      - The estimated 9,788 top core-domain flops make eight core chains of about 1,220
        flops, over the 1,200 target.
-     - A ninth top core chain unless the first synthesis count is below 9,600.
-     - Scan target check on the synthesized top. Scan flush simulation.
+     - A ninth top core chain unless the first synthesis count is below 9,600. The
+       synthesis counted 10,805 core flops, which left eight of nine chains at 1,201; from
+       the fourteenth pass each lane chain runs behind 100 core flops, so no chain holds
+       more than 982.
+     - Scan target check on the placed top (``make floorplan-placed``). Scan flush
+       simulation.
    * - D8
      - high
      - Lanes s0 to s2 are empty but a row waits in the ingress register for

@@ -16,55 +16,37 @@ register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.r
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been made, since it waits for the closure. The RTL is frozen at commit `4b46db7` and the outline is
-fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
+The design is **not signed off**, and release 1.0 has not been made, since it waits for the
+closure. The RTL is frozen at commit `4b46db7` and the outline is fixed (lane 46.33 x 102.06
+um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
 
-The lane's tree was rebuilt (quarters and taps of equal load) and its ECO round repairs
-hold to 25 ps; its full sign-off run passes (SIGNOFF PASS, 26 checks,
-`runs/lane_tree_rebuild.rst`), with a tree skew of 61.1 ps against 80.
+- **Lane:** SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`), tree skew 61.1 ps against
+  80; its tree takes 197.3 to 258.4 ps against the planned 150 to 200 ps (open).
+- **Top, last full sign-off run:** the twelfth pass (`runs/top_twelfth_pass.rst`, flow of
+  commit `8114362`): SIGNOFF FAIL. 26 checks pass, among them slack (setup +15.9 ps at SS,
+  hold +4.6 ps at FF; paths through the SRAM stand-ins are estimates), electrical, DRC, LVS,
+  crossings, equivalence, the gate-level tests and the IR drop (1.86% VDD, 2.42% VSS,
+  estimates). clocks fails on the port register skew (61.0 ps against 50), and rtl stands
+  open on its tool row. `runs/signoff.csv` holds this run's figures.
+- **Thirteenth pass** (`runs/top_thirteenth_pass.rst`): the lane's views with each input's
+  budget and the tuned tree; stopped after seven trim rounds, since its setup misses (-107.0
+  ps at SS, flow extraction) sit at lane pins fed from port registers across the die, which
+  only the later commits reach. Its top tree read 83.4 ps of skew after the rounds, and 54.0
+  ps when tuned once more.
+- **Fourteenth pass** (`runs/top_fourteenth_pass.rst`), under way from the floorplan: lane
+  copies of port registers between the port and the lane, the scan inputs held by case
+  analysis in func (`runs/lane_port_copies_trial.rst`), each lane chain behind 100 core
+  flops, so that no chain holds more than 982 flops (floorplan check PASS and a full flush
+  on its placement, against 1,201 before), lone registers on taps of their own, and the tree
+  tuned again at each trim round. Its clock stage read setup -75.4 ps and hold +5.0 ps
+  (estimates); its route and ECO are under way, with no final database yet. Two earlier
+  tries of it stopped at the clock stage and are recorded there.
 
-The eleventh pass's full sign-off run (`runs/top_eleventh_pass.rst`, flow of commit `e646072`) gave
-SIGNOFF OPEN with 28 checks passing, among them slack (setup +6.6 ps at SS, hold +9.8 ps at
-FF; paths through the SRAM stand-ins are estimates), electrical, crossings, equivalence,
-DRC, LVS, every gate-level test, clocks (register clock slew, port register skew) and the
-IR drop (1.90% VDD, 2.40% VSS, estimates). Open: rtl as a tool row (its random runs start
-register copies in states of their own, while its proof matches every register; `make
-copy-check` stands in for the copies). The ECO now runs eight trim rounds, the last four
-with a setup margin of 15 ps, and a last session puts a repeater on any net whose far loads
-come within 20 ps of the slew limit. The project's own checks still miss on the tree's
-skew (124.8 ps across the block, 120.4 ps in the top), on flat setup (-70.2 ps) and the gate
-enables inside the lanes (-36.6 ps), on the lane port budgets and on the scan chains; the
-flat setup and gate-enable misses come from the lane inputs' slew, which the lane's views
-did not limit (`runs/lane_input_slew_trial.rst`: with a limit, a scratch trial read gate
-enables +18.1 ps and flat setup -9.2 ps). The fourth and
-fifth passes are void. Every open item stands in `signoff/pending` with its figure.
-
-The twelfth pass (`runs/top_twelfth_pass.rst`, flow of commit `8114362`) rebuilt the top
-from its clock stage on the lane's views with that slew limit. Its full sign-off run, the
-top's last, gives SIGNOFF FAIL: 26 checks pass, slack among them (setup +15.9 ps at SS,
-hold +4.6 ps at FF), and the IR drop (1.86% VDD, 2.42% VSS, estimates); clocks fails on the
-port register skew (61.0 ps against 50, two write-buffer registers on the early tree), and
-rtl stands open on its tool row. The own checks on it read flat setup -2.0 ps (from -70.2
-ps) and every gate enable positive (+30.1 ps); the lane port budgets still miss (101
-ports), and the tree came out 40 ps early with 143.6 ps of skew, since the trim rounds took
-33 of its cells to SLVT. `runs/signoff.csv` holds this run's figures. From the commit after
-that record the lane's flow views carry each input's budget
-(`runs/lane_budget_views_trial.rst`), the ECO keeps the tree's buffers and inverters from
-its repairs, its balance reads the write-buffer SRAM gates as the trims strengthen them
-(`runs/top_tree_balance_trial.rst`, which also records balance changes that were tried and
-not adopted), and a tune session takes single tree buffers to their SLVT or RVT twins
-(`runs/top_tree_tune_trial.rst`: 105.6 to 77.9 ps of top skew on the twelfth pass's
-balanced database). The thirteenth pass (`runs/top_thirteenth_pass.rst`) takes all of
-these from the clock stage; its ECO is under way (tune: 104.9 to 78.7 ps of top skew on its
-balanced database, flow extraction), with no final database or sign-off run yet; its
-setup misses sit at lane pins fed from port registers across the die. From the commit that
-records `runs/lane_port_copies_trial.rst`, each lane gets a copy of such a register between
-the port and its pin, the scan inputs are held by case analysis in func, as the
-specification holds them, and the tree's repair session buffers the nets of merged copies
-(a scratch clock stage on the thirteenth pass's placement: setup -100.5 to -75.8 ps,
-`in_hdr` pins short of their budgets 30 to 0, `trk_wr_line` 114 to 1); these changes take a
-fourteenth pass from the floorplan. The table keeps the eleventh pass's figures where the
-twelfth pass did not measure them again.
+The project's own checks still miss on the tree (block skew, top skew, the window), on flat
+setup, on the lane port budgets, on the register copies off the chains and on one mutant;
+every open item stands in `signoff/pending` with its figure and the pass it comes from. The
+fourth and fifth passes are void. The table keeps the eleventh and twelfth passes' figures
+where no later run measured them.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -90,7 +72,7 @@ twelfth pass did not measure them again.
 | skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
 | static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 and one of 1,197, since 10,805 core flops cannot fit the nine core ports at 1,200 (the floorplan check's limit; miss); cfg chain 105 | `make scan-flush`, eleventh pass; `make floorplan-placed` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on its placement, floorplan check PASS and all 30 chains flushed on the placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`; fourteenth pass's placement, `runs/top_fourteenth_pass.rst` |
 | flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 26 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests and IR drop; fails clocks (port register skew 61.0 ps against 50); open: rtl (tool row) (`runs/top_twelfth_pass.rst`); the eleventh pass's full run was SIGNOFF OPEN (28 checks, `runs/top_eleventh_pass.rst`) | top sign-off, twelfth pass; `runs/signoff.csv` |
