@@ -136,7 +136,8 @@ on ``clock_split_2``, latest ``g_queue[1].u_queue.head_entry[90]``).
 The tune session, run once more on the seventh round's database in a scratch session of
 the next commit's script (start and result given by name), took 400 swaps, its limit, and
 read 515.8 to 569.8 ps (skew 54.0 ps), with setup at SS from -107.0 to -98.7 ps on its own
-figures (no net changed; hold at FF was not read in that session). The trim rounds' routes had moved the tree by as much as the
+figures (no net changed); a probe of hold at FF on that database read +4.7 ps in func
+(flow extraction), against +7.8 ps after the seventh round's route. The trim rounds' routes had moved the tree by as much as the
 tune at the balance had won; from the commit after this record each trim round starts
 with the tune.
 
