@@ -103,3 +103,45 @@ held 285 registers around 329.2, 64.0 um, and ``link_ready`` sat in another clus
 Fix: ``flow/tresco_hdm/clock.tcl`` takes each register farther than 100 um from its
 cluster's middle to the nearest cluster within 100 um of it, or gives it a cluster of its
 own, and stops with an error if a clone of the tree builder is left on ``core_clk``.
+
+Third try
+---------
+
+The third try runs from commit ``065915c`` (the ECO's files as of ``4b7ebac``): floorplan and
+placement as in the second try, and the clock stage taken from a scratch run of the same
+commit's files on that placement (same inputs, ten threads), whose figures were:
+
+.. code-block:: text
+
+   tap clock_free_tap9: 1 loads around 3.1 6.1          (link_ready on a tap of its own)
+   clock_branch9                  11     534.6     552.5  clock_free_tap9/A
+   TIMING 4_clock_setup setup_wns_ss -75.4 setup_tns_ss -25786.8 (ss alone)
+   TIMING 4_clock hold_wns_ff 5.0 hold_tns_ff 0.0 (ff alone)
+
+make then routed it (65 minutes, 21.9 GB, 0 violations):
+
+.. code-block:: text
+
+   TIMING 5_global_route setup_wns_ss -306.3 setup_tns_ss -194813.2 hold_wns_ff -155.1 hold_tns_ff -51123.0
+   TIMING 5_route setup_wns_ss -314.7 setup_tns_ss -217297.7 hold_wns_ff -126.0 hold_tns_ff -33906.2
+
+against the thirteenth pass's -320.9 ps, -216,906 ps and -101.8 ps at the same stage. A probe
+of the routed database (flow extraction, SS, the lanes' budgeted views) counted lane pins
+short of their budgets: ``dec_wr_data`` 197 (lanes 0 and 1), ``in_hdr`` 112 (lanes 2 and
+3), ``trk_wr_line`` 52 (lanes 2 and 3), 13 others. The worst ``trk_wr_line`` path,
+``u_lane3/trk_wr_line[20]`` at -132.4 ps, starts at its copy at 278.8, 79.7 um, south of
+the lane row: the copy's split point fell in the channel between lanes 2 and 3, which the
+legalizer left for the row's south side, and the wire runs around the lane to its pins on
+the north edge. The worst ``in_hdr`` path, ``u_lane2/in_hdr[45]`` at -87.2 ps, starts at
+``row_hdr[205]`` (a copy that took its original's place) at 157.2, 190.1 um, an SDFHx1 with
+an INVx1 behind it (114.7 ps) into 80 um of wire; these are left to the ECO's repairs.
+
+Its ECO's balance session routed incrementally with no violation left (the thirteenth
+pass's had stopped on a pin without access point and routed everything again), and its
+tune session took 196 swaps: top skew from 114.6 ps (482.9 to 597.5 ps) to 65.1 ps (501.3
+to 566.4 ps), flow extraction without derates. The setup session followed.
+
+From the next commit, a split point in the lane row, in a lane or a channel, goes 2 um
+north of the row, where the lanes' inputs are. A scratch clock stage of that commit on
+this placement put 438 of the 622 port registers and their copies north of the row
+against 110, and 61 south of it against 144 (the rest west or east of the row).

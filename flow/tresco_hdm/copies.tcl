@@ -284,7 +284,10 @@ proc port_read_by {inst} {
 # lane pin, where the two sides' times are in the ratio of their wires. The port side has the period less the
 # port's input budget (Tresco-HDM architecture, Ports), the lane side the lane's input budget of 350 ps
 # (constraints/hdm_lane/func.sdc, budgets at the lane boundary): 600 to 350 ps from a link_ or xbar port (400 ps),
-# 500 to 350 ps from a snp_ port (500 ps). A point inside a lane goes to the nearest side of it, 2 um out.
+# 500 to 350 ps from a snp_ port (500 ps). A point in the lane row, in a lane or in a channel between two, goes 2 um
+# north of the row, where the lanes' inputs are: in the fourteenth pass such points were left to the legalizer, which
+# took copies out of the full channels to the row's south side, and u_lane3/trk_wr_line[20] was reached from its
+# copy at 278.8, 79.7 um around the lane to its north edge, -132.4 ps at SS after the route (flow extraction).
 set port_input_budgets {link_ 400 xbar 400 snp_ 500}
 proc port_split_point {bterm x y} {
   global port_input_budgets dbu block
@@ -305,17 +308,13 @@ proc port_split_point {bterm x y} {
   set px [expr {round($port_x + $fraction * ($x - $port_x))}]
   set py [expr {round($port_y + $fraction * ($y - $port_y))}]
   set gap [expr {round(2 * $dbu)}]
-  foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-    set lane_box [[$block findInst $lane] getBBox]
-    if {$px > [$lane_box xMin] - $gap && $px < [$lane_box xMax] + $gap
-        && $py > [$lane_box yMin] - $gap && $py < [$lane_box yMax] + $gap} {
-      set sides [list \
-        [list [expr {$px - [$lane_box xMin] + $gap}] [expr {[$lane_box xMin] - $gap}] $py] \
-        [list [expr {[$lane_box xMax] + $gap - $px}] [expr {[$lane_box xMax] + $gap}] $py] \
-        [list [expr {$py - [$lane_box yMin] + $gap}] $px [expr {[$lane_box yMin] - $gap}]] \
-        [list [expr {[$lane_box yMax] + $gap - $py}] $px [expr {[$lane_box yMax] + $gap}]]]
-      lassign [lindex [lsort -integer -index 0 $sides] 0] distance px py
-    }
+  set row_boxes [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {[$block findInst $lane] getBBox}]
+  set row_x_min [tcl::mathfunc::min {*}[lmap box $row_boxes {$box xMin}]]
+  set row_x_max [tcl::mathfunc::max {*}[lmap box $row_boxes {$box xMax}]]
+  set row_y_min [tcl::mathfunc::min {*}[lmap box $row_boxes {$box yMin}]]
+  set row_y_max [tcl::mathfunc::max {*}[lmap box $row_boxes {$box yMax}]]
+  if {$px > $row_x_min - $gap && $px < $row_x_max + $gap && $py > $row_y_min - $gap && $py < $row_y_max + $gap} {
+    set py [expr {$row_y_max + $gap}]
   }
   return [list $px $py]
 }
