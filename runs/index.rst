@@ -469,6 +469,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - -
      - 100 core flops ahead of each lane chain: core chains 973 to 979 flops, lane chains 978 to 982 (floorplan check PASS, against 1,201 before); ``runs/top_fourteenth_pass.rst``
+   * - ``tresco_hdm``
+     - fourteenth pass, third try: clock stage (scratch run of the same inputs), route, ECO to the first trim round's start (scratch build)
+     - -150.4
+     - -7,553
+     - -4.6 at FF
+     - 0
+     - -
+     - 0
+     - clock stage -75.4 ps, +5.0 ps at FF (estimates); route -314.7 ps, -126.0 ps at FF, 0 violations in 65 minutes; balance routed incrementally, 0 violations; tune 114.6 to 65.1 ps of top skew; setup session -38.7 ps on estimates; hold session routed every net again, 0 violations; round 1's tune 84.9 to 63.6 ps; 158 slew and 21 clock slew misses at SS left to the trims; ``runs/top_fourteenth_pass.rst``
 
 Records
 -------
@@ -501,4 +510,4 @@ Records
 - ``top_tree_tune_trial.rst``: the top's tree tuned by threshold-voltage swaps of its cells, tried on the twelfth pass's balanced database
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage
-- ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; its first try void at the clock stage
+- ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; two tries stopped at the clock stage, the third in its ECO

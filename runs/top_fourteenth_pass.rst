@@ -139,7 +139,16 @@ an INVx1 behind it (114.7 ps) into 80 um of wire; these are left to the ECO's re
 Its ECO's balance session routed incrementally with no violation left (the thirteenth
 pass's had stopped on a pin without access point and routed everything again), and its
 tune session took 196 swaps: top skew from 114.6 ps (482.9 to 597.5 ps) to 65.1 ps (501.3
-to 566.4 ps), flow extraction without derates. The setup session followed.
+to 566.4 ps), flow extraction without derates. The setup session read -199.2 ps before its
+repair and -38.7 ps (TNS -59.4 ps) after it, on estimates for the nets it changed. The hold
+session changed 7,685 nets, so every signal net but the unchanged clock nets was routed
+again (0 violations), and read hold -4.6 ps at FF after that route. The first trim round's
+tune then found the tree at 494.9 to 579.9 ps (84.9 ps: the setup and hold routes had moved
+it) and took it to 502.4 to 566.0 ps (63.6 ps) with 139 swaps; the round started at setup
+-150.4 ps (TNS -7,553 ps), 158 slew and 21 clock slew misses at SS, hold -4.6 ps at FF.
+
+**State at this record (2026-12-27, about 10:00):** the first trim round's setup session is
+running and stops with the session; the next resumes the rounds from ``6_eco_route``.
 
 From the next commit, a split point in the lane row, in a lane or a channel, goes 2 um
 north of the row, where the lanes' inputs are. A scratch clock stage of that commit on

@@ -40,7 +40,8 @@ um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
   on its placement, against 1,201 before), lone registers on taps of their own, and the tree
   tuned again at each trim round. Its clock stage read setup -75.4 ps and hold +5.0 ps
   (estimates), its route -314.7 ps and -126.0 ps at FF with no violation (flow extraction),
-  and its ECO's tune took the top skew from 114.6 to 65.1 ps; the ECO is under way, with no
+  and its ECO's tune took the top skew from 114.6 to 65.1 ps; its hold session left -4.6 ps
+  at FF after a full route with no violation, and its trim rounds are under way, with no
   final database yet. Two earlier tries stopped at the clock stage and are recorded there.
   From commit `d33fc76` a lane copy whose split point falls in the lane row goes north of
   the row, which the fourteenth pass does not have yet.
