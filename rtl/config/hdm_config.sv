@@ -244,9 +244,10 @@ module hdm_config
   end
 
   // The response has no reset, because the cfg side may still be capturing it
-  // when a core reset arrives.
+  // when a core reset arrives, and the error response is loaded only in the cycle that
+  // leaves reset.
   always_ff @(posedge clk) begin
-    if ((state == START) && req_seen) begin
+    if (rst_n && (state == START) && req_seen) begin
       ack_rdata <= '0;
       ack_err <= 1'b1;
     end else if (state == DECODE) begin

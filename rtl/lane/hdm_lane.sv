@@ -3,7 +3,8 @@
 // form partial address residues in s1, pick the decoder and way in s2, and read the
 // target in s3.
 // All stages move together on advance. The decoder and tracker copies take their
-// updates at any edge, and an allocate also flags the rows it meets in s1 to s3.
+// updates at any edge, and an allocate also flags the rows it meets in s1 to s3 and the
+// rows ahead of stage 1, in s0 and in the ingress register, whose compare comes later.
 module hdm_lane
   import hdm_pkg::*;
 (
@@ -32,8 +33,12 @@ module hdm_lane
   output logic [LANE_SCAN_CHAINS-1:0] scan_out
 );
 
+  logic in_bi_conflict;
+  logic in_update_match;
+
   logic s0_valid;
   logic [HDR_W-1:0] s0_hdr;
+  logic s0_bi_conflict;
 
   logic s1_valid;
   logic [HDR_W-1:0] s1_hdr;
@@ -104,6 +109,8 @@ module hdm_lane
     .trk_wr_line(trk_wr_line),
     .lookup_line(stage_line[0]),
     .lookup_hit(tracker_hit),
+    .ingress_line(in_hdr[ADDR_LSB +: LINE_ADDR_W]),
+    .ingress_update_match(in_update_match),
     .stage_line(stage_line),
     .update_match(update_match)
   );
@@ -120,6 +127,27 @@ module hdm_lane
   always_ff @(posedge lane_clk) begin
     if (advance && in_valid) begin
       s0_hdr <= in_hdr;
+    end
+  end
+
+  // Rows ahead of stage 1 make their tracker compare later, against the copy as it is
+  // then, so an allocate flags them as well: the row waiting in the ingress register
+  // until it moves into s0, and the row in s0 until it moves into s1.
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      in_bi_conflict <= 1'b0;
+    end else if (advance) begin
+      in_bi_conflict <= 1'b0;
+    end else if (in_valid && in_update_match) begin
+      in_bi_conflict <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge lane_clk) begin
+    if (advance) begin
+      s0_bi_conflict <= in_bi_conflict || in_update_match;
+    end else if (update_match[0]) begin
+      s0_bi_conflict <= 1'b1;
     end
   end
 
@@ -151,7 +179,7 @@ module hdm_lane
   // already done. Flags of bubbles are left as they fall and masked at the output.
   always_ff @(posedge lane_clk) begin
     if (advance && s0_valid) begin
-      s1_bi_conflict <= tracker_hit || update_match[0];
+      s1_bi_conflict <= s0_bi_conflict || tracker_hit || update_match[0];
     end else if (update_match[1]) begin
       s1_bi_conflict <= 1'b1;
     end

@@ -10,6 +10,8 @@ module hdm_lane_tracker
   input  logic [LINE_ADDR_W-1:0] trk_wr_line,
   input  logic [LINE_ADDR_W-1:0] lookup_line,
   output logic lookup_hit,
+  input  logic [LINE_ADDR_W-1:0] ingress_line,
+  output logic ingress_update_match,
   input  logic [3:0][LINE_ADDR_W-1:0] stage_line,
   output logic [3:0] update_match
 );
@@ -46,7 +48,10 @@ module hdm_lane_tracker
     assign entry_match[index] = entry_valid[index] && !selected && (entry_line[index] == lookup_line);
   end
 
-  // rows held or moving at an allocate are flagged against its line
+  // rows held or moving at an allocate are flagged against its line: the row in the
+  // ingress register and the rows in s0 to s3
+  assign ingress_update_match = allocate && (ingress_line == trk_wr_line);
+
   for (genvar stage = 0; stage < 4; stage++) begin : g_update
     assign update_match[stage] = allocate && (stage_line[stage] == trk_wr_line);
   end

@@ -1,11 +1,11 @@
 // Queue drain (E9): up to two queue heads a cycle to the two crossbar ports.
-// While both ports have credits, a header with a north line leaves on port 0 and one with
-// a south line on port 1, and headers without a line go to port 0 from even targets and
-// to port 1 from odd ones. When one port runs out of credits the other takes every head.
-// The two ports thus pick from disjoint sets, each round robin from its own pointer, and
-// each band is read at most once a cycle, without a second pick that depends on the first.
-// The band read registers drive the banks at the next edge and tell the write side which
-// bank to avoid.
+// The first pick is the first waiting head at or after a round-robin pointer. The second
+// is the next waiting head after it whose line, if it has one, lies in the other band, so
+// that each band is read at most once a cycle; a head without a line pairs with any
+// other. The first pick goes to port 0 when port 0 has a credit and to port 1 otherwise,
+// and the second to port 1 when both ports have credits. The pointer moves past the
+// first pick. The band read registers drive the banks at the next edge and tell the write
+// side which bank to avoid.
 module hdm_drain
   import hdm_pkg::*;
 (
@@ -35,8 +35,20 @@ module hdm_drain
 
   logic [NUM_TARGETS-1:0] north;
   logic [NUM_TARGETS-1:0] south;
-  logic [NUM_TARGETS-1:0] plain;
-  logic [NUM_TARGETS-1:0] even;
+  logic [NUM_TARGETS-1:0] after_pointer;
+  logic [NUM_TARGETS-1:0] pointer_next;
+  logic [2*NUM_TARGETS-1:0] ordered;
+  logic [2*NUM_TARGETS-1:0] ordered_not_north;
+  logic [2*NUM_TARGETS-1:0] ordered_not_south;
+  logic [2*NUM_TARGETS-1:0] earlier;
+  logic [2*NUM_TARGETS-1:0] first_ordered;
+  logic [2*NUM_TARGETS-1:0] second_any;
+  logic [2*NUM_TARGETS-1:0] second_not_north;
+  logic [2*NUM_TARGETS-1:0] second_not_south;
+  logic [NUM_TARGETS-1:0] first;
+  logic [NUM_TARGETS-1:0] second;
+  logic first_north;
+  logic first_south;
   logic [2*NUM_TARGETS-1:0] port_pick;
   logic [1:0] send;
   logic [1:0] port_line;
@@ -47,64 +59,90 @@ module hdm_drain
     for (int q = 0; q < NUM_TARGETS; q++) begin
       north[q] = head_entry[q*QUEUE_W + LINE_BIT] & ~head_entry[q*QUEUE_W + SLOT_LSB + 7];
       south[q] = head_entry[q*QUEUE_W + LINE_BIT] & head_entry[q*QUEUE_W + SLOT_LSB + 7];
-      plain[q] = ~head_entry[q*QUEUE_W + LINE_BIT];
-      even[q] = (q % 2 == 0);
+    end
+  end
+
+  // Waiting heads in round-robin order from the pointer: the heads at or after it first.
+  assign ordered = {head_valid & ~after_pointer, head_valid & after_pointer};
+  assign ordered_not_north = ordered & ~{north, north};
+  assign ordered_not_south = ordered & ~{south, south};
+
+  // first pick, and the heads behind it that may pair with it
+  for (genvar i = 0; i < 2*NUM_TARGETS; i++) begin : g_order
+    if (i == 0) begin : g_lowest
+      assign earlier[i] = 1'b0;
+    end else begin : g_above
+      assign earlier[i] = |ordered[i-1:0];
+    end
+    assign first_ordered[i] = ordered[i] & ~earlier[i];
+  end
+
+  // The second pick for each band of the first is found in parallel, and the first's band
+  // selects one of them.
+  function automatic logic [2*NUM_TARGETS-1:0] lowest(input logic [2*NUM_TARGETS-1:0] candidates);
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < 2*NUM_TARGETS; i++) begin
+      lowest[i] = candidates[i] & ~seen;
+      seen = seen | candidates[i];
+    end
+  endfunction
+
+  assign second_any = lowest(ordered & earlier);
+  assign second_not_north = lowest(ordered_not_north & earlier);
+  assign second_not_south = lowest(ordered_not_south & earlier);
+
+  assign first = first_ordered[NUM_TARGETS-1:0] | first_ordered[2*NUM_TARGETS-1:NUM_TARGETS];
+  assign first_north = |(first & north);
+  assign first_south = |(first & south);
+
+  always_comb begin
+    logic [2*NUM_TARGETS-1:0] second_ordered;
+    if (first_north) begin
+      second_ordered = second_not_north;
+    end else if (first_south) begin
+      second_ordered = second_not_south;
+    end else begin
+      second_ordered = second_any;
+    end
+    second = second_ordered[NUM_TARGETS-1:0] | second_ordered[2*NUM_TARGETS-1:NUM_TARGETS];
+  end
+
+  for (genvar q = 0; q < NUM_TARGETS; q++) begin : g_pointer
+    if (q == 0) begin : g_lowest
+      assign pointer_next[q] = 1'b0;
+    end else begin : g_above
+      assign pointer_next[q] = |first[q-1:0];
+    end
+  end
+
+  // Port picks: the credit checks come last because they are the later inputs.
+  assign port_pick[NUM_TARGETS-1:0] = first & {NUM_TARGETS{port_available[0]}};
+  assign port_pick[2*NUM_TARGETS-1:NUM_TARGETS] = (port_available[0] ? second : first)
+                                                  & {NUM_TARGETS{port_available[1]}};
+  assign send[0] = (|head_valid) & port_available[0];
+  assign send[1] = (port_available[0] ? (|second) : (|head_valid)) & port_available[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_pointer <= '1;
+    end else if (|send) begin
+      after_pointer <= pointer_next;
     end
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_port
-    logic [NUM_TARGETS-1:0] after_pointer;
-    logic [NUM_TARGETS-1:0] fits;
-    logic [2*NUM_TARGETS-1:0] ordered;
-    logic [2*NUM_TARGETS-1:0] first;
-    logic [2*NUM_TARGETS-1:0] ordered_all;
-    logic [2*NUM_TARGETS-1:0] first_all;
-    logic [NUM_TARGETS-1:0] pick_own;
-    logic [NUM_TARGETS-1:0] pick_any;
     logic [NUM_TARGETS-1:0] pick;
-    logic [NUM_TARGETS-1:0] pointer_next;
     logic [QUEUE_W-1:0] picked;
     logic [TARGET_W-1:0] picked_target;
     logic [WB_SLOT_W-1:0] slot;
     logic line;
-    logic other_available;
     logic credit_in;
     logic [CREDIT_W-1:0] credit;
-    logic available;
 
     // a credit returned last cycle counts at once
-    assign available = (credit != '0) | credit_in;
-
-    // Round robin from the pointer over the own class of heads and, in parallel, over all
-    // heads for the case that the other port has no credit. The credit checks come last
-    // because they are the later inputs.
-    assign fits = head_valid & ((p == 0) ? (north | (plain & even)) : (south | (plain & ~even)));
-    assign ordered = {fits & ~after_pointer, fits & after_pointer};
-    assign ordered_all = {head_valid & ~after_pointer, head_valid & after_pointer};
-
-    for (genvar i = 0; i < 2*NUM_TARGETS; i++) begin : g_order
-      if (i == 0) begin : g_lowest
-        assign first[i] = ordered[i];
-        assign first_all[i] = ordered_all[i];
-      end else begin : g_above
-        assign first[i] = ordered[i] & ~|ordered[i-1:0];
-        assign first_all[i] = ordered_all[i] & ~|ordered_all[i-1:0];
-      end
-    end
-
-    assign pick_own = first[NUM_TARGETS-1:0] | first[2*NUM_TARGETS-1:NUM_TARGETS];
-    assign pick_any = first_all[NUM_TARGETS-1:0] | first_all[2*NUM_TARGETS-1:NUM_TARGETS];
-    assign pick = (other_available ? pick_own : pick_any) & {NUM_TARGETS{available}};
-    assign send[p] = (other_available ? (|fits) : (|head_valid)) & available;
-    assign port_pick[p*NUM_TARGETS +: NUM_TARGETS] = pick;
-
-    for (genvar q = 0; q < NUM_TARGETS; q++) begin : g_pointer
-      if (q == 0) begin : g_lowest
-        assign pointer_next[q] = 1'b0;
-      end else begin : g_above
-        assign pointer_next[q] = |pick[q-1:0];
-      end
-    end
+    assign port_available[p] = (credit != '0) | credit_in;
+    assign pick = port_pick[p*NUM_TARGETS +: NUM_TARGETS];
 
     always_comb begin
       picked = '0;
@@ -121,8 +159,6 @@ module hdm_drain
 
     assign port_line[p] = line;
     assign port_slot[p*WB_SLOT_W +: WB_SLOT_W] = slot;
-    assign port_available[p] = available;
-    assign other_available = port_available[1 - p];
 
     // port register
     always_ff @(posedge gated_clk) begin
@@ -133,14 +169,10 @@ module hdm_drain
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         port_valid[p] <= 1'b0;
-        after_pointer <= '1;
         credit_in <= 1'b0;
         credit <= CREDIT_W'(XBAR_CREDITS);
       end else begin
         port_valid[p] <= send[p];
-        if (send[p]) begin
-          after_pointer <= pointer_next;
-        end
         credit_in <= xbar_credit[p];
         credit <= credit - CREDIT_W'(send[p]) + CREDIT_W'(credit_in);
       end
@@ -168,3 +200,4 @@ module hdm_drain
   assign busy = |port_valid;
 
 endmodule
+
