@@ -43,11 +43,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=regs",
-      "+test=decode",
-      "+test=tracker",
+      "+test=decode,drain_pairing",
+      "+test=tracker,tracker_held",
       "+test=backpressure",
       "+test=lines",
-      "+test=core_reset",
+      "+test=core_reset,reset_response",
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=sustained_workload",

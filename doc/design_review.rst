@@ -5,8 +5,9 @@ Tresco-HDM design review
 The plan of Tresco-HDM was reviewed before any design work. Each fault in the table was
 shown with a concrete failing case, and the plan was changed to fix it. Rows R1 to R11
 come from that review. Rows D1 to D9 were found later, while the specification and RTL
-were written, and D10 in a layout trial. In the last column, testbench runs are given by their test name and flow
-runs by the check and the database it runs on.
+were written, D10 in a layout trial and D11 after RTL freeze. In the last column,
+testbench runs are given by their test name and flow runs by the check and the database
+it runs on.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +24,8 @@ runs by the check and the database it runs on.
        send both their headers to one target. A two-row write window then lets four rows
        through in five cycles, 1,600 headers per thousand cycles instead of 2,000.
      - Write window of four rows, with a registered room term.
-     - ``sustained_workload`` prints 2000 for headers and for lines. ``weak_window``
+     - ``sustained_workload`` prints 2000 for headers and for lines, and on rows of one
+       Req and one RwD header to two targets fails below 2,000 headers. ``weak_window``
        sends rows of four headers to one target until they fill the 11 row places ahead
        of the queues (ingress, lane stages, boundary head and skid, window). At each
        edge, each run counts the rows that must still be in those places, from the
@@ -178,15 +180,24 @@ runs by the check and the database it runs on.
        ``pipeline_held_rows`` (held rows must be flagged).
    * - D5
      - medium
-     - The core acknowledges a read just before a 16-cycle core reset. The cfg side
-       captures the response up to 20 ns later, but the core has left reset at about
-       18 ns, still sees the request and loads the error response under the capture.
+     - The core acknowledges a read just before a core reset, and the cfg side captures
+       the response up to 20 ns later. After a 16-cycle reset the core left reset at
+       about 18 ns, still saw the request and loaded the error response under the
+       capture. At any reset length it also loaded it two edges into the reset, because
+       the reset held its state at the start while the request was still seen. The read
+       then returned ``reg_err`` 1, or on silicon could capture a mix of old and new
+       bits.
      - Core reset minimum raised to 24 core cycles. The cfg side drops its request at
-       the edge where it captures the response, and the response registers are not
-       reset.
+       the edge where it captures the response. The response registers are not reset,
+       and the core loads the error response only in the cycle that leaves reset, with
+       its acknowledge.
      - ``core_reset`` at 24 cycles, swept over a register access so that the reset
-       lands just after the acknowledge. ``reset_transfer`` asserts the core reset for
-       24 cycles, starting in each core cycle of a read.
+       lands just after the acknowledge, and ``reset_transfer``, which asserts the core
+       reset for 24 cycles starting in each core cycle of a read, require the normal
+       result for an access that the core acknowledged before the reset.
+       ``reset_response`` reads ``ERR_TARGET`` with the reset between the core's
+       acknowledge and the cfg side's capture, swept in 0.5 ns steps, and requires the
+       written value and ``reg_err`` 0.
    * - D6
      - medium
      - With the first die estimate of 350 x 220 um, the two bands, the header and result
@@ -240,3 +251,18 @@ runs by the check and the database it runs on.
      - Trial detailed route of the clocked lane with M5 pins. All pins were accessed and
        global routing had no overflow. The lane's later full routes with M5 pins reached 0
        violations, and its sign-off passes DRC and LVS (``runs/lane_tree_rebuild.rst``).
+   * - D11
+     - high
+     - The crossbar returns no credits, and rows of four headers to one line fill the
+       queue, window, boundary, lanes and ingress. The line is allocated at A and
+       released 100 cycles later. The rows in the ingress register and in s0 at U were
+       neither flagged nor waited for by ``snp_done``. They made their stage-1 compare
+       after the release and left without ``bi_conflict``, long after ``snp_done``.
+     - An allocate also flags the row in the ingress register until it moves into s0
+       and the row in s0 until it moves into s1. Every header accepted before A is then
+       flagged or in the write window at U, and ``snp_done`` waits only for the window.
+     - ``tracker_held`` runs that case, with the entry released or given another line
+       at A + 100 and released at A + 1, and checks that every header on the line that
+       reaches its queue after ``snp_done`` leaves with ``bi_conflict``. The Murphi run
+       ``pipeline_stall`` passes with the rule, and ``pipeline_ahead_rows`` finds the
+       case without it.

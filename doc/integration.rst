@@ -258,7 +258,8 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low. They are asserted asynchronously and
 released through two-flop synchronizers in their own clock, so the chip needs no
-synchronizer of its own. Both clocks must run while a reset is low. The minimum low
+synchronizer of its own. Both clocks must run while a reset is low. ``cfg_clk`` may
+stop while ``reg_req`` and ``reg_ack`` are both low. The minimum low
 time is 24 ``core_clk`` cycles for ``core_rst_n`` and 4 ``cfg_clk`` cycles for
 ``cfg_rst_n``. The resets may be asserted and released in any order, and each may be
 applied alone while the other domain runs.

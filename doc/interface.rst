@@ -434,17 +434,18 @@ valid, and a release marks the entry invalid. The four lane copies change at A +
 header is delivered with ``xbarN_bi_conflict`` set when its line matches a valid entry at
 its tracker compare. Seen from the ports, the rule is as follows:
 
-* A header to the allocated line whose transfer is accepted at or after A is flagged as
-  long as the entry stays valid.
-* A header to that line that is delivered without the flag was written into its target
-  queue before ``snp_done`` for the update.
+* A header to the allocated line whose transfer is accepted at or after A is flagged if
+  the entry keeps that line until the header is delivered.
+* A header to that line accepted before A that is delivered without the flag was written
+  into its target queue before ``snp_done`` for the update.
 * A header accepted before A may be flagged or not.
 * After a release accepted at A, headers accepted at or after A are not flagged by that
   entry. Headers accepted before A may still be flagged.
 
 ``snp_done`` is high for one cycle per update, in acceptance order, within the bound
 given under Latency. At most four updates are outstanding, and ``snp_ready`` is low in
-reset and whenever one more update could make a fifth.
+reset and whenever one more update could make a fifth. It is also low in single cycles
+while three updates are outstanding.
 
 Register handshake
 ------------------
@@ -457,9 +458,10 @@ raise ``reg_req`` again until ``reg_ack`` is low.
 
 The bounds on ``reg_ack`` are given under Latency. A decoder write is acknowledged only
 after the decoder update (see the access rules under Register map). The update takes a
-few core cycles while traffic moves and has no bound while the lanes are stalled on
-credits. The first access after a ``cfg_rst_n`` that cut off a decoder write waits in
-the same way, because the core finishes that write before it serves the new request.
+few core cycles while traffic moves (the Latency row of a decoder write that runs the
+update) and has no bound while the lanes are stalled on credits. The first access after
+a ``cfg_rst_n`` that cut off a decoder write waits in the same way, because the core
+finishes that write before it serves the new request.
 
 Register map
 ============
@@ -596,27 +598,43 @@ Latency
    * - Path
      - Cycles of ``core_clk`` unless noted
    * - Link transfer accepted at edge E1 to ``xbarN_valid``, uncontended
-     - 11, with ``xbarN_valid`` high in the cycle after edge E1 + 11
+     - 11, with ``xbarN_valid`` high in the cycle after edge E1 + 11. No header takes
+       fewer than 11
    * - k-th of n headers of the write window to one target
      - Written into its queue k - 1 cycles after the first, and leaves at least k - 1
        cycles later
+   * - Header waiting at the head of its target queue
+     - Leaves the queue within 8 cycles in which a crossbar port has a credit
    * - Snoop update accepted at A to ``snp_done``
      - At most 21, with ``snp_done`` high no later than the cycle after edge A + 21.
        The bound is 1 cycle to write the lane copies, 16 for the four window rows
        present at that point to reach their queues, 1 to register the pulse and 3
        behind up to three earlier updates
-   * - ``reg_req`` first sampled high to ``reg_ack`` rising, any access but a decoder
-       write
+   * - ``reg_req`` first sampled high to ``reg_ack`` rising, any access that runs no
+       decoder update
      - At most 6 ``cfg_clk`` cycles
+   * - ``reg_req`` first sampled high to ``reg_ack`` rising, a decoder write that runs
+       the update
+     - At most 6 ``cfg_clk`` cycles and 10 ``core_clk`` cycles, plus the cycles in which
+       the lanes are stalled on credits
    * - ``reg_req`` first sampled low to ``reg_ack`` falling
      - At most 3 ``cfg_clk`` cycles
    * - ``core_rst_n`` rising to ``link_ready`` and ``snp_ready``
      - At most 4
 
 A header is uncontended when its target queue is empty, no other header of the window
-goes to the same target, the port has a crossbar credit, the other header drained in
+goes to the same target, a crossbar port has a credit, the other header drained in
 that cycle does not read the same write-buffer band, and nothing is stalled. A queue
 drains at most one header a cycle.
+
+Throughput
+==========
+
+The block takes four headers a cycle in bursts of at least 32 rows from an idle block,
+when each row's four headers go to four different targets. It sustains two headers and
+two lines a cycle on rows of two headers to two different targets, Req and RwD headers
+in any mix with a line for each RwD, while the crossbar returns each credit within 8
+cycles.
 
 Where requests meet
 ===================
@@ -688,7 +706,11 @@ Free means that either order or outcome is allowed.
        ends is served as a new access. The first access after the reset completes
        normally with its own result.
    * - Register access against a core reset
-     - An access acknowledged before the reset completes normally. A request that the
+     - An access acknowledged before the reset completes normally. Its ``reg_ack``
+       rises with its own result within 2 ``cfg_clk`` cycles after the reset is asserted,
+       while the core is still in reset. An acknowledge that the core raises less than
+       one ``cfg_clk`` cycle before the reset can be cleared before the cfg side samples
+       it, and the request then counts as held across the reset. A request that the
        core finds high when it leaves reset (held across the reset or raised during it)
        gets ``reg_err`` = 1, read data 0 and no access. A request that rises
        within the last 22 ``core_clk`` cycles of the reset may get either outcome, because
@@ -699,4 +721,5 @@ Free means that either order or outcome is allowed.
      - Each must meet its minimum length, and they may be released in either order. A
        request raised while the core is still in reset gets the error acknowledge, with
        the same window of either outcome at the end of the core reset as above. A request
-       that the host holds over a cfg reset counts as raised when that reset ends.
+       that the host holds over a cfg reset, or raises within 2 ``cfg_clk`` cycles after
+       that reset ends, counts as raised 2 ``cfg_clk`` cycles after it ends.

@@ -99,8 +99,10 @@ one edge after the snoop port accepts the update, and the decoder is written one
 after the core decides, because ``dec_wr_valid`` is registered.
 
 The crossbar takes each entry at once, except those for a target that waits for its
-back-invalidate, and the credit pulse arrives at that edge. A window row leaves when its
-last entry is written, and the room term counts places after the edge.
+back-invalidate, and the credit pulse arrives at that edge. With ``XBAR_STALLS`` set it
+may also leave the entries of both ports at any edge, as a crossbar that withholds its
+credits does. A window row leaves when its last entry is written, and the room term
+counts places after the edge.
 
 The pipeline model checks the same properties as the message model, at edge timing.
 Link order to one target is kept as a rank that counts the older entries to that target,
@@ -109,6 +111,15 @@ at each s2 and s3 capture, including the first one after a hold. Cover propertie
 that an allocate lands on a matching row in each of the ingress register, s0 to s3, the
 head and the window.
 
+The rows ahead of stage 1 get a check of their own, because their flag is settled only
+at their stage-1 compare, after ``snp_done`` may already have risen. At the edge A that
+accepts an allocate, each request on its line that was accepted before A and will still
+be in the ingress register or s0 at U is marked, and writing a marked request into its
+queue without the flag is an error. The entry keeps the line until the agent releases
+it, which it does only after ``snp_done``, so such a request can miss the flag only by a
+compare after the release and is then written after ``snp_done``. A cover property shows
+that a release is accepted while a marked request is still ahead of stage 1.
+
 .. list-table:: Pipeline model size
    :header-rows: 1
    :widths: 40 20 20 20
@@ -116,7 +127,7 @@ head and the window.
    * - Item
      - Design
      - Window runs
-     - Held run
+     - Held and stall runs
    * - Slots per row, targets, lines
      - 4, 8, 2^46
      - 2, 2, 2
@@ -150,16 +161,23 @@ window. The snoop and decoder updates share the held run but are split in the wi
 runs to keep each under five minutes. With both kinds of update, the
 ``pipeline_window`` settings took 155 to 289 s.
 
+The stall runs (``pipeline_stall`` and ``pipeline_ahead_rows``) take the held run's
+sizes with crossbar stalls and snoop updates only. Without crossbar stalls the only
+long stall is the waiting target, which takes its entries again one edge after
+``snp_done``, so every row held ahead of stage 1 at U has made its compare before the
+earliest release lands. Crossbar stalls did not finish in five minutes with the held
+run's decoder updates or with the window run's sizes, so they are left out there.
+
 The model leaves out the write buffer and the one-read-per-band rule of the drain, the
 egress stages (a pop goes straight to the port), decode errors and the error target,
-resets, and a crossbar that stops taking entries by itself. It returns a queue credit at
-the edge of the pop, one cycle earlier than the plan, and models the register port only
-as request, hold, write and acknowledge.
+resets, and, outside the stall runs, a crossbar that stops taking entries by itself. It
+returns a queue credit at the edge of the pop, one cycle earlier than the plan, and
+models the register port only as request, hold, write and acknowledge.
 
 Results
 =======
 
-The figures come from one ``make model`` run, each run on a single thread, 4 min 3 s in
+The figures come from one ``make model`` run, each run on a single thread, 6 min 49 s in
 total.
 
 .. list-table::
@@ -175,7 +193,7 @@ total.
      - pass
      - 2,198,040
      - 9,063,444
-     - 48.9
+     - 46.7
    * - ``messages_snoop``
      - pass
      - 72,790
@@ -185,12 +203,12 @@ total.
      - pass
      - 346,456
      - 1,436,556
-     - 11.5
+     - 11.8
    * - ``messages_r4_rule``
      - counterexample
      - 9,117
      - 24,912
-     - 0.1
+     - 0.2
    * - ``messages_short_cfg_reset``
      - counterexample
      - 856
@@ -198,19 +216,19 @@ total.
      - 0.0
    * - ``pipeline_window``
      - pass
-     - 342,608
-     - 989,154
-     - 64.7
+     - 379,042
+     - 1,100,416
+     - 109.5
    * - ``pipeline_window_decoder``
      - pass
      - 57,520
      - 172,260
-     - 8.8
+     - 14.6
    * - ``pipeline_held``
      - pass
-     - 319,256
-     - 1,064,044
-     - 48.5
+     - 453,424
+     - 1,503,348
+     - 77.5
    * - ``pipeline_stage1_rule``
      - counterexample
      - 2,262
@@ -223,14 +241,24 @@ total.
      - 0.0
    * - ``pipeline_busy_s2``
      - counterexample
-     - 144,933
-     - 350,046
-     - 6.0
+     - 190,094
+     - 455,007
+     - 8.6
    * - ``pipeline_held_rows``
      - counterexample
-     - 63,870
-     - 120,471
-     - 2.0
+     - 82,087
+     - 156,364
+     - 3.0
+   * - ``pipeline_stall``
+     - pass
+     - 294,915
+     - 1,181,232
+     - 56.6
+   * - ``pipeline_ahead_rows``
+     - counterexample
+     - 275,686
+     - 1,077,902
+     - 19.8
 
 Each passing run explored its whole state space, so no error, deadlock or liveness
 failure is reachable at these sizes. Times vary with the load on the machine.
@@ -247,6 +275,10 @@ of them.
    the rows in the write window after U. A release flags nothing and waits the same way.
 #. Rows that the stall holds at U are flagged as well as rows that move, in the lanes
    and at the boundary.
+#. The allocate also flags the rows ahead of stage 1, which make their compare after U
+   against the copy as it is then. These are the row in the ingress register, whose
+   flag is kept until it moves into s0, and the row in s0, until it moves into s1. Every
+   request accepted before A is then flagged or in the write window at U.
 #. ``snp_done`` is registered from the state before the edge, so it rises one edge after
    the last marked row is written into its queue.
 #. The core registers ``dec_wr_valid`` only when no lane reports ``busy`` and the
@@ -338,6 +370,21 @@ summarized below, each with the testbench case that should reproduce it.
    Testbench case: tracker allocate of a row's line while that row is held at the boundary
    head and skid by a credit stall.
 
+``pipeline_ahead_rows`` (flag rows ahead of stage 1)
+   The allocate flags nothing ahead of stage 1. Every header is on line 0 to target 0.
+   From edge 10 the crossbar holds both ports' entries, queue 0 fills, a row waits at
+   the head and the next one in the skid, and edge 13 takes header X into the ingress
+   register. At edge 14 (A) X enters s0, the allocate of line 0 is accepted and the
+   lanes hold. At U (edge 15) the head and skid rows are flagged but X is not.
+   ``snp_done`` is registered at edge 16, the target takes its entries again, and the
+   release is accepted at edge 19 and applied at edge 20, when ``advance`` rises. At
+   edge 21 X makes its stage-1 compare against the released copy, and at edge 27 it is
+   written into queue 0 without the flag.
+   Testbench case: crossbar credits withheld until headers on one line stand in every
+   stage, an allocate of that line, its release after ``snp_done`` while the credits are
+   still withheld, then credits returned. The headers held in the ingress register and
+   s0 at U must leave with ``bi_conflict`` set.
+
 Not checked
 ===========
 
@@ -346,7 +393,13 @@ the testbench and the reference model, and the sustained-workload figures are no
 measured here. Neither model covers core-domain resets, the write-buffer banks and
 bands, the egress, parity and poison, or decode errors. All sizes are far below those of
 the design, and a fault that needs more than three or four requests in flight, more
-than two outstanding updates or more than one tracker entry would not be found. The
-crossbar of the pipeline model stalls only for a waiting target, and the queue credit
-comes back one cycle early. Stalls that depend on the exact credit return timing of the
-plan are therefore not explored.
+than two outstanding updates or more than one tracker entry would not be found. Outside
+the stall runs the crossbar of the pipeline model stalls only for a waiting target, and
+the queue credit comes back one cycle early. Stalls that depend on the exact credit
+return timing of the plan are therefore not explored.
+
+The message model flags and checks only requests past stage 1 at U, so the rows ahead
+of stage 1 are checked by the pipeline model alone. In the pipeline model a flag is a
+field of its request. A flag register that keeps its value for the next row (a header
+accepted after a release and still flagged by that entry) therefore cannot occur there
+and is left to the testbench.

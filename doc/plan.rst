@@ -28,7 +28,10 @@ queue's write port is free. The drain then takes queue heads, reads their lines 
 hands them to the egress, which checks each line before it leaves on a crossbar port.
 
 The block sustains two headers and two lines a cycle, which is 128 GB/s of write data,
-and decodes four headers a cycle in bursts. Port-level behaviour, the register map and
+on rows of two headers to two different targets, Req and RwD headers in any mix with a
+line for each RwD, while the crossbar returns each credit within 8 cycles. It decodes
+four headers a cycle in bursts of at least 32 rows from an idle block, when each row's
+four headers go to four different targets. Port-level behaviour, the register map and
 the ordering rules are given in *Tresco-HDM interface*. This plan covers how the block
 is built.
 
@@ -212,9 +215,12 @@ so the way is 0 + 2 x 1 = 2 and the header goes to entry 2 of the target list.
    * - Reg
      - Edge
      - Contents
+   * - ``in_bi_conflict``
+     - E1
+     - ``bi_conflict`` of the row held in the top's ingress register
    * - s0
      - E2
-     - valid, header
+     - valid, header, ``bi_conflict``
    * - s1
      - E3
      - valid, header, one hit bit per decoder, tracker hit, eleven 2-bit partial residues
@@ -232,9 +238,12 @@ hold while it is low. The lane reports ``busy`` when s0, s1 or s2 holds a row (t
 the rows whose next step reads the decoders) and ``occupied`` when any of s0 to s3 does.
 
 A tracker allocate written at edge U also ORs a match against the new line into
-``bi_conflict`` of each row that is captured into s1, s2 or s3 at U. The compare uses
-the value entering each register, so a row that is held by a stall at U is flagged as
-well. A release only clears the entry's valid bit and flags nothing.
+``bi_conflict`` of each row that is captured into s0, s1, s2 or s3 at U, and into
+``in_bi_conflict`` when the row in the top's ingress register stays there at U. The
+compare uses the value entering each register, so a row that is held by a stall at U is
+flagged as well. The ingress flag moves into s0 with its row and the s0 flag into s1,
+because those rows make their own tracker compare after U, against the copy as it is
+then. A release only clears the entry's valid bit and flags nothing.
 
 The lane's ports are listed below. All of them are on ``lane_clk``.
 
@@ -373,11 +382,16 @@ Drain
 -----
 
 Each cycle the drain picks up to two queue heads for the two crossbar ports. The first
-pick is the first waiting target at or after a round-robin pointer. The second is the
-next waiting target whose line, if it has one, lies in the other band, so that each
-band is read at most once. A head is only sent to a port that has a crossbar credit. Any
-queue may use either port, and a queue pops at most once a cycle, so a target's requests
-leave in order. The crossbar must then merge its two ports in cycle order.
+pick is the first waiting head at or after a round-robin pointer over the targets. The
+second is the next waiting head after it whose line, if it has one, lies in the other
+band, so that each band is read at most once. A head without a line pairs with any
+other. The first pick goes to port 0 when port 0 has a crossbar credit and to port 1
+otherwise, and the second goes to port 1 when both ports have credits. The pointer then
+moves past the first pick. Every cycle in which a port has a credit thus sends the first
+pick and brings the pointer at least one target nearer to each other waiting head, so a
+waiting head leaves within 8 such cycles. Any queue may use either port, and a queue
+pops at most once a cycle, so a target's requests leave in order. The crossbar must then
+merge its two ports in cycle order.
 
 The drain keeps 16 crossbar credits per port. Sending a header takes one, and a pulse
 on ``xbarN_credit`` returns one. The read bank of each band is registered at E9, drives
@@ -447,12 +461,15 @@ accepted.
 Up to four updates can be outstanding, and ``snp_ready`` is low in reset and whenever a
 fifth could arrive.
 
-The flagging rule keeps the wait bounded. A header whose stage-1 compare came before U
-but which had not been granted by U sits in s1 to s3, in the head row or in the skid
-row, and is flagged there at U. Only granted rows remain, and a granted row always has
-a queue entry reserved, so it is written within 16 cycles even if all 16 headers of the
-window go to one target. An update therefore never waits for a stalled row, and the
-snoop cannot deadlock against a credit stall.
+The flagging rule keeps the wait bounded. An allocate flags every row accepted at or
+before A that has not been granted by U: the row held in the ingress register (until it
+moves into s0), the row in s0 (until it moves into s1), the rows in s1 to s3, and the
+boundary's head and skid rows. Every header accepted before A is then either flagged or
+in the write window at U, or already in its queue, and ``snp_done`` waits only for the
+write-window rows. A granted row always has a queue entry reserved, so it is written
+within 16 cycles even if all 16 headers of the window go to one target. An update
+therefore never waits for a stalled row, and the snoop cannot deadlock against a credit
+stall.
 
 Sizes
 =====
@@ -683,7 +700,13 @@ The RTL is frozen at commit ``4b46db7`` (``rtl/`` and ``models/`` of that commit
 there on an RTL change needs a reason from a report, a review finding or a failing test,
 and the outlines below stay as they are. They come from the floorplan scripts run on the
 frozen netlists (``build/hdm_lane/floorplan.log`` and
-``build/tresco_hdm/reports/floorplan_derivation.txt``).
+``build/tresco_hdm/reports/floorplan_derivation.txt``). The RTL changed once after the
+freeze, at commit ``9e442dd``: the drain pairs a head without a line with any other
+head, an allocate also flags the rows ahead of stage 1, and the core loads the error
+response only as it leaves reset. Each mends a case that broke a rule of *Tresco-HDM
+interface* (the uncontended latency and the sustained throughput, the rule for headers
+delivered without the flag, and an access acknowledged before a core reset), and the
+layout of the lane and of the top is built again from that commit.
 
 The lane holds 2,494 um2 of cells after the scan swap, and taps, end caps and the scan
 enable buffers add 2.5%. At 58% that is a 4,407 um2 core, 44.12 um wide at the 99.9 um
@@ -1071,7 +1094,10 @@ drops any credit returns it still holds, so both sides restart from 16 credits.
 
 The register port's cfg side keeps running. On leaving reset the core waits for the
 request to be low. A request that it finds high was raised before or during the reset,
-and it answers that request with ``reg_err`` set, read data 0 and no access.
+and it answers that request with ``reg_err`` set, read data 0 and no access. The error
+response is loaded into ``ack_rdata`` and ``ack_err`` only in the cycle that leaves
+reset, with the acknowledge. Through the reset both keep the response of the last
+access, so the cfg side can still capture it.
 
 Cfg reset alone
 ---------------
@@ -1110,12 +1136,12 @@ must clear. The core reset is measured in ``core_clk`` cycles from its assertion
    * - Specified minimum
      - 24
 
-The last row sets the length. If the core left reset while the cfg side was still
-capturing the old response, the core would see the request high, load the error
-response into ``ack_rdata`` and ``ack_err`` and possibly change them under the capture.
-With 24 cycles the core always sees that request low and the old response stays
-stable. The three spare cycles cover a ``cfg_clk`` period of up to 11 ns. In
-``cfg_clk`` cycles the minimum is 2.4.
+The last row sets the length. The core loads the error response in the cycle that leaves
+reset if it sees the request high then. If it left reset while the cfg side was still
+capturing the old response, it would see that request high and change ``ack_rdata`` and
+``ack_err`` under the capture. With 24 cycles the core always sees that request low and
+the old response stays stable. The three spare cycles cover a ``cfg_clk`` period of up
+to 11 ns. In ``cfg_clk`` cycles the minimum is 2.4.
 
 .. list-table:: Cfg reset
    :header-rows: 1

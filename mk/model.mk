@@ -7,7 +7,7 @@ MODEL_TIME := 300
 # Each run sets constants of its model and either passes or fails with the given error.
 # The failing runs keep the counterexamples of the design decisions.
 MESSAGE_RUNS := messages_joint messages_snoop messages_register messages_r4_rule messages_short_cfg_reset
-PIPELINE_RUNS := pipeline_window pipeline_window_decoder pipeline_held pipeline_stage1_rule pipeline_decoder_ingress pipeline_busy_s2 pipeline_held_rows
+PIPELINE_RUNS := pipeline_window pipeline_window_decoder pipeline_held pipeline_stage1_rule pipeline_decoder_ingress pipeline_busy_s2 pipeline_held_rows pipeline_stall pipeline_ahead_rows
 MODEL_RUNS := $(MESSAGE_RUNS) $(PIPELINE_RUNS)
 
 messages_joint_SET :=
@@ -23,6 +23,7 @@ messages_short_cfg_reset_EXPECT := invariant "acknowledge with no request" faile
 
 MODEL_DECODER := SNOOP_UPDATES=false DECODER_UPDATES=true
 MODEL_HELD := QUEUE_DEPTH=1 IN_FLIGHT=4 LINES=1 OFFERS=4 DECODER_UPDATES=true
+MODEL_STALL := QUEUE_DEPTH=1 IN_FLIGHT=4 LINES=1 OFFERS=4 XBAR_STALLS=true
 pipeline_window_SET :=
 pipeline_window_EXPECT := pass
 pipeline_window_decoder_SET := $(MODEL_DECODER)
@@ -37,6 +38,10 @@ pipeline_busy_s2_SET := $(MODEL_HELD) BUSY_INCLUDES_S2=false
 pipeline_busy_s2_EXPECT := held row decoded with two decoder states
 pipeline_held_rows_SET := $(MODEL_HELD) FLAG_HELD_ROWS=false
 pipeline_held_rows_EXPECT := snp_done while an unflagged request on the line is at the boundary
+pipeline_stall_SET := $(MODEL_STALL)
+pipeline_stall_EXPECT := pass
+pipeline_ahead_rows_SET := $(MODEL_STALL) FLAG_AHEAD_ROWS=false
+pipeline_ahead_rows_EXPECT := unflagged request accepted before the allocate written after snp_done
 
 # set the run's constants, and fail when one of them is not found
 define model_source

@@ -142,7 +142,8 @@ package hdm_ref_model;
   // before its grant edge and still holds at its stage-1 capture. A header captured at the very
   // edge of a release may go either way, because the interface leaves headers accepted before a
   // release free. A header written into its queue after the snp_done of an allocate that still
-  // holds its line must be flagged.
+  // holds its line must be flagged, and so must one accepted before that allocate and written
+  // after its snp_done, even when the entry has been released since.
   class tracker_model;
     typedef struct {
       logic [45:0] line;
@@ -207,20 +208,24 @@ package hdm_ref_model;
       return text == "" ? " none" : text;
     endfunction
 
-    function void judge(longint start, longint stop, int update, longint s_min, longint s_max,
-                        longint g_min, longint g_max, longint write_min, ref bit possible,
-                        ref bit certain);
+    function void judge(longint start, longint stop, int update, longint transfer, longint s_min,
+                        longint s_max, longint g_min, longint g_max, longint write_min,
+                        ref bit possible, ref bit certain);
+      bit written_after_done;
+      written_after_done = update < done_edges.size() && write_min >= done_edges[update] + 2;
       if (start <= g_max - 1 && stop >= s_min) possible = 1'b1;
       if (start <= g_min - 1 && stop > s_max) certain = 1'b1;
-      if (update < done_edges.size() && stop > g_max && write_min >= done_edges[update] + 2) begin
-        certain = 1'b1;
-      end
+      if (written_after_done && stop > g_max) certain = 1'b1;
+
+      // the allocate was accepted at start - 1
+      if (written_after_done && transfer < start - 1) certain = 1'b1;
     endfunction
 
-    // 0 never flagged, 1 must be flagged, 2 either; the stage-1 capture lies in [s_min, s_max],
-    // the grant edge in [g_min, g_max] and the queue write at or after write_min
-    function int expect_flag(logic [45:0] line, longint s_min, longint s_max, longint g_min,
-                             longint g_max, longint write_min);
+    // 0 never flagged, 1 must be flagged, 2 either; the transfer was accepted at edge transfer,
+    // the stage-1 capture lies in [s_min, s_max], the grant edge in [g_min, g_max] and the queue
+    // write at or after write_min
+    function int expect_flag(logic [45:0] line, longint transfer, longint s_min, longint s_max,
+                             longint g_min, longint g_max, longint write_min);
       bit possible;
       bit certain;
 
@@ -228,13 +233,13 @@ package hdm_ref_model;
       certain = 1'b0;
       foreach (lives[i]) begin
         if (lives[i].line == line) begin
-          judge(lives[i].start, lives[i].stop, lives[i].update, s_min, s_max, g_min, g_max,
+          judge(lives[i].start, lives[i].stop, lives[i].update, transfer, s_min, s_max, g_min, g_max,
                 write_min, possible, certain);
         end
       end
       for (int e = 0; e < TRACKER_ENTRIES; e++) begin
         if (valid[e] && line_of[e] == line) begin
-          judge(since[e], 64'h7fff_ffff_ffff_ffff, update_of[e], s_min, s_max, g_min, g_max,
+          judge(since[e], 64'h7fff_ffff_ffff_ffff, update_of[e], transfer, s_min, s_max, g_min, g_max,
                 write_min, possible, certain);
         end
       end

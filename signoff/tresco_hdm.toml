@@ -94,7 +94,7 @@ reason = "the cfg side holds the access fields from before it raises req_level u
 scheme = "qualified"
 from = ["ack_rdata", "ack_err"]
 to = ["reg_rdata", "reg_err"]
-reason = "the core holds read data and error from before it raises ack_level until the request has fallen; the cfg side captures them only when its synchronized acknowledge is first seen high"
+reason = "the core holds read data and error stable from before it raises ack_level until the request has fallen, and a core reset does not change them; the error response is loaded only as the core leaves reset, with its acknowledge; the cfg side captures them only when its synchronized acknowledge is first seen high"
 
 # Resets (Tresco-HDM design plan, Resets): asserted asynchronously, released through a two-flop reset synchronizer
 [[crossing]]

@@ -41,6 +41,17 @@ package hdm_tb_env;
     longint row_serial;
   } expect_t;
 
+  // a header as it left a crossbar port
+  typedef struct packed {
+    logic [79:0] header;
+    logic [2:0] target;
+    logic bi_conflict;
+    logic has_line;
+    logic port;
+    longint launch;
+    longint transfer;
+  } delivery_t;
+
   typedef struct packed {
     logic alloc;
     logic [4:0] entry;
@@ -117,6 +128,11 @@ package hdm_tb_env;
     longint exact_latency_checks;
     longint flag_checks[3];
     longint flagged_headers;
+    bit log_deliveries;
+    delivery_t delivery_log[$];
+    longint acknowledged_before_reset;
+    int reset_answer_misses;
+    bit last_acknowledged_before_reset;
     event core_edge;
     bit link_offered;
     bit snoop_offered;
@@ -165,6 +181,7 @@ package hdm_tb_env;
     logic [31:0] reg_answer_data[int];
     bit reg_answer_err[int];
     bit reg_answer_completed[int];
+    bit reg_answer_before_reset[int];
     longint reg_answer_start[int];
     longint reg_answer_stop[int];
 
@@ -232,6 +249,10 @@ package hdm_tb_env;
       foreach (last_write_min[t]) last_write_min[t] = 0;
       flag_checks = '{0, 0, 0};
       flagged_headers = 0;
+      log_deliveries = 1'b0;
+      acknowledged_before_reset = 0;
+      reset_answer_misses = 0;
+      last_acknowledged_before_reset = 1'b0;
       reg_issued = 0;
       reg_served = 0;
     endfunction
@@ -265,6 +286,21 @@ package hdm_tb_env;
         $display("BENCH FAIL (%0d errors)", errors);
       end
       $finish;
+    endfunction
+
+    // Register accesses that a core reset struck after their acknowledge, for one test. Only
+    // the first few without their normal result were reported one by one.
+    function void close_reset_answers();
+      if (acknowledged_before_reset > 0) begin
+        $display("%0d register accesses acknowledged before a core reset, %0d of them without their normal result",
+                 acknowledged_before_reset, reset_answer_misses);
+      end
+      if (reset_answer_misses > 4) begin
+        fail($sformatf("%0d register accesses acknowledged before a core reset answered without their normal result",
+                       reset_answer_misses));
+      end
+      acknowledged_before_reset = 0;
+      reset_answer_misses = 0;
     endfunction
 
     function int unsigned rand32();
@@ -505,6 +541,9 @@ package hdm_tb_env;
         if (header === item.header) either_count[item.to_new]++;
       end
       in_flight--;
+      if (log_deliveries) begin
+        delivery_log.push_back('{header, target, bi_conflict, line_valid, 1'(port), launch, item.transfer});
+      end
       if (item.has_line) begin
         lines_held--;
         // A line read before the next row came is left out of the lower count. Otherwise its
@@ -563,8 +602,8 @@ package hdm_tb_env;
       if (last_write_min[target] + 1 > write_min) write_min = last_write_min[target] + 1;
       last_write_min[target] = write_min;
       if (launches[target].size() > QUEUE_DEPTH) void'(launches[target].pop_front());
-      flag = tracker.expect_flag(header_line(header), item.transfer + 2, g_max - 4, g_min, g_max,
-                                 write_min);
+      flag = tracker.expect_flag(header_line(header), item.transfer, item.transfer + 2, g_max - 4, g_min,
+                                 g_max, write_min);
       flag_checks[flag]++;
     if (bi_conflict) flagged_headers++;
     if (flag == 1 && !bi_conflict) begin
@@ -720,11 +759,13 @@ package hdm_tb_env;
       rdata = reg_answer_data[id];
       err = reg_answer_err[id];
       completed = reg_answer_completed[id];
+      last_acknowledged_before_reset = reg_answer_before_reset.exists(id) && reg_answer_before_reset[id];
       start = reg_answer_start.exists(id) ? reg_answer_start[id] : 0;
       stop = reg_answer_stop.exists(id) ? reg_answer_stop[id] : 0;
       reg_answer_data.delete(id);
       reg_answer_err.delete(id);
       reg_answer_completed.delete(id);
+      reg_answer_before_reset.delete(id);
       reg_answer_start.delete(id);
       reg_answer_stop.delete(id);
     endtask

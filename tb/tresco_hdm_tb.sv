@@ -38,13 +38,21 @@ module tresco_hdm_tb;
   //   D3  -> lines (band full while the drain is paused)
   //   D4  -> tracker (snp_done does not wait for ungranted rows)
   //   D5  -> core_reset (reset swept over a read just after its acknowledge); reset_transfer
-  //          (core reset at its minimum in every core cycle of a read)
+  //          (core reset at its minimum in every core cycle of a read); reset_response (a read
+  //          with the reset in 0.5 ns steps between the core's acknowledge and the capture); every
+  //          run (an access acknowledged before a core reset keeps its normal result)
   //   D8  -> backpressure (row held in the ingress register at the decoder write)
   //   D9  -> tracker (a target that holds its crossbar entries until snp_done)
+  //   D11 -> tracker_held (rows held back to the ingress register at an allocate, the entry
+  //          updated again 1 or 100 cycles later); every run (a header accepted before an
+  //          allocate and written after its snp_done is flagged)
   // R11 is a timing finding and has no run. Runs for rules that no finding names:
-  //   reset_random -> random traffic and register accesses, then a reset at a random cycle
-  //   poison       -> link poison passes through, and POISON_COUNT counts only mismatches
-  //   err_target   -> ERR_TARGET written with error headers in flight
+  //   reset_random  -> random traffic and register accesses, then a reset at a random cycle
+  //   poison        -> link poison passes through, and POISON_COUNT counts only mismatches
+  //   err_target    -> ERR_TARGET written with error headers in flight
+  //   drain_pairing -> two headers of a row from idle leave together, whatever their lines
+  //   sustained_workload also offers rows of a Req and an RwD to random targets, two headers
+  //   a cycle
 
   localparam int CORE_RESET_CYCLES = 24;
   localparam int CFG_RESET_CYCLES = 4;
@@ -170,6 +178,7 @@ module tresco_hdm_tb;
   realtime cfg_reset_time;
   realtime cfg_release_time;
   realtime last_core_reset_fall;
+  realtime core_reset_falls[$];
   realtime req_rise_time;
   realtime ack_rise_time;
   realtime ack_fall_time;
@@ -178,6 +187,7 @@ module tresco_hdm_tb;
   int probe_figures[$];
   int probe_reference[$];
   int transfer_outcomes[4];
+  int transfer_acknowledged;
   int err_changes;
 
   task automatic finish_bench();
@@ -363,6 +373,8 @@ module tresco_hdm_tb;
     if (env.checks_on) begin
       env.core_reset_state();
       last_core_reset_fall = $realtime;
+      core_reset_falls.push_back($realtime);
+      if (core_reset_falls.size() > 8) void'(core_reset_falls.pop_front());
       xbar0_credit = 1'b0;
       xbar1_credit = 1'b0;
       #(0.001);
@@ -416,22 +428,25 @@ module tresco_hdm_tb;
     end
   end
 
-  // assert at a phase of the core cycle, hold for a number of rising edges, release
+  // Assert at a phase of the core cycle, hold for a number of rising edges, release. Every
+  // delay that can be zero is skipped then, because Verilator resumes a process after #0
+  // only once the design has settled in that time step, and the logic would see the new
+  // reset level only at the next event.
   task automatic pulse_core_reset(real phase, int edges, real release_phase);
     @(posedge core_clk);
-    #(phase * period_ns);
+    if (phase > 0.0) #(phase * period_ns);
     core_rst_n = 1'b0;
     repeat (edges) @(posedge core_clk);
-    #(release_phase * period_ns);
+    if (release_phase > 0.0) #(release_phase * period_ns);
     core_rst_n = 1'b1;
   endtask
 
   task automatic pulse_cfg_reset(real phase, int edges, real release_phase);
     @(posedge cfg_clk);
-    #(phase * cfg_period_ns);
+    if (phase > 0.0) #(phase * cfg_period_ns);
     cfg_rst_n = 1'b0;
     repeat (edges) @(posedge cfg_clk);
-    #(release_phase * cfg_period_ns);
+    if (release_phase > 0.0) #(release_phase * cfg_period_ns);
     cfg_rst_n = 1'b1;
   endtask
 
@@ -477,6 +492,9 @@ module tresco_hdm_tb;
     int waited;
     bit aborted;
     realtime raised;
+    realtime sampled;
+    realtime first_fall;
+    bit normal_err;
 
     previous_resets = 0;
     forever begin
@@ -540,6 +558,32 @@ module tresco_hdm_tb;
             last_core_reset_fall > raised && !reg_err) begin
           env.fail($sformatf("access to 0x%03h held across a core reset was acknowledged without reg_err",
                              request.address));
+        end
+
+        // The cfg side samples the core's acknowledge level two edges before it raises reg_ack.
+        // When that edge came before the first core reset of the access, the core had
+        // acknowledged, and the access completes with its normal result.
+        sampled = ack_rise_time - 2.0 * cfg_period_ns;
+        first_fall = 0;
+        foreach (core_reset_falls[i]) begin
+          if (first_fall == 0 && core_reset_falls[i] > raised && core_reset_falls[i] < ack_rise_time) begin
+            first_fall = core_reset_falls[i];
+          end
+        end
+        env.reg_answer_before_reset[request.id] = 1'b0;
+        if (first_fall != 0 && ack_rise_time > raised && sampled > raised && sampled + 0.05 < first_fall) begin
+          env.reg_answer_before_reset[request.id] = 1'b1;
+          env.acknowledged_before_reset++;
+          normal_err = request.write ? register_model::write_error(request.address, request.data) :
+                       !register_model::mapped(request.address);
+          if (reg_err !== normal_err) begin
+            env.reset_answer_misses++;
+            if (env.reset_answer_misses <= 4) begin
+              env.fail($sformatf("access to 0x%03h (write %0d) acknowledged %.2f ns before the core reset answered reg_err %0d rdata %h, expected reg_err %0d",
+                                 request.address, request.write, first_fall - sampled, reg_err, reg_rdata,
+                                 normal_err));
+            end
+          end
         end
         #(cfg_period_ns / 4.0);
         reg_req = 1'b0;
@@ -1276,6 +1320,7 @@ module tresco_hdm_tb;
 
   task automatic test_core_reset();
     int core_errors;
+    int acknowledged;
     real phases[5];
     logic [31:0] value;
     bit err;
@@ -1320,9 +1365,11 @@ module tresco_hdm_tb;
       env.check_idle_registers("after core reset");
     end
 
-    // reset swept over a register access; the core must not perform it after its reset, and a
-    // read answered without an error carries the value from before the reset
+    // Reset swept over a register access. The core must not perform it after its reset, an
+    // access that it acknowledged before the reset completes normally, and a read answered
+    // without an error carries the value from before the reset.
     core_errors = 0;
+    acknowledged = 0;
     for (int step = 0; step < 120; step++) begin
       logic [9:0] address;
       logic [31:0] data;
@@ -1360,10 +1407,11 @@ module tresco_hdm_tb;
             env.fail($sformatf("core reset sweep %0d: read answered %h without an error", step, value));
           end
           if (err) core_errors++;
+          if (env.last_acknowledged_before_reset) acknowledged++;
         end
         begin
           @(posedge reg_req);
-          #(offset);
+          if (offset > 0.0) #(offset);
           core_rst_n = 1'b0;
           repeat (CORE_RESET_CYCLES) @(posedge core_clk);
           #(period_ns * 0.4);
@@ -1376,7 +1424,9 @@ module tresco_hdm_tb;
       env.reg_check(env.decoder_address(0, DEC_REG_BASE));
       env.reg_check(REG_ERR_TARGET);
     end
-    $display("core reset sweep: %0d of 120 accesses answered with reg_err", core_errors);
+    $display("core reset sweep: %0d of 120 accesses answered with reg_err, %0d acknowledged before the reset",
+             core_errors, acknowledged);
+    if (acknowledged == 0) env.fail("core reset sweep: no access was acknowledged before its reset");
 
     // Crossbar credits after a core reset, with held entries and returns in flight
     for (int round = 0; round < 3; round++) begin
@@ -1520,7 +1570,7 @@ module tresco_hdm_tb;
         end
         begin
           @(posedge reg_req);
-          #(offset);
+          if (offset > 0.0) #(offset);
           if (reg_ack) acknowledged = 1'b1;
           cfg_rst_n = 1'b0;
           repeat (CFG_RESET_CYCLES) @(posedge cfg_clk);
@@ -1625,7 +1675,7 @@ module tresco_hdm_tb;
         end
         begin
           env.wait_cycles(20 + int'(env.rand_below(100)));
-          #(cfg_lead);
+          if (cfg_lead > 0.0) #(cfg_lead);
 
           // In odd rounds the core stays in reset after the cfg side leaves it, and a read
           // raised then must get the error acknowledge.
@@ -1661,6 +1711,32 @@ module tresco_hdm_tb;
   // ---------------------------------------------------------------------------------------------
   // run: sustained_workload
 
+  // Rows of the sustained workload. The host write stream offers two RwD headers to
+  // consecutive lines with both lines. The mixed stream offers a Req and an RwD that owns
+  // line 0, in either slot order, to two different random targets.
+  function automatic row_t sustained_row(bit mixed, ref logic [45:0] next_line);
+    row_t row;
+    int request_target;
+    int write_target;
+    bit request_first;
+    row = env.empty_row();
+    if (!mixed) begin
+      env.put_header(row, 0, env.make_header(1'b1, next_line));
+      env.put_header(row, 1, env.make_header(1'b1, next_line + 46'd1));
+      env.put_line(row, 0, 1'b0);
+      env.put_line(row, 1, 1'b0);
+      next_line += 46'd2;
+      return row;
+    end
+    request_target = int'(env.rand_below(NUM_TARGETS));
+    write_target = (request_target + 1 + int'(env.rand_below(NUM_TARGETS - 1))) % NUM_TARGETS;
+    request_first = env.chance(50);
+    env.put_header(row, request_first ? 0 : 1, env.make_header(1'b0, line_of_target(request_target)));
+    env.put_header(row, request_first ? 1 : 0, env.make_header(1'b1, line_of_target(write_target)));
+    env.put_line(row, 0, 1'b0);
+    return row;
+  endfunction
+
   task automatic test_sustained();
     longint start_rows;
     longint rows;
@@ -1672,52 +1748,51 @@ module tresco_hdm_tb;
     bit err;
     int warm_up;
     int window;
+    string name;
 
     warm_up = 400;
     window = 2000;
     env.program_decoder(0, 24'h000000, 24'hffffff, 3'd0, IW_8, env.counting_targets(), 1'b1);
     env.default_traffic_settings();
-    for (int p = 0; p < 2; p++) env.set_credit_delay(p, 3, 3);
     next_line = {env.rand32(), env.rand32()};
-    running = 1'b1;
-    env.measure_start = env.cycle + longint'(warm_up);
-    env.measure_end = env.measure_start + longint'(window);
-    fork
-      while (running) begin
-        while (env.link_queue.size() < 8) begin
-          row_t row;
-          row = env.empty_row();
-          env.put_header(row, 0, env.make_header(1'b1, next_line));
-          env.put_header(row, 1, env.make_header(1'b1, next_line + 46'd1));
-          env.put_line(row, 0, 1'b0);
-          env.put_line(row, 1, 1'b0);
-          env.link_queue.push_back(row);
-          next_line += 46'd2;
+    for (int mixed = 0; mixed < 2; mixed++) begin
+      name = "sustained";
+      if (mixed) name = "sustained_mixed";
+      for (int p = 0; p < 2; p++) env.set_credit_delay(p, mixed ? 1 : 3, mixed ? 4 : 3);
+      running = 1'b1;
+      env.measured_headers = 0;
+      env.measured_lines = 0;
+      env.measure_start = env.cycle + longint'(warm_up);
+      env.measure_end = env.measure_start + longint'(window);
+      fork
+        while (running) begin
+          while (env.link_queue.size() < 8) env.link_queue.push_back(sustained_row(mixed, next_line));
+          @(posedge core_clk);
         end
-        @(posedge core_clk);
-      end
-      begin
-        env.wait_cycles(warm_up);
-        env.max_latency = 0;
-        start_rows = env.accepted_rows;
-        env.reg_read(REG_STATUS, value, err);
-        if (err || value[8:0] > 9'd256 || value[16]) begin
-          env.fail($sformatf("STATUS reads %h under the workload", value));
+        begin
+          env.wait_cycles(warm_up);
+          env.max_latency = 0;
+          start_rows = env.accepted_rows;
+          env.reg_read(REG_STATUS, value, err);
+          if (err || value[8:0] > 9'd256 || value[16]) begin
+            env.fail($sformatf("STATUS reads %h under the workload", value));
+          end
+          while (env.cycle <= env.measure_end) @(posedge core_clk);
+          rows = env.accepted_rows - start_rows;
+          running = 1'b0;
         end
-        while (env.cycle <= env.measure_end) @(posedge core_clk);
-        rows = env.accepted_rows - start_rows;
-        running = 1'b0;
-      end
-    join
-    headers = env.measured_headers * 1000 / longint'(window);
-    lines = env.measured_lines * 1000 / longint'(window);
-    $display("sustained workload: %0d headers and %0d lines delivered in %0d cycles, %0d rows accepted, longest latency %0d cycles",
-             env.measured_headers, env.measured_lines, window, rows, env.max_latency);
-    $display("FIGURE sustained_headers_per_kcycle %0d", headers);
-    $display("FIGURE sustained_lines_per_kcycle %0d", lines);
-    $display("FIGURE sustained_max_latency_cycles %0d", env.max_latency);
-    if (headers < 2000 || lines < 2000) env.fail("sustained workload below two headers and two lines a cycle");
-    env.wait_idle(20000, "sustained drain");
+      join
+      headers = env.measured_headers * 1000 / longint'(window);
+      lines = env.measured_lines * 1000 / longint'(window);
+      $display("%s workload: %0d headers and %0d lines delivered in %0d cycles, %0d rows accepted, longest latency %0d cycles",
+               name, env.measured_headers, env.measured_lines, window, rows, env.max_latency);
+      $display("FIGURE %s_headers_per_kcycle %0d", name, headers);
+      $display("FIGURE %s_lines_per_kcycle %0d", name, lines);
+      $display("FIGURE %s_max_latency_cycles %0d", name, env.max_latency);
+      if (headers < 2000) env.fail($sformatf("%s workload below two headers a cycle (%0d a kcycle)", name, headers));
+      if (!mixed && lines < 2000) env.fail("sustained workload below two lines a cycle");
+      env.wait_idle(20000, "sustained drain");
+    end
     env.check_idle_registers("sustained end");
   endtask
 
@@ -2018,13 +2093,13 @@ module tresco_hdm_tb;
             0: begin
               where = $sformatf("reset_min core at phase %.1f", phase);
               @(posedge core_clk);
-              #(phase * period_ns);
+              if (phase > 0.0) #(phase * period_ns);
               core_reset_probed(where, 1'b0, 1'b0);
               compare_probe(where, 0);
             end
             1: begin
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               cfg_reset_minimum_now();
               env.reg_read(env.decoder_address(3, DEC_REG_LIMIT), value, err);
               if (err || value != 32'(env.regs.decoders[3].limit)) begin
@@ -2040,7 +2115,7 @@ module tresco_hdm_tb;
             default: begin
               where = $sformatf("reset_min both, core %.0f ns after cfg", lags[round / 3]);
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               both_resets_probed(lags[round / 3], where, 1'b0);
               compare_probe(where, 0);
             end
@@ -2118,7 +2193,7 @@ module tresco_hdm_tb;
             0: begin
               where = $sformatf("reset_first_access core, phase %.2f", phase);
               @(posedge core_clk);
-              #(phase * period_ns);
+              if (phase > 0.0) #(phase * period_ns);
               stop_traffic(keep_link);
               core_reset_minimum_now();
               fork
@@ -2140,7 +2215,7 @@ module tresco_hdm_tb;
             1: begin
               where = $sformatf("reset_first_access cfg, phase %.2f", phase);
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               cfg_reset_minimum_now();
               if (round % 2 == 1) begin
                 env.reg_read(env.decoder_address(1, DEC_REG_TARGET_LO), value, err);
@@ -2161,7 +2236,7 @@ module tresco_hdm_tb;
             2: begin
               where = $sformatf("reset_first_access both, core first, phase %.2f", phase);
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               fork
                 cfg_reset_minimum_now();
                 begin
@@ -2179,7 +2254,7 @@ module tresco_hdm_tb;
             default: begin
               where = $sformatf("reset_first_access both, cfg first, phase %.2f", phase);
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               fork
                 begin
                   cfg_reset_minimum_now();
@@ -2280,13 +2355,14 @@ module tresco_hdm_tb;
       env.reg_access(write, address, data, value, err, completed);
       begin
         @(posedge reg_req);
-        #(offset_ns);
+        if (offset_ns > 0.0) #(offset_ns);
         core_reset_minimum_now();
       end
     join
     if (!completed) env.fail($sformatf("%s: no acknowledge", where));
     if (offset_ns < 7.5 && !err) env.fail($sformatf("%s: a request held over the whole core reset was served", where));
     if (!err && !write && value != 32'd2) env.fail($sformatf("%s: read answered %h", where, value));
+    if (env.last_acknowledged_before_reset) transfer_acknowledged++;
     transfer_outcomes[err ? 1 : 0]++;
 
     // writes before the reset are undone, and the first accesses after it see reset values
@@ -2330,7 +2406,7 @@ module tresco_hdm_tb;
       env.reg_access(write, address, data, value, err, completed);
       begin
         @(posedge reg_req);
-        #(offset_ns);
+        if (offset_ns > 0.0) #(offset_ns);
         acknowledged = reg_ack || ack_rise_time > req_rise_time;
         cfg_reset_minimum_now();
       end
@@ -2373,7 +2449,7 @@ module tresco_hdm_tb;
       env.reg_access(write, address, data, value, err, completed);
       begin
         @(posedge reg_req);
-        #(offset_ns);
+        if (offset_ns > 0.0) #(offset_ns);
         fork
           begin
             if (core_lag_ns < 0.0) #(-core_lag_ns);
@@ -2407,6 +2483,7 @@ module tresco_hdm_tb;
 
     lags = '{-8.0, 0.0, 20.0};
     transfer_outcomes = '{0, 0, 0, 0};
+    transfer_acknowledged = 0;
     env.default_traffic_settings();
     env.setup_traffic_decoders();
 
@@ -2433,8 +2510,10 @@ module tresco_hdm_tb;
         transfer_core_step(kind, real'(i) * period_ns + (0.1 + 0.3 * real'(i % 3)) * period_ns);
       end
     end
-    $display("reset_transfer core: %0d served, %0d refused with reg_err", transfer_outcomes[0], transfer_outcomes[1]);
+    $display("reset_transfer core: %0d served, %0d refused with reg_err, %0d acknowledged before the reset",
+             transfer_outcomes[0], transfer_outcomes[1], transfer_acknowledged);
     if (transfer_outcomes[0] == 0 || transfer_outcomes[1] == 0) env.fail("reset_transfer: the core sweep did not reach both outcomes");
+    if (transfer_acknowledged == 0) env.fail("reset_transfer: no access of the core sweep was acknowledged before its reset");
 
     // a cfg reset in every cfg cycle, early and late in it with the host dropping its request,
     // and in the middle with the host holding it
@@ -2478,6 +2557,7 @@ module tresco_hdm_tb;
     bit completed;
     int cfg_before;
     int core_before;
+    bit acknowledged;
 
     case (env.rand_below(6))
       0: address = REG_ID;
@@ -2496,6 +2576,7 @@ module tresco_hdm_tb;
     cfg_before = cfg_reset_count;
     core_before = env.core_reset_count;
     env.reg_access(write, address, data, value, err, completed);
+    acknowledged = env.last_acknowledged_before_reset;
 
     if (cfg_reset_count == cfg_before && env.core_reset_count == core_before) begin
       if (!completed || err) env.fail($sformatf("reset_random: access to 0x%03h answered err %0d", address, err));
@@ -2504,8 +2585,13 @@ module tresco_hdm_tb;
       return;
     end
 
-    // a read keeps its own result from before a core reset, or sees the value after it
+    // A read keeps its own result from before a core reset, or sees the value after it. One
+    // that the core acknowledged before the reset keeps its own.
     current = env.regs.read(address, 9'd256, 1'b1);
+    if (completed && !write && acknowledged && value !== old_value) begin
+      env.fail($sformatf("reset_random: read of 0x%03h acknowledged before a core reset answered %h err %0d, expected %h",
+                         address, value, err, old_value));
+    end
     if (completed && !err && !write && value !== old_value && value !== current) begin
       env.fail($sformatf("reset_random: read of 0x%03h across a reset answered %h (before %h, after %h)", address,
                          value, old_value, current));
@@ -2563,13 +2649,13 @@ module tresco_hdm_tb;
             0: begin
               where = $sformatf("reset_random round %0d core", round);
               @(posedge core_clk);
-              #(phase * period_ns);
+              if (phase > 0.0) #(phase * period_ns);
               core_reset_probed(where, env.chance(50), 1'b1);
               compare_probe(where, 2);
             end
             1: begin
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               cfg_reset_minimum_now();
               env.wait_cycles(100);
               traffic_running = 1'b0;
@@ -2581,7 +2667,7 @@ module tresco_hdm_tb;
             default: begin
               where = $sformatf("reset_random round %0d both, core %.0f ns after cfg", round, lag);
               @(posedge cfg_clk);
-              #(phase * cfg_period_ns);
+              if (phase > 0.0) #(phase * cfg_period_ns);
               both_resets_probed(lag, where, 1'b1);
               compare_probe(where, 2);
             end
@@ -2977,6 +3063,277 @@ module tresco_hdm_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // run: drain_pairing
+
+  // Decoder 0 over the whole range, 8 ways at 256 B and target list entry i = i, so that a
+  // header's target is HPA[10:8]
+  task automatic single_decoder_by_target();
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      if (env.regs.decoders[d].commit) env.reg_write_checked(env.decoder_address(d, DEC_REG_CTRL), '0);
+    end
+    env.program_decoder(0, 24'h000000, 24'hffffff, 3'd0, IW_8, env.counting_targets(), 1'b1);
+    env.reg_write_checked(REG_ERR_TARGET, 32'd0);
+  endtask
+
+  function automatic logic [45:0] line_of_target(int target);
+    logic [45:0] line;
+    line = {env.rand32(), env.rand32()};
+    line[4:2] = 3'(target);
+    return line;
+  endfunction
+
+  // Two headers to different targets in one row from idle, both ports holding all their
+  // credits. Kinds: two Req headers, a Req and an RwD that owns line 0 in either slot order,
+  // and two RwD headers that own both lines.
+  function automatic row_t pair_row(int kind, int first, int second);
+    row_t row;
+    row = env.empty_row();
+    case (kind)
+      0: begin
+        env.put_header(row, 0, env.make_header(1'b0, line_of_target(first)));
+        env.put_header(row, 1, env.make_header(1'b0, line_of_target(second)));
+      end
+      1: begin
+        env.put_header(row, 0, env.make_header(1'b0, line_of_target(first)));
+        env.put_header(row, 1, env.make_header(1'b1, line_of_target(second)));
+        env.put_line(row, 0, 1'b0);
+      end
+      2: begin
+        env.put_header(row, 0, env.make_header(1'b1, line_of_target(first)));
+        env.put_header(row, 1, env.make_header(1'b0, line_of_target(second)));
+        env.put_line(row, 0, 1'b0);
+      end
+      default: begin
+        env.put_header(row, 0, env.make_header(1'b1, line_of_target(first)));
+        env.put_header(row, 1, env.make_header(1'b1, line_of_target(second)));
+        env.put_line(row, 0, 1'b0);
+        env.put_line(row, 1, 1'b0);
+      end
+    endcase
+    return row;
+  endfunction
+
+  task automatic test_drain_pairing();
+    string kinds[4];
+    int late[4];
+    string first_late[4];
+    longint at;
+    longint leave[2];
+
+    kinds = '{"two Req headers", "a Req and an RwD with line 0", "an RwD with line 0 and a Req",
+              "two RwD headers with both lines"};
+    env.default_traffic_settings();
+    single_decoder_by_target();
+    for (int kind = 0; kind < 4; kind++) begin
+      late[kind] = 0;
+      first_late[kind] = "";
+      for (int first = 0; first < NUM_TARGETS; first++) begin
+        for (int second = 0; second < NUM_TARGETS; second++) begin
+          if (first == second) continue;
+
+          // from idle, every credit back
+          env.wait_idle(2000, "drain_pairing");
+          while (env.xbar_held[0] != 0 || env.xbar_held[1] != 0) @(env.core_edge);
+          env.delivery_log.delete();
+          env.log_deliveries = 1'b1;
+          at = env.cycle + 3;
+          env.link_earliest = at;
+          env.link_queue.push_back(pair_row(kind, first, second));
+          env.wait_idle(2000, "drain_pairing");
+          env.log_deliveries = 1'b0;
+          env.link_earliest = 0;
+          if (env.last_accept != at || env.delivery_log.size() != 2) begin
+            env.fail($sformatf("drain_pairing: setup missed, row taken at edge %0d (wanted %0d), %0d headers seen",
+                               env.last_accept, at, env.delivery_log.size()));
+            continue;
+          end
+
+          // both leave in the cycle after E1 + 11
+          foreach (leave[i]) leave[i] = env.delivery_log[i].launch - env.delivery_log[i].transfer;
+          if (leave[0] != LATENCY || leave[1] != LATENCY) begin
+            late[kind]++;
+            if (first_late[kind] == "") begin
+              first_late[kind] = $sformatf("targets %0d and %0d left at E1 + %0d and E1 + %0d", first, second,
+                                           leave[0], leave[1]);
+            end
+          end
+        end
+      end
+      $display("drain_pairing: %s, %0d of %0d target pairs not both at E1 + %0d", kinds[kind], late[kind],
+               NUM_TARGETS * (NUM_TARGETS - 1), LATENCY);
+      if (late[kind] > 0) begin
+        env.fail($sformatf("drain_pairing: %s in one row from idle, %0d of %0d target pairs did not both leave at E1 + %0d (first: %s)",
+                           kinds[kind], late[kind], NUM_TARGETS * (NUM_TARGETS - 1), LATENCY, first_late[kind]));
+      end
+    end
+    env.check_idle_registers("drain_pairing end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: tracker_held
+
+  // Rows of four Req headers to one line are held all the way back to the ingress register by
+  // a crossbar that returns no credits. An allocate of that line at edge A is followed by a
+  // second update of the same entry at A + later: a release, or an allocate of another line.
+  // Every header of the line that could not be in its target queue when snp_done pulsed must
+  // leave flagged, because it was written after snp_done.
+  task automatic held_rows_round(int target, int entry, int later, bit move, string where);
+    logic [45:0] line;
+    logic [45:0] lines[4];
+    longint accepted;
+    longint allocated;
+    longint done_edge;
+    int update;
+    int before_done;
+    int beyond;
+    int unflagged;
+    string first_unflagged;
+
+    line = line_of_target(target);
+    for (int k = 0; k < 4; k++) lines[k] = line;
+    while (env.xbar_held[0] != 0 || env.xbar_held[1] != 0) @(env.core_edge);
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    env.delivery_log.delete();
+    env.log_deliveries = 1'b1;
+    for (int i = 0; i < 40; i++) env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
+
+    // link_ready low for 60 cycles, then the offers stop
+    wait_link_stopped(60, where);
+    env.link_enable = 1'b0;
+    env.wait_cycles(2);
+    env.link_queue.delete();
+    accepted = env.accepted_headers;
+
+    // allocate at A, then the second update of the entry
+    update = env.tracker.updates;
+    env.snoop_queue.push_back('{1'b1, 5'(entry), line});
+    while (env.snoop_queue.size() > 0) @(env.core_edge);
+    allocated = env.last_snoop_accept;
+    env.snoop_earliest = allocated + longint'(later);
+    env.snoop_queue.push_back('{move, 5'(entry), move ? line_of_target(target) : line});
+    while (env.snoop_queue.size() > 0 || env.snoop_pending.size() > 0) @(env.core_edge);
+    done_edge = env.tracker.done_edges[update];
+    before_done = 0;
+    foreach (env.delivery_log[i]) if (env.delivery_log[i].launch < done_edge) before_done++;
+    if (env.last_snoop_accept != allocated + longint'(later)) begin
+      env.fail($sformatf("%s: second update taken at edge %0d, wanted %0d", where, env.last_snoop_accept,
+                         allocated + longint'(later)));
+    end
+    env.snoop_earliest = 0;
+
+    // credits from A + 120
+    while (env.cycle < allocated + 120) @(env.core_edge);
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.wait_idle(20000, where);
+    env.log_deliveries = 1'b0;
+    env.link_enable = 1'b1;
+    if (env.accepted_headers != accepted) env.fail($sformatf("%s: headers accepted after the offers stopped", where));
+
+    // the queue holds QUEUE_DEPTH headers, so those further back were not in it at snp_done
+    beyond = 0;
+    unflagged = 0;
+    first_unflagged = "";
+    foreach (env.delivery_log[i]) begin
+      if (i < before_done + QUEUE_DEPTH) continue;
+      beyond++;
+      if (!env.delivery_log[i].bi_conflict) begin
+        unflagged++;
+        if (first_unflagged == "") begin
+          first_unflagged = $sformatf("transfer at edge %0d, left at edge %0d", env.delivery_log[i].transfer,
+                                      env.delivery_log[i].launch);
+        end
+      end
+    end
+    $display("%s: allocate at edge %0d, snp_done at %0d, %0d headers had left by then; %0d of %0d headers further back left without bi_conflict",
+             where, allocated, done_edge, before_done, unflagged, beyond);
+    if (beyond < 16) env.fail($sformatf("%s: only %0d headers were held behind the target queue", where, beyond));
+    if (unflagged > 0) begin
+      env.fail($sformatf("%s: %0d of the %0d headers to line %h accepted before the allocate and not in target %0d's queue at its snp_done left without bi_conflict (first: %s)",
+                         where, unflagged, beyond, line, target, first_unflagged));
+    end
+  endtask
+
+  task automatic test_tracker_held();
+    env.default_traffic_settings();
+    single_decoder_by_target();
+    held_rows_round(3, 12, 100, 1'b0, "tracker_held, release at A + 100");
+    held_rows_round(6, 20, 100, 1'b1, "tracker_held, new line at A + 100");
+    held_rows_round(1, 7, 1, 1'b0, "tracker_held, release at A + 1");
+    snoop_now(1'b0, 20, '0);
+    env.check_idle_registers("tracker_held end");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // run: reset_response
+
+  // A read of ERR_TARGET (written with 6) with a core reset of the minimum length asserted at
+  // 0.5 ns steps from before the core's acknowledge up to the cfg side's capture of the
+  // response. Once the cfg side has sampled the acknowledge, the read completes with 6 and no
+  // error. Before that edge the core leaves reset with the request still high and refuses it.
+  task automatic test_reset_response();
+    logic [31:0] value;
+    bit err;
+    bit completed;
+    real capture;
+    real sampled;
+    real offset;
+    int outcomes[3];
+    int during;
+    int wrong;
+    string first_wrong;
+
+    env.default_traffic_settings();
+    env.reg_write_checked(REG_ERR_TARGET, 32'd6);
+    env.reg_read(REG_ERR_TARGET, value, err);
+    if (err || value != 32'd6) env.fail($sformatf("reset_response: ERR_TARGET reads %h err %0d", value, err));
+    capture = ack_rise_time - req_rise_time;
+    sampled = capture - 2.0 * cfg_period_ns;
+    $display("reset_response: reg_ack rises %.2f ns after reg_req, the acknowledge is sampled at %.2f ns", capture,
+             sampled);
+
+    outcomes = '{0, 0, 0};
+    during = 0;
+    wrong = 0;
+    first_wrong = "";
+    for (int step = 0; sampled - 6.0 + 0.5 * real'(step) < capture; step++) begin
+      bit acknowledged;
+      bit refused;
+      offset = sampled - 6.0 + 0.5 * real'(step);
+      if (env.regs.err_target != 3'd6) env.reg_write_checked(REG_ERR_TARGET, 32'd6);
+      fork
+        env.reg_access(1'b0, REG_ERR_TARGET, '0, value, err, completed);
+        begin
+          @(posedge reg_req);
+          if (offset > 0.0) #(offset);
+          core_reset_minimum_now();
+        end
+      join
+      if (!completed) env.fail($sformatf("reset_response: read with the reset at %.1f ns never completed", offset));
+      if (ack_rise_time < last_core_reset_fall + CORE_RESET_CYCLES * period_ns) during++;
+
+      // the reset at the sampling edge itself may go either way
+      acknowledged = offset > sampled + 0.05;
+      refused = offset < sampled - 0.05;
+      outcomes[err ? 1 : value == 32'd6 ? 0 : 2]++;
+      if ((acknowledged && (err || value != 32'd6)) || (refused && (!err || value != '0))) begin
+        wrong++;
+        if (first_wrong == "") first_wrong = $sformatf("reset at %.1f ns answered %h err %0d", offset, value, err);
+      end
+      env.reg_check(REG_ERR_TARGET);
+    end
+    $display("reset_response: %0d reads answered 6, %0d refused, %0d other; %0d acknowledged while the core was in reset",
+             outcomes[0], outcomes[1], outcomes[2], during);
+    if (wrong > 0) begin
+      env.fail($sformatf("reset_response: %0d reads answered against the acknowledge edge, 6 without error expected once it is sampled and the error response before (first: %s)",
+                         wrong, first_wrong));
+    end
+    if (outcomes[0] == 0 || outcomes[1] == 0) env.fail("reset_response: the sweep did not reach both outcomes");
+    env.check_all_registers();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // main
 
   task automatic run_test(string name);
@@ -2998,9 +3355,13 @@ module tresco_hdm_tb;
       "weak_window": test_weak_window();
       "poison": test_poison();
       "err_target": test_err_target();
+      "drain_pairing": test_drain_pairing();
+      "tracker_held": test_tracker_held();
+      "reset_response": test_reset_response();
       default: env.fail($sformatf("unknown test %s", name));
     endcase
     env.wait_idle(40000, "end of run");
+    env.close_reset_answers();
   endtask
 
   // A run names one test or a list of them, separated by commas. Each test of a list starts

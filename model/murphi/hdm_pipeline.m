@@ -24,12 +24,18 @@ const
   SNOOP_UPDATES: true;
   DECODER_UPDATES: false;
 
+  -- the crossbar may also leave both ports' entries at any edge, withholding credits
+  XBAR_STALLS: false;
+
   -- decoder update: hold off while the ingress register holds a row, and count s2 as busy
   DECODER_WAIT_INGRESS: true;
   BUSY_INCLUDES_S2: true;
 
   -- the allocate flags rows that the stall holds as well as rows that move
   FLAG_HELD_ROWS: true;
+
+  -- the allocate also flags the rows ahead of stage 1, in the ingress register and s0
+  FLAG_AHEAD_ROWS: true;
 
 type
   Slot: 0..SLOTS - 1;
@@ -47,6 +53,7 @@ type
     valid: boolean;
     line: Line;
     flag: boolean;
+    ahead: boolean;
     version: Version;
     target: Target;
     rank: Rank;
@@ -167,6 +174,16 @@ begin
   for k: Slot do
     if Matches(row[k], line) then
       row[k].flag := true;
+    end;
+  end;
+end;
+
+-- requests accepted before A on the line that make their stage-1 compare after U
+procedure MarkAhead(var row: Row; line: Line);
+begin
+  for k: Slot do
+    if Matches(row[k], line) then
+      row[k].ahead := true;
     end;
   end;
 end;
@@ -293,7 +310,7 @@ end;
 
 -- one core_clk edge
 
-procedure Edge(offer: Offer; op: SnoopChoice; decoder_request: boolean);
+procedure Edge(offer: Offer; op: SnoopChoice; decoder_request: boolean; xbar_hold: boolean);
 var
   old_version: Version;
   old_tracker_valid: boolean;
@@ -402,7 +419,7 @@ begin
   -- the crossbar takes every entry whose target is not held, and its credit pulse
   -- arrives at the same edge
   for p: Port do
-    if xbar_entry[p].valid & !(blocked_valid & xbar_entry[p].target = blocked_target) then
+    if xbar_entry[p].valid & !xbar_hold & !(blocked_valid & xbar_entry[p].target = blocked_target) then
       assert xbar_credit[p] < XBAR_CREDITS "crossbar credit returned with none outstanding";
       xbar_entry[p].valid := false;
       undefine xbar_entry[p].target;
@@ -445,6 +462,11 @@ begin
           if !written[target] then
             assert old_queue[target] < QUEUE_DEPTH "queue written while full";
             assert window[w][k].rank = 0 "queue write out of link order";
+
+            -- An ahead request can miss its flag only by a stage-1 compare after the
+            -- release, and the agent releases only after snp_done.
+            assert !window[w][k].ahead | window[w][k].flag
+              "unflagged request accepted before the allocate written after snp_done";
             written[target] := true;
             queue[target] := queue[target] + 1;
             ClearRequest(window[w][k]);
@@ -539,6 +561,7 @@ begin
         captured[k].valid := true;
         captured[k].line := stage[2][k].line;
         captured[k].flag := stage[2][k].flag;
+        captured[k].ahead := stage[2][k].ahead;
         captured[k].waited := stage[2][k].waited;
         captured[k].target := TargetOf(stage[2][k].line, old_version);
       end;
@@ -560,10 +583,11 @@ begin
         captured[k].valid := true;
         captured[k].line := stage[0][k].line;
         captured[k].version := old_version;
-        captured[k].flag := false;
-        if old_tracker_valid then
-          captured[k].flag := old_tracker_line = stage[0][k].line;
+        captured[k].flag := stage[0][k].flag;
+        if old_tracker_valid & old_tracker_line = stage[0][k].line then
+          captured[k].flag := true;
         end;
+        captured[k].ahead := stage[0][k].ahead & !captured[k].flag;
         captured[k].waited := stage[0][k].waited;
       end;
     end;
@@ -577,6 +601,8 @@ begin
         if code % (LINES + 1) > 0 then
           ingress[k].valid := true;
           ingress[k].line := code % (LINES + 1) - 1;
+          ingress[k].flag := false;
+          ingress[k].ahead := false;
           ingress[k].waited := false;
         end;
         code := code / (LINES + 1);
@@ -615,6 +641,14 @@ begin
     FlagRow(head, line);
     FlagRow(skid, line);
   end;
+
+  -- and the rows ahead of stage 1: the one now in s0, moved or held, and a held ingress row
+  if update_is_alloc & TRACKER_RULE = 2 & FLAG_AHEAD_ROWS then
+    FlagRow(stage[0], line);
+    if !old_advance then
+      FlagRow(ingress, line);
+    end;
+  end;
   if update & TRACKER_RULE = 2 then
     for w: WindowIndex do
       if w < window_rows then
@@ -643,6 +677,12 @@ begin
       agent := AgentAllocWait;
       blocked_valid := true;
       blocked_target := TargetOf(op - 2, version);
+
+      -- A held ingress row was accepted before A, and a row taken at this edge was not.
+      MarkAhead(stage[0], op - 2);
+      if !old_advance then
+        MarkAhead(ingress, op - 2);
+      end;
     else
       agent := AgentReleaseWait;
     end;
@@ -713,15 +753,16 @@ begin
 end;
 
 -- environment choices at each edge
-ruleset offer: Offer; op: SnoopChoice; decoder_request: boolean do
+ruleset offer: Offer; op: SnoopChoice; decoder_request: boolean; xbar_hold: boolean do
   rule "edge"
     (offer = 0 | (link_ready & in_flight + OfferSize(offer) <= IN_FLIGHT))
     & (op = 0 | (SNOOP_UPDATES & !snoop_valid & !update_pending & !done
         & ((op > 1 & agent = AgentIdle) | (op = 1 & agent = AgentAnswered))))
     & (!decoder_request | (DECODER_UPDATES & config = ConfigIdle))
+    & (!xbar_hold | XBAR_STALLS)
   ==>
   begin
-    Edge(offer, op, decoder_request);
+    Edge(offer, op, decoder_request, xbar_hold);
   end;
 end;
 
@@ -751,6 +792,12 @@ cover "allocate with a matching row at the head"
   !SNOOP_UPDATES | (snoop_valid & snoop_alloc & Matches(head[0], snoop_line));
 cover "allocate with a matching row in the window"
   !SNOOP_UPDATES | (snoop_valid & snoop_alloc & window_rows > 0 & Matches(window[0][0], snoop_line));
+
+-- release before a request ahead of stage 1 at U has made its compare, which needs a
+-- stall that outlasts snp_done
+cover "release with a request from ahead of stage 1 still ahead of it"
+  !SNOOP_UPDATES | !XBAR_STALLS | (snoop_valid & !snoop_alloc & exists k: Slot do
+    (ingress[k].valid & ingress[k].ahead) | (stage[0][k].valid & stage[0][k].ahead) end);
 
 -- a one-entry queue never lets the window fill
 cover "row partly granted"
