@@ -101,11 +101,13 @@ $(LANE_DIR)/5_route.odb: $(LANE_DIR)/route.stamp
 
 # ECO round on the routed database: slew and hold repair on extracted parasitics, with only the touched nets rerouted
 $(LANE_DIR)/eco.stamp: $(LANE_DIR)/5_route.odb FORCE
-	$(call update_stamp,$(LANE_DIR)/route.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/eco.tcl)
+	$(call update_stamp,$(LANE_DIR)/route.stamp $(LANE_SETUP) $(ROUTE_LIB) flow/hdm_lane/eco.tcl flow/hdm_lane/eco_route.tcl)
 
 $(LANE_DIR)/6_eco.odb: $(LANE_DIR)/eco.stamp
 	$(LANE_OPENROAD) flow/hdm_lane/eco.tcl > $(LANE_DIR)/eco.log 2>&1 || { tail -20 $(LANE_DIR)/eco.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(LANE_DIR)/eco.log)
+	$(LANE_OPENROAD) flow/hdm_lane/eco_route.tcl > $(LANE_DIR)/eco_route.log 2>&1 || { tail -20 $(LANE_DIR)/eco_route.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(LANE_DIR)/eco_route.log)
 
 $(LANE_DIR)/final.stamp: $(LANE_DIR)/6_eco.odb FORCE
 	$(call update_stamp,$(LANE_DIR)/eco.stamp $(LANE_SETUP) flow/hdm_lane/final.tcl)

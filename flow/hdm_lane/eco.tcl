@@ -117,11 +117,12 @@ if {[catch {detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_i
 }
 set violations [detailed_route_num_drvs]
 puts "ECO ROUTE violations $violations"
-if {$violations > 0} {
-  error "the ECO route left $violations violations"
-}
-# The database is written before extraction, which drops the router's patches.
+# The database is written before extraction, which drops the router's patches. Violations that this session's
+# route could not clear are routed in a session of their own (flow/hdm_lane/eco_route.tcl), which extracts.
 save_stage 6_eco
+if {$violations > 0} {
+  exit
+}
 extract_corners $kit_dir/rcx_patterns.rules $stage_dir/6_eco.spef $kit_corners
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
