@@ -478,6 +478,15 @@ figure. The records below the table explain the runs that decided something.
      - -
      - 0
      - clock stage -75.4 ps, +5.0 ps at FF (estimates); route -314.7 ps, -126.0 ps at FF, 0 violations in 65 minutes; balance routed incrementally, 0 violations; tune 114.6 to 65.1 ps of top skew; setup session -38.7 ps on estimates; hold session routed every net again, 0 violations; round 1's tune 84.9 to 63.6 ps; 158 slew and 21 clock slew misses at SS left to the trims; ``runs/top_fourteenth_pass.rst``
+   * - ``hdm_lane``
+     - mended RTL (``9e442dd``), synthesis to views by make, ECO route in a second session, full sign-off
+     - +20.3
+     - 0
+     - +13.3
+     - 0
+     - 3,139 um2
+     - pass
+     - SIGNOFF PASS, 27 checks; the ECO's first route held 292 violations, its second session cleared them; tree 198.7 to 257.5 ps, skew 58.8 ps; ``runs/lane_port_mends.rst``
 
 Records
 -------
@@ -511,3 +520,4 @@ Records
 - ``lane_budget_views_trial.rst``: the lane port budgets that the top's flow never read, and the lane's flow views with each input's budget, tried at the top's clock stage
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage
 - ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; two tries stopped at the clock stage, the third in its ECO
+- ``lane_port_mends.rst``: the lane built again on the mended RTL, its ECO route cleared in a session of its own, and its passing sign-off

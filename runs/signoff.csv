@@ -1,20 +1,23 @@
 name,figure,value
-hdm_lane,bench_cycles,3485
+hdm_lane,bench_cycles,5916
 hdm_lane,bench_sustained_headers_per_kcycle,2000
 hdm_lane,bench_sustained_lines_per_kcycle,2000
 hdm_lane,bench_sustained_max_latency_cycles,16
-hdm_lane,cell_area_um2,3138.69
+hdm_lane,bench_sustained_mixed_headers_per_kcycle,2000
+hdm_lane,bench_sustained_mixed_lines_per_kcycle,1000
+hdm_lane,bench_sustained_mixed_max_latency_cycles,11
+hdm_lane,cell_area_um2,3138.91
 hdm_lane,core_area_um2,4412.78
 hdm_lane,die_area_um2,4728.64
 hdm_lane,excepted_endpoints,0
 hdm_lane,exceptions,4
-hdm_lane,hold_slack_ns,0.011231
+hdm_lane,hold_slack_ns,0.013264
 hdm_lane,period_ns,1
-hdm_lane,power_mw,2.06594
-hdm_lane,setup_slack_ns,0.021358
-hdm_lane,synth_cells,12245
-hdm_lane,timed_endpoints,19014
-hdm_lane,wire_length_um,126687
+hdm_lane,power_mw,3.44292
+hdm_lane,setup_slack_ns,0.020319
+hdm_lane,synth_cells,12251
+hdm_lane,timed_endpoints,19046
+hdm_lane,wire_length_um,126530
 tresco_hdm,bench_cycles,3486
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000

@@ -147,8 +147,10 @@ tune then found the tree at 494.9 to 579.9 ps (84.9 ps: the setup and hold route
 it) and took it to 502.4 to 566.0 ps (63.6 ps) with 139 swaps; the round started at setup
 -150.4 ps (TNS -7,553 ps), 158 slew and 21 clock slew misses at SS, hold -4.6 ps at FF.
 
-**State at this record (2026-12-27, about 10:00):** the first trim round's setup session is
-running and stops with the session; the next resumes the rounds from ``6_eco_route``.
+**End:** the first trim round's setup session stopped with the session on 2026-12-27. The
+machine was then replaced, its databases were lost, and the RTL changed at commit
+``9e442dd``, so the pass was not resumed; ``runs/top_fifteenth_pass.rst`` builds the top
+again from that commit.
 
 From the next commit, a split point in the lane row, in a lane or a channel, goes 2 um
 north of the row, where the lanes' inputs are. A scratch clock stage of that commit on
