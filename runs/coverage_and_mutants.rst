@@ -76,3 +76,28 @@ They share the saturating line with ``ORPHAN_LINE_COUNT``, and each would take a
 65,000 cycles more. The bank-choice phase depends on how the write buffer picks a bank,
 which ``doc/interface.rst`` leaves free. If that changes, the phase still passes but may
 stop reaching the free list's empty-map branch, and coverage would show it again.
+
+Mended RTL
+----------
+
+On the RTL of commit ``9e442dd`` the draws changed with the RTL. The top's run
+(``signoff run signoff/tresco_hdm.toml --only bench,coverage,mutants``) read 840 of 840
+lines and 320 of 320 branches, mutants 28 of 30 (1 proved equivalent, 1 set aside) and
+control 20 of 20. Its survivors are the queue head-valid reset already in
+``signoff/pending`` and a new one, the lane clock-gate enable held at 1
+(``tresco_hdm.sv:213``), which loads only flags of bubbles that the lane's output masks;
+it stands in ``signoff/pending``.
+
+The lane's sign-off (``runs/lane_port_mends.rst``) drew 30 mutants of the lane RTL and
+read 26 of 30 and 17 of 20. Traced in the mutated netlists, the survivors were decoder 23's
+base compare at two nodes of its prefix tree, decoder 1's limit compare at region bit 9
+(HPA bit 37), decoder 7's granularity bit 0, decoder 23's records reloaded from the update
+bus at every edge (two control mutants), and the top node of the hit tree (decoders 0 to
+15 against 16 to 23). The bench never committed decoder 23, gave decoder 7 only even
+granularities and had no overlap across decoders 15 and 16. The ``decode`` test now
+commits each decoder alone with two bound patterns that give every base and limit bit
+both values and a region for each bit that decides the compare, commits all 24 with each
+neighbouring pair overlapping, and writes an already committed decoder after the last
+commit so that its record sits on the update bus. The lane's mutants then read 30 of 30
+and 20 of 20 on the same draw (``signoff run signoff/hdm_lane.toml --only mutants``), and
+the top's figures stayed as above.

@@ -27,6 +27,8 @@ module tresco_hdm_tb;
   //          (each reset at its minimum at phases across its clock cycle, alone and together)
   //   R10 -> every run (latency of every header, exact when uncontended)
   //   Further cases, which are no rows of the design review:
+  //          decode (every decoder alone, each bit of its base and limit deciding the compare;
+  //          all decoders at once, neighbours overlapping, before and after a write to another)
   //          cfg_reset (cfg reset while a held decoder write waits)
   //          core_reset (crossbar credits after a core reset); reset_min, reset_random
   //          (credits, places and free lines after a reset match those after the first)
@@ -848,7 +850,124 @@ module tresco_hdm_tb;
         env.wait_cycles(20 + 7 * i);
       end
     end
+    env.check_idle_registers("decode isolated");
+
+    // every decoder index on its own, then all of them at once
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      if (env.regs.decoders[d].commit) env.reg_write_checked(env.decoder_address(d, DEC_REG_CTRL), '0);
+    end
+    decode_bounds();
+    decode_neighbours();
     env.check_idle_registers("decode end");
+  endtask
+
+  function automatic logic [45:0] line_at(logic [23:0] region);
+    logic [45:0] line;
+    line = {env.rand32(), env.rand32()};
+    line[45:22] = region;
+    return line;
+  endfunction
+
+  // a line whose HPA[51:28] equals the bound above bit p and differs from it at bit p
+  function automatic logic [45:0] line_beside(logic [23:0] bound, int p);
+    logic [23:0] region;
+    region = 24'(env.rand32());
+    for (int b = p; b < DEC_RANGE_W; b++) region[b] = (b == p) ? !bound[b] : bound[b];
+    return line_at(region);
+  endfunction
+
+  // Each decoder alone, with two pairs of bounds that together give every bit of base and
+  // limit both values. A region that leaves the bound at bit p has that bit decide the
+  // compare, so each bit is tried in both directions on both compares of every decoder.
+  // The two granularities differ in every bit, and the way codes in all but bit 0, which
+  // the neighbour rows below set for every decoder.
+  task automatic decode_bounds();
+    logic [23:0] bases[2];
+    logic [23:0] limits[2];
+    logic [2:0] granularities[2];
+    logic [3:0] ways[2];
+    logic [47:0] targets;
+    logic [45:0] queued[$];
+    logic [45:0] lines[4];
+
+    bases = '{24'h155555, 24'haaaaaa};
+    limits = '{24'h2aaaaa, 24'hd55555};
+    granularities = '{3'd5, 3'd2};
+    ways = '{IW_12, IW_16};
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      targets = env.random_targets();
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        env.program_decoder(d, bases[pattern], limits[pattern], granularities[pattern], ways[pattern],
+                            pattern == 0 ? targets : ~targets, 1'b1);
+        for (int p = 0; p < DEC_RANGE_W; p++) begin
+          queued.push_back(line_beside(bases[pattern], p));
+          queued.push_back(line_beside(limits[pattern], p));
+        end
+        queued.push_back(line_at(bases[pattern]));
+        queued.push_back(line_at(bases[pattern] - 24'd1));
+        queued.push_back(line_at(limits[pattern]));
+        queued.push_back(line_at(limits[pattern] + 24'd1));
+        for (int i = 0; i < 12; i++) queued.push_back(env.random_line_in(d));
+
+        // at most two RwD headers a row, so that every header keeps its decode
+        while (queued.size() > 0) begin
+          for (int k = 0; k < 4; k++) lines[k] = queued.pop_front();
+          env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'(env.rand32()) & 4'b0101));
+        end
+        env.wait_idle(20000, "decode bounds");
+      end
+      env.reg_write_checked(env.decoder_address(d, DEC_REG_CTRL), '0);
+    end
+  endtask
+
+  // one row for each decoder: its own part, the part shared with the next, and both bounds
+  task automatic neighbour_rows(logic [23:0] origin);
+    logic [23:0] base;
+    logic [45:0] lines[4];
+    logic [45:0] turned[4];
+    int turn;
+
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      base = origin + 24'(d * 24'h100);
+      lines[0] = line_at(base + 24'h080 + 24'(env.rand_below(24'h80)));
+      lines[1] = line_at(base + 24'h100 + 24'(env.rand_below(24'h80)));
+      lines[2] = line_at(base);
+      lines[3] = line_at(base + 24'h17f);
+      turn = int'(env.rand_below(4));
+      for (int k = 0; k < 4; k++) turned[k] = lines[(k + turn) % 4];
+      env.link_queue.push_back(env.traffic_row(turned, 4'b1111, 4'(env.rand32()) & 4'b1010));
+    end
+    lines[0] = line_at(origin - 24'd1);
+    lines[1] = line_at(origin + 24'(NUM_DECODERS * 24'h100) + 24'h080);
+    lines[2] = line_at(origin + 24'(env.rand_below(24'h80)));
+    lines[3] = line_at(origin + 24'(NUM_DECODERS * 24'h100) + 24'(env.rand_below(24'h80)));
+    env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
+    env.wait_idle(20000, "decode neighbours");
+  endtask
+
+  // Every decoder committed at once, decoder d over 0x180 regions from origin + 0x100 d, so
+  // that neighbours share 0x80 regions. Two neighbours meet in a different node of the lane's
+  // hit tree for every pair. Entry i of the target list of decoder d is i + d + d / 8 mod 8,
+  // so that a lane copy holding another decoder's record sends elsewhere. The copies load a
+  // record at every decoder write, so the rows run after the last commit (decoder 23's
+  // record loaded) and again after a write to committed decoder 0, which loads its record
+  // and changes nothing.
+  task automatic decode_neighbours();
+    logic [23:0] origin;
+    logic [23:0] base;
+    logic [3:0] way_choice[3];
+    logic [47:0] targets;
+
+    way_choice = '{IW_2, IW_8, IW_6};
+    origin = 24'h001000 + (24'(env.rand_below(24'hfd0)) << 12);
+    for (int d = 0; d < NUM_DECODERS; d++) begin
+      for (int i = 0; i < 16; i++) targets[3 * i +: 3] = 3'(i + d + d / 8);
+      base = origin + 24'(d * 24'h100);
+      env.program_decoder(d, base, base + 24'h17f, 3'(d % 7), way_choice[d % 3], targets, 1'b1);
+    end
+    neighbour_rows(origin);
+    env.reg_write_checked(env.decoder_address(0, DEC_REG_CTRL), {23'd0, 1'b1, way_choice[0], 1'b0, 3'd0});
+    neighbour_rows(origin);
   endtask
 
   // ---------------------------------------------------------------------------------------------
