@@ -91,6 +91,7 @@ Sign-off
 ps in the rebuild).
 
 Not checked here: flat timing and the own checks that need the top, which wait for the
-top's pass on this lane (``runs/top_fifteenth_pass.rst``). The lane's mutant survivors (four
-of the draw "all" in the decoders' compare and granularity logic, three control) are
-listed with the tests written for them in ``runs/coverage_and_mutants.rst``.
+top's pass on this lane (``runs/top_fifteenth_pass.rst``). The lane's seven mutant survivors (four
+of the draw "all" in the decoders' compare and granularity logic, three control) were then
+caught by new sections of the ``decode`` test, 30 of 30 and 20 of 20 on the same draw
+(``runs/coverage_and_mutants.rst``); the figures in the table are the sign-off run's.
