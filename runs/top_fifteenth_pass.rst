@@ -1,0 +1,26 @@
+Top fifteenth pass
+==================
+
+The top built again by make from synthesis on the mended RTL of commit ``9e442dd``, on the
+lane of ``runs/lane_port_mends.rst``, in a build of its own at ten threads, with the flow of
+the fourteenth pass and the commits after it (split points in the lane row go north of
+it). It started on 2026-12-27 from commit ``0cf6bd4``.
+
+Synthesis and placement
+-----------------------
+
+Synthesis gave 45,368 cells, 10,907 flops and 58 clock gates (45,262 and 10,915 in the
+first synthesis). The floorplan read 40,658 um2 of instances in a 118,749 um2 core (34.2%).
+Placement took 28 minutes at 6.9 GB:
+
+.. code-block:: text
+
+   TIMING 3_global_place setup_wns_ss -538.7 setup_tns_ss -229957.5 hold_wns_ff -29.9 hold_tns_ff -3825.7
+   TIMING 3_place setup_wns_ss 9.8 setup_tns_ss 0.0 hold_wns_ff -29.6 hold_tns_ff -469.8
+
+The worst path before the placement's repair is the egress parity from a write-buffer
+line register, whose output slewed at 726 ps before buffering; no path through the mended
+logic (the drain's second pick, the lanes' ingress compare) is among the worst paths that
+the global placement's report lists, and the placed design meets setup on estimates. ``make floorplan-placed`` on this placement: FLOORPLAN CHECK PASS at both levels,
+channels 10.7, 11.1 and 10.7 um, core chains of 973 to 982 flops and the remainder chain
+of 105, 10,892 scan flops and 15 without scan.

@@ -17,72 +17,66 @@ register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.r
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made, since it waits for the
-closure. The RTL is frozen at commit `4b46db7` and the outline is fixed (lane 46.33 x 102.06
-um, die 440.64 x 276.48 um, `doc/plan.rst`, Fixed outline).
+closure. The RTL was frozen at commit `4b46db7` and changed once after the freeze, at commit
+`9e442dd`: the drain pairs a head without a line with any other head, a tracker allocate
+also flags the rows ahead of stage 1 (ingress register and s0), and the core loads the
+error response for a held request only as it leaves reset. Each mends a case that broke a
+rule of *Tresco-HDM interface* (`doc/plan.rst`, Fixed outline), and both levels are built
+again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48 um).
 
-- **Lane:** SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`), tree skew 61.1 ps against
-  80; its tree takes 197.3 to 258.4 ps against the planned 150 to 200 ps (open).
-- **Top, last full sign-off run:** the twelfth pass (`runs/top_twelfth_pass.rst`, flow of
-  commit `8114362`): SIGNOFF FAIL. 26 checks pass, among them slack (setup +15.9 ps at SS,
-  hold +4.6 ps at FF; paths through the SRAM stand-ins are estimates), electrical, DRC, LVS,
-  crossings, equivalence, the gate-level tests and the IR drop (1.86% VDD, 2.42% VSS,
-  estimates). clocks fails on the port register skew (61.0 ps against 50), and rtl stands
-  open on its tool row. `runs/signoff.csv` holds this run's figures.
-- **Thirteenth pass** (`runs/top_thirteenth_pass.rst`): the lane's views with each input's
-  budget and the tuned tree; stopped after seven trim rounds, since its setup misses (-107.0
-  ps at SS, flow extraction) sit at lane pins fed from port registers across the die, which
-  only the later commits reach. Its top tree read 83.4 ps of skew after the rounds, and 54.0
-  ps when tuned once more.
-- **Fourteenth pass** (`runs/top_fourteenth_pass.rst`), under way from the floorplan: lane
-  copies of port registers between the port and the lane, the scan inputs held by case
-  analysis in func (`runs/lane_port_copies_trial.rst`), each lane chain behind 100 core
-  flops, so that no chain holds more than 982 flops (floorplan check PASS and a full flush
-  on its placement, against 1,201 before), lone registers on taps of their own, and the tree
-  tuned again at each trim round. Its clock stage read setup -75.4 ps and hold +5.0 ps
-  (estimates), its route -314.7 ps and -126.0 ps at FF with no violation (flow extraction),
-  and its ECO's tune took the top skew from 114.6 to 65.1 ps; its hold session left -4.6 ps
-  at FF after a full route with no violation, and its trim rounds are under way, with no
-  final database yet. Two earlier tries stopped at the clock stage and are recorded there.
-  From commit `d33fc76` a lane copy whose split point falls in the lane row goes north of
-  the row, which the fourteenth pass does not have yet.
+- **Lane, on the mended RTL:** SIGNOFF PASS, 27 checks (`runs/lane_port_mends.rst`), setup
+  +20.3 ps at SS, hold +13.3 ps at FF, tree skew 58.8 ps against 80; its tree takes 198.7 to
+  257.5 ps against the planned 150 to 200 ps (open).
+- **Top, on the mended RTL:** the fifteenth pass (`runs/top_fifteenth_pass.rst`) is under
+  way by make from synthesis, on that lane; it has no sign-off run yet.
+- **Top, last full sign-off run:** the twelfth pass, on the RTL before `9e442dd`
+  (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL. 26 checks passed,
+  among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF; paths through the SRAM
+  stand-ins are estimates), electrical, DRC, LVS, crossings, equivalence, the gate-level
+  tests and the IR drop (1.86% VDD, 2.42% VSS, estimates). clocks failed on the port
+  register skew (61.0 ps against 50), and rtl stands open on its tool row. The top rows of
+  `runs/signoff.csv` hold this run's figures. The thirteenth and fourteenth passes
+  (`runs/top_thirteenth_pass.rst`, `runs/top_fourteenth_pass.rst`) stopped before a final
+  database; the fourteenth brought the lane copies of port registers, the scan inputs held
+  in func and the lane chain prefixes, which the fifteenth pass has.
 
 The project's own checks still miss on the tree (block skew, top skew, the window), on flat
-setup, on the lane port budgets, on the register copies off the chains and on one mutant;
+setup, on the lane port budgets, on the register copies off the chains and on two mutants of the top;
 every open item stands in `signoff/pending` with its figure and the pass it comes from. The
 fourth and fifth passes are void. The table keeps the eleventh and twelfth passes' figures
-where no later run measured them.
+where no later run measured them; those passes ran on the RTL before `9e442dd`.
 
 | target (specification) | measured | run |
 |---|---|---|
-| 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +21.4 ps, TNS 0 | lane sign-off, rebuilt tree, `runs/lane_tree_rebuild.rst` |
+| 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +20.3 ps, TNS 0 | lane sign-off, mended RTL, `runs/lane_port_mends.rst` |
 | 1.0 GHz at SS, top | sign-off setup +15.9 ps at SS (paths through the SRAM stand-ins are estimates); miss flat: -2.0 ps (`trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), lane ports at SS 101 of 1,336 outside their budgets | top sign-off, twelfth pass, `runs/top_twelfth_pass.rst`; `make flat-timing`, twelfth pass |
-| hold at FF | lane +11.2 ps (func and shift, ECO round at 25 ps, rebuilt tree); top: sign-off +4.6 ps at FF, +10.9 ps at TT, +15.4 ps at SS; flat +4.6 ps at FF in func and shift | lane sign-off; top sign-off, twelfth pass; `make flat-timing`, twelfth pass |
-| reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random` | CI, `signoff --only bench` |
-| sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 (`test=sustained_workload`) | CI, `signoff --only bench` |
-| uncontended latency 11 cycles, transfer to crossbar | 11; sustained maximum 16 | CI, `signoff --only bench` |
-| coverage 90% of lines and branches | 100% (813 lines, 309 branches) | CI, `runs/coverage_and_mutants.rst` |
-| mutants 85% (26 of 30) and 70% control | 29 of 30, 20 of 20; one survivor changes nothing at a port | CI, `runs/coverage_and_mutants.rst` |
-| lane about 21,000 cells, `NUM_DECODERS` 8 to 24 | 12,245 cells at 24 decoders | `runs/first_synthesis.rst` |
-| top about 17,000 cells of its own (size limit 51,000) | 45,262 cells, 10,915 flops | `runs/first_synthesis.rst` |
+| hold at FF | lane +13.3 ps (func and shift, ECO round at 25 ps, mended RTL); top: sign-off +4.6 ps at FF, +10.9 ps at TT, +15.4 ps at SS; flat +4.6 ps at FF in func and shift | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, twelfth pass; `make flat-timing`, twelfth pass |
+| reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random`, `reset_response`; an access whose acknowledge the cfg side sampled before a core reset completes with its normal result | CI, `signoff --only bench` |
+| sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 on rows of two RwD headers with both lines (the goal figures); 2000 headers and 1000 lines on rows of one Req and one RwD to two targets, each credit back 1 to 4 cycles after its header (`test=sustained_workload`) | CI, `signoff --only bench` |
+| uncontended latency 11 cycles, transfer to crossbar | 11, also for both headers of a row to any two targets with or without lines (`drain_pairing`); sustained maximum 16 on two-RwD rows and 11 on mixed rows | CI, `signoff --only bench` |
+| coverage 90% of lines and branches | 100% (840 lines, 320 branches) | CI, `runs/coverage_and_mutants.rst` |
+| mutants 85% (26 of 30) and 70% control | top 28 of 30, 20 of 20; lane 30 of 30, 20 of 20; the top's two survivors change nothing found at a port (`signoff/pending`) | CI; lane `signoff --only mutants`; `runs/coverage_and_mutants.rst` |
+| lane about 21,000 cells, `NUM_DECODERS` 8 to 24 | 12,251 cells at 24 decoders | lane synthesis, `runs/lane_port_mends.rst` |
+| top about 17,000 cells of its own (size limit 51,000) | 45,368 cells, 10,907 flops | top synthesis, fifteenth pass |
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
-| channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed` |
+| channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed`, fifteenth pass |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
 | at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eleventh pass |
 | SLVT at most 35% of cells | 5.6% of 142,296 cells (final netlists, the lane four times; the top's own 7.2%) | `make vt-share`, eleventh pass |
 | gate enables meet setup with no exception | eleventh pass miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, behind lane inputs at up to 416 ps of slew; twelfth pass (lane input slew limited): +30.1 ps, none negative | `make gate-enables`, eleventh pass and twelfth pass's timing run |
 | insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, eleventh pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | rebuilt lane alone: 197.3 to 258.4 ps, skew 61.1 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the rebuilt lane's sign-off parasitics; `make clock-report-flat`, eleventh pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | lane alone on the mended RTL: 198.7 to 257.5 ps, skew 58.8 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the lane's sign-off parasitics, `runs/lane_port_mends.rst`; `make clock-report-flat`, eleventh pass |
 | top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps in the eleventh pass (tenth pass 120.9), 143.6 ps in the twelfth; lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart (eleventh); sign-off's port register skew passed in the eleventh pass (43.4 ps at most) and fails in the twelfth (61.0 ps) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh and twelfth passes; top sign-off, twelfth pass |
 | skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.23%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
+| static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
-| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on its placement, floorplan check PASS and all 30 chains flushed on the placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`; fourteenth pass's placement, `runs/top_fourteenth_pass.rst` |
+| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on the fourteenth and fifteenth passes' placements, floorplan check PASS, and all 30 chains flushed on the fourteenth's placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`, fifteenth pass; `runs/top_fourteenth_pass.rst` |
 | flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 26 checks (`runs/lane_tree_rebuild.rst`); top: SIGNOFF FAIL, 26 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests and IR drop; fails clocks (port register skew 61.0 ps against 50); open: rtl (tool row) (`runs/top_twelfth_pass.rst`); the eleventh pass's full run was SIGNOFF OPEN (28 checks, `runs/top_eleventh_pass.rst`) | top sign-off, twelfth pass; `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 27 checks, mended RTL (`runs/lane_port_mends.rst`); top, RTL before `9e442dd`: SIGNOFF FAIL, 26 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests and IR drop; fails clocks (port register skew 61.0 ps against 50); open: rtl (tool row) (`runs/top_twelfth_pass.rst`); the eleventh pass's full run was SIGNOFF OPEN (28 checks, `runs/top_eleventh_pass.rst`) | top sign-off, twelfth pass; `runs/signoff.csv` |
 
-Figures come from the runs named in the table, on the frozen RTL; each run record gives its
-database and reports. Every miss stands in `signoff/pending`.
+Figures come from the runs named in the table; each run record gives its RTL, database and
+reports. Every miss stands in `signoff/pending`.
 
 ## Tools
 
@@ -123,7 +117,7 @@ about 10 minutes.
 | `make signoff` | both levels to GDS, a full `signoff run` of each, then the own checks (hours) |
 | `make model` | both Murphi models (outside CI, about 4 minutes) |
 | `make synth-lane`, `make synth-top` | synthesis of each level |
-| `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics, fill and GDS, and its views from the final lane |
+| `make place-lane`, `make clock-lane`, `make route-lane`, `make final-lane`, `make views-lane` | the lane through placement, its tree, routing, an ECO round on its extracted parasitics (what its route leaves is routed in a session of its own), fill and GDS, and its views from the final lane |
 | `make place-top`, `make clock-top`, `make route-top`, `make eco-top`, `make final-top` | the same for the top, on the lane's views and GDS; the ECO round balances the tree's branches on the routed parasitics and routes what it changed, tunes the top's tree by threshold-voltage swaps of its cells (no net changes; `runs/top_tree_tune_trial.rst`), then repairs slew, capacitance, setup and hold at SS and hold at FF, one corner a session, and routes every signal net again; trim rounds (up to eight, until one starts clean; from the fifth on with a setup margin of 15 ps) then repair slew, capacitance, setup and hold at SS and hold at FF on the last route's extraction, with the nets that they change estimated from the placement, strengthen a clock gate or split a leaf clock net over the slew limits, route only what they change, and route what that route left in a session of its own; a last session puts a repeater on each net whose far loads come within 20 ps of the slew limit; the balance reads the clock gates as the trims would strengthen them, and no repair session touches a buffer or inverter on a clock path |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels under `build/handoff`, after their sign-off runs |
 | `make handoff-check` | the top's LEF and Liberty read as the chip reads them, every port timed against the specification's budgets |
