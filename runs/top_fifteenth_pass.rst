@@ -24,3 +24,27 @@ logic (the drain's second pick, the lanes' ingress compare) is among the worst p
 the global placement's report lists, and the placed design meets setup on estimates. ``make floorplan-placed`` on this placement: FLOORPLAN CHECK PASS at both levels,
 channels 10.7, 11.1 and 10.7 um, core chains of 973 to 982 flops and the remainder chain
 of 105, 10,892 scan flops and 15 without scan.
+
+Clock stage
+-----------
+
+.. code-block:: text
+
+   copies: 969 lane update copies (500 of registers that capture a port, 271 of which took their original's place), 1611 buffers left driving nothing removed
+   copies: 42 enable copies of 828 cells in all
+   copies: 31 taps added for copies out of reach of their clock's leaves
+   eco: 151 register copies merged back
+   TIMING 4_clock_setup setup_wns_ss -76.2 setup_tns_ss -20610.3 (ss alone)
+   TIMING 4_clock hold_wns_ff 5.0 hold_tns_ff 0.0 (ff alone)
+
+against -75.4 ps and +5.0 ps on the fourteenth pass's placement. The worst paths at SS are
+the recovery checks from ``core_rst_sync_n`` to the port flops and enable copies (-76.2 to
+-70.8 ps), as in the fourteenth pass. ``link_ready`` sits on a tap of its own
+(``clock_free_tap3``, one load at 3.1, 6.1 um).
+
+``scripts/scan_flush.py`` on the netlist written from ``4_clock`` (with the chains as the
+clock stage restitched them and the lane's sign-off netlist under it): all 30 chains of
+28,534 flops flush, 0 failed, and 888 scan flops are off the chains (enable copies and lane
+update copies, which take their original's scan input). The same run on the netlist of
+``3_place`` with the restitched chain file shifted every chain end to end but found flops
+in another order than the file, as it must once the clock stage has restitched.
