@@ -48,3 +48,29 @@ clock stage restitched them and the lane's sign-off netlist under it): all 30 ch
 update copies, which take their original's scan input). The same run on the netlist of
 ``3_place`` with the restitched chain file shifted every chain end to end but found flops
 in another order than the file, as it must once the clock stage has restitched.
+
+Route
+-----
+
+make routed it in 51 minutes at 22.0 GB, to 0 violations:
+
+.. code-block:: text
+
+   TIMING 5_global_route setup_wns_ss -303.2 setup_tns_ss -152951.9 hold_wns_ff -104.2 hold_tns_ff -46586.2
+   TIMING 5_route setup_wns_ss -302.7 setup_tns_ss -154690.4 hold_wns_ff -95.5 hold_tns_ff -39636.5
+
+against the fourteenth pass's -314.7 ps, -217,298 ps and -126.0 ps at the same stage. The
+ECO's balance session routed incrementally to 0 violations and read -232.0 ps (TNS
+-121,985 ps) at SS, flow extraction. Its worst paths by group:
+
+.. code-block:: text
+
+   core_clk   -232.0  u_window.waiting[5] to g_queue[0].u_queue.u_ram.u_ram_lo
+   lane_clk0  -158.5  u_snoop.taken_valid to u_lane0 (trk_wr_valid, which is not a register and has no lane copy)
+   lane_clk0  -121.9  dec_wr_data[75] to u_lane0
+   lane_clk1  -114.4  u_snoop.taken_valid to u_lane1
+   lane_clk2   -36.2  row_hdr[186] to u_lane2
+   lane_clk3  -102.9  row_hdr[306] to u_lane3
+
+None of them runs through the drain's picks. The repairs of the ECO's later sessions work
+on these.

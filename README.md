@@ -69,7 +69,7 @@ where no later run measured them; those passes ran on the RTL before `9e442dd`.
 | top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps in the eleventh pass (tenth pass 120.9), 143.6 ps in the twelfth; lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart (eleventh); sign-off's port register skew passed in the eleventh pass (43.4 ps at most) and fails in the twelfth (61.0 ps) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh and twelfth passes; top sign-off, twelfth pass |
 | skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
 | static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
-| no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim` |
+| no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim`, mended RTL |
 | scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on the fourteenth and fifteenth passes' placements, floorplan check PASS, and all 30 chains flushed on the fourteenth's placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`, fifteenth pass; `runs/top_fourteenth_pass.rst` |
 | flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
