@@ -74,3 +74,5 @@ ECO's balance session routed incrementally to 0 violations and read -232.0 ps (T
 
 None of them runs through the drain's picks. The repairs of the ECO's later sessions work
 on these.
+
+The routed layout before the ECO is ``runs/pictures/tresco_hdm_routed_fifteenth_pass.png``.
