@@ -76,3 +76,6 @@ None of them runs through the drain's picks. The repairs of the ECO's later sess
 on these.
 
 The routed layout before the ECO is ``runs/pictures/tresco_hdm_routed_fifteenth_pass.png``.
+
+The tune session took 381 swaps: top tree from 490.9 to 581.8 ps (90.9 ps of skew) to 505.4
+to 558.8 ps (53.4 ps), flow extraction without derates, and setup -222.8 ps at SS.
