@@ -487,6 +487,15 @@ figure. The records below the table explain the runs that decided something.
      - 3,139 um2
      - pass
      - SIGNOFF PASS, 27 checks; the ECO's first route held 292 violations, its second session cleared them; tree 198.7 to 257.5 ps, skew 58.8 ps; ``runs/lane_port_mends.rst``
+   * - ``tresco_hdm``
+     - fifteenth pass, mended RTL, by make from synthesis: detailed route (``5_route``)
+     - -302.7
+     - -154,690
+     - -95.5
+     - 0
+     - -
+     - 0
+     - placement +9.8 ps (estimates), floorplan check PASS; clock stage -76.2 ps, +5.0 ps at FF; route in 51 minutes; ECO balance -232.0 ps, tune 90.9 to 53.4 ps of top skew; ``runs/top_fifteenth_pass.rst``
 
 Records
 -------
@@ -521,3 +530,4 @@ Records
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage
 - ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; two tries stopped at the clock stage, the third in its ECO
 - ``lane_port_mends.rst``: the lane built again on the mended RTL, its ECO route cleared in a session of its own, and its passing sign-off
+- ``top_fifteenth_pass.rst``: the top built again by make on the mended RTL and lane, from synthesis into its ECO
