@@ -579,10 +579,14 @@ With 8 decoders a lane has 2,722 flops and with 24 it has 4,386.
      - 10,244
      - 44,948
      - 4 x 3,558 + 9,951 = 24,183
-   * - Measured, 24 decoders (``NUM_DECODERS``), current RTL
+   * - Measured, 24 decoders (``NUM_DECODERS``), RTL at freeze
      - 12,245
      - 45,262
      - 4 x 4,406 + 10,915 = 28,539
+   * - Measured, 24 decoders, RTL of commit ``9e442dd``
+     - 12,251
+     - 45,368
+     - 4 x 4,408 + 10,907 = 28,539
 
 Floorplan
 =========
