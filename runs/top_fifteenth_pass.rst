@@ -79,3 +79,17 @@ The routed layout before the ECO is ``runs/pictures/tresco_hdm_routed_fifteenth_
 
 The tune session took 381 swaps: top tree from 490.9 to 581.8 ps (90.9 ps of skew) to 505.4
 to 558.8 ps (53.4 ps), flow extraction without derates, and setup -222.8 ps at SS.
+
+The setup session read -222.8 ps before its repair and -104.9 ps (TNS -338.7 ps) after it,
+on estimates for the nets it changed (the fourteenth pass: -199.2 to -38.7 ps). What it left
+is at the lane pins of the broadcasts that have no lane copy: ``advance`` into ``u_lane0``
+at -104.9 ps (launched at 571.8 ps, 340 ps of buffers across the die to the lane's west
+end) and ``u_snoop.taken_valid`` (``trk_wr_valid``) into ``u_lane0`` at -74.8 ps and
+``u_lane1`` at -41.8 ps, then ``dec_wr_data`` into ``u_lane0`` down to -42.2 ps. The hold
+session repaired -22.7 to +10.0 ps on estimates, changed enough nets that every signal net
+but the unchanged clock nets was routed again (67,176 wires, 0 violations), and read hold
+-5.2 ps (TNS -18.8 ps) at FF after that route (the fourteenth: -4.6 ps).
+
+The first trim round's tune found the tree at 497.5 to 572.9 ps (75.4 ps) and took it to
+507.9 to 559.0 ps (51.2 ps) with 188 swaps; the round started at setup -155.6 ps (TNS
+-13,797 ps) at SS (the fourteenth: -150.4 ps, -7,553 ps).
