@@ -93,3 +93,18 @@ but the unchanged clock nets was routed again (67,176 wires, 0 violations), and 
 The first trim round's tune found the tree at 497.5 to 572.9 ps (75.4 ps) and took it to
 507.9 to 559.0 ps (51.2 ps) with 188 swaps; the round started at setup -155.6 ps (TNS
 -13,797 ps) at SS (the fourteenth: -150.4 ps, -7,553 ps).
+
+Next
+----
+
+The lane copies left out ``u_lane0/advance`` and ``u_lane0/dec_wr_data[15]`` and ``[25]``:
+on the placement their nets reach lane 0 through 9 buffers and an inverter (8 for lane 1,
+5 for lane 3), and ``flow/tresco_hdm/copies.tcl`` gave up on a cone of more than 8 cells, so
+the far lane's broadcasts, which need a copy most, had none. From the next commit the limit
+is 16 cells. A scratch clock stage of that commit on this placement (four threads, so its
+figures are not the pass's own) copied all three (972 lane copies against 969), leaving only
+``trk_wr_valid``, which is the AND of ``u_snoop.taken_valid`` and ``ready_before`` and no
+register; it read setup -77.9 ps (TNS -18,215 ps) against -76.2 ps (TNS -20,610 ps) and hold
++5.0 ps at FF, and lane 0's worst path moved from ``dec_wr_data[66]`` (-51.0 ps) to
+``u_snoop.ready_before`` (-49.0 ps). The fifteenth pass itself runs on at commit
+``0cf6bd4``'s flow.

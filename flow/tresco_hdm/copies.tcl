@@ -437,7 +437,10 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
       continue
     }
     set net [$iterm getNet]
-    set cone [register_cone $net 8 1]
+    # The placement's repair buffers the far lane's broadcasts hardest: in the fifteenth pass advance and
+    # dec_wr_data[15] and [25] reached u_lane0 through 9 buffers and an inverter, and a limit of 8 cells left exactly
+    # those without a copy (advance into u_lane0 at -104.9 ps after the ECO's setup session).
+    set cone [register_cone $net 16 1]
     if {![llength $cone]} {
       lappend lane_skipped "$lane/$pin"
       continue
