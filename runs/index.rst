@@ -495,7 +495,7 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - -
      - 0
-     - placement +9.8 ps (estimates), floorplan check PASS; clock stage -76.2 ps, +5.0 ps at FF; route in 51 minutes; ECO balance -232.0 ps, tune 90.9 to 53.4 ps of top skew; ``runs/top_fifteenth_pass.rst``
+     - placement +9.8 ps (estimates), floorplan check PASS; clock stage -76.2 ps, +5.0 ps at FF; route in 51 minutes; ECO balance -232.0 ps, tune 90.9 to 53.4 ps of top skew, setup session -104.9 ps (estimates), hold session -5.2 ps at FF after a full route; first trim round -323.5 ps on estimates, its route left 1,738 violations; stopped with the session; ``runs/top_fifteenth_pass.rst``
 
 Records
 -------

@@ -94,6 +94,19 @@ The first trim round's tune found the tree at 497.5 to 572.9 ps (75.4 ps) and to
 507.9 to 559.0 ps (51.2 ps) with 188 swaps; the round started at setup -155.6 ps (TNS
 -13,797 ps) at SS (the fourteenth: -150.4 ps, -7,553 ps).
 
+The round's SS session left -323.5 ps (TNS -13,497 ps) on estimates for the nets it changed,
+worse than the round's start: its worst paths run from ``row_hdr[4]`` through the bank
+choice to the address pins of the north band's first SRAM (-323.5 to -301.8 ps, a 240 ps
+wire behind a BUFx24 on the estimate), then the egress parity into ``poison_events``
+(-256.7 ps) and ``advance`` into ``u_lane0`` (-184.3 ps). Its FF session read hold -17.8 ps
+before and +10.0 ps after its repair, and +4.2 ps at FF after its incremental route, which
+left 1,738 violations for the session of its own that routes them.
+
+**End (2026-12-27, about 21:00):** that session was running when the session ended, and
+stopped with it. The pass has no final database; the next run resumes the rounds from
+``6_eco_route`` with round 1 (``TRIM_FIRST_ROUND=1 flow/tresco_hdm/trim_rounds.sh``) or, on a
+new machine, builds the pass again.
+
 Next
 ----
 

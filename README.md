@@ -28,8 +28,8 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   +20.3 ps at SS, hold +13.3 ps at FF, tree skew 58.8 ps against 80; its tree takes 198.7 to
   257.5 ps against the planned 150 to 200 ps (open).
 - **Top, on the mended RTL:** the fifteenth pass (`runs/top_fifteenth_pass.rst`), by make
-  from synthesis on that lane, is in its ECO's trim rounds and has no final database or
-  sign-off run yet. Its placement passes the floorplan check (chains of 973 to 982 flops),
+  from synthesis on that lane, stopped in its ECO's first trim round and has no final
+  database or sign-off run yet, so the top is not signed off on the mended RTL. Its placement passes the floorplan check (chains of 973 to 982 flops),
   its clock stage read -76.2 ps and +5.0 ps at FF (estimates), its route -302.7 ps and
   -95.5 ps at FF with no violation, and its ECO's sessions took setup to -104.9 ps on
   estimates and hold to -5.2 ps at FF after a full route (flow extraction); the first trim
