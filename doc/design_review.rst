@@ -263,6 +263,8 @@ it runs on.
        flagged or in the write window at U, and ``snp_done`` waits only for the window.
      - ``tracker_held`` runs that case, with the entry released or given another line
        at A + 100 and released at A + 1, and checks that every header on the line that
-       reaches its queue after ``snp_done`` leaves with ``bi_conflict``. The Murphi run
+       reaches its queue after ``snp_done`` leaves with ``bi_conflict``. Rows offered
+       after the second update, while the flagged rows are still held, must leave
+       without the flag for the old line and with it for a new line. The Murphi run
        ``pipeline_stall`` passes with the rule, and ``pipeline_ahead_rows`` finds the
        case without it.

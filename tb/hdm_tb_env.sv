@@ -39,6 +39,7 @@ package hdm_tb_env;
     logic either;
     logic to_new;
     longint row_serial;
+    logic south;
   } expect_t;
 
   // a header as it left a crossbar port
@@ -50,6 +51,7 @@ package hdm_tb_env;
     logic port;
     longint launch;
     longint transfer;
+    logic south;
   } delivery_t;
 
   typedef struct packed {
@@ -130,6 +132,7 @@ package hdm_tb_env;
     longint flagged_headers;
     bit log_deliveries;
     delivery_t delivery_log[$];
+    longint return_log[2][$];
     longint acknowledged_before_reset;
     int reset_answer_misses;
     bit last_acknowledged_before_reset;
@@ -445,6 +448,7 @@ package hdm_tb_env;
         line = int'(owned.line_of_slot[2 * k +: 2]);
         item.data = row.line_data[512 * line +: 512];
         item.poison = row.poison[line];
+        item.south = owned.has_line[k] && line == 1;
         item.transfer = transfer;
         item.alone = alone;
         item.serial = item_serial++;
@@ -542,7 +546,8 @@ package hdm_tb_env;
       end
       in_flight--;
       if (log_deliveries) begin
-        delivery_log.push_back('{header, target, bi_conflict, line_valid, 1'(port), launch, item.transfer});
+        delivery_log.push_back('{header, target, bi_conflict, line_valid, 1'(port), launch, item.transfer,
+                                 item.south});
       end
       if (item.has_line) begin
         lines_held--;
@@ -1033,6 +1038,206 @@ package hdm_tb_env;
 
     function void end_err_change();
       err_change_open = 1'b0;
+    endfunction
+
+    // ---------------------------------------------------------------------------------------
+    // drain picks under load
+
+    // Drain rules over the headers and credit returns logged since edge start, when both
+    // ports held all their credits and the block was empty. Every edge is a launch edge, the
+    // edge that loads a crossbar port register, three edges after the drain's pick.
+    //
+    // Where a header waits. Its rows go to distinct targets and no target has more than
+    // QUEUE_DEPTH - 4 headers between grant and pop, so nothing stalls ahead of the queues and
+    // the header is written at its transfer + 7. Written into an empty queue it is at the head
+    // for the launch at its transfer + 11. Written behind another header it goes into the
+    // macro, whose read register must load it before the head can, so it is at the head for
+    // the launch after its predecessor's and no earlier than its transfer + 13. A write at the
+    // very edge of the predecessor's pop is counted as behind it. These edges are the latest
+    // at which a header can reach the head, so the set of heads taken as waiting holds only
+    // heads that surely wait. The rules below are weaker than the drain's own picks for that
+    // reason: a head that reaches the front earlier is judged only from the model's edge on.
+    //
+    // Credits. A port can send at launch edge L while its credits after the launches before L
+    // and the returns sampled at or before L - delay stay above zero. The delay is measured
+    // from the ports by the caller.
+    //
+    // Rules. In every edge where both ports have a credit and two waiting heads could pair (one
+    // without a line, or lines in the two bands), two headers leave. Where a port has a credit
+    // and a head waits, one leaves at least. Two headers of one edge never read one band. A
+    // waiting head leaves within 8 edges in which a port has a credit.
+    function void check_drain(string where, longint start, int delay);
+      int order[NUM_TARGETS][$];
+      longint ready[];
+      int passed[];
+      int sent_at[];
+      int first_at[];
+      int second_at[];
+      int head_place[NUM_TARGETS];
+      int sent[2];
+      int returned[2];
+      bit credit[2];
+      longint last;
+      longint span;
+      int crowd;
+      int crowd_most;
+      int both_pair;
+      int both_pair_two;
+      int any_head;
+      int pass_most;
+      int misses;
+      int idle_misses;
+      string first_miss;
+
+      if (delivery_log.size() == 0) begin
+        fail($sformatf("%s: no header was logged", where));
+        return;
+      end
+      last = start;
+      foreach (delivery_log[i]) begin
+        order[delivery_log[i].target].push_back(i);
+        if (delivery_log[i].launch > last) last = delivery_log[i].launch;
+      end
+      span = last - start + 1;
+      ready = new[delivery_log.size()];
+      passed = new[delivery_log.size()];
+      sent_at = new[span];
+      first_at = new[span];
+      second_at = new[span];
+      foreach (sent_at[e]) sent_at[e] = 0;
+
+      // edge at which each header surely waits at its queue's head
+      crowd_most = 0;
+      for (int t = 0; t < NUM_TARGETS; t++) begin
+        int popped;
+        popped = 0;
+        foreach (order[t][i]) begin
+          delivery_t item;
+          longint previous;
+          item = delivery_log[order[t][i]];
+          passed[order[t][i]] = 0;
+          ready[order[t][i]] = item.transfer + LATENCY;
+          if (i > 0) begin
+            previous = delivery_log[order[t][i - 1]].launch;
+            if (previous >= item.transfer + LATENCY - 1) begin
+              ready[order[t][i]] = previous + 1 > item.transfer + LATENCY + 2 ? previous + 1 :
+                                   item.transfer + LATENCY + 2;
+            end
+          end
+
+          // headers between grant and pop when this one is granted
+          while (popped < i && delivery_log[order[t][popped]].launch <= item.transfer + 4) popped++;
+          crowd = i - popped;
+          if (crowd > crowd_most) crowd_most = crowd;
+        end
+      end
+      if (crowd_most > QUEUE_DEPTH - 4) begin
+        fail($sformatf("%s: setup missed, %0d headers of one target ahead of a grant, so the queue writes are not known",
+                       where, crowd_most));
+        return;
+      end
+
+      foreach (delivery_log[i]) begin
+        int e;
+        e = int'(delivery_log[i].launch - start);
+        if (sent_at[e] == 0) first_at[e] = i;
+        else second_at[e] = i;
+        sent_at[e]++;
+      end
+
+      sent = '{0, 0};
+      returned = '{0, 0};
+      head_place = '{default: 0};
+      both_pair = 0;
+      both_pair_two = 0;
+      any_head = 0;
+      pass_most = 0;
+      misses = 0;
+      idle_misses = 0;
+      first_miss = "";
+      for (longint at = start; at <= last; at++) begin
+        int e;
+        int waiting;
+        int north;
+        int south;
+        int wanted;
+        int heads[$];
+        e = int'(at - start);
+
+        for (int p = 0; p < 2; p++) begin
+          while (returned[p] < return_log[p].size() && return_log[p][returned[p]] <= at - delay) returned[p]++;
+          credit[p] = XBAR_CREDITS - sent[p] + returned[p] > 0;
+        end
+
+        // heads that surely wait
+        waiting = 0;
+        north = 0;
+        south = 0;
+        for (int t = 0; t < NUM_TARGETS; t++) begin
+          int index;
+          while (head_place[t] < order[t].size() && delivery_log[order[t][head_place[t]]].launch < at) head_place[t]++;
+          if (head_place[t] >= order[t].size()) continue;
+          index = order[t][head_place[t]];
+          if (ready[index] > at) continue;
+          heads.push_back(index);
+          waiting++;
+          if (delivery_log[index].has_line && !delivery_log[index].south) north++;
+          if (delivery_log[index].has_line && delivery_log[index].south) south++;
+        end
+
+        wanted = 0;
+        if (waiting > 0 && (credit[0] || credit[1])) begin
+          wanted = 1;
+          any_head++;
+        end
+        if (waiting >= 2 && north != waiting && south != waiting && credit[0] && credit[1]) begin
+          wanted = 2;
+          both_pair++;
+          if (sent_at[e] == 2) both_pair_two++;
+        end
+        if (sent_at[e] < wanted) begin
+          misses++;
+          if (sent_at[e] == 0) idle_misses++;
+          if (first_miss == "") begin
+            first_miss = $sformatf("edge %0d, %0d left, %0d heads waiting (%0d north, %0d south lines), credits %0d%0d:",
+                                   at, sent_at[e], waiting, north, south, credit[0], credit[1]);
+            foreach (heads[h]) begin
+              first_miss = {first_miss, $sformatf(" target %0d %s from %0d", delivery_log[heads[h]].target,
+                                                  !delivery_log[heads[h]].has_line ? "no line" :
+                                                  delivery_log[heads[h]].south ? "south" : "north",
+                                                  ready[heads[h]])};
+            end
+          end
+        end
+        if (sent_at[e] == 2 && delivery_log[first_at[e]].has_line && delivery_log[second_at[e]].has_line &&
+            delivery_log[first_at[e]].south == delivery_log[second_at[e]].south) begin
+          fail($sformatf("%s: both headers of edge %0d read the %s band", where, at,
+                         delivery_log[first_at[e]].south ? "south" : "north"));
+        end
+
+        // heads passed over in an edge with a credit
+        if (credit[0] || credit[1]) begin
+          foreach (heads[h]) begin
+            if (delivery_log[heads[h]].launch == at) continue;
+            passed[heads[h]]++;
+            if (passed[heads[h]] > pass_most) pass_most = passed[heads[h]];
+            if (passed[heads[h]] == 8) begin
+              fail($sformatf("%s: header %h to target %0d waits at its head from edge %0d and has not left after 8 edges with a credit",
+                             where, delivery_log[heads[h]].header, delivery_log[heads[h]].target, ready[heads[h]]));
+            end
+          end
+        end
+
+        if (sent_at[e] > 0) sent[delivery_log[first_at[e]].port]++;
+        if (sent_at[e] > 1) sent[delivery_log[second_at[e]].port]++;
+      end
+
+      $display("%s: %0d headers, credit delay %0d; two left in %0d of %0d edges with both credits and a pair waiting, one at least in %0d edges with a credit and a head; longest wait %0d edges with a credit; at most %0d headers of a target ahead of its grant",
+               where, delivery_log.size(), delay, both_pair_two, both_pair, any_head - idle_misses, pass_most, crowd_most);
+      if (misses > 0) begin
+        fail($sformatf("%s: %0d edges sent fewer headers than the waiting heads and credits allow (first: %s)", where,
+                       misses, first_miss));
+      end
     endfunction
   endclass
 

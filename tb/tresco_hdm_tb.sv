@@ -46,13 +46,17 @@ module tresco_hdm_tb;
   //   D8  -> backpressure (row held in the ingress register at the decoder write)
   //   D9  -> tracker (a target that holds its crossbar entries until snp_done)
   //   D11 -> tracker_held (rows held back to the ingress register at an allocate, the entry
-  //          updated again 1 or 100 cycles later); every run (a header accepted before an
+  //          updated again 1 or 100 cycles later, and rows taken behind the held ones after
+  //          that update flagged by the new line only); every run (a header accepted before an
   //          allocate and written after its snp_done is flagged)
   // R11 is a timing finding and has no run. Runs for rules that no finding names:
   //   reset_random  -> random traffic and register accesses, then a reset at a random cycle
   //   poison        -> link poison passes through, and POISON_COUNT counts only mismatches
   //   err_target    -> ERR_TARGET written with error headers in flight
-  //   drain_pairing -> two headers of a row from idle leave together, whatever their lines
+  //   drain_pairing -> two headers of a row from idle leave together, whatever their lines; under
+  //                    load (queues filled while credits are withheld, rows of four, rows of two
+  //                    with credits running short) two leave in every cycle where two waiting
+  //                    heads can pair, and a waiting head leaves within 8 cycles with a credit
   //   sustained_workload also offers rows of a Req and an RwD to random targets, two headers
   //   a cycle
 
@@ -269,6 +273,10 @@ module tresco_hdm_tb;
     end
     if (xbar0_credit) env.xbar_held[0]--;
     if (xbar1_credit) env.xbar_held[1]--;
+    if (env.log_deliveries) begin
+      if (xbar0_credit) env.return_log[0].push_back(env.cycle);
+      if (xbar1_credit) env.return_log[1].push_back(env.cycle);
+    end
 
     // snoop
     if (snp_done) begin
@@ -3285,7 +3293,116 @@ module tresco_hdm_tb;
                            kinds[kind], late[kind], NUM_TARGETS * (NUM_TARGETS - 1), LATENCY, first_late[kind]));
       end
     end
+    drain_under_load();
     env.check_idle_registers("drain_pairing end");
+  endtask
+
+  // Headers to distinct targets in random slots, each an RwD or a Req at random. The first two
+  // RwD headers own lines 0 and 1, so a header's band follows from its place in the row.
+  function automatic row_t spread_row(int count);
+    row_t row;
+    int targets[$];
+    int slots[$];
+    int owners;
+
+    targets = '{0, 1, 2, 3, 4, 5, 6, 7};
+    slots = '{0, 1, 2, 3};
+    while (slots.size() > count) slots.delete(env.rand_below(slots.size()));
+    row = env.empty_row();
+    owners = 0;
+    foreach (slots[i]) begin
+      int pick;
+      bit rwd;
+      pick = int'(env.rand_below(targets.size()));
+      rwd = owners < 2 && env.chance(50);
+      env.put_header(row, slots[i], env.make_header(rwd, line_of_target(targets[pick])));
+      if (rwd) begin
+        env.put_line(row, owners, 1'b0);
+        owners++;
+      end
+      targets.delete(pick);
+    end
+    return row;
+  endfunction
+
+  // empty block, every credit home, logs cleared
+  task automatic load_start(output longint start);
+    env.wait_idle(2000, "drain_pairing");
+    while (env.xbar_held[0] != 0 || env.xbar_held[1] != 0) @(env.core_edge);
+    env.wait_cycles(10);
+    env.delivery_log.delete();
+    env.return_log[0].delete();
+    env.return_log[1].delete();
+    env.log_deliveries = 1'b1;
+    start = env.cycle;
+  endtask
+
+  // The interface gives no delay from a credit pulse to the send it allows, so it is measured
+  // here: with every credit spent and heads waiting, one pulse on port 0 and later one on port 1,
+  // each from the edge that samples it to the next launch on that port.
+  task automatic drain_under_load();
+    longint start;
+    longint pulse[2];
+    int spent[2];
+    int measured[2];
+    int delay;
+
+    // credits withheld while rows of four fill the queues, then returned
+    load_start(start);
+    env.xbar_withhold[0] = 1'b1;
+    env.xbar_withhold[1] = 1'b1;
+    repeat (36) env.link_queue.push_back(spread_row(4));
+    while (env.link_queue.size() > 0 || env.link_offered) @(env.core_edge);
+    env.wait_cycles(40);
+    for (int p = 0; p < 2; p++) begin
+      @(env.core_edge);
+      env.xbar_withhold[p] = 1'b0;
+      @(env.core_edge);
+      env.xbar_withhold[p] = 1'b1;
+      env.wait_cycles(12);
+    end
+    env.xbar_withhold[0] = 1'b0;
+    env.xbar_withhold[1] = 1'b0;
+    env.wait_idle(4000, "drain_pairing, credits withheld");
+    env.log_deliveries = 1'b0;
+
+    for (int p = 0; p < 2; p++) begin
+      pulse[p] = env.return_log[p].size() > 0 ? env.return_log[p][0] : 0;
+      spent[p] = 0;
+      measured[p] = -1;
+      foreach (env.delivery_log[i]) begin
+        if (env.delivery_log[i].port != 1'(p)) continue;
+        if (env.delivery_log[i].launch < pulse[p]) spent[p]++;
+        else if (measured[p] < 0) measured[p] = int'(env.delivery_log[i].launch - pulse[p]);
+      end
+    end
+    delay = measured[0];
+    $display("drain_pairing, credits withheld: %0d and %0d sent before the single returns, next send %0d and %0d edges after them",
+             spent[0], spent[1], measured[0], measured[1]);
+    if (spent[0] != XBAR_CREDITS || spent[1] != XBAR_CREDITS || measured[0] != measured[1] || delay < 1 || delay > 8) begin
+      env.fail($sformatf("drain_pairing, credits withheld: setup missed, %0d and %0d sent before the single returns, next send after %0d and %0d edges",
+                         spent[0], spent[1], measured[0], measured[1]));
+      delay = 8;
+    end
+    env.check_drain("drain_pairing, credits withheld", start, delay);
+
+    // rows of four from idle, credits returned within 6 cycles
+    load_start(start);
+    repeat (40) env.link_queue.push_back(spread_row(4));
+    env.wait_idle(4000, "drain_pairing, rows of four");
+    env.log_deliveries = 1'b0;
+    env.check_drain("drain_pairing, rows of four", start, delay);
+
+    // rows of two with gaps, credits returned within 14 cycles so that a port runs dry at times
+    load_start(start);
+    env.set_credit_delay(0, 1, 14);
+    env.set_credit_delay(1, 1, 14);
+    env.link_gap_percent = 15;
+    repeat (200) env.link_queue.push_back(spread_row(2));
+    env.wait_idle(4000, "drain_pairing, rows of two");
+    env.log_deliveries = 1'b0;
+    env.default_traffic_settings();
+    env.check_drain("drain_pairing, rows of two", start, delay);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -3296,19 +3413,35 @@ module tresco_hdm_tb;
   // second update of the same entry at A + later: a release, or an allocate of another line.
   // Every header of the line that could not be in its target queue when snp_done pulsed must
   // leave flagged, because it was written after snp_done.
+  //
+  // From the second update on, eight more rows are offered behind the held ones: four headers to
+  // the old line, or for a move two to each line in alternate slots. They load the ingress
+  // register and s0 as the flagged rows leave them. Those to the old line must leave without
+  // bi_conflict, and those to the new line with it, since the entry keeps that line to the end
+  // of the run.
   task automatic held_rows_round(int target, int entry, int later, bit move, string where);
     logic [45:0] line;
+    logic [45:0] moved_line;
     logic [45:0] lines[4];
     longint accepted;
     longint allocated;
+    longint second;
     longint done_edge;
+    longint credits_back;
+    longint first_behind;
     int update;
     int before_done;
     int beyond;
     int unflagged;
+    int old_behind;
+    int new_behind;
+    int old_flagged;
+    int new_unflagged;
     string first_unflagged;
+    string first_wrong;
 
     line = line_of_target(target);
+    moved_line = move ? line_of_target(target) : line;
     for (int k = 0; k < 4; k++) lines[k] = line;
     while (env.xbar_held[0] != 0 || env.xbar_held[1] != 0) @(env.core_edge);
     env.xbar_withhold[0] = 1'b1;
@@ -3330,31 +3463,48 @@ module tresco_hdm_tb;
     while (env.snoop_queue.size() > 0) @(env.core_edge);
     allocated = env.last_snoop_accept;
     env.snoop_earliest = allocated + longint'(later);
-    env.snoop_queue.push_back('{move, 5'(entry), move ? line_of_target(target) : line});
-    while (env.snoop_queue.size() > 0 || env.snoop_pending.size() > 0) @(env.core_edge);
-    done_edge = env.tracker.done_edges[update];
-    before_done = 0;
-    foreach (env.delivery_log[i]) if (env.delivery_log[i].launch < done_edge) before_done++;
-    if (env.last_snoop_accept != allocated + longint'(later)) begin
-      env.fail($sformatf("%s: second update taken at edge %0d, wanted %0d", where, env.last_snoop_accept,
+    env.snoop_queue.push_back('{move, 5'(entry), moved_line});
+    while (env.snoop_queue.size() > 0) @(env.core_edge);
+    second = env.last_snoop_accept;
+    if (second != allocated + longint'(later)) begin
+      env.fail($sformatf("%s: second update taken at edge %0d, wanted %0d", where, second,
                          allocated + longint'(later)));
     end
     env.snoop_earliest = 0;
+    if (env.accepted_headers != accepted) env.fail($sformatf("%s: headers accepted after the offers stopped", where));
+
+    // rows behind the held ones
+    for (int i = 0; i < 8; i++) begin
+      for (int k = 0; k < 4; k++) lines[k] = (i + k) % 2 == 1 ? moved_line : line;
+      env.link_queue.push_back(env.traffic_row(lines, 4'b1111, 4'b0000));
+    end
+    env.link_enable = 1'b1;
+    while (env.snoop_pending.size() > 0) @(env.core_edge);
+    done_edge = env.tracker.done_edges[update];
+    before_done = 0;
+    foreach (env.delivery_log[i]) if (env.delivery_log[i].launch < done_edge) before_done++;
 
     // credits from A + 120
     while (env.cycle < allocated + 120) @(env.core_edge);
+    if (env.accepted_headers != accepted) begin
+      env.fail($sformatf("%s: a row was taken before the crossbar returned credits", where));
+    end
+    credits_back = env.cycle;
     env.xbar_withhold[0] = 1'b0;
     env.xbar_withhold[1] = 1'b0;
     env.wait_idle(20000, where);
     env.log_deliveries = 1'b0;
-    env.link_enable = 1'b1;
-    if (env.accepted_headers != accepted) env.fail($sformatf("%s: headers accepted after the offers stopped", where));
+    if (env.accepted_headers != accepted + 32) begin
+      env.fail($sformatf("%s: %0d headers taken behind the held rows, 32 offered", where,
+                         env.accepted_headers - accepted));
+    end
 
     // the queue holds QUEUE_DEPTH headers, so those further back were not in it at snp_done
     beyond = 0;
     unflagged = 0;
     first_unflagged = "";
     foreach (env.delivery_log[i]) begin
+      if (env.delivery_log[i].transfer >= allocated) continue;
       if (i < before_done + QUEUE_DEPTH) continue;
       beyond++;
       if (!env.delivery_log[i].bi_conflict) begin
@@ -3371,6 +3521,47 @@ module tresco_hdm_tb;
     if (unflagged > 0) begin
       env.fail($sformatf("%s: %0d of the %0d headers to line %h accepted before the allocate and not in target %0d's queue at its snp_done left without bi_conflict (first: %s)",
                          where, unflagged, beyond, line, target, first_unflagged));
+    end
+
+    // rows taken behind the held ones, after the second update
+    old_behind = 0;
+    new_behind = 0;
+    old_flagged = 0;
+    new_unflagged = 0;
+    first_behind = 0;
+    first_wrong = "";
+    foreach (env.delivery_log[i]) begin
+      delivery_t item;
+      bit old_line;
+      item = env.delivery_log[i];
+      if (item.transfer < allocated) continue;
+      if (item.transfer < second) begin
+        env.fail($sformatf("%s: header %h taken at edge %0d, between the two updates", where, item.header,
+                           item.transfer));
+        continue;
+      end
+      if (first_behind == 0 || item.transfer < first_behind) first_behind = item.transfer;
+      old_line = header_line(item.header) == line;
+      if (old_line) old_behind++;
+      else new_behind++;
+      if (old_line ? item.bi_conflict : !item.bi_conflict) begin
+        if (old_line) old_flagged++;
+        else new_unflagged++;
+        if (first_wrong == "") begin
+          first_wrong = $sformatf("header %h to the %s line, transfer at edge %0d, left at edge %0d with bi_conflict %0d",
+                                  item.header, old_line ? "old" : "new", item.transfer, item.launch, item.bi_conflict);
+        end
+      end
+    end
+    $display("%s: second update at edge %0d, credits back from edge %0d, first row behind taken at edge %0d; %0d of %0d headers to the old line flagged, %0d of %0d to the new line unflagged",
+             where, second, credits_back, first_behind, old_flagged, old_behind, new_unflagged, new_behind);
+    if (old_behind < 16 || (move && new_behind < 16)) begin
+      env.fail($sformatf("%s: only %0d headers to the old line and %0d to the new one were taken behind the held rows",
+                         where, old_behind, new_behind));
+    end
+    if (old_flagged > 0 || new_unflagged > 0) begin
+      env.fail($sformatf("%s: %0d headers to the old line accepted at or after the update at edge %0d left with bi_conflict, %0d to the new line without it (first: %s)",
+                         where, old_flagged, second, new_unflagged, first_wrong));
     end
   endtask
 
