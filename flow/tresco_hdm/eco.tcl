@@ -413,11 +413,42 @@ if {$phase in {setup trim_ss}} {
 if {$phase eq "trim_ss"} {
   set_kit_rc
 }
+# Scan input buffers
+# The clock stage's restitch joins each chain's new first flop to its port's own net, and the port buffer, left
+# without loads, goes with the other unloaded buffers. Where the repair put no wire buffer in, the port met the
+# flop's scan input directly (fifteenth pass: scan_in[22], [23] and [29], which sign-off's port check failed), so
+# the hold session puts a buffer back beside that flop.
+if {$phase eq "hold"} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port [get_ports scan_in*] {
+    set name [get_name $port]
+    set net [[$block findBTerm $name] getNet]
+    set loads [lmap iterm [$net getITerms] {
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set iterm
+    }]
+    if {![llength $loads]} {
+      continue
+    }
+    set location [[[lindex $loads 0] getInst] getLocation]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name [string map {[ _ ] _} $name]_eco_buffer
+    puts "eco hold: buffer on $name, [llength $loads] loads met the port directly"
+  }
+}
+
 if {$phase in {setup hold trim_ss trim_ff}} {
   # The slow data derate stands in for SS where FF alone is loaded; a session at SS reads SS itself.
+  # The functional constraints hold the scan inputs by case analysis, and reading the shift constraints on top of
+  # them does not free them, so they are freed here with test_mode: in the fifteenth pass no session repaired
+  # hold from a scan input, and sign-off read scan_in[29] to access_addr[2]/SI at -51.6 ps in shift at SS.
   set hold_margin 10
   read_sdc $::env(ROOT)/constraints/tresco_hdm/shift.sdc
   unset_case_analysis [get_ports $test_enable_port]
+  unset_case_analysis [get_ports scan_in*]
   set_propagated_clock [all_clocks]
   set_ocv_derates
   if {$corner eq "ff"} {
