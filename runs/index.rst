@@ -530,4 +530,5 @@ Records
 - ``lane_port_copies_trial.rst``: the lane pins fed from port registers across the die, lane copies of those registers between port and lane, and the scan inputs held in func, tried at the top's clock stage
 - ``top_fourteenth_pass.rst``: the top from the floorplan with the lane copies of port registers and the lane chain prefixes; two tries stopped at the clock stage, the third in its ECO
 - ``lane_port_mends.rst``: the lane built again on the mended RTL, its ECO route cleared in a session of its own, and its passing sign-off
-- ``top_fifteenth_pass.rst``: the top built again by make on the mended RTL and lane, from synthesis into its ECO
+- ``top_fifteenth_pass.rst``: the top built again by make on the mended RTL and lane, one trim round, the final layout and the full sign-off run (SIGNOFF FAIL on slack, electrical and equiv)
+- ``top_sixteenth_pass.rst``: the fifteenth pass's placement with lane copies of larger cones and the scan input fixes, to its ECO's balance session

@@ -18,20 +18,23 @@ hdm_lane,setup_slack_ns,0.020319
 hdm_lane,synth_cells,12251
 hdm_lane,timed_endpoints,19046
 hdm_lane,wire_length_um,126530
-tresco_hdm,bench_cycles,3486
+tresco_hdm,bench_cycles,5916
 tresco_hdm,bench_sustained_headers_per_kcycle,2000
 tresco_hdm,bench_sustained_lines_per_kcycle,2000
 tresco_hdm,bench_sustained_max_latency_cycles,16
-tresco_hdm,cell_area_um2,11311.6
+tresco_hdm,bench_sustained_mixed_headers_per_kcycle,2000
+tresco_hdm,bench_sustained_mixed_lines_per_kcycle,1000
+tresco_hdm,bench_sustained_mixed_max_latency_cycles,11
+tresco_hdm,cell_area_um2,11644.8
 tresco_hdm,core_area_um2,118749
 tresco_hdm,die_area_um2,121828
 tresco_hdm,excepted_endpoints,268
-tresco_hdm,exceptions,16
-tresco_hdm,hold_slack_ns,0.004616
+tresco_hdm,exceptions,17
+tresco_hdm,hold_slack_ns,-0.05156
 tresco_hdm,max_delays_ns,1
 tresco_hdm,period_ns,1
-tresco_hdm,power_mw,105.92
-tresco_hdm,setup_slack_ns,0.015879
-tresco_hdm,synth_cells,45262
-tresco_hdm,timed_endpoints,56184
-tresco_hdm,wire_length_um,1.96949e+06
+tresco_hdm,power_mw,112.159
+tresco_hdm,setup_slack_ns,-0.112592
+tresco_hdm,synth_cells,45368
+tresco_hdm,timed_endpoints,58402
+tresco_hdm,wire_length_um,2.03343e+06

@@ -102,10 +102,166 @@ wire behind a BUFx24 on the estimate), then the egress parity into ``poison_even
 before and +10.0 ps after its repair, and +4.2 ps at FF after its incremental route, which
 left 1,738 violations for the session of its own that routes them.
 
-**End (2026-12-27, about 21:00):** that session was running when the session ended, and
-stopped with it. The pass has no final database; the next run resumes the rounds from
-``6_eco_route`` with round 1 (``TRIM_FIRST_ROUND=1 flow/tresco_hdm/trim_rounds.sh``) or, on a
-new machine, builds the pass again.
+That session stopped with the session that ran it. The next session found the build intact
+and resumed the round at its FF session, from the SS session's ``6_eco_trim`` and the tuned
+``6_eco_route``, with the scripts of commit ``0cf6bd4`` at ten threads, so that the round
+repeats what make runs. It did: the same 2,659 changed nets, three restarts on pins without
+access point, 1,738 violations left and hold +4.2 ps at FF. The session of its own then took
+the wires of 605 nets off and routed them to 0 violations:
+
+.. code-block:: text
+
+   eco_route: 1738 violations in .../reports/6_eco_drc.rpt
+   eco_route: the wires of 605 signal nets taken off
+   eco_route: detailed route left 0 violations
+   TIMING 6_eco_rerouted hold_wns_ff 9.0 hold_tns_ff 0.0 (ff alone)
+
+The rounds stopped after this first one, so that the final layout and a full sign-off run
+fit the session (what make gives with ``TRIM_ROUNDS=1``). The last session put three
+repeaters on nets whose far loads came within 20 ps of the slew limit and read setup at SS
+on the flow's extraction:
+
+.. code-block:: text
+
+   eco_slew: 3 repeaters, detailed route left 0 violations
+   TIMING 6_eco_slew setup_wns_ss -112.8 setup_tns_ss -1946.5 (ss alone)
+
+The round's route took the -323.5 ps of the SS session's estimate to -112.8 ps. What is left
+is at the lane pins of the broadcasts that have no lane copy in this pass: ``advance`` into
+``u_lane0`` (-112.8 ps), ``u_snoop.taken_valid`` into ``u_lane0`` (-104.5 ps) and ``u_lane1``
+(-83.7 ps), then the queue heads' write from the window (-61.6 ps,
+``u_window.waiting[9]`` to ``g_queue[1].u_queue.head_entry[65]``) and the egress parity into
+``poison_events`` (-47.6 ps).
+
+.. list-table:: Setup at SS and hold at FF through the ECO (flow extraction, one corner a session)
+   :header-rows: 1
+
+   * - database
+     - setup at SS
+     - hold at FF
+   * - ``5_route``
+     - -302.7 ps (both corners loaded)
+     - -95.5 ps (both corners loaded)
+   * - balance, tune, setup and hold sessions (``6_eco_route``)
+     - -104.9 ps, estimates for the changed nets
+     - -5.2 ps
+   * - round 1, start
+     - -155.6 ps
+     - -5.2 ps
+   * - round 1, route of its own (``6_eco``)
+     - not read
+     - +9.0 ps
+   * - repeaters (``6_eco``, last)
+     - -112.8 ps
+     - not read
+
+Final layout
+------------
+
+``flow/tresco_hdm/final.tcl`` and the GDS writer ran by hand on that database, with the same
+commands as make (15 minutes, 21.9 GB; GDS 28 s). The rail stacks' 538 nets routed again to 0
+violations. Its own timing line reads both corners in one session, where the lane clocks'
+latency mixes the corners (``core_clk`` reads -61.9 ps against -61.6 ps in the repeater
+session, which loads SS alone, but ``lane_clk0`` -239.4 ps against -112.8 ps), so only
+sign-off's figures count for this database (``make pictures`` drew the final layout into
+``runs/pictures/tresco_hdm_routed.png``):
+
+.. code-block:: text
+
+   final: the rail stacks' 538 nets routed again, 0 violations left
+   TIMING 6_final setup_wns_ss -239.4 setup_tns_ss -35292.1 hold_wns_ff -108.8 hold_tns_ff -48812.8
+
+Sign-off run
+------------
+
+``make signoff-top SIGNOFF_JOBS=6`` on ``6_final`` at commit ``acff7cf`` (the flow files
+as at ``0cf6bd4``; the bench as at that commit), with signoff 1.6d, from 23:22 to 01:44
+(2 h 22 min, beside the sixteenth pass's route):
+
+.. code-block:: text
+
+   FAIL  equiv        4 of 6 items passed, 2029 s
+           fail registers: 6821 of 11238 registers' next states differ from the synthesised netlist: ack_level, dec_wr_data[0], ...
+           fail macros: 691 of 4960 macro inputs differ from the synthesised netlist: u_lane3/scan_in[0], ...
+           note: 902 registers of the final netlist have no partner: enable_copy10_r1, ...
+   OPEN  rtl          3 of 6 items passed, 2282 s
+   FAIL  electrical   12 of 13 items passed, 3176 s
+           fail port_buffers: 3 ports meet logic with no buffer or pad between: scan_in[22], scan_in[23], scan_in[29]
+   FAIL  slack        36 of 42 items passed, 3180 s
+           fail setup/func/SS: -0.11259 ns (at least 0), advance$_SDFF_PN0_/QN to u_lane0/advance; 139 of 27914 endpoints miss, by 1.952 ns in all
+           fail hold/shift/SS: -0.05156 ns (at least 0), scan_in[29] to access_addr[2]$_DFFE_PP_/SI; 5 of 27906 endpoints miss, by 0.1449 ns in all
+   PASS  clocks       16 of 16 items passed, 6934 s
+   PASS  ir           2 of 2 items passed, 8246 s
+   SIGNOFF FAIL tresco_hdm (not signed off): 25 passed; failed: equiv, slack, electrical; open: rtl; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Top sign-off on the mended RTL against the last full run before it
+   :header-rows: 1
+
+   * - figure
+     - twelfth pass (RTL before ``9e442dd``)
+     - fifteenth pass
+   * - setup at SS, func
+     - +15.9 ps
+     - -112.6 ps (139 endpoints)
+   * - hold at FF, func / worst hold, shift
+     - +4.6 ps / passed
+     - +3.4 ps / -51.6 ps at SS (5 endpoints)
+   * - port register skew, core_clk (at most 50 ps)
+     - 61.0 ps at SS (fail)
+     - 13.3 ps at SS, 23.5 ps at FF (pass)
+   * - IR drop VDD, VSS (estimates)
+     - 1.86%, 2.42%
+     - 2.07%, 2.39%
+   * - power on ``sustained_workload`` (estimate)
+     - 105.9 mW
+     - 112.2 mW
+   * - cell area
+     - 11,312 um2
+     - 11,645 um2
+
+Bench, coverage, mutants, gate-level tests, LVS, DRC, crossings, placement, routing,
+clocks, power, IR drop and the goals pass. The setup miss is the one the ECO's last session
+read (-112.8 ps in the flow): the broadcasts into the far lane without a lane copy, which
+one trim round did not mend. The TT and FF corners miss at the same pin (-41.7 ps and
+-5.2 ps).
+
+Two misses are new and come from the fourteenth pass's flow changes, which no full run
+had read before. The functional constraints hold ``scan_in*`` by case analysis, and the
+ECO's hold sessions read the shift constraints on top of them, which left the scan inputs
+held, so no session repaired hold from a scan input in shift (``scan_in[29]`` to
+``access_addr[2]``, -51.6 ps at SS). And the clock stage's restitch joins each chain's new
+first flop to the port's own net, so the placement's port buffer lost its load and was
+removed; ports whose first flop stood far from them kept a wire buffer, but
+``scan_in[22]``, ``[23]`` and ``[29]`` met their flops directly. Commit ``a8e2a59`` frees the
+scan inputs with ``test_mode`` in every hold repair in shift, and puts a buffer back on each
+scan input that meets a non-buffer load (a standalone run of those lines on this pass's
+``6_eco_setup`` buffered exactly those three ports).
+
+equiv fails. All 1,237 outputs are proved equal to
+the synthesised netlist, and so are every register's clock and reset, but 6,821 registers'
+next states and 691 lane inputs are not, among them all 20 lane scan inputs. The chains'
+lane prefixes, also new in the fourteenth pass, drive each lane's scan inputs from a core
+flop, where the synthesised netlist drives them from the ``scan_in`` ports, so those 20
+inputs do differ in functional mode, although the lane reads them only with ``scan_en``
+high. The rtl check shows the same pattern as equiv, with 7 outputs (``reg_rdata[30]``,
+``xbar0_target[0..2]``, ``xbar1_target[0]`` and two more) left to its random runs.
+
+The lane reads its scan inputs only with ``scan_en`` high, which the lane's own equiv and
+rtl checks show with those inputs free, so the configuration now holds them at 0 in both
+netlists, as it holds ``scan_en``. ``signoff run signoff/tresco_hdm.toml --only equiv,rtl``
+with that hold, on the same database:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 153 s
+           note: compared only with scan_en = 0, test_mode = 0, u_lane*/scan_in* = 0
+   OPEN  rtl          6 of 7 items passed, 366 s
+           fail random: 395 differences from the RTL in 64 random runs of 20000 cycles: u_lane3/dec_wr_data[0] in cycle 0, ... [open: tool: ...]
+           note: not a full proof: 13 of 41665 compare points rest on 20000 random cycles (ack_rdata[4], ack_rdata[5], ack_rdata[6] and 10 more)
+
+Every register, output and lane input of the final netlist is then proved against the
+synthesised netlist, and against the RTL but for the 13 points that rest on the random runs,
+whose differences are those of the tool row in ``signoff/pending``.
 
 Next
 ----
@@ -119,5 +275,7 @@ figures are not the pass's own) copied all three (972 lane copies against 969), 
 ``trk_wr_valid``, which is the AND of ``u_snoop.taken_valid`` and ``ready_before`` and no
 register; it read setup -77.9 ps (TNS -18,215 ps) against -76.2 ps (TNS -20,610 ps) and hold
 +5.0 ps at FF, and lane 0's worst path moved from ``dec_wr_data[66]`` (-51.0 ps) to
-``u_snoop.ready_before`` (-49.0 ps). The fifteenth pass itself runs on at commit
-``0cf6bd4``'s flow.
+``u_snoop.ready_before`` (-49.0 ps). The fifteenth pass itself ran on at commit
+``0cf6bd4``'s flow, and its sign-off run shows the broadcasts that this fix copies as its
+worst setup paths. The sixteenth pass (``runs/top_sixteenth_pass.rst``) takes this
+placement through both fixes.

@@ -117,8 +117,11 @@ reason = "cfg_rst_n enters only its two-flop reset synchronizer in cfg_clk"
 registers = ["u_slot_fifo.store[18]", "u_slot_fifo.store[44]", "u_slot_fifo.store[70]", "u_slot_fifo.store[96]"]
 reason = "constant-input registers without reset (the second band's bit of each slot FIFO entry) replaced by the constant 1 in synthesis"
 
+# Each lane chain runs behind core flops after placement, so a lane's scan inputs come from a core flop in the
+# layout and from the scan_in ports in the synthesised netlist. The lane reads them only with scan_en high, which its
+# own equiv and rtl checks show with its scan inputs free, so they are held here as scan_en is.
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL declares the ports with the top's own outputs tied low"
+reason = "scan chains are stitched after placement, the lanes' scan inputs behind core flops; the RTL declares the ports with the top's own outputs tied low"

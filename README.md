@@ -8,7 +8,7 @@ the back-invalidate tracker, and steers them with their lines to eight targets t
 two switch-crossbar ports. It is built in ASAP7 at 1.0 GHz as a top level, `tresco_hdm`,
 with 28 SRAM macros, and a decode lane, `hdm_lane`, hardened once and placed four times.
 
-![Routed top level, eleventh pass](runs/pictures/tresco_hdm_routed_small.png)
+![Routed top level, fifteenth pass](runs/pictures/tresco_hdm_routed_small.png)
 
 The design is described in `doc/plan.rst` (the specification), `doc/interface.rst` (ports,
 register map and ordering rules), `doc/design_review.rst`, `doc/model_checking.rst` and
@@ -28,34 +28,43 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   +20.3 ps at SS, hold +13.3 ps at FF, tree skew 58.8 ps against 80; its tree takes 198.7 to
   257.5 ps against the planned 150 to 200 ps (open).
 - **Top, on the mended RTL:** the fifteenth pass (`runs/top_fifteenth_pass.rst`), by make
-  from synthesis on that lane, stopped in its ECO's first trim round and has no final
-  database or sign-off run yet, so the top is not signed off on the mended RTL. Its placement passes the floorplan check (chains of 973 to 982 flops),
-  its clock stage read -76.2 ps and +5.0 ps at FF (estimates), its route -302.7 ps and
-  -95.5 ps at FF with no violation, and its ECO's sessions took setup to -104.9 ps on
-  estimates and hold to -5.2 ps at FF after a full route (flow extraction); the first trim
-  round started at -155.6 ps, with the top tree tuned to 51.2 ps of skew.
-- **Top, last full sign-off run:** the twelfth pass, on the RTL before `9e442dd`
-  (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL. 26 checks passed,
-  among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF; paths through the SRAM
-  stand-ins are estimates), electrical, DRC, LVS, crossings, equivalence, the gate-level
-  tests and the IR drop (1.86% VDD, 2.42% VSS, estimates). clocks failed on the port
-  register skew (61.0 ps against 50), and rtl stands open on its tool row. The top rows of
-  `runs/signoff.csv` hold this run's figures. The thirteenth and fourteenth passes
-  (`runs/top_thirteenth_pass.rst`, `runs/top_fourteenth_pass.rst`) stopped before a final
-  database; the fourteenth brought the lane copies of port registers, the scan inputs held
-  in func and the lane chain prefixes, which the fifteenth pass has.
+  from synthesis on that lane, through one trim round to a final database, and a full
+  sign-off run: **SIGNOFF FAIL**. 25 checks pass, among them bench, coverage, mutants,
+  gate-level tests, LVS, DRC, crossings, routing, clocks (port register skew 13.3 ps at SS
+  against 50) and the IR drop (2.07% VDD, 2.39% VSS, estimates). It fails slack (setup
+  -112.6 ps at SS on 139 endpoints, at the broadcasts into the far lane that have no lane
+  copy; hold in shift -51.6 ps at SS on 5 endpoints from scan inputs), electrical (three
+  scan inputs without a port buffer) and equiv (6,821 registers' next states and 691 lane
+  inputs, among them all 20 lane scan inputs, not proved equal to the synthesised netlist,
+  though all 1,237 outputs are); rtl stands open on its tool row. `runs/signoff.csv` holds
+  this run's figures. The flow's fixes for the copies (commit `69778b6`) and the scan inputs
+  (commit `a8e2a59`) come after it; equiv's cause is open.
+- **Top, sixteenth pass:** the fifteenth pass's placement on those fixes
+  (`runs/top_sixteenth_pass.rst`): clock stage -77.9 ps and +5.0 ps at FF (estimates), route
+  to 0 violations; its ECO's balance session stopped on a fault of the global router, so it
+  has no ECO or final database.
+- **Top, last run on the RTL before `9e442dd`:** the twelfth pass
+  (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL, 26 checks passed,
+  among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF) and equiv; clocks failed on
+  the port register skew (61.0 ps against 50).
 
-The project's own checks still miss on the tree (block skew, top skew, the window), on flat
-setup, on the lane port budgets, on the register copies off the chains and on two mutants of the top;
-every open item stands in `signoff/pending` with its figure and the pass it comes from. The
-fourth and fifth passes are void. The table keeps the eleventh and twelfth passes' figures
-where no later run measured them; those passes ran on the RTL before `9e442dd`.
+Every ECO step is a stage of the flow (`flow/tresco_hdm/eco*.tcl`, `trim_rounds.sh`,
+`flow/hdm_lane/eco*.tcl`) and runs on the layout that make builds; no ECO script or metal
+patch belongs to an earlier layout.
+
+On the fifteenth pass the project's own checks pass the tree (insertion window, top and
+block skew, lane pin spread), the gated and SLVT shares and the floorplan, and miss flat
+setup, hold in shift, the lane port budgets at SS, the gate enables, the lane tree's own
+insertion and two mutants of the top; every open item stands in `signoff/pending` with its
+figure and the pass it comes from. The fourth and fifth passes are void. The table keeps the
+eleventh pass's figures where no later run measured them; that pass ran on the RTL before
+`9e442dd`.
 
 | target (specification) | measured | run |
 |---|---|---|
 | 1.0 GHz at SS with OCV and uncertainty, lane | routed setup +20.3 ps, TNS 0 | lane sign-off, mended RTL, `runs/lane_port_mends.rst` |
-| 1.0 GHz at SS, top | sign-off setup +15.9 ps at SS (paths through the SRAM stand-ins are estimates); miss flat: -2.0 ps (`trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), lane ports at SS 101 of 1,336 outside their budgets | top sign-off, twelfth pass, `runs/top_twelfth_pass.rst`; `make flat-timing`, twelfth pass |
-| hold at FF | lane +13.3 ps (func and shift, ECO round at 25 ps, mended RTL); top: sign-off +4.6 ps at FF, +10.9 ps at TT, +15.4 ps at SS; flat +4.6 ps at FF in func and shift | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, twelfth pass; `make flat-timing`, twelfth pass |
+| 1.0 GHz at SS, top | miss: sign-off setup -112.6 ps at SS on 139 endpoints (`advance` into `u_lane0`, a broadcast with no lane copy; paths through the SRAM stand-ins are estimates); flat -61.9 ps (`u_window.waiting[9]` to `g_queue[1].u_queue.head_entry[65]`), lane ports at SS 3 of 1,336 outside their budgets (worst `u_lane0/advance`, -61.0 ps) | top sign-off, fifteenth pass, `runs/top_fifteenth_pass.rst`; `make flat-timing`, fifteenth pass |
+| hold at FF | lane +13.3 ps (func and shift, ECO round at 25 ps, mended RTL); top: sign-off +3.4 ps at FF in func, flat +0.2 ps; miss in shift: sign-off -32.2 ps at FF and -51.6 ps at SS from scan inputs (`scan_in[29]` to `access_addr[2]`, 5 endpoints), flat -33.8 ps at FF | lane sign-off, `runs/lane_port_mends.rst`; top sign-off and `make flat-timing`, fifteenth pass |
 | reset runs (each reset alone in traffic, minimum length alone and together, random start, every cycle of a register transfer, first access after reset) | pass: `reset_min`, `reset_first_access`, `reset_transfer`, `reset_random`, `reset_response`; an access whose acknowledge the cfg side sampled before a core reset completes with its normal result | CI, `signoff --only bench` |
 | sustained 2,000 headers and 2,000 lines a kcycle | 2000 and 2000 on rows of two RwD headers with both lines (the goal figures); 2000 headers and 1000 lines on rows of one Req and one RwD to two targets, each credit back 1 to 4 cycles after its header (`test=sustained_workload`) | CI, `signoff --only bench` |
 | uncontended latency 11 cycles, transfer to crossbar | 11, also for both headers of a row to any two targets with or without lines (`drain_pairing`); sustained maximum 16 on two-RwD rows and 11 on mixed rows | CI, `signoff --only bench` |
@@ -66,19 +75,19 @@ where no later run measured them; those passes ran on the RTL before `9e442dd`.
 | utilization 58% in a lane | 58.6% placed, 65.7% with tree, hold buffers and repair | `make floorplan-placed`, lane sign-off |
 | channels between lanes at most 12 um | 10.7, 11.1 and 10.7 um (placed top) | `make floorplan-placed`, fifteenth pass |
 | die about 1.6:1 | 440.64 x 276.48 um (1.59:1), fixed | `doc/plan.rst` |
-| at least 75% of flops behind a regional gate | 96.8% of 28,866 flops (final netlists of both levels) | `make gated-share`, eleventh pass |
-| SLVT at most 35% of cells | 5.6% of 142,296 cells (final netlists, the lane four times; the top's own 7.2%) | `make vt-share`, eleventh pass |
-| gate enables meet setup with no exception | eleventh pass miss: flat -36.6 ps at `u_lane0/_19589__clone5/ENA`, 44 of 2,617 negative, behind lane inputs at up to 416 ps of slew; twelfth pass (lane input slew limited): +30.1 ps, none negative | `make gate-enables`, eleventh pass and twelfth pass's timing run |
-| insertion delay 480 to 595 ps at SS | miss: 467.2 to 592.0 ps over every flop and SRAM pin, flat (the early end an SRAM pin behind a gate that the ECO strengthened for its slew) | `make clock-report-flat`, eleventh pass |
-| lane tree 150 to 200 ps, skew 80 ps in a lane | lane alone on the mended RTL: 198.7 to 257.5 ps, skew 58.8 ps (skew passes, insertion over); flat in the eleventh pass 75.3 to 75.6 ps in each lane (pass) | `make clock-report-lane` on the lane's sign-off parasitics, `runs/lane_port_mends.rst`; `make clock-report-flat`, eleventh pass |
-| top skew 80 ps, lane clock pins within 25 ps | miss: skew 120.4 ps in the eleventh pass (tenth pass 120.9), 143.6 ps in the twelfth; lane pins pass, 308.8 to 325.9 ps, 17.1 ps apart (eleventh); sign-off's port register skew passed in the eleventh pass (43.4 ps at most) and fails in the twelfth (61.0 ps) | `make clock-report-top` on `6_final` with sign-off's parasitics, eleventh and twelfth passes; top sign-off, twelfth pass |
-| skew 100 ps across the block | miss: 124.8 ps (tenth pass the same) | `make clock-report-flat`, eleventh pass |
-| static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 1.86% VDD, 2.42% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, twelfth pass, `runs/top_twelfth_pass.rst` |
+| at least 75% of flops behind a regional gate | 96.6% of 29,435 flops (final netlists of both levels) | `make gated-share`, fifteenth pass |
+| SLVT at most 35% of cells | 5.9% of 144,345 cells (final netlists, the lane four times; the top's own 7.9%, the lane 3.9%) | `make vt-share`, fifteenth pass |
+| gate enables meet setup with no exception | miss: flat -25.7 ps at `u_lane0/_19657__clone4/ENA`, 9 of 2,667 negative | `make gate-enables`, fifteenth pass |
+| insertion delay 480 to 595 ps at SS | pass: 498.6 to 572.8 ps over every flop and SRAM pin, flat | `make clock-report-flat`, fifteenth pass |
+| lane tree 150 to 200 ps, skew 80 ps in a lane | lane alone on the mended RTL: 198.7 to 257.5 ps, skew 58.8 ps (skew passes, insertion over); flat 72.6 to 72.8 ps in each lane (pass) | `make clock-report-lane` on the lane's sign-off parasitics, `runs/lane_port_mends.rst`; `make clock-report-flat`, fifteenth pass |
+| top skew 80 ps, lane clock pins within 25 ps | pass: top tree 499.2 to 560.8 ps, skew 61.6 ps over flops and SRAM pins; lane pins 298.8 to 308.8 ps, 10.0 ps apart; sign-off's port register skew 13.3 ps at SS | `make clock-report-top` on `6_final` with sign-off's parasitics and top sign-off, fifteenth pass |
+| skew 100 ps across the block | pass: 74.2 ps | `make clock-report-flat`, fifteenth pass |
+| static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 2.07% VDD, 2.39% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, fifteenth pass |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim`, mended RTL |
 | scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on the fourteenth and fifteenth passes' placements, floorplan check PASS, and all 30 chains flushed on the fourteenth's placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`, fifteenth pass; `runs/top_fourteenth_pass.rst` |
-| flat timing of both levels | eleventh pass: setup -70.2 ps func SS (miss), +636.6 ps shift SS; hold +9.8 ps at FF in func and shift; twelfth pass: setup -2.0 ps func SS (miss, `trk_wr_line[12]` to `u_lane3/s3_bi_conflict`), +605.2 ps shift SS, hold +4.6 ps at FF, lane ports at SS 101 of 1,336 outside their budgets; 1,244 drivers unannotated, none with a load | `make flat-timing`, eleventh pass and twelfth pass's timing run |
+| flat timing of both levels | fifteenth pass: setup -61.9 ps func SS (miss), +646.9 ps shift SS; hold +0.2 ps at FF in func, -33.8 ps at FF in shift (miss, scan inputs); lane ports at SS 3 of 1,336 outside their budgets, at FF none (+26.0 ps); 989 drivers unannotated, none with a load | `make flat-timing`, fifteenth pass |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
-| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 27 checks, mended RTL (`runs/lane_port_mends.rst`); top, RTL before `9e442dd`: SIGNOFF FAIL, 26 checks pass with slack, electrical, DRC, LVS, crossings, equivalence, gate-level tests and IR drop; fails clocks (port register skew 61.0 ps against 50); open: rtl (tool row) (`runs/top_twelfth_pass.rst`); the eleventh pass's full run was SIGNOFF OPEN (28 checks, `runs/top_eleventh_pass.rst`) | top sign-off, twelfth pass; `runs/signoff.csv` |
+| DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 27 checks, mended RTL (`runs/lane_port_mends.rst`); top, mended RTL: SIGNOFF FAIL, 25 checks pass, among them DRC, LVS, clocks, crossings, gate-level tests and IR drop; fails slack, electrical and equiv; open: rtl (tool row). With the lanes' scan inputs held in the configuration, `--only equiv,rtl` on the same database: equiv passes, rtl is open on its random runs alone | top sign-off, fifteenth pass, `runs/top_fifteenth_pass.rst`; `runs/signoff.csv` |
 
 Figures come from the runs named in the table; each run record gives its RTL, database and
 reports. Every miss stands in `signoff/pending`.
