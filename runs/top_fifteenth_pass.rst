@@ -263,6 +263,37 @@ Every register, output and lane input of the final netlist is then proved agains
 synthesised netlist, and against the RTL but for the 13 points that rest on the random runs,
 whose differences are those of the tool row in ``signoff/pending``.
 
+Own checks
+----------
+
+``make signoff-checks`` on that run's netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - tree, flat at SS
+     - pass: insertion 498.6 to 572.8 ps, block skew 74.2 ps, each lane 72.6 to 72.8 ps
+   * - top tree
+     - pass: 499.2 to 560.8 ps, skew 61.6 ps, lane clock pins 298.8 to 308.8 ps
+   * - flat timing
+     - miss: setup -61.9 ps at SS in func, hold -33.8 ps at FF in shift; 3 of 1,336 lane
+       ports outside their budgets at SS (worst ``u_lane0/advance``, -61.0 ps)
+   * - gate enables
+     - miss: -25.7 ps at ``u_lane0/_19657__clone4/ENA``, 9 of 2,667 negative
+   * - gated share, SLVT share
+     - pass: 96.6%, 5.9%
+   * - floorplan, reset simulation
+     - pass: chains of 973 to 982 flops; 0 of 16 control outputs unknown
+   * - scan flush
+     - 30 top and 5 lane chains flush; 888 register copies off the chains (miss)
+   * - register copies
+     - pass: 896 copies, each with its original's function, inputs and kind of clock
+
+This is the first final top whose tree the ECO tuned by threshold-voltage swaps, and every
+tree item passes on it.
+
 Next
 ----
 

@@ -84,7 +84,7 @@ eleventh pass's figures where no later run measured them; that pass ran on the R
 | skew 100 ps across the block | pass: 74.2 ps | `make clock-report-flat`, fifteenth pass |
 | static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 2.07% VDD, 2.39% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, fifteenth pass |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim`, mended RTL |
-| scan chains of at most about 1,200 flops, flushed | flushed on the eleventh pass's final netlists: 5 lane and 30 top chains, 0 failed; 319 register copies are scan flops off the chains (miss); eight core chains of 1,201 there (miss); from the fourteenth pass each lane chain runs behind 100 core flops: chains of 973 to 982 flops on the fourteenth and fifteenth passes' placements, floorplan check PASS, and all 30 chains flushed on the fourteenth's placed netlist | `make scan-flush`, eleventh pass; `make floorplan-placed`, fifteenth pass; `runs/top_fourteenth_pass.rst` |
+| scan chains of at most about 1,200 flops, flushed | chains of 973 to 982 flops in the core, 105 on cfg_clk and 880 to 882 in the lane; all 30 top chains and 5 lane chains flush on the final netlists, 0 failed; 888 register copies (enable and lane update copies) are scan flops off the chains (miss) | `make floorplan-placed`, `make scan-flush`, fifteenth pass |
 | flat timing of both levels | fifteenth pass: setup -61.9 ps func SS (miss), +646.9 ps shift SS; hold +0.2 ps at FF in func, -33.8 ps at FF in shift (miss, scan inputs); lane ports at SS 3 of 1,336 outside their budgets, at FF none (+26.0 ps); 989 drivers unannotated, none with a load | `make flat-timing`, fifteenth pass |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 27 checks, mended RTL (`runs/lane_port_mends.rst`); top, mended RTL: SIGNOFF FAIL, 25 checks pass, among them DRC, LVS, clocks, crossings, gate-level tests and IR drop; fails slack, electrical and equiv; open: rtl (tool row). With the lanes' scan inputs held in the configuration, `--only equiv,rtl` on the same database: equiv passes, rtl is open on its random runs alone | top sign-off, fifteenth pass, `runs/top_fifteenth_pass.rst`; `runs/signoff.csv` |
