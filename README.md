@@ -38,7 +38,10 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   inputs, among them all 20 lane scan inputs, not proved equal to the synthesised netlist,
   though all 1,237 outputs are); rtl stands open on its tool row. `runs/signoff.csv` holds
   this run's figures. The flow's fixes for the copies (commit `69778b6`) and the scan inputs
-  (commit `a8e2a59`) come after it; equiv's cause is open.
+  (commit `a8e2a59`) come after it. equiv failed because the lane chain prefixes feed the
+  lanes' scan inputs from core flops; the configuration holds those inputs from commit
+  `d4e4cfd`, and `--only equiv,rtl` on the same database then passes equiv (6 of 6) and
+  leaves rtl open on its random runs alone.
 - **Top, sixteenth pass:** the fifteenth pass's placement on those fixes
   (`runs/top_sixteenth_pass.rst`): clock stage -77.9 ps and +5.0 ps at FF (estimates), route
   to 0 violations; its ECO's balance session stopped on a fault of the global router, so it
