@@ -65,8 +65,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/route.stamp
 	$(call check_sdc_names,$(TOP_DIR)/route.log)
 
 # ECO round on the routed database: the tree's branches balanced on the route stage's extraction and the changed
-# nets routed and extracted; the top's tree tuned on that extraction by threshold-voltage swaps of its own cells,
-# which change no net (flow/tresco_hdm/eco_tune.tcl); then slew, capacitance, setup and hold at SS, and hold at FF,
+# nets routed and extracted, with what that route left routed in a session of its own (flow/tresco_hdm/eco_route.tcl,
+# as after the hold session and each trim round); the top's tree tuned on that extraction by threshold-voltage swaps
+# of its own cells, which change no net (flow/tresco_hdm/eco_tune.tcl); then slew, capacitance, setup and hold at SS, and hold at FF,
 # each in a session of its own on that extraction, and one detailed route of the nets that either changed; then, on
 # that route's extraction, slew, capacitance, setup and hold at SS, and hold at FF, with the nets that they change
 # routed incrementally, and what that route left routed once more in a session of its own, in rounds until one
@@ -90,6 +91,10 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=balance $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_balance.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_balance.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_balance.log)
+	ECO_ROUTE_RESULT=6_eco_balance ECO_ROUTE_CORNER=ss ECO_ROUTE_CLOCKS=1 ECO_ROUTE_LOG=eco_route_balance.log \
+	  $(OPENROAD) flow/tresco_hdm/eco_route.tcl > $(TOP_DIR)/eco_route_balance.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_route_balance.log; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_route_balance.log)
 	$(OPENROAD) flow/tresco_hdm/eco_tune.tcl > $(TOP_DIR)/eco_tune.log 2>&1 || { tail -20 $(TOP_DIR)/eco_tune.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_tune.log)
 	ECO_PHASE=setup $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_setup.log 2>&1 \
@@ -98,6 +103,10 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=hold $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_hold.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_hold.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_hold.log)
+	ECO_ROUTE_RESULT=6_eco_route ECO_ROUTE_CORNER=ff ECO_ROUTE_LOG=eco_route_hold.log \
+	  $(OPENROAD) flow/tresco_hdm/eco_route.tcl > $(TOP_DIR)/eco_route_hold.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/eco_route_hold.log; rm -f $@; exit 1; }
+	$(call check_sdc_names,$(TOP_DIR)/eco_route_hold.log)
 	flow/tresco_hdm/trim_rounds.sh $(TOP_DIR) $(TRIM_ROUNDS) $(OPENROAD) || { rm -f $@; exit 1; }
 	$(OPENROAD) flow/tresco_hdm/eco_slew.tcl > $(TOP_DIR)/eco_slew.log 2>&1 || { tail -20 $(TOP_DIR)/eco_slew.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_slew.log)

@@ -3,7 +3,7 @@
 #
 # The clock stage copies enable registers beside gate copies and update registers beside each lane
 # (flow/tresco_hdm/copies.tcl). A copy must load what its original loads: the same cell function (any drive strength or threshold voltage), and every input but the
-# clock on the same signal, through any buffers the repairs put on it; a copy's tie cells are its own, so a tied
+# clock and the scan input on the same signal, through any buffers the repairs put on it; a copy's tie cells are its own, so a tied
 # input matches a tie of the same value. Its clock must be of the same kind: both free-running on core_clk, or both
 # behind a clock gate. Sign-off's rtl check proves the next states and clocks of the copies; its random runs start
 # a copy in a state of its own, which this check does not judge either, since the RTL leaves a register without
@@ -88,14 +88,21 @@ proc cell_function {inst} {
   return $name
 }
 
+# The scan input is left out, since each copy has a chain link of its own (the scan flush follows the chains); a
+# register with an asynchronous clear reads its functional input through its own scan mux, whose A2 stands for D.
 proc input_key {inst} {
+  set mux [[ord::get_db_block] findInst [$inst getName]_scan_mux]
   set pins {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {$pin eq "CLK" || ![$iterm isInputSignal]} {
+    if {$pin in {CLK SI} || ![$iterm isInputSignal]} {
       continue
     }
-    lappend pins "$pin=[signal_root [$iterm getNet]]"
+    set net [$iterm getNet]
+    if {$pin eq "D" && $mux ne "NULL"} {
+      set net [[$mux findITerm A2] getNet]
+    }
+    lappend pins "$pin=[signal_root $net]"
   }
   return "[cell_function $inst] [lsort $pins]"
 }

@@ -551,11 +551,16 @@ foreach load [clock_loads $clock_net] {
   }
 }
 
-restitch_by_leaf $stage_dir/scan_chains.txt
 source $::env(ROOT)/flow/tresco_hdm/copies.tcl
 
 # The copies of one group stand on one point until legalized, and the tree builder kept one clock sink of each such
 # stack and left the others unconnected (197 copied registers in the fourth pass), so they are legalized first.
+detailed_placement
+
+# The chains are stitched again leaf by leaf with the register copies on them, once the copies stand on their leaves
+# and places, and each copy's chain link leaves it through a buffer of its own (copies.tcl).
+restitch_by_leaf $stage_dir/scan_chains_placed.txt $stage_dir/scan_chains.txt $register_copy_chains
+buffer_copy_chain_links [concat [dict keys $register_copy_chains] $replaced_copies]
 detailed_placement
 
 # Register trees

@@ -4,6 +4,8 @@ source $::env(ROOT)/flow/tresco_hdm/corner_timing.tcl
 
 read_kit_liberty $macros ff
 open_stage 4_clock_setup
+source $::env(ROOT)/flow/tresco_hdm/merge.tcl
+remove_merged_copies
 set_kit_dont_use
 set_kit_rc
 set ::clock_tree_built 1

@@ -370,9 +370,47 @@ proc register_cone {net {cell_limit 24} {register_limit 24}} {
   return [list [lreverse $cells] $registers]
 }
 
-# Copy of a cone at x y, whose output takes over the given loads of net
-proc copy_cone {net cone name x y loads} {
-  global register_leaves
+# A register copy with an asynchronous clear has no scan twin, so it gets a scan mux of its own in front of D, as its
+# original has (scan.tcl, insert_scan_muxes): the mux selects the original's functional input while scan_en is low,
+# and the copy's chain link, which the restitch makes, while it is high. Until then the scan input is the copy's own
+# output.
+proc add_copy_scan_mux {copy original x y} {
+  global block db
+  set original_mux [$block findInst [$original getName]_scan_mux]
+  if {$original_mux eq "NULL"} {
+    return 0
+  }
+  set name [$copy getName]
+  set enable [[$original_mux findITerm B1] getNet]
+  set enable_n [odb::dbNet_create $block ${name}_scan_enable_n]
+  set mux_out [odb::dbNet_create $block ${name}_scan_d]
+  set inverter [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] ${name}_scan_inv]
+  [$inverter findITerm A] connect $enable
+  [$inverter findITerm Y] connect $enable_n
+  set mux [odb::dbInst_create $block [$db findMaster AO22x1_ASAP7_75t_R] ${name}_scan_mux]
+  [$mux findITerm A1] connect $enable_n
+  [$mux findITerm A2] connect [[$original_mux findITerm A2] getNet]
+  [$mux findITerm B1] connect $enable
+  [$mux findITerm B2] connect [[$copy findITerm QN] getNet]
+  [$mux findITerm Y] connect $mux_out
+  set data [$copy findITerm D]
+  $data disconnect
+  $data connect $mux_out
+  foreach cell [list $inverter $mux] {
+    $cell setLocation {*}[row_point $x $y]
+    $cell setPlacementStatus PLACED
+  }
+  return 1
+}
+
+# Register copies and where each joins the chains (restitch_by_leaf in scan.tcl): "lane K" for a lane copy, which
+# joins one of lane K's chain prefixes, and "top" for an enable copy, which joins one of the top's own chains.
+set register_copy_chains [dict create]
+
+# Copy of a cone at x y, whose output takes over the given loads of net. With skip_buffers, the cone's buffers are
+# left out and each copied cell reads the copy of the net ahead of them.
+proc copy_cone {net cone name x y loads {chain_target ""} {skip_buffers 0}} {
+  global register_leaves register_copy_chains
   lassign $cone cells registers
   set mapped [dict create]
   set index 0
@@ -391,13 +429,36 @@ proc copy_cone {net cone name x y loads} {
     $copy setLocation {*}[row_point $x $y]
     $copy setPlacementStatus PLACED
     place_copy_ties $x $y
+    add_copy_scan_mux $copy $register $x $y
+    dict set register_copy_chains [$copy getName] \
+      [expr {$chain_target eq "" ? "top" : $chain_target}]
     incr index
+  }
+  # Nets behind a left-out buffer stand for the net at its input
+  set through [dict create]
+  if {$skip_buffers} {
+    set kept {}
+    foreach cell $cells {
+      if {[string match BUF* [[$cell getMaster] getName]]} {
+        dict set through [[[$cell findITerm Y] getNet] getName] [[$cell findITerm A] getNet]
+      } else {
+        lappend kept $cell
+      }
+    }
+    set cells $kept
   }
   foreach cell $cells {
     lassign [copy_instance $cell ${name}_c$index] copy outputs
     foreach iterm [$copy getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $mapped [[$iterm getNet] getName]]} {
-        set source [dict get $mapped [[$iterm getNet] getName]]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set input [$iterm getNet]
+      while {[dict exists $through [$input getName]]} {
+        set input [dict get $through [$input getName]]
+      }
+      if {[dict exists $mapped [$input getName]]} {
+        set source [dict get $mapped [$input getName]]
         $iterm disconnect
         $iterm connect $source
       }
@@ -428,23 +489,31 @@ set lane_copies 0
 set port_copies 0
 set port_originals [dict create]
 set lane_skipped {}
+set logic_copies 0
 set freed_nets {}
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
   set lane_inst [$block findInst $lane]
   foreach iterm [$lane_inst getITerms] {
     set pin [[$iterm getMTerm] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance|in_hdr)} $pin]} {
+    # Every input that a register drives across the top gets a copy: the broadcasts, the rows' headers and valids,
+    # and the lane reset, which synthesis merges into one register for all four lanes (lane_rst_n[0] reached u_lane0
+    # through 8 buffers over 226 um in the sixteenth pass's clock stage).
+    if {![$iterm isInputSignal] || ![regexp {^(trk_wr_|dec_wr_|advance|in_hdr|in_valid|lane_rst_n)} $pin]} {
       continue
     }
     set net [$iterm getNet]
     # The placement's repair buffers the far lane's broadcasts hardest: in the fifteenth pass advance and
     # dec_wr_data[15] and [25] reached u_lane0 through 9 buffers and an inverter, and a limit of 8 cells left exactly
     # those without a copy (advance into u_lane0 at -104.9 ps after the ECO's setup session).
-    set cone [register_cone $net 16 1]
+    set cone [register_cone $net 16 4]
     if {![llength $cone]} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
+    set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
     # The copy is the register, with one inverter where the path inverts. Until the thirteenth pass that inverter
     # had to be the register's own load, and a path with a repair buffer ahead of it went without a copy
     # (row_hdr[252] to u_lane3/in_hdr[12] among them); any inverter of the path now serves, with its input taken
@@ -460,8 +529,29 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
         set other 1
       }
     }
-    if {$other} {
-      lappend lane_skipped "$lane/$pin"
+    # An input that logic drives from several registers (trk_wr_valid, the AND of the snoop's update and ready
+    # registers, which every lane read through one gate in the sixteenth pass) gets a copy of that logic and its
+    # registers without the buffers, beside the lane pin, or, where a register captures a port, at the split point
+    # on the way from that port (port_split_point).
+    if {$other || [llength $registers] != 1} {
+      set source $net
+      while {[set driver [$source getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        set source [[[$driver getInst] findITerm A] getNet]
+      }
+      foreach register $registers {
+        set port [port_read_by $register]
+        if {$port ne ""} {
+          lassign [port_split_point $port $x $y] x y
+          break
+        }
+      }
+      if {![copy_cone $source $cone $copy_name $x $y [list $iterm] [list lane [string index $lane end]] 1]} {
+        lappend lane_skipped "$lane/$pin"
+        continue
+      }
+      lappend freed_nets $net
+      incr lane_copies
+      incr logic_copies
       continue
     }
     set cells [expr {[llength $inverters] % 2 ? [list [lindex $inverters 0]] : {}}]
@@ -474,9 +564,6 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     } else {
       set source [[[lindex $registers 0] findITerm QN] getNet]
     }
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[[$lane_inst getBBox] yMax] + round(3 * $dbu)}]
     # A copy of a register that captures a port goes between the port and the lane. Until the thirteenth pass such
     # registers were not copied, since the fifth pass's lane copies of trk_wr_line at the lane pins, which take
     # snp_line straight from its pins, missed setup by 98.0 ps at TT; each register then stood at its port and
@@ -487,8 +574,7 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
     if {$port ne ""} {
       lassign [port_split_point $port $x $y] x y
     }
-    set copy_name [string map {[ _ ] _ . _} "lane_copy_${lane}_$pin"]
-    if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm]]} {
+    if {![copy_cone $source [list $cells $registers] $copy_name $x $y [list $iterm] [list lane [string index $lane end]]]} {
       lappend lane_skipped "$lane/$pin"
       continue
     }
@@ -507,10 +593,47 @@ foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
 }
 set removed [remove_unloaded_buffers $freed_nets]
 
+# A load that carries only the chain on: a scan input, a lane's scan input, or a buffer that the placement's repair
+# put on a chain link, or the one in front of a scan output, whose loads carry only the chain
+proc carries_chain_only {iterm {depth 0}} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set master [$inst getMaster]
+  if {($pin eq "SI" && [string match SDFH* [$master getName]]) || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])
+      || ([$master isBlock] && [string match scan_in* $pin])} {
+    return 1
+  }
+  if {$depth >= 8 || $pin ne "A" || ![string match BUF* [$master getName]]} {
+    return 0
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set loads 0
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+    incr loads
+  }
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {![carries_chain_only $load [expr {$depth + 1}]]} {
+      return 0
+    }
+    incr loads
+  }
+  return [expr {$loads > 0}]
+}
+
 # A register that captures a port and loads nothing but its chain once its lanes have copies (a row's header bit
 # reaches one lane) gives its place to its first copy: the copy takes the original's chain load and name, and the
 # original goes, so that no register stands at the port for its chain alone.
 set replaced 0
+set replaced_copies {}
 set chain_buffer_master BUFx2_ASAP7_75t_R
 dict for {name copies} $port_originals {
   set original [$block findInst $name]
@@ -528,10 +651,7 @@ dict for {name copies} $port_originals {
     if {[$iterm isOutputSignal]} {
       continue
     }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    if {($pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]])
-        || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])} {
+    if {[carries_chain_only $iterm]} {
       lappend chain_loads $iterm
     } else {
       set functional 1
@@ -540,18 +660,8 @@ dict for {name copies} $port_originals {
   if {$functional} {
     continue
   }
-  # The chain link leaves the copy through a buffer beside it, so that the copy's output, which reaches the lane,
-  # does not carry the wire back to the chain's next flop near the port: in a trial clock stage without it, such a
-  # copy drove that wire from an SDFHx1 at 149 ps of slew (row_hdr[10] to u_lane0/in_hdr[10], -50.4 ps).
+  # The chain loads move to the copy until the restitch links the chains again
   set copy_output [[$copy findITerm QN] getNet]
-  if {[llength $chain_loads]} {
-    lassign [location $copy] copy_x copy_y
-    set chain_buffer [new_buffer [$copy getName]_chain $chain_buffer_master $copy_x $copy_y]
-    set chain_net [odb::dbNet_create $block [$copy getName]_chain_net]
-    [$chain_buffer findITerm A] connect $copy_output
-    [$chain_buffer findITerm Y] connect $chain_net
-    set copy_output $chain_net
-  }
   foreach iterm $chain_loads {
     $iterm disconnect
     $iterm connect $copy_output
@@ -563,10 +673,13 @@ dict for {name copies} $port_originals {
   if {![llength [$output getITerms]]} {
     odb::dbNet_destroy $output
   }
+  # The copy stands in its original's place on the chain
+  dict unset register_copy_chains [$copy getName]
   $copy rename $name
+  lappend replaced_copies $name
   incr replaced
 }
-puts "copies: $lane_copies lane update copies ($port_copies of registers that capture a port, $replaced of which took their original's place), $removed buffers left driving nothing removed; not copied: $lane_skipped"
+puts "copies: $lane_copies lane update copies ($port_copies of registers that capture a port, $replaced of which took their original's place, $logic_copies of logic from several registers), $removed buffers left driving nothing removed; not copied: $lane_skipped"
 
 
 # Enable copies
@@ -712,3 +825,56 @@ foreach tap $emptied {
   }
 }
 puts "copies: [llength $emptied] taps left without registers taken off: $emptied_names"
+
+# Chain links of the copies
+# A copy stands beside the loads that it serves, and its chain link, once the restitch has made it, may cross to
+# another leaf. Such a link (more than chain_buffer_reach from the copy) leaves the copy through a buffer beside it,
+# so that the copy's output does not carry that wire: in a trial clock stage of the thirteenth pass without it, a
+# port register's copy drove the wire back to the chain's next flop from an SDFHx1 at 149 ps of slew (row_hdr[10]
+# to u_lane0/in_hdr[10], -50.4 ps). A link to a neighbour on the same leaf stays a plain wire.
+set chain_buffer_reach [expr {30 * $dbu}]
+proc buffer_copy_chain_links {names} {
+  global block chain_buffer_master chain_buffer_reach
+  set buffered 0
+  foreach name $names {
+    set copy [$block findInst $name]
+    if {$copy eq "NULL"} {
+      error "copies: no register copy $name"
+    }
+    set output [[$copy findITerm QN] getNet]
+    lassign [location $copy] x y
+    set chain_loads {}
+    set far 0
+    set functional 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[carries_chain_only $iterm]} {
+        lappend chain_loads $iterm
+        lassign [$iterm getAvgXY] found load_x load_y
+        if {!$found} {
+          lassign [location [$iterm getInst]] load_x load_y
+        }
+        if {abs($load_x - $x) + abs($load_y - $y) > $chain_buffer_reach} {
+          set far 1
+        }
+      } else {
+        set functional 1
+      }
+    }
+    if {!$far || !$functional} {
+      continue
+    }
+    set buffer [new_buffer ${name}_chain $chain_buffer_master $x $y]
+    set net [odb::dbNet_create $block ${name}_chain_net]
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    foreach iterm $chain_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    incr buffered
+  }
+  puts "copies: $buffered chain links of register copies behind a buffer"
+}

@@ -241,7 +241,7 @@ if {$phase eq "trim_ss"} {
   set_case_analysis 0 [get_ports $held_inputs]
   set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set clock_misses [llength [slow_clock_pins $clock_pin_slew_limit]]
-  set hold_summary [report_file [expr {$start eq "6_eco_route" ? "6_eco_route_ff_summary.txt" : "6_eco_rerouted_ff_summary.txt"}]]
+  set hold_summary [report_file ${start}_rerouted_ff_summary.txt]
   if {![file exists $hold_summary]} {
     error "eco trim_ss: no hold figure of the last route ($hold_summary)"
   }
@@ -571,8 +571,7 @@ if {$phase in {setup trim_ss}} {
     }
   } else {
     # A pin that the router reports without access point (DRT-1231) belongs to an unchanged net that a later
-    # iteration ripped up. Its instance's nets lose their wires as well and the route runs again, a few times,
-    # before every net is routed again.
+    # iteration ripped up. Its instance's nets lose their wires as well and the route runs again, up to three times.
     # The error carries only its number, so the pin is read from the session's log, which make writes to
     # eco_PHASE.log in the stage folder.
     proc failing_pin_instance {} {
@@ -590,19 +589,24 @@ if {$phase in {setup trim_ss}} {
       }
       return $found
     }
+    # A route that stops for another reason, or more than three times, is left to the route session as well, which
+    # then routes every signal net again from a fresh global route (flow/tresco_hdm/eco_route.tcl).
+    proc leave_to_route_session {message} {
+      global result
+      set channel [open [report_file ${result}_drc.rpt] w]
+      puts $channel "route stopped: $message"
+      close $channel
+      puts "eco: detailed route left to the route session ($message)"
+    }
     set attempts 0
     while {[catch {{*}$route_command} message]} {
       puts "eco: detailed route stopped ($message)"
       flush stdout
       incr attempts
       set pin_inst [failing_pin_instance]
-      if {$attempts > 3 || $pin_inst eq ""} {
-        route_everything_again $route_command
-        break
-      }
-      set inst [$block findInst $pin_inst]
-      if {$inst eq "NULL"} {
-        route_everything_again $route_command
+      set inst [expr {$pin_inst eq "" ? "NULL" : [$block findInst $pin_inst]}]
+      if {$attempts > 3 || $inst eq "NULL"} {
+        leave_to_route_session $message
         break
       }
       foreach iterm [$inst getITerms] {
@@ -620,11 +624,10 @@ if {$phase in {setup trim_ss}} {
     # An incremental route can stall with violations left: in a trial of trim_ff on the seventh pass's scratch ECO
     # database it held 467 from its 6th iteration to its 30th, and in the eighth pass 735. Routed again in the same
     # session after the wires of their signal nets were taken off, the 735 came back each time; in a session of its
-    # own (flow/tresco_hdm/eco_route.tcl) the 467 went to none. trim_ff therefore leaves them to that session; any
-    # other phase routes every net again.
-    if {[detailed_route_num_drvs] > 0 && $phase ne "trim_ff"} {
-      route_everything_again $route_command
-    }
+    # own (flow/tresco_hdm/eco_route.tcl) the 467 went to none. A global route of every net in the same session
+    # after the detailed route stopped in the global router in the sixteenth pass's balance session
+    # (vector::_M_range_check, 72 violations left on 138 changed nets). Every phase that routes therefore leaves
+    # what its incremental route left to that session, which make runs after it.
   }
   puts "eco: detailed route left [detailed_route_num_drvs] violations"
 

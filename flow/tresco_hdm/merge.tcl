@@ -14,6 +14,7 @@ proc register_family {inst} {
 proc merge_failing_copies {} {
   set block [ord::get_db_block]
   set merged {}
+  set merged_names {}
   # Pin slack properties are read only from an updated timing graph.
   sta::worst_slack_cmd max
   set failing {}
@@ -28,6 +29,13 @@ proc merge_failing_copies {} {
       lappend failing $copy $slack
     }
   }
+  # The port delays take a register's clock pin as their reference (at_mean_arrival, which the constraints source),
+  # and a copy may be that register: in a trial clock stage of the sixteenth pass's fixes the constraints named
+  # enable_copy5_r1/CLK, and the first timing update after that copy was destroyed stopped in the input delays'
+  # arrivals (signal 11), with the port delays taken off by unset_input_delay and unset_output_delay beforehand as
+  # well. A merged copy is therefore only disconnected here, with its scan mux, and the constraints are read again,
+  # so that they name a register that stays; the next session takes the disconnected cells off before it reads
+  # them (remove_merged_copies).
   foreach {copy slack} $failing {
     set name [$copy getName]
     # The original shares the copy's D source, behind any repair buffers
@@ -57,19 +65,141 @@ proc merge_failing_copies {} {
     if {$original eq ""} {
       continue
     }
+    # The copy stands on a chain (scan.tcl, restitch_by_leaf): the link into it now goes on to its chain loads,
+    # and its own scan mux, where it has one, goes with it.
+    set mux [$block findInst ${name}_scan_mux]
+    set scan_input [expr {$mux ne "NULL" ? [$mux findITerm B2] : [$copy findITerm SI]}]
+    set link [$scan_input getNet]
+    if {$link eq "NULL"} {
+      error "eco: register copy $name has no chain link"
+    }
     set output [[$copy findITerm QN] getNet]
     set target [[$original findITerm QN] getNet]
     foreach iterm [$output getITerms] {
       if {[$iterm isInputSignal]} {
         $iterm disconnect
-        $iterm connect $target
+        $iterm connect [expr {[is_chain_load $iterm] ? $link : $target}]
       }
     }
-    odb::dbInst_destroy $copy
-    odb::dbNet_destroy $output
+    foreach cell [list $copy $mux [$block findInst ${name}_scan_inv]] {
+      if {$cell eq "NULL"} {
+        continue
+      }
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        $iterm disconnect
+        # The copy's own tie cells go with it (copies.tcl, copy_instance)
+        set rest [$net getITerms]
+        if {[llength $rest] == 1 && [string match TIE* [[[[lindex $rest 0] getInst] getMaster] getName]]
+            && [string match ${name}_*_tie [[[lindex $rest 0] getInst] getName]]} {
+          [lindex $rest 0] disconnect
+        }
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+          odb::dbNet_destroy $net
+        }
+      }
+    }
+    lappend merged_names $name
     lappend merged [format "%s (%.1f ps) into %s" $name $slack [$original getName]]
   }
+  drop_from_chain_file $::stage_dir/scan_chains.txt $merged_names
+  if {[llength $merged_names]} {
+    read_sdc $::func_sdc
+    set_propagated_clock [all_clocks]
+  }
   puts "eco: [llength $merged] register copies merged back: $merged"
+}
+
+# The cells of merged copies, disconnected by merge_failing_copies, taken off at the start of the next session,
+# before it reads the constraints
+proc remove_merged_copies {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(enable_copy|lane_copy_).*_r\d+(_scan_mux|_scan_inv|_\w+_tie)?$} [$inst getName]]} {
+      continue
+    }
+    set connected 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set connected 1
+        break
+      }
+    }
+    if {!$connected} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "clock: $removed cells of merged register copies taken off"
+}
+
+# A load of a copy's output that carries its chain on: a scan input, a lane's scan input, the buffer in front of a
+# scan output, or the chain link buffer that the clock stage put beside the copy (copies.tcl)
+proc is_chain_load {iterm} {
+  set inst [$iterm getInst]
+  set pin [[$iterm getMTerm] getName]
+  set master [$inst getMaster]
+  if {($pin eq "SI" && [string match SDFH* [$master getName]]) || ($pin eq "B2" && [string match *_scan_mux [$inst getName]])
+      || ([$master isBlock] && [string match scan_in* $pin])} {
+    return 1
+  }
+  if {[string match BUF* [$master getName]]} {
+    if {[string match *_chain [$inst getName]]} {
+      return 1
+    }
+    foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# The chain file without the flops that are gone, so that the scan flush reads the chains as they stand
+proc drop_from_chain_file {path names} {
+  if {![llength $names]} {
+    return
+  }
+  set gone [dict create]
+  foreach name $names {
+    dict set gone $name 1
+  }
+  set channel [open $path r]
+  set lines [split [string trimright [read $channel] "\n"] "\n"]
+  close $channel
+  set out {}
+  set header -1
+  set count 0
+  set dropped 0
+  foreach line $lines {
+    if {[string match "chain *" $line]} {
+      set header [llength $out]
+      set count 0
+      lappend out $line
+    } elseif {$line eq "end"} {
+      lset out $header [join [lreplace [split [lindex $out $header] " "] 4 4 $count] " "]
+      lappend out $line
+    } elseif {[string match "#*" $line]} {
+      lappend out $line
+    } elseif {[dict exists $gone $line]} {
+      incr dropped
+    } else {
+      incr count
+      lappend out $line
+    }
+  }
+  if {$dropped != [llength $names]} {
+    error "scan: [llength $names] flops to take off the chains, $dropped found in $path"
+  }
+  set channel [open $path w]
+  puts $channel [join $out "\n"]
+  close $channel
 }
 
 # Taps left without leaves

@@ -184,6 +184,8 @@ foreach input $core_chain_inputs output $core_chain_outputs {
 lappend chains $cfg_chain_input $cfg_chain_output cfg_clk
 set chained [write_scan_chains $stage_dir/scan_chains.txt $chains]
 incr chained [write_prefix_chains $stage_dir/scan_chains.txt $lane_entries $clock_port]
+# The clock stage stitches the chains again from this copy, and writes scan_chains.txt anew, so that it can run again
+file copy -force $stage_dir/scan_chains.txt $stage_dir/scan_chains_placed.txt
 
 set scan_flop_count 0
 foreach inst [$block getInsts] {

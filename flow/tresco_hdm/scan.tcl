@@ -59,11 +59,19 @@ proc insert_scan_muxes {scan_enable_port keep_patterns} {
 # Stitched at placement, a chain walks its column row by row and meets each tap several times, and the shift paths
 # between taps missed hold by up to 71 ps after routing in the third pass. Each chain keeps its flops, but they are
 # taken tap by tap, the taps from north to south, so that neighbours share a leaf except at one link per tap.
-proc restitch_by_leaf {chain_file} {
+#
+# The register copies of the clock stage (copies.tcl) join the chains here, so that every copy shifts on a chain of
+# its own clock: until the sixteenth pass a copy took its original's scan input and shifted beside it off the chains
+# (888 copies in the fifteenth pass's final netlist). copies maps each copy's name to "lane K" for a lane copy, which
+# joins the shortest of lane K's prefixes, beside the lane where it stands, or to "top" for an enable copy, which
+# joins the shortest of the top's own chains of its clock. The copies on one clock leaf go to one chain together, so
+# that the chain enters and leaves that leaf once.
+# The chains are read from the placement's file (placed_file) and written to chain_file.
+proc restitch_by_leaf {placed_file chain_file {copies {}}} {
   set block [ord::get_db_block]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   set chains {}
-  set channel [open $chain_file]
+  set channel [open $placed_file]
   while {[gets $channel line] >= 0} {
     if {[string match "chain *" $line]} {
       lassign $line - input output clock count lane_pin
@@ -71,10 +79,55 @@ proc restitch_by_leaf {chain_file} {
     } elseif {$line eq "end"} {
       lappend chains [list $input $output $clock $flops $lane_pin]
     } elseif {![string match "#*" $line]} {
-      lappend flops [$block findInst $line]
+      set flop [$block findInst $line]
+      if {$flop eq "NULL"} {
+        error "scan: no flop $line of $placed_file"
+      }
+      lappend flops $flop
     }
   }
   close $channel
+
+  set counts [lmap chain $chains {llength [lindex $chain 3]}]
+  set leaf_chains [dict create]
+  set joined 0
+  foreach name [lsort [dict keys $copies]] {
+    set copy [$block findInst $name]
+    if {$copy eq "NULL"} {
+      error "scan: no register copy $name"
+    }
+    lassign [dict get $copies $name] kind lane
+    set clock [clock_source $copy]
+    set group "$kind $lane [[[$copy findITerm CLK] getNet] getName]"
+    if {[dict exists $leaf_chains $group]} {
+      set target [dict get $leaf_chains $group]
+    } else {
+      set target -1
+      for {set index 0} {$index < [llength $chains]} {incr index} {
+        lassign [lindex $chains $index] - - chain_clock - lane_pin
+        if {$kind eq "lane"} {
+          set fits [expr {[string match "u_lane$lane/*" $lane_pin] && $chain_clock eq $clock}]
+        } else {
+          set fits [expr {$lane_pin eq "" && $chain_clock eq $clock}]
+        }
+        if {$fits && ($target < 0 || [lindex $counts $index] < [lindex $counts $target])} {
+          set target $index
+        }
+      }
+      if {$target < 0} {
+        error "scan: no chain for register copy $name ($kind $lane, clock $clock)"
+      }
+      dict set leaf_chains $group $target
+    }
+    set chain [lindex $chains $target]
+    lset chain 3 [concat [lindex $chain 3] [list $copy]]
+    lset chains $target $chain
+    lset counts $target [expr {[lindex $counts $target] + 1}]
+    incr joined
+  }
+  if {$joined} {
+    puts "scan: $joined register copies join the chains"
+  }
 
   set links 0
   set abandoned {}
