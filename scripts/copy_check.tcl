@@ -88,21 +88,39 @@ proc cell_function {inst} {
   return $name
 }
 
-# The scan input is left out, since each copy has a chain link of its own (the scan flush follows the chains); a
-# register with an asynchronous clear reads its functional input through its own scan mux, whose A2 stands for D.
+# The scan input is left out, since each copy has a chain link of its own (the scan flush follows the chains). A
+# register with an asynchronous clear reads its functional input through its own scan mux (an AO22 whose A side
+# takes the inverted scan enable from the register's own scan inverter): of the mux's A1 and A2, the one that the
+# inverter does not drive stands for D, since the timing repair may swap the two.
 proc input_key {inst} {
-  set mux [[ord::get_db_block] findInst [$inst getName]_scan_mux]
+  set block [ord::get_db_block]
+  set mux [$block findInst [$inst getName]_scan_mux]
+  set inverter [$block findInst [$inst getName]_scan_inv]
   set pins {}
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin in {CLK SI} || ![$iterm isInputSignal]} {
       continue
     }
-    set net [$iterm getNet]
+    set root [signal_root [$iterm getNet]]
     if {$pin eq "D" && $mux ne "NULL"} {
-      set net [[$mux findITerm A2] getNet]
+      if {$inverter eq "NULL"} {
+        give_up "[$inst getName] has a scan mux but no scan inverter"
+      }
+      set enable_n [signal_root [[$inverter findITerm Y] getNet]]
+      set functional {}
+      foreach side {A1 A2} {
+        set side_root [signal_root [[$mux findITerm $side] getNet]]
+        if {$side_root ne $enable_n} {
+          lappend functional $side_root
+        }
+      }
+      if {[llength $functional] != 1} {
+        give_up "cannot tell the functional input of [$mux getName]"
+      }
+      set root [lindex $functional 0]
     }
-    lappend pins "$pin=[signal_root $net]"
+    lappend pins "$pin=$root"
   }
   return "[cell_function $inst] [lsort $pins]"
 }
