@@ -87,7 +87,9 @@ $(TOP_DIR)/eco.stamp: $(TOP_DIR)/5_route.odb FORCE
 	  flow/tresco_hdm/eco_slew.tcl flow/tresco_hdm/eco_tune.tcl \
 	  constraints/tresco_hdm/shift.sdc)
 
-$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
+# The sessions up to the hold session's route make 6_eco_route, from which the trim rounds start; a run stopped in
+# the rounds starts again there.
+$(TOP_DIR)/6_eco_route.odb: $(TOP_DIR)/eco.stamp
 	ECO_PHASE=balance $(OPENROAD) flow/tresco_hdm/eco.tcl > $(TOP_DIR)/eco_balance.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_balance.log; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_balance.log)
@@ -107,6 +109,8 @@ $(TOP_DIR)/6_eco.odb: $(TOP_DIR)/eco.stamp
 	  $(OPENROAD) flow/tresco_hdm/eco_route.tcl > $(TOP_DIR)/eco_route_hold.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/eco_route_hold.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_route_hold.log)
+
+$(TOP_DIR)/6_eco.odb: $(TOP_DIR)/6_eco_route.odb
 	flow/tresco_hdm/trim_rounds.sh $(TOP_DIR) $(TRIM_ROUNDS) $(OPENROAD) || { rm -f $@; exit 1; }
 	$(OPENROAD) flow/tresco_hdm/eco_slew.tcl > $(TOP_DIR)/eco_slew.log 2>&1 || { tail -20 $(TOP_DIR)/eco_slew.log; rm -f $@; exit 1; }
 	$(call check_sdc_names,$(TOP_DIR)/eco_slew.log)

@@ -40,3 +40,29 @@ pass's hold session took the same fallback on 67,176 wires without a fault. The 
 there, with ``5_route`` saved. The next run of this database needs a way round that fault,
 for example the wires of the 72 violations' nets taken off in a session of its own, as
 ``flow/tresco_hdm/eco_route.tcl`` does for the trim rounds.
+
+ECO again, with the route left to a session of its own
+-------------------------------------------------------
+
+Commit ``079c224`` leaves what an ECO session's incremental route leaves, or a route that
+stops, to ``flow/tresco_hdm/eco_route.tcl`` in a session of its own, after the balance (with
+the clock nets among the violations' nets taken off too), after the hold session and after
+each trim round. ``make eco-top`` ran the balance again on this pass's ``5_route`` with
+those scripts on 2026-12-28 (ten threads, the route sessions at fourteen):
+
+.. code-block:: text
+
+   eco_route: 72 violations in .../reports/6_eco_balance_drc.rpt
+   eco_route: the wires of 62 nets taken off
+   [INFO DRT-0199]   Number of violations = 401.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   eco_route: detailed route left 0 violations
+   TIMING 6_eco_balance_rerouted setup_wns_ss -237.1 setup_tns_ss -134257.4 (ss alone)
+   eco_tune: 226 swaps, 503.7 to 563.6 ps, skew 59.9 ps (from 484.5 to 599.5 ps, 115.1 ps)
+
+The balance session repeated its stall at 72 violations, and the route session took them to
+none, with setup at SS as the balance had left it (-237.1 ps). The setup session was then
+stopped by hand, since the seventeenth pass (``runs/top_seventeenth_pass.rst``) replaces this
+pass's clock stage; this pass has no ECO database.

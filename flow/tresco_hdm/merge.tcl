@@ -38,8 +38,11 @@ proc merge_failing_copies {} {
   # them (remove_merged_copies).
   foreach {copy slack} $failing {
     set name [$copy getName]
-    # The original shares the copy's D source, behind any repair buffers
-    set net [[$copy findITerm D] getNet]
+    # The original shares the copy's D source, behind any repair buffers; a copy with a scan mux of its own shares
+    # its mux's functional input with its original's mux. That input is A2 and the chain's B2, as the copy and
+    # scan.tcl made them, since the merge runs before any timing repair, which can swap an AO22's inputs.
+    set own_mux [$block findInst ${name}_scan_mux]
+    set net [expr {$own_mux ne "NULL" ? [[$own_mux findITerm A2] getNet] : [[$copy findITerm D] getNet]}]
     while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set net [[[$driver getInst] findITerm A] getNet]
     }
@@ -59,6 +62,12 @@ proc merge_failing_copies {} {
         } elseif {$pin eq "D" && [register_family $inst] eq [register_family $copy]
             && ![regexp {^(enable_copy|lane_copy_)} [$inst getName]]} {
           set original $inst
+        } elseif {$own_mux ne "NULL" && $pin eq "A2" && [string match *_scan_mux [$inst getName]] && $inst ne $own_mux} {
+          set flop [muxed_flop $inst]
+          if {$flop ne "NULL" && [register_family $flop] eq [register_family $copy]
+              && ![regexp {^(enable_copy|lane_copy_)} [$flop getName]]} {
+            set original $flop
+          }
         }
       }
     }
@@ -73,13 +82,29 @@ proc merge_failing_copies {} {
     if {$link eq "NULL"} {
       error "eco: register copy $name has no chain link"
     }
+    # The copy's own chain link buffer (copies.tcl) goes with it, so that the link does not run by the copy's place
     set output [[$copy findITerm QN] getNet]
     set target [[$original findITerm QN] getNet]
+    set link_buffer [$block findInst ${name}_chain]
     foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect [expr {[is_chain_load $iterm] ? $link : $target}]
+      if {![$iterm isInputSignal]} {
+        continue
       }
+      if {$link_buffer ne "NULL" && [$iterm getInst] eq $link_buffer} {
+        set buffer_output [[$link_buffer findITerm Y] getNet]
+        foreach load [$buffer_output getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $link
+          }
+        }
+        $iterm disconnect
+        [$link_buffer findITerm Y] disconnect
+        odb::dbNet_destroy $buffer_output
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [expr {[is_chain_load $iterm] ? $link : $target}]
     }
     foreach cell [list $copy $mux [$block findInst ${name}_scan_inv]] {
       if {$cell eq "NULL"} {
@@ -119,7 +144,7 @@ proc remove_merged_copies {} {
   set block [ord::get_db_block]
   set removed 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(enable_copy|lane_copy_).*_r\d+(_scan_mux|_scan_inv|_\w+_tie)?$} [$inst getName]]} {
+    if {![regexp {^(enable_copy|lane_copy_).*_r\d+(_scan_mux|_scan_inv|_\w+_tie|_chain)?$} [$inst getName]]} {
       continue
     }
     set connected 0
