@@ -22,5 +22,6 @@ check_placement -verbose
 connect_supplies
 estimate_parasitics -placement
 report_corner_timing 4_clock ff
+check_chains $stage_dir/scan_chains.txt
 
 save_stage 4_clock

@@ -82,29 +82,25 @@ proc merge_failing_copies {} {
     if {$link eq "NULL"} {
       error "eco: register copy $name has no chain link"
     }
-    # The copy's own chain link buffer (copies.tcl) goes with it, so that the link does not run by the copy's place
+    # Each load behind the copy's output, through the buffers of the electrical repair and the copy's own chain link
+    # buffer (copies.tcl), takes the link if it carries the chain on and the original's output if not; the buffers
+    # go, so that neither signal runs by the copy's place. On the seventeenth pass's third clock stage the repair's
+    # buffers behind a merged copy at the head of scan_in[25] took the chain to the original's output, and the
+    # scan flush of that database failed the chain.
     set output [[$copy findITerm QN] getNet]
     set target [[$original findITerm QN] getNet]
-    set link_buffer [$block findInst ${name}_chain]
-    foreach iterm [$output getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {$link_buffer ne "NULL" && [$iterm getInst] eq $link_buffer} {
-        set buffer_output [[$link_buffer findITerm Y] getNet]
-        foreach load [$buffer_output getITerms] {
-          if {[$load isInputSignal]} {
-            $load disconnect
-            $load connect $link
-          }
-        }
-        $iterm disconnect
-        [$link_buffer findITerm Y] disconnect
-        odb::dbNet_destroy $buffer_output
-        continue
-      }
+    lassign [fanout_through_buffers $output] leaves buffers
+    foreach iterm $leaves {
+      set chain [is_chain_load $iterm]
       $iterm disconnect
-      $iterm connect [expr {[is_chain_load $iterm] ? $link : $target}]
+      $iterm connect [expr {$chain ? $link : $target}]
+    }
+    foreach buffer $buffers {
+      set buffer_output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$buffer_output ne "NULL" && ![llength [$buffer_output getITerms]] && ![llength [$buffer_output getBTerms]]} {
+        odb::dbNet_destroy $buffer_output
+      }
     }
     foreach cell [list $copy $mux [$block findInst ${name}_scan_inv]] {
       if {$cell eq "NULL"} {
@@ -163,8 +159,33 @@ proc remove_merged_copies {} {
   puts "clock: $removed cells of merged register copies taken off"
 }
 
-# A load of a copy's output that carries its chain on: a scan input, a lane's scan input, the buffer in front of a
-# scan output, or the chain link buffer that the clock stage put beside the copy (copies.tcl)
+# The loads behind a net through buffers, and the buffers: a buffer whose output reaches a port stays a load
+proc fanout_through_buffers {net} {
+  set leaves {}
+  set buffers {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"
+          && ![llength [[$output getNet] getBTerms]]} {
+        lappend buffers $inst
+        lappend pending [$output getNet]
+      } else {
+        lappend leaves $iterm
+      }
+    }
+  }
+  return [list $leaves $buffers]
+}
+
+# A load that carries a chain on: a scan input, a lane's scan input, or the buffer in front of a scan output
 proc is_chain_load {iterm} {
   set inst [$iterm getInst]
   set pin [[$iterm getMTerm] getName]
@@ -174,9 +195,6 @@ proc is_chain_load {iterm} {
     return 1
   }
   if {[string match BUF* [$master getName]]} {
-    if {[string match *_chain [$inst getName]]} {
-      return 1
-    }
     foreach bterm [[[$inst findITerm Y] getNet] getBTerms] {
       if {[string match scan_out* [$bterm getName]]} {
         return 1
@@ -184,6 +202,67 @@ proc is_chain_load {iterm} {
     }
   }
   return 0
+}
+
+# Every chain of the chain file, followed in the netlist from its scan input through buffers: each link must reach
+# exactly the next listed flop's scan input, and the last flop the scan output's buffer or the lane's scan input.
+# The clock stage ends with it, so that a chain broken by its edits stops the stage.
+proc check_chains {path} {
+  set block [ord::get_db_block]
+  set chains {}
+  set channel [open $path r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "chain *" $line]} {
+      set words [split $line " "]
+      set flops {}
+    } elseif {$line eq "end"} {
+      lappend chains [list [lindex $words 1] [lindex $words 2] [lindex $words 5] $flops]
+    } elseif {![string match "#*" $line]} {
+      lappend flops $line
+    }
+  }
+  close $channel
+  set broken {}
+  set links 0
+  foreach chain $chains {
+    lassign $chain input output lane_pin flops
+    set net [[$block findBTerm $input] getNet]
+    set position 0
+    foreach name [concat $flops [list END]] {
+      lassign [fanout_through_buffers $net] leaves
+      set reached {}
+      foreach iterm $leaves {
+        if {![is_chain_load $iterm]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          lappend reached "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[string match *_scan_mux [$inst getName]]} {
+          lappend reached [string range [$inst getName] 0 end-9]
+        } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+          lappend reached [$inst getName]
+        } else {
+          lappend reached {*}[lmap bterm [[[$inst findITerm Y] getNet] getBTerms] {$bterm getName}]
+        }
+      }
+      set expected [expr {$name ne "END" ? $name : ($lane_pin ne "" ? $lane_pin : $output)}]
+      if {$reached ne [list $expected]} {
+        lappend broken "$input at link $position to $expected reaches [list $reached]"
+        break
+      }
+      if {$name eq "END"} {
+        break
+      }
+      set net [[[$block findInst $name] findITerm QN] getNet]
+      incr position
+      incr links
+    }
+  }
+  if {[llength $broken]} {
+    error "scan: [llength $broken] chains broken: [lrange $broken 0 4]"
+  }
+  puts "scan: [llength $chains] chains of $path followed, $links flops"
 }
 
 # The chain file without the flops that are gone, so that the scan flush reads the chains as they stand
