@@ -44,8 +44,19 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   leaves rtl open on its random runs alone.
 - **Top, sixteenth pass:** the fifteenth pass's placement on those fixes
   (`runs/top_sixteenth_pass.rst`): clock stage -77.9 ps and +5.0 ps at FF (estimates), route
-  to 0 violations; its ECO's balance session stopped on a fault of the global router, so it
-  has no ECO or final database.
+  to 0 violations; its ECO's balance session stopped on a fault of the global router. Run
+  again with the route left to a session of its own (commit `079c224`), the balance's 72
+  violations were routed to none; the pass then stopped, since the seventeenth replaces its
+  clock stage. It has no ECO or final database.
+- **Top, seventeenth pass (running):** by make on the flow of commit `ca060ad`
+  (`runs/top_seventeenth_pass.rst`), in which every lane input that a register drives across
+  the top has a lane copy (`trk_wr_valid`, `in_valid` and `lane_rst_n` among them) and every
+  register copy stands on a scan chain. Its clock stage reads -78.7 ps at SS and +5.0 ps at FF
+  (estimates), and all 30 chains flush on that stage's netlist with no scan flop off the
+  chains (longest chain 1,091 flops). The route left no violation; in the ECO the setup session read -18.8 ps at SS on
+  estimates (one endpoint) and the hold session's route -4.2 ps at FF, and the run stopped in
+  the first trim round with the session. It has no final database and no sign-off
+  run yet.
 - **Top, last run on the RTL before `9e442dd`:** the twelfth pass
   (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL, 26 checks passed,
   among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF) and equiv; clocks failed on
@@ -87,7 +98,7 @@ eleventh pass's figures where no later run measured them; that pass ran on the R
 | skew 100 ps across the block | pass: 74.2 ps | `make clock-report-flat`, fifteenth pass |
 | static IR drop 2.5% top, 0.5% lane | lane 0.24%; top 2.07% VDD, 2.39% VSS (pass); estimates, memory stand-ins at the specification's power | lane sign-off, `runs/lane_port_mends.rst`; top sign-off, fifteenth pass |
 | no control output unknown after reset (Icarus) | 0 of 16 unknown | `make reset-sim`, mended RTL |
-| scan chains of at most about 1,200 flops, flushed | chains of 973 to 982 flops in the core, 105 on cfg_clk and 880 to 882 in the lane; all 30 top chains and 5 lane chains flush on the final netlists, 0 failed; 888 register copies (enable and lane update copies) are scan flops off the chains (miss) | `make floorplan-placed`, `make scan-flush`, fifteenth pass |
+| scan chains of at most about 1,200 flops, flushed | chains of 973 to 982 flops in the core, 105 on cfg_clk and 880 to 882 in the lane; all 30 top chains and 5 lane chains flush on the final netlists, 0 failed; 888 register copies (enable and lane update copies) are scan flops off the chains (miss). Seventeenth pass, clock stage: the copies on the chains, which hold 991 to 1,011 flops in the core and up to 1,091 with a lane; all 30 chains flush, 0 scan flops off the chains (on a netlist written from `4_clock`, not yet on a final netlist) | `make floorplan-placed`, `make scan-flush`, fifteenth pass; `scripts/scan_flush.py` by hand, `runs/top_seventeenth_pass.rst` |
 | flat timing of both levels | fifteenth pass: setup -61.9 ps func SS (miss), +646.9 ps shift SS; hold +0.2 ps at FF in func, -33.8 ps at FF in shift (miss, scan inputs); lane ports at SS 3 of 1,336 outside their budgets, at FF none (+26.0 ps); 989 drivers unannotated, none with a load | `make flat-timing`, fifteenth pass |
 | hand-off views read as the chip reads them | pass on the eleventh pass's views: every port with an arc, worst port setup +129.8 ps at SS, hold +21.7 ps at FF (no OCV derates in the views); the latency table (`doc/clock_latency.rst`, `make latency-table`) is generated from the same run | `make handoff-check`, eleventh pass |
 | DRC, LVS, full sign-off in both modes and corners | lane: SIGNOFF PASS, 27 checks, mended RTL (`runs/lane_port_mends.rst`); top, mended RTL: SIGNOFF FAIL, 25 checks pass, among them DRC, LVS, clocks, crossings, gate-level tests and IR drop; fails slack, electrical and equiv; open: rtl (tool row). With the lanes' scan inputs held in the configuration, `--only equiv,rtl` on the same database: equiv passes, rtl is open on its random runs alone | top sign-off, fifteenth pass, `runs/top_fifteenth_pass.rst`; `runs/signoff.csv` |
