@@ -497,14 +497,14 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - placement +9.8 ps (estimates), floorplan check PASS; clock stage -76.2 ps, +5.0 ps at FF; route in 51 minutes; ECO balance -232.0 ps, tune 90.9 to 53.4 ps of top skew, setup session -104.9 ps (estimates), hold session -5.2 ps at FF after a full route; first trim round -323.5 ps on estimates, its route left 1,738 violations; stopped with the session; ``runs/top_fifteenth_pass.rst``
    * - ``tresco_hdm``
-     - seventeenth pass, flow of ``ca060ad`` (copies of every lane input and every register copy on the chains), by make from the floorplan: ECO to the hold session's route (``6_eco_route``)
-     - -133.7
-     - -
-     - -4.2 at FF
+     - seventeenth pass, flow of ``ca060ad`` (copies of every lane input and every register copy on the chains), by make from the floorplan: ECO with all eight trim rounds and the repeater session (``6_eco``)
+     - -68.9
+     - -702.5
+     - +10.0 at FF
      - 0
      - -
      - 0
-     - four clock stage runs, the fourth -78.7 ps and +5.0 ps at FF, all 30 chains flush with no scan flop off them; route 0 violations in 62 minutes; balance -196.8 ps, tune 111.9 to 73.5 ps of top skew, setup session -18.8 ps on estimates (one endpoint); hold session's full route 0 violations; stopped in trim round 1; ``runs/top_seventeenth_pass.rst``
+     - four clock stage runs, the fourth -78.7 ps and +5.0 ps at FF, all 30 chains flush with no scan flop off them; route 0 violations in 62 minutes; balance -196.8 ps, tune 111.9 to 73.5 ps of top skew, setup session -18.8 ps on estimates (one endpoint); hold session's full route 0 violations; eight trim rounds, none started clean: setup at SS -133.7, -46.7, -40.9, -62.0, -78.8, -82.8, -69.0 and -68.9 ps at their starts, top skew 67.4 to 52.2 ps, worst at the north write buffer's bank 0 SRAM address; final layout written, no sign-off run; ``runs/top_seventeenth_pass.rst``
 
 Records
 -------
@@ -541,4 +541,4 @@ Records
 - ``lane_port_mends.rst``: the lane built again on the mended RTL, its ECO route cleared in a session of its own, and its passing sign-off
 - ``top_fifteenth_pass.rst``: the top built again by make on the mended RTL and lane, one trim round, the final layout and the full sign-off run (SIGNOFF FAIL on slack, electrical and equiv)
 - ``top_sixteenth_pass.rst``: the fifteenth pass's placement with lane copies of larger cones and the scan input fixes, to its ECO's balance session
-- ``top_seventeenth_pass.rst``: the top with lane copies of every lane input driven by a register and every register copy on the chains, four clock stage runs, route and ECO to the hold session
+- ``top_seventeenth_pass.rst``: the top with lane copies of every lane input driven by a register and every register copy on the chains, four clock stage runs, route and ECO with eight trim rounds, and the path that they left

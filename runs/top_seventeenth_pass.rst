@@ -145,8 +145,128 @@ nets and routed every signal net again, as the fifteenth pass's did, to no viola
 route took setup at SS from -18.8 ps on estimates to -133.7 ps on the extraction (the
 fifteenth pass: -155.6 ps), which the trim rounds repair.
 
-The session stopped in the first trim round's ``trim_ss`` session, at the end of the working
-day's six hours; ``6_eco_route`` stands complete, and ``make eco-top`` on the same checkout
-starts the trim rounds again from it. Still to run: the trim rounds (up to eight, until one
-starts clean), the repeater session, the final layout, the full sign-off run and the own
-checks.
+The first session of the pass stopped in the first trim round's ``trim_ss`` session; a
+second ran ``make eco-top`` on the same checkout, which started the trim rounds again from
+``6_eco_route`` (the balance to hold sessions were not run again).
+
+Trim rounds
+-----------
+
+All eight rounds that the flow provides ran; none started clean. Each row gives the
+round's start on the last route's extraction (``eco_tune_N.log``, ``eco_trim_ss_N.log``),
+what its repairs changed, and how its route ended (``eco_trim_ff_N.log``,
+``eco_route_N.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - start: setup at SS
+     - slew misses (clock)
+     - hold at FF
+     - tune swaps, top skew
+     - nets changed (trim_ss, trim_ff)
+     - route
+   * - 1
+     - -133.7 ps
+     - 123 (5)
+     - -4.2 ps
+     - 0, 67.4 ps
+     - 3,711, 4,136
+     - 1,032 violations left, routed to none in its own session (694 nets); -4.1 ps at FF
+   * - 2
+     - -46.7 ps
+     - 15 (3)
+     - -4.1 ps
+     - 400, 78.3 to 52.8 ps
+     - 1,379, 1,624
+     - 258 left, routed to none (206 nets); +9.3 ps
+   * - 3
+     - -40.9 ps
+     - 13 (0)
+     - +9.3 ps
+     - 31, 52.4 ps
+     - 144, 179
+     - 0 violations; +10.0 ps
+   * - 4
+     - -62.0 ps
+     - 1 (0)
+     - +10.0 ps
+     - 3, 52.4 ps
+     - 40, 40
+     - 0; +10.0 ps
+   * - 5
+     - -78.8 ps
+     - 0
+     - +10.0 ps
+     - 0, 52.4 ps
+     - 1,076, 1,097
+     - 0; +8.5 ps
+   * - 6
+     - -82.8 ps
+     - 0
+     - +8.5 ps
+     - 9, 52.2 ps
+     - 28, 44
+     - 0; +10.0 ps
+   * - 7
+     - -69.0 ps
+     - 0
+     - +10.0 ps
+     - 0, 52.2 ps
+     - 25 endpoints; 4 nets
+     - 0; +10.0 ps
+   * - 8
+     - -68.9 ps
+     - 0
+     - +10.0 ps
+     - 0, 52.2 ps
+     - 4, 4
+     - nothing to route
+
+The rounds mended slew, the clock slew and hold (round 3 on), and took the tune's top skew
+from 67.4 ps to 52.2 ps, but setup at SS stopped between -40.9 and -82.8 ps from round 3 on;
+the twelfth pass's seventh round started clean at +15.8 ps. In rounds 7 and 8 the setup
+repair had one move left, taking a buffer off, which its own estimates read as -263 ps, and
+the route took it back to -69 ps.
+
+The worst path on round 7's database, read by hand in a timing session on its extraction at
+SS with the functional constraints and derates (one corner loaded):
+
+.. code-block:: text
+
+   Startpoint: row_hdr[4]$_DFF_P_ (rising edge-triggered flip-flop clocked by core_clk)
+   Endpoint: u_write_buffer.u_north.g_bank[0].u_bank.u_check (addr_in[4])
+                         570.5  570.5   clock network delay (propagated)
+                          ...
+        12.7   60.4   45.9 1155.7 v _63617_/Y (AO21x2_ASAP7_75t_SL)
+        25.0   16.1   29.1 1194.8 v place26485/Y (BUFx12f_ASAP7_75t_SL)
+        21.3   22.4   40.7 1289.8 v place26484/Y (BUFx12f_ASAP7_75t_SL)
+        21.7   18.4   34.4 1360.9 v place26483/Y (BUFx12f_ASAP7_75t_SL)
+        10.0   21.6   38.9 1448.5 v place26482/Y (BUFx12f_ASAP7_75t_SL)
+        21.6   24.7   27.4 1486.2 v rebuffer49818/Y (BUFx12f_ASAP7_75t_SL)
+                                1493.5   data arrival time
+                         491.9 1491.9   clock network delay (propagated)
+                         -50.0 1424.6   library setup time
+                                 -68.9   slack (VIOLATED)
+
+The next eleven endpoints are the same bank's three SRAMs (``u_check``, ``u_data_hi``,
+``u_data_lo``: address bits and ``ce_in``, -31.7 to -65.2 ps). Every cell on the path is
+SLVT already. The path runs from the row header register's buffer at (126, 74) um to the
+right through the bank's address logic to (339, 149) um, and from there back across the die
+to the bank's SRAMs at the top left, (68, 266) um, on four BUFx12f: from the output of ``_63617_`` to the
+SRAM pin the path takes 338 ps of its 923 ps, and the SRAMs' clock arrives 78.6 ps before the row
+header register's. The miss lies in where the placement put the bank's address logic and in
+the SRAMs' clock, which no trim round changes. The address gate ``_63617_`` stands beside its
+other inputs' drivers, at (362, 149) and (406, 145) um. In the same session the paths out of
+``u_check`` and ``u_data_hi`` read +425.5 ps of setup slack or more (``u_data_lo`` was not
+read), and hold into ``u_check`` +122.3 ps at
+SS.
+
+At the end of the rounds the repeater session (``eco_slew.tcl``) ran and found no net within
+20 ps of its slew limit, and ``6_eco`` stands with setup at SS of -68.9 ps, short of the requirements. ``make final-top`` then wrote the final
+layout and GDS from it (the rail stacks' 540 nets routed again to 0 violations; the stage's
+own figures, -113.7 ps at SS and -114.0 ps of hold at FF, read both corners in one session, as
+the route stage's do); the sign-off run and the own checks have not run on it. Still to do: the bank's address logic beside
+its SRAMs (or their clock later), from the stage that places it, then the ECO, the final
+layout, the full sign-off run and the own checks on the result.

@@ -48,15 +48,16 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   again with the route left to a session of its own (commit `079c224`), the balance's 72
   violations were routed to none; the pass then stopped, since the seventeenth replaces its
   clock stage. It has no ECO or final database.
-- **Top, seventeenth pass (running):** by make on the flow of commit `ca060ad`
+- **Top, seventeenth pass (open):** by make on the flow of commit `ca060ad`
   (`runs/top_seventeenth_pass.rst`), in which every lane input that a register drives across
   the top has a lane copy (`trk_wr_valid`, `in_valid` and `lane_rst_n` among them) and every
   register copy stands on a scan chain. Its clock stage reads -78.7 ps at SS and +5.0 ps at FF
   (estimates), and all 30 chains flush on that stage's netlist with no scan flop off the
-  chains (longest chain 1,091 flops). The route left no violation; in the ECO the setup session read -18.8 ps at SS on
-  estimates (one endpoint) and the hold session's route -4.2 ps at FF, and the run stopped in
-  the first trim round with the session. It has no final database and no sign-off
-  run yet.
+  chains (longest chain 1,091 flops). The route left no violation. All eight trim rounds of
+  the ECO ran without a clean start: they met hold (+10.0 ps at FF), slew and clock slew and
+  took the top skew to 52.2 ps, but setup at SS stayed at -68.9 ps, at the address of the
+  north write buffer's bank 0, whose logic the placement put across the die from its SRAMs.
+  Its final layout ran on that database; it has no sign-off run.
 - **Top, last run on the RTL before `9e442dd`:** the twelfth pass
   (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL, 26 checks passed,
   among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF) and equiv; clocks failed on
