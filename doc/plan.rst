@@ -809,9 +809,12 @@ behind it is copied once for each cluster of its own registers, each copy with a
 copy of its own beside it; a register copy (see Gate enables below: enable and lane
 update copies) that lies more than 50 um from every leaf of its clock gets such a tap too. SRAM
 clock pins are taken off the macro tree and hung, two at a time, on taps of their own,
-aimed 25 ps ahead of the registers (525 ps): at 40 ps ahead the seventh pass's earliest
-SRAM pin read 474.6 ps on sign-off's parasitics, under the window, while no SRAM read path
-had less than 235 ps of setup slack.
+aimed at the registers' target (550 ps), with the hold repair giving the macros' inputs
+their 50 ps of hold. Aimed 25 ps ahead, as up to the seventeenth pass, they caught the north
+write buffer's bank 0 address with the early derate 78.6 ps before the row header register
+launched it with the late one, and that pass's setup stopped there at -68.9 ps; at 40 ps
+ahead the seventh pass's earliest SRAM pin read 474.6 ps on sign-off's parasitics, under
+the window.
 
 .. list-table:: Insertion targets at SS
    :header-rows: 1

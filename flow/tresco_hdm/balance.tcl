@@ -10,7 +10,7 @@
 # nets whose pins change lose their wires and are routed again with the rest of the ECO.
 set balance_leaf_target 550.0
 # The targets are the clock stage's (flow/tresco_hdm/clock.tcl).
-set balance_sram_target 525.0
+set balance_sram_target 550.0
 set balance_step 32.0
 set balance_tolerance 16.0
 set balance_add_limit 4

@@ -29,10 +29,13 @@ set leaf_target 550.0
 # its clock pins are set that much ahead of the leaf target.
 set lane_pin_target 315.0
 
-# SRAM clock pins are set 25 ps ahead of the registers, inside the window. The macros need 50 ps of hold at their
-# inputs. At 40 ps ahead, sign-off's parasitics put the seventh pass's earliest SRAM pin at 474.6 ps, under the
-# window, while no read path from an SRAM had less than 235 ps of setup slack at SS (seventh pass, flow extraction).
-set sram_target 525.0
+# SRAM clock pins take the registers' target. The macros need 50 ps of hold at their inputs, which the hold repair
+# gives them. Up to the seventeenth pass they were set 25 ps ahead; with the early derate on the SRAM clock and the
+# late one on the launch, the clock of the north write buffer's bank 0 then arrived 78.6 ps before the row header
+# register's, and that pass's setup at SS stopped at -68.9 ps on the bank's address, while no read path out of its
+# SRAMs that was read had less than 425 ps of setup slack (runs/top_seventeenth_pass.rst). At 40 ps ahead,
+# sign-off's parasitics put the seventh pass's earliest SRAM pin at 474.6 ps, under the window.
+set sram_target 550.0
 
 # Trunks, branch repeaters and the register trees use LVT buffers. With RVT ones, 100 of the 145 branches came out
 # over 562 ps at their shortest chain (median 577.4 ps against the 550 ps target) and could not be balanced; the

@@ -148,11 +148,291 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers: [llength $port_registers] registers and their data gates set beside their pins"
 
+# Memory input logic beside its macros
+# Left to the placer, logic whose only loads are SRAM pins sits where its inputs pull it, which can be across the die
+# from the macros: the seventeenth pass put the address gates of the north write buffer's bank 0 beside the drivers
+# of their other inputs, 280 um from the bank, and the wire from gate to macro pin took 338 ps of a 923 ps path
+# (runs/top_seventeenth_pass.rst). The memory input cone is every cell within four logic levels (buffers and
+# inverters not counted) of an SRAM address, enable or write-enable input whose loads are all SRAM input pins or
+# cells of the cone. Write data pins start no cone: their bits come from registers through an inverter, a repeater of
+# the register's wire, and the parity trees of the check macros take their 32 inputs from those registers, so moving
+# them would move the long wires in front of them and shorten none. Each cell of the cone is set in the free row spot
+# nearest the centre of the SRAM pins that it reaches and held there during global placement, as the port registers
+# are, so that the logic in front of the cone is placed toward the macros. A trial that moved the cone after global
+# placement and ran it again from there found nothing to do (the placement had already converged), and the address
+# path still crossed the die twice. The report lists each cell of the cone and its distance from its pins.
+set macro_input_reach 30.0
+set macro_input_levels 4
+set sram_masters [list $data_master $check_master $queue_master]
+
+proc is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+proc is_inverter {inst} {
+  return [regexp {^INV} [[$inst getMaster] getName]]
+}
+
+# Write data pins of the SRAMs, which start no cone
+set sram_data_pins {^(wd_in|wdata_in|wmask_in)}
+
+proc is_sram {inst} {
+  global sram_masters
+  return [expr {[[$inst getMaster] getName] in $sram_masters}]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The signal outputs of a cell
+proc signal_outputs {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs $iterm
+    }
+  }
+  return $outputs
+}
+
+# Candidates: every cell that reaches an SRAM address or enable input within the given logic levels, buffers and
+# inverters not counted
+proc memory_input_candidates {levels} {
+  global block sram_data_pins
+  set candidates [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    if {![is_sram $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"
+          && ![regexp $sram_data_pins [[$iterm getMTerm] getName]]} {
+        lappend frontier [list [$iterm getNet] 0]
+      }
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach item $frontier {
+      lassign $item net level
+      if {[llength [$net getBTerms]]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set name [$inst getName]
+      if {[dict exists $candidates $name] || [is_sram $inst] || [regexp {^TIE} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set repeater [expr {[is_buffer $inst] || [is_inverter $inst]}]
+      if {!$repeater && $level >= $levels} {
+        continue
+      }
+      dict set candidates $name $inst
+      set input_level [expr {$repeater ? $level : $level + 1}]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+          lappend next [list [$iterm getNet] $input_level]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $candidates
+}
+
+# The cone: candidates whose loads are all SRAM input pins or cone cells, found by dropping the others until none
+# drops
+proc memory_input_cone {candidates} {
+  set cone $candidates
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {name inst} $cone {
+      set outputs [signal_outputs $inst]
+      set keep [expr {[llength $outputs] > 0}]
+      foreach output $outputs {
+        set net [$output getNet]
+        if {[llength [$net getBTerms]]} {
+          set keep 0
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {!([is_sram $load] && [$iterm isInputSignal]) && ![dict exists $cone [$load getName]]} {
+            set keep 0
+          }
+        }
+      }
+      if {!$keep} {
+        dict unset cone $name
+        set changed 1
+      }
+    }
+  }
+  return $cone
+}
+
+# The SRAM input pins that a cone cell reaches through the cone
+proc cone_sram_pins {inst cone} {
+  set pins {}
+  set seen [dict create [$inst getName] 1]
+  set frontier [list $inst]
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      foreach output [signal_outputs $cell] {
+        foreach iterm [[$output getNet] getITerms] {
+          if {[$iterm isOutputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          if {[is_sram $load]} {
+            lappend pins $iterm
+          } elseif {[dict exists $cone [$load getName]] && ![dict exists $seen [$load getName]]} {
+            dict set seen [$load getName] 1
+            lappend next $load
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+
+proc pins_center {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [center [$pin getBBox]] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+proc cell_distance {inst point} {
+  lassign [center [$inst getBBox]] x y
+  return [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+}
+
+# The free row spot nearest a point for a cell of the given width (padding included), taken at once
+proc nearest_free_spot {x y width} {
+  global block taken_spans
+  set best ""
+  set best_distance -1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set distance_y [expr {abs([$box yMin] - $y)}]
+    if {$best_distance >= 0 && $distance_y >= $best_distance} {
+      continue
+    }
+    set site_width [[$row getSite] getWidth]
+    set row_key [$box yMin]
+    set spans [expr {[dict exists $taken_spans $row_key] ? [dict get $taken_spans $row_key] : {}}]
+    set candidates [list [expr {$x - $width / 2}]]
+    foreach span $spans {
+      lappend candidates [lindex $span 1] [expr {[lindex $span 0] - $width}]
+    }
+    foreach candidate $candidates {
+      set candidate [expr {min(max($candidate, [$box xMin]), [$box xMax] - $width)}]
+      set candidate [expr {[$box xMin] + (($candidate - [$box xMin]) / $site_width) * $site_width}]
+      if {$candidate < [$box xMin]} {
+        continue
+      }
+      set clear 1
+      foreach span $spans {
+        if {$candidate < [lindex $span 1] && [lindex $span 0] < $candidate + $width} {
+          set clear 0
+          break
+        }
+      }
+      set distance [expr {abs($candidate + $width / 2 - $x) + $distance_y}]
+      if {$clear && ($best_distance < 0 || $distance < $best_distance)} {
+        set best [list $row $candidate]
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best row candidate
+    dict lappend taken_spans [[$row getBBox] yMin] [list $candidate [expr {$candidate + $width}]]
+  }
+  return $best
+}
+
+set cone [memory_input_cone [memory_input_candidates $macro_input_levels]]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set targets [dict create]
+set order {}
+dict for {name inst} $cone {
+  set pins [cone_sram_pins $inst $cone]
+  if {![llength $pins]} {
+    continue
+  }
+  dict set targets $name [pins_center $pins]
+  lappend order [list $name [llength $pins]]
+}
+# Cells with the fewest pins, the ones nearest the macros, take the spots nearest the pins first
+set cone_names {}
+foreach item [lsort -integer -index 1 $order] {
+  set name [lindex $item 0]
+  set inst [dict get $cone $name]
+  lassign [dict get $targets $name] x y
+  set width [expr {[[$inst getMaster] getWidth] + 2 * $place_pad * $site_width}]
+  set spot [nearest_free_spot $x $y $width]
+  if {$spot eq ""} {
+    error "macro inputs: no free row spot for $name"
+  }
+  lassign $spot row candidate
+  $inst setOrient [$row getOrient]
+  $inst setLocation [expr {$candidate + $place_pad * $site_width}] [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  lappend cone_names $name
+}
+set macro_input_count [llength $cone_names]
+
 # Global placement
 # Buses from the west to the east edge pull some registers over the lanes, which have no rows, so legalization
 # gets a window of 80 by 40 um to bring them back to the channels.
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+
+# The memory input cone after global placement
+set worst_cone 0.0
+set far_cone 0
+set channel [open [report_file 3_place_macro_inputs.txt] w]
+puts $channel "# cells of the memory input cone, held beside their SRAM pins during global placement"
+puts $channel [format "%-70s %-24s %5s %12s" cell master pins distance_um]
+set cone_gone 0
+foreach name $cone_names {
+  # The timing-driven placement's repair can take out a buffer of the cone
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    incr cone_gone
+    continue
+  }
+  set distance [expr {[cell_distance $inst [dict get $targets $name]] / double($dbu)}]
+  set worst_cone [expr {max($worst_cone, $distance)}]
+  if {$distance > $macro_input_reach} {
+    incr far_cone
+  }
+  puts $channel [format "%-70s %-24s %5d %12.1f" $name [[$inst getMaster] getName] \
+    [llength [cone_sram_pins $inst $cone]] $distance]
+  $inst setPlacementStatus PLACED
+}
+close $channel
+puts [format "macro inputs: a cone of %d cells held beside their SRAM pins, %d taken out by the placement's repair,\
+  %d farther than %.0f um (worst %.1f um)" $macro_input_count $cone_gone $far_cone $macro_input_reach $worst_cone]
+
 foreach register $port_registers {
   $register setPlacementStatus PLACED
 }

@@ -58,6 +58,16 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   took the top skew to 52.2 ps, but setup at SS stayed at -68.9 ps, at the address of the
   north write buffer's bank 0, whose logic the placement put across the die from its SRAMs.
   Its final layout ran on that database; it has no sign-off run.
+- **Top, eighteenth pass (open):** by make from committed files alone, since the machine that
+  held the earlier builds was replaced (`runs/top_eighteenth_pass.rst`). The placement holds
+  the memory input cone (the logic that feeds only SRAM addresses and enables, 463 cells)
+  beside its SRAM pins, and the SRAM clock taps aim at the registers' target. The lane was
+  built again and its full sign-off passed again with every recorded figure equal. The
+  placement reads -36.4 ps against ideal clocks (the north band's parity check into
+  `poison_events`), with north bank 0's address at +17.0 ps; the clock stage reads -114.3 ps
+  at SS (the same parity path) and +3.5 ps at FF on estimates, with no SRAM address or enable
+  among the ten worst core_clk endpoints. The pass stands at its route, with no ECO, final
+  layout or sign-off run yet.
 - **Top, last run on the RTL before `9e442dd`:** the twelfth pass
   (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL, 26 checks passed,
   among them slack (setup +15.9 ps at SS, hold +4.6 ps at FF) and equiv; clocks failed on
