@@ -506,14 +506,14 @@ figure. The records below the table explain the runs that decided something.
      - 0
      - four clock stage runs, the fourth -78.7 ps and +5.0 ps at FF, all 30 chains flush with no scan flop off them; route 0 violations in 62 minutes; balance -196.8 ps, tune 111.9 to 73.5 ps of top skew, setup session -18.8 ps on estimates (one endpoint); hold session's full route 0 violations; eight trim rounds, none started clean: setup at SS -133.7, -46.7, -40.9, -62.0, -78.8, -82.8, -69.0 and -68.9 ps at their starts, top skew 67.4 to 52.2 ps, worst at the north write buffer's bank 0 SRAM address; final layout written, no sign-off run; ``runs/top_seventeenth_pass.rst``
    * - ``tresco_hdm``
-     - eighteenth pass, memory input cone held beside its SRAMs at placement, SRAM clock taps at the registers' target, by make from synthesis on a new machine: clock stage (``4_clock``)
-     - -114.3
-     - -24,871.8
-     - +3.5 at FF
-     - -
-     - 43,043 um2
-     - -
-     - lane built again, its sign-off PASS with every recorded figure equal; placement -36.4 ps (ideal clocks; north bank 0's address +17.0 ps, where a trial that moved only the last gates read -345.4 ps); clock stage estimates, worst the north band's parity check into ``poison_events[0]``; route running; ``runs/top_eighteenth_pass.rst``
+     - eighteenth pass, memory input cone held beside its SRAMs at placement, SRAM clock taps at the registers' target, by make from synthesis on a new machine: route (``5_route``)
+     - -275.7
+     - -204,146.1
+     - -109.0 at FF
+     - 0
+     - 43,043 um2 placed
+     - 0
+     - lane built again, its sign-off PASS with every recorded figure equal; placement -36.4 ps (ideal clocks; north bank 0's address +17.0 ps, where a trial that moved only the last gates read -345.4 ps); clock stage -114.3 ps and +3.5 ps at FF (estimates), worst the north band's parity check into ``poison_events[0]``; route 0 violations in 57 minutes, both corners read in one session; ECO balance -199.9 ps before repair, then stopped; ``runs/top_eighteenth_pass.rst``
 
 Records
 -------

@@ -127,10 +127,45 @@ No SRAM address or enable pin is among the ten worst endpoints of core_clk. Whic
 the ECO's balance, tune and repairs take away is for the ECO to show; the seventeenth pass's
 clock stage read -78.7 ps, its balance -196.8 ps and its setup session -18.8 ps.
 
+Route
+-----
+
+.. code-block:: text
+
+   TIMING 5_global_route_repaired setup_wns_ss -278.0 setup_tns_ss -182690.0 hold_wns_ff -109.0 hold_tns_ff -41714.5
+   TIMING 5_route setup_wns_ss -275.7 setup_tns_ss -204146.1 hold_wns_ff -109.0 hold_tns_ff -39355.7
+   [INFO DRT-0199]   Number of violations = 0.
+
+The route took 57 minutes at 22.2 GB, with no global route overflow and no violation left.
+Its figures read both corners in one session, as every pass's route stage does (the
+seventeenth pass: -261.2 ps and -111.4 ps).
+
+ECO, first session
+------------------
+
+The ECO's balance session, the only ECO session that ran before the stop, read the route's
+extraction at SS alone:
+
+.. code-block:: text
+
+   TIMING 6_eco_balance_before setup_wns_ss -199.9 setup_tns_ss -142798.5 (ss alone)
+   balance: 158 branches, 0 without leaves, 112 moved, 8 delay buffers added, 133 taken off
+   eco balance: 127 nets differ from the routed database
+   TIMING 6_eco_balance_placed setup_wns_ss -202.6 setup_tns_ss -105637.5 (ss alone)
+
+Before any repair, the worst endpoint is ``g_queue[5].u_queue.head_entry[88]`` from
+``u_window.waiting[15]`` (-199.9 ps; the seventeenth pass read -200.4 ps at the same point),
+then a lane copy of ``dec_wr_data`` (-184.7 ps), and north bank 0's SRAMs from
+``lane_entry[1]`` (-177.3 ps at ``u_check/addr_in[3]``). That path's clock now arrives at the
+bank 54.5 ps before the launch, which is the derates alone (547.4 ps late, 492.9 ps early);
+its data path takes 1,056 ps, 373 ps of logic from the register to the AND gate at
+(327.7, 79.4) um and 446 ps on the five RVT and LVT buffers from there to the bank, which the
+setup session repairs (in the seventeenth pass it took -200.4 ps to -18.8 ps on estimates).
+
 Status
 ------
 
-Open. The pass stands at its route; the ECO with its trim rounds, the final layout, the full
-sign-off run and the project's own checks are still to run, and the figures above are the
-flow's own, on placement estimates. The last finished layout of the top remains the
+Open. The pass stands at its route (``5_route``); the ECO from its balance session on, with
+its trim rounds, the final layout, the full sign-off run and the project's own checks are
+still to run, and the figures above are the flow's own. The last finished layout of the top remains the
 fifteenth pass's (flow of commit ``0cf6bd4``, sign-off run recorded at ``acff7cf``).

@@ -66,7 +66,9 @@ again from it. The outline is fixed (lane 46.33 x 102.06 um, die 440.64 x 276.48
   placement reads -36.4 ps against ideal clocks (the north band's parity check into
   `poison_events`), with north bank 0's address at +17.0 ps; the clock stage reads -114.3 ps
   at SS (the same parity path) and +3.5 ps at FF on estimates, with no SRAM address or enable
-  among the ten worst core_clk endpoints. The pass stands at its route, with no ECO, final
+  among the ten worst core_clk endpoints. The route left no violation; before any repair the
+  ECO's balance session read -199.9 ps at SS on its extraction (north bank 0's SRAMs -177.3 ps,
+  for the setup session to repair). The pass stands at its route, with no ECO repair, final
   layout or sign-off run yet.
 - **Top, last run on the RTL before `9e442dd`:** the twelfth pass
   (`runs/top_twelfth_pass.rst`, flow of commit `8114362`): SIGNOFF FAIL, 26 checks passed,
